@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 
 THREADS ?= 4
 LEVELS  := tg_channel sika_tg
-STAGES  := synth floorplan pdn place cts route final abstract
+STAGES  := synth floorplan pdn place cts route eco final abstract
 
 export THREADS
 export PDK_ROOT ?= /opt/pdk
@@ -71,6 +71,7 @@ ir-sum:
 signoff:
 	flow/scripts/signoff.sh
 
+include flow/handoff.mk
 else
 
 # ----------------------------------------------------------------------------
@@ -135,27 +136,31 @@ export LEVEL BUILD LOGS REPORTS VIEWS
 export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP TRACKS DONT_USE SYNTH_DONT_USE CELL_GDS RCX_SLOW RCX_FAST RCX_TYP
 export TIE_HI TIE_LO PASS_BUFFER ABC_DRIVER ABC_LOAD
 export RTL_FILES BLOCKS SYNTH_MACRO_MODELS SYNTH_MACRO_LIBS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYP MACRO_GDS SDC_FUNC SDC_SHIFT
-export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
+export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) \
+       $(ECO_SETTINGS)
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON   := flow/scripts/common.tcl
 settings  = $(foreach name,$(1),'$(name)=$($(name))')
 
-# Run a tool into a log, and show the log's end when it fails. The timer's
-# levelization recurses once a level of logic, deeper than the default
-# stack at the top level.
+# Run a tool into a log, and show the log's end when it fails. The stack
+# limit is large and finite because threads take it as their own stack
+# size, and under an unlimited limit they get only 2 MB, on which the
+# timer's levelization overflowed inside repair_design at the top.
+STACK_KB := 1048576
+
 define run
 @mkdir -p $(LOGS) $(REPORTS)
 @echo "$(LEVEL): $(2)"
-@start=$$(date +%s); ulimit -s unlimited; $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; echo "$(LEVEL): $(2) failed, see $(LOGS)/$(2).log"; exit 1; }; \
+@start=$$(date +%s); ulimit -s $(STACK_KB); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; echo "$(LEVEL): $(2) failed, see $(LOGS)/$(2).log"; exit 1; }; \
   echo "$(LEVEL): $(2) done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn place cts route final abstract blocks session
+.PHONY: synth floorplan pdn place cts route eco final abstract blocks session
 
 # An OpenROAD session on a script of one's own, with the level's settings
 session:
-	$(OPENROAD) $(SCRIPT)
+	ulimit -s $(STACK_KB); $(OPENROAD) $(SCRIPT)
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -163,6 +168,7 @@ pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb $(REPORTS)/place.png
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
+eco:       $(BUILD)/6_eco.odb
 final:     $(BUILD)/7_final.odb $(BUILD)/7_final.gds $(REPORTS)/final.png
 abstract:  $(VIEWS)/$(LEVEL).lef
 
@@ -172,7 +178,7 @@ abstract:  $(VIEWS)/$(LEVEL).lef
 # Hardened partitions are built to their views first, without this level's
 # settings in their environment
 LEVEL_SETTINGS := $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
-                  $(CTS_SETTINGS) $(ROUTE_SETTINGS)
+                  $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 
 blocks:
 	@for block in $(BLOCKS); do \
@@ -245,7 +251,7 @@ $(REPORTS)/place.png: $(BUILD)/4_place.odb flow/scripts/image.tcl
 # 5 Clock tree
 # ----------------------------------------------------------------------------
 $(STAMPS)/cts.sha: FORCE $(BUILD)/4_place.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/4_place.odb $(COMMON) flow/scripts/cts.tcl $(SDC_FUNC) \
+	@flow/scripts/stamp.sh $@ $(BUILD)/4_place.odb $(COMMON) flow/scripts/cts.tcl $(CTS_PLAN) $(SDC_FUNC) \
 	    -- $(call settings,DONT_USE TOP_LAYER $(CTS_SETTINGS))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
@@ -262,10 +268,23 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha
 	$(call run,$(OPENROAD) flow/scripts/route.tcl,6_route)
 
 # ----------------------------------------------------------------------------
+# 6e Repair on the routed layout
+# ----------------------------------------------------------------------------
+# Extracts the routed layout, and repairs what still misses in rounds of
+# incremental routing. A clean layout passes through unchanged.
+$(STAMPS)/eco.sha: FORCE $(BUILD)/6_route.odb
+	@flow/scripts/stamp.sh $@ $(BUILD)/6_route.odb $(COMMON) flow/scripts/eco.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	    $(RCX_SLOW) $(RCX_FAST) -- $(call settings,DONT_USE TOP_LAYER ANTENNA_DIODE FILL_CELLS $(ECO_SETTINGS))
+
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
+	$(call run,$(OPENROAD) flow/scripts/eco.tcl,6_eco)
+	@cat $(REPORTS)/eco.txt
+
+# ----------------------------------------------------------------------------
 # 7 Final layout, netlist, parasitics and stream
 # ----------------------------------------------------------------------------
-$(STAMPS)/final.sha: FORCE $(BUILD)/6_route.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/6_route.odb $(COMMON) flow/scripts/final.tcl $(SDC_FUNC) \
+$(STAMPS)/final.sha: FORCE $(BUILD)/6_eco.odb
+	@flow/scripts/stamp.sh $@ $(BUILD)/6_eco.odb $(COMMON) flow/scripts/final.tcl $(SDC_FUNC) \
 	    $(RCX_SLOW) $(RCX_FAST) $(RCX_TYP) -- $(call settings,FILL_CELLS)
 
 $(BUILD)/7_final.odb: $(STAMPS)/final.sha

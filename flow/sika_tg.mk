@@ -80,24 +80,30 @@ PDN_SETTINGS := PDN_M4_WIDTH PDN_M4_SPACING PDN_M4_PITCH PDN_M5_WIDTH PDN_M5_SPA
 # Placement
 # ----------------------------------------------------------------------------
 # Chains as clock:port indices, on the top's own registers. The ports of the
-# partitions' chains pass straight through to them.
+# partitions' chains pass straight through to them. The top's flops stand
+# in clusters (central band, distribution banks, fail bus), so each chain
+# takes the nearest flop next rather than walking lanes across the gaps.
 PLACE_DENSITY := 0.60
 SCAN_CHAINS   := clk:16,17,18 pclk:19
 SCAN_NOT_LAST := *.meta_reg *.stage?0?_reg
+SCAN_ORDER    := nearest
 SETUP_MARGIN  := 0.3
 TOP_LAYER     := met5
 IR_ACTIVITY   :=
 
-PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SETUP_MARGIN TOP_LAYER IR_ACTIVITY
+PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SCAN_ORDER SETUP_MARGIN TOP_LAYER IR_ACTIVITY
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# As in the partition. The partitions' clock pins are sinks whose insertion
-# delay the tree builder reads from their timing views (2.14 to 2.36 ns at
-# ss). The SRAMs' clock pins are hung on the register tree after it is
-# built, each through a buffer of its own, next to the registers that drive
-# and capture them.
+# As in the partition, for the top's own registers. The SRAMs' clock pins
+# are hung on the register tree after it is built, each through a buffer
+# of its own, next to the registers that drive and capture them. The
+# partitions' clock pins are fed by the clock plan's trunk, an H with
+# equal arms just west of the partitions, with a repeater every 360 um at
+# most. The tree's root then moves behind a line of up to 24 delay cells,
+# as many as bring the top's registers level with the partitions' own,
+# whose insertion delay (2.0 to 2.4 ns at ss) comes from their timing view.
 PORT_BUFFER       := sky130_fd_sc_hd__buf_2
 CTS_BUFFERS       := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_BUFFER   := sky130_fd_sc_hd__clkbuf_16
@@ -105,26 +111,46 @@ CTS_SETUP_MARGIN  := 0.1
 HOLD_MARGIN       := 0.1
 CTS_DETACH_PINS   := *u_sram/clk0 *u_sram/clk1
 CTS_DETACH_BUFFER := sky130_fd_sc_hd__clkbuf_8
+CTS_PLAN          := flow/scripts/clock_sika_tg.tcl
+CTS_TRUNK_PINS    := u_channel_*/clk
+CTS_TRUNK_BUFFER  := sky130_fd_sc_hd__clkbuf_16
+CTS_TRUNK_OFFSET  := 15
+CTS_TRUNK_SPAN    := 360
+CTS_DELAY_CELL    := sky130_fd_sc_hd__clkbuf_2
+CTS_DELAY_MAX     := 24
 
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
-                CTS_DETACH_BUFFER
+                CTS_DETACH_BUFFER CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
+                CTS_DELAY_CELL CTS_DELAY_MAX
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # As in the partition, with met5 at the same share as met4.
-# Repair after global routing works on the placement estimate: on the
-# global routes, repair_design had not passed its first net after 25
-# minutes, each repeater rerouting the whole grid. On the placement
-# estimate it still relevelized the whole timing graph (18,000 levels deep)
-# at every repeater, stopped on a full stack after 20 minutes, and is left
-# out here: slew and capacitance keep the repair of the clock tree stage.
+# Repair after global routing works on the placement estimate, with 30% in
+# hand for the detours of the routed wires. On the global routes each
+# repeater that repair_design adds reroutes the dirty part of the grid
+# before the next is sized, and the first net had not been passed after
+# four minutes. What the routed wires still break is left to the repair
+# on the extracted layout.
 ROUTE_ADJUSTMENTS       := met1:0.6 met2:0.45 met3:0.2 met4:0.15 met5:0.15
 ROUTE_SETUP_MARGIN      := 0.05
-ROUTE_DRV_MARGIN        :=
+ROUTE_DRV_MARGIN        := 30
 ROUTE_REPAIR_PARASITICS := placement
 ANTENNA_DIODE           := sky130_fd_sc_hd__diode_2
 FILL_CELLS              := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 ROUTE_SETTINGS := ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_DRV_MARGIN ROUTE_REPAIR_PARASITICS HOLD_MARGIN \
                   ANTENNA_DIODE FILL_CELLS TOP_LAYER
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+# Margins over sign-off's figures on the extracted layout, and the most
+# rounds of repair and incremental routing.
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN  := 0.05
+ECO_DRV_MARGIN   := 10
+ECO_ROUNDS       := 2
+
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS

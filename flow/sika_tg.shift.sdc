@@ -37,7 +37,11 @@ set_timing_derate -late  1.10 -cell_delay $sram
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing views are written without drivers, which would otherwise be
+# counted into every arc of the view.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # The flow reads a copy of the SRAM view without its 0.04 ns limit on the

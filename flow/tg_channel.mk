@@ -56,11 +56,12 @@ PDN_SETTINGS := STRAP_WIDTH STRAP_PITCH
 PLACE_DENSITY := 0.60
 SCAN_CHAINS   := clk:0,1,2,3
 SCAN_NOT_LAST := *.stage?0?_reg
+SCAN_ORDER    := lanes
 SETUP_MARGIN  := 0.3
 TOP_LAYER     := met4
 IR_ACTIVITY   := 0.2
 
-PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SETUP_MARGIN TOP_LAYER IR_ACTIVITY
+PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SCAN_ORDER SETUP_MARGIN TOP_LAYER IR_ACTIVITY
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -93,3 +94,15 @@ ANTENNA_DIODE      := sky130_fd_sc_hd__diode_2
 FILL_CELLS         := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 ROUTE_SETTINGS := ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_DRV_MARGIN HOLD_MARGIN ANTENNA_DIODE FILL_CELLS TOP_LAYER
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+# Margins over sign-off's figures on the extracted layout, and the most
+# rounds of repair and incremental routing.
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN  := 0.05
+ECO_DRV_MARGIN   := 10
+ECO_ROUNDS       := 2
+
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS

@@ -18,10 +18,18 @@ unset_case_analysis $mode_ports
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
+# buffer_ports skips inputs under case analysis, which the functional
+# constraints put on the scan inputs, so every input is freed while the
+# ports are buffered and their nets repaired, and the constraints are then
+# read again.
+unset_case_analysis [all_inputs]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis $mode_ports
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -30,26 +38,37 @@ detailed_placement
 # built and join the register tree afterwards. The tree builder puts
 # macros on a tree of their own, which clocks an SRAM well ahead of the
 # registers that drive and take its data.
+# Those in CTS_TRUNK_PINS stay off the tree and are clocked by the level's
+# own clock plan (CTS_PLAN).
 set block [ord::get_db_block]
-set detached {}
-set detach_pins {}
-if {[info exists ::env(CTS_DETACH_PINS)]} {
-    set detach_pins $::env(CTS_DETACH_PINS)
-}
-foreach pattern $detach_pins {
-    set found 0
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[string match $pattern "[$inst getName]/[[$iterm getMTerm] getName]"]} {
-                lappend detached [list $iterm [[$iterm getNet] getName]]
-                $iterm disconnect
-                incr found
+
+proc detach {patterns} {
+    set detached {}
+    foreach pattern $patterns {
+        set found 0
+        foreach inst [$::block getInsts] {
+            foreach iterm [$inst getITerms] {
+                if {[string match $pattern "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+                    lappend detached [list $iterm [[$iterm getNet] getName]]
+                    $iterm disconnect
+                    incr found
+                }
             }
         }
+        if {!$found} {
+            error "cts: no clock pin matches $pattern"
+        }
     }
-    if {!$found} {
-        error "cts: no clock pin matches $pattern"
-    }
+    return $detached
+}
+
+set detached   {}
+set trunk_pins {}
+if {[info exists ::env(CTS_DETACH_PINS)]} {
+    set detached [detach $::env(CTS_DETACH_PINS)]
+}
+if {[info exists ::env(CTS_TRUNK_PINS)]} {
+    set trunk_pins [detach $::env(CTS_TRUNK_PINS)]
 }
 
 # The clock nets get no non-default rule: on one that had, incremental
@@ -136,6 +155,10 @@ foreach entry $detached {
 }
 if {[llength $detached]} {
     repair_clock_nets
+}
+
+if {[info exists ::env(CTS_PLAN)] && $::env(CTS_PLAN) ne ""} {
+    source $::env(CTS_PLAN)
 }
 detailed_placement
 

@@ -2,7 +2,7 @@
 # final.tcl  Final layout, netlist, parasitics and timing of one level
 # ----------------------------------------------------------------------------
 source flow/scripts/common.tcl
-load_design $build/6_route.odb
+load_design $build/6_eco.odb
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)

@@ -24,7 +24,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # ----------------------------------------------------------------------------
 foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock indices
-    scan_stitch $clock [split $indices ,] $::env(SCAN_NOT_LAST)
+    scan_stitch $clock [split $indices ,] $::env(SCAN_NOT_LAST) $::env(SCAN_ORDER)
 }
 check_constraints
 

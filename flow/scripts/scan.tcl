@@ -52,9 +52,12 @@ proc scan_replace_flops {} {
 # ----------------------------------------------------------------------------
 # Orders the placed scan flops of one clock into chains on the given port
 # indices. The core is cut into one band per chain with equal flop counts,
-# from the south. Each band is walked in an even number of lanes, east and
-# back west, so that every chain starts and ends near the west edge.
-proc scan_stitch {clock indices {not_last {}}} {
+# from the south. In the lanes order each band is walked in an even number
+# of lanes, east and back west, so that every chain starts and ends near
+# the west edge. In the nearest order each chain starts at the flop nearest
+# its scan input and goes on to the nearest flop not yet taken, which suits
+# a level whose flops stand in separate clusters.
+proc scan_stitch {clock indices {not_last {}} {method lanes}} {
     set chains [llength $indices]
     set flops {}
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
@@ -79,20 +82,11 @@ proc scan_stitch {clock indices {not_last {}}} {
         set last  [expr {($chain + 1) * $total / $chains - 1}]
         set band  [lrange $flops $first $last]
 
-        # Lanes about two flop pitches high
-        set height [expr {[lindex $band end 2] - [lindex $band 0 2]}]
-        set lanes  [expr {max(2, 2 * int(round($height / (4.0 * $pitch))))}]
-        set order  {}
-        for {set lane 0} {$lane < $lanes} {incr lane} {
-            set part [lrange $band [expr {$lane * [llength $band] / $lanes}] \
-                [expr {($lane + 1) * [llength $band] / $lanes - 1}]]
-            if {$lane % 2} {
-                lappend order {*}[lsort -integer -decreasing -index 1 $part]
-            } else {
-                lappend order {*}[lsort -integer -increasing -index 1 $part]
-            }
+        if {$method eq "nearest"} {
+            set order [scan_nearest_order $band [lindex $indices $chain]]
+        } else {
+            set order [scan_lane_order $band $pitch]
         }
-        set order [lmap item $order {lindex $item 0}]
 
         # A synchronizer's first stage never ends a chain
         set end [expr {[llength $order] - 1}]
@@ -110,6 +104,53 @@ proc scan_stitch {clock indices {not_last {}}} {
     }
     puts "scan: $clock chains on ports $indices of $lengths flops"
     return $lengths
+}
+
+# Lanes about two flop pitches high
+proc scan_lane_order {band pitch} {
+    set height [expr {[lindex $band end 2] - [lindex $band 0 2]}]
+    set lanes  [expr {max(2, 2 * int(round($height / (4.0 * $pitch))))}]
+    set order  {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set part [lrange $band [expr {$lane * [llength $band] / $lanes}] \
+            [expr {($lane + 1) * [llength $band] / $lanes - 1}]]
+        if {$lane % 2} {
+            lappend order {*}[lsort -integer -decreasing -index 1 $part]
+        } else {
+            lappend order {*}[lsort -integer -increasing -index 1 $part]
+        }
+    }
+    return [lmap item $order {lindex $item 0}]
+}
+
+proc scan_nearest_order {band chain} {
+    set port [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+        error "scan: port scan_in\[$chain\] is needed"
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set left  $band
+    set order {}
+    while {[llength $left]} {
+        set best  0
+        set reach {}
+        set index 0
+        foreach item $left {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$reach eq "" || $distance < $reach} {
+                set best  $index
+                set reach $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] inst x y
+        lappend order $inst
+        set left [lreplace $left $best $best]
+    }
+    return $order
 }
 
 proc scan_name_matches {name patterns} {

@@ -7,6 +7,12 @@ import sys
 
 import pya
 
+# KLayout's batch mode exits 0 on sys.exit with a message, so a fault is
+# printed and the exit code given.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 env = os.environ
 top_name = env["LEVEL"]
 build = env["BUILD"]
@@ -71,7 +77,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"stream: {def_file} has no cell {top_name}")
+    fail(f"stream: {def_file} has no cell {top_name}")
 
 # Cell abstracts give way to the cells' own layout
 for cell in layout.each_cell():
@@ -86,6 +92,15 @@ for path in cell_gds:
     for cell in macro.each_cell():
         if cell.name.startswith("VIA_"):
             cell.name = f"{tops[0]}_{cell.name}"
+
+    # Reading adds to cells of the same name, so cells whose layout is in
+    # already (the kit's, inside a hardened level) are emptied first
+    for cell in macro.each_cell():
+        if cell.name in tops:
+            continue
+        existing = layout.cell(cell.name)
+        if existing is not None and not existing.is_empty():
+            cell.clear()
     staged = os.path.join(build, "7_stream_macro.gds")
     macro.write(staged)
     layout.read(staged)
@@ -140,7 +155,7 @@ if labels < pins:
     faults.append(f"{labels} port labels for {pins} pins")
 
 if faults:
-    sys.exit("stream: " + "; ".join(faults))
+    fail("stream: " + "; ".join(faults))
 
 result.write(gds_file)
 print(f"stream: wrote {gds_file}")

@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Repair of the last misses on the routed layout
+# ----------------------------------------------------------------------------
+source flow/scripts/common.tcl
+load_design $build/6_route.odb
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+set rules [dict create ss_100C_1v60 $::env(RCX_SLOW) ff_n40C_1v95 $::env(RCX_FAST)]
+
+proc extract {tag} {
+    foreach corner $::corners {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file [dict get $::rules $corner]
+        write_spef $::build/6_eco_${tag}_$corner.spef
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $::build/6_eco_${tag}_$corner.spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Misses
+# ----------------------------------------------------------------------------
+# Setup and hold in the functional mode, hold of the shift paths in shift
+# mode, and slew and capacitance, each against the same margins as sign-off
+proc count_electrical {} {
+    unset_case_analysis [all_inputs]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+proc misses {label} {
+    set found [dict create]
+    unset_case_analysis [all_inputs]
+    read_constraints $::env(SDC_FUNC)
+    dict set found setup      [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    dict set found hold       [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    dict set found electrical [count_electrical]
+    read_sdc $::env(SDC_SHIFT)
+    dict set found shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    unset_case_analysis [all_inputs]
+    read_constraints $::env(SDC_FUNC)
+    puts [format "eco: %-6s setup %+.3f ns, hold %+.3f ns, shift hold %+.3f ns, %d slew or load misses" \
+        $label [dict get $found setup] [dict get $found hold] [dict get $found shift_hold] \
+        [dict get $found electrical]]
+    return $found
+}
+
+proc clean {found} {
+    expr {[dict get $found setup] >= 0 && [dict get $found hold] >= 0 &&
+          [dict get $found shift_hold] >= 0 && [dict get $found electrical] == 0}
+}
+
+extract before
+set before [misses before]
+set rounds 0
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+# Only new and resized cells move: the rest are locked while the rows are
+# legalized. Each net whose pins were added, resized or moved loses its
+# wires and is routed again from the incremental global routes.
+set found $before
+while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
+    incr rounds
+    set block [ord::get_db_block]
+    set was [dict create]
+    foreach inst [$block getInsts] {
+        dict set was [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+
+    unset_case_analysis [all_inputs]
+    repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN)
+    read_constraints $::env(SDC_FUNC)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    unset_case_analysis [all_inputs]
+    read_sdc $::env(SDC_SHIFT)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    unset_case_analysis [all_inputs]
+    read_constraints $::env(SDC_FUNC)
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $was $name] && [lindex [dict get $was $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $was $name] && [dict get $was $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr touched
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_$rounds.rpt
+    puts "eco: round $rounds rerouting $touched nets"
+
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+
+    extract round$rounds
+    set found [misses "round $rounds"]
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_placement -verbose
+check_supplies
+set faults {}
+if {![design_is_routed]} {
+    lappend faults "nets are left unrouted"
+}
+if {$rounds} {
+    set channel [open $reports/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    if {$markers} {
+        lappend faults "$markers routing rule markers"
+    }
+}
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+if {$antennas} {
+    lappend faults "$antennas nets break the antenna rules"
+}
+
+set channel [open $reports/eco.txt w]
+puts $channel [format "%-12s %10s %10s %12s %12s" state "setup" "hold" "shift hold" "slew/load"]
+foreach {label values} [list "routed" $before "after eco" $found] {
+    puts $channel [format "%-12s %+7.3f ns %+7.3f ns %+9.3f ns %12d" $label \
+        [dict get $values setup] [dict get $values hold] [dict get $values shift_hold] \
+        [dict get $values electrical]]
+}
+puts $channel "\nrounds $rounds, extracted parasitics at [join $::corners {, }]"
+close $channel
+
+foreach file [glob -nocomplain $build/6_eco_*.spef] {
+    file delete $file
+}
+if {[llength $faults]} {
+    write_db $build/6_eco.failed.odb
+    error "eco: [join $faults {, }]"
+}
+write_db $build/6_eco.odb
