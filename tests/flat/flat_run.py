@@ -9,7 +9,17 @@
 #   FAIL flat func ff_n40C_1v95: hold in_hold skew failed. setup wns 3.347 ns,
 #   tns 0.000 ns, 0 failing endpoints; hold wns -1.277 ns, tns -1941.702 ns,
 #   2207 failing endpoints; skew 1.340 ns worst of 906 paths (limit 0.5), ...
+#
+# The budget check was seen to fail on the development databases with the
+# partition's edge outputs budgeted at 4.0 ns instead of 5.5 ns. Every edge
+# group, met with 1.244 ns to spare without the case, went over budget in
+# all four placements, and the over-budget count rose from 27 to 235:
+#   tests/flat/flat_run.py --mode func --corner ss_100C_1v60 --budget-case tests/cases/flat_tight_edge_budget.sdc
+#   FAIL  budgets  worst margin -2.410 ns at u_channel_3/scan_out[3] (max), 1392 port sides in 4 placements,
+#   235 over budget, 32 constant, 16 unbounded
+#   edge_fine  output  max  mean  4.000  -0.224  -0.226  -0.175  -0.256  4.256  -0.256  over
 import argparse
+import csv
 import os
 import shutil
 import subprocess
@@ -23,7 +33,7 @@ MODES   = ["func", "shift"]
 CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 SRAM    = "sky130_sram_2kbyte_1rw1r_32x512_8"
 ITEMS   = ["inputs", "netlist", "parasitics", "constraints", "setup", "hold",
-           "in_setup", "in_hold", "out_setup", "out_hold", "skew"]
+           "in_setup", "in_hold", "out_setup", "out_hold", "skew", "budgets"]
 
 
 # ----------------------------------------------------------------------------
@@ -41,6 +51,7 @@ def inputs(mode, corner):
         "FLAT_CHANNEL_NETLIST": [os.path.join(build, "tg_channel", "7_final.v")],
         "FLAT_CHANNEL_SPEF":    [os.path.join(build, "tg_channel", f"7_final_{corner}.spef")],
         "FLAT_SDC":             [os.path.join(ROOT, "flow", f"sika_tg.{mode}.sdc")],
+        "FLAT_CHANNEL_SDC":     [os.path.join(ROOT, "flow", f"tg_channel.{mode}.sdc")],
     }
 
 
@@ -57,7 +68,7 @@ def read_summary(path):
     return items, verdict
 
 
-def session(mode, corner, out, case, timeout):
+def session(mode, corner, out, case, budget_case, timeout):
     folder = os.path.join(out, f"{mode}_{corner}")
     name = f"{mode} {corner}"
     if os.path.isdir(folder):
@@ -66,8 +77,9 @@ def session(mode, corner, out, case, timeout):
 
     files = inputs(mode, corner)
     missing = [path for paths in files.values() for path in paths if not os.path.isfile(path)]
-    if case and not os.path.isfile(case):
-        missing.append(case)
+    for extra in (case, budget_case):
+        if extra and not os.path.isfile(extra):
+            missing.append(extra)
     if missing:
         return False, f"FAIL flat {name}: {len(missing)} inputs missing, first {missing[0]}"
 
@@ -75,6 +87,8 @@ def session(mode, corner, out, case, timeout):
                        **{key: " ".join(paths) for key, paths in files.items()})
     if case:
         environment["FLAT_CASE"] = os.path.abspath(case)
+    if budget_case:
+        environment["FLAT_BUDGET_CASE"] = os.path.abspath(budget_case)
     log = os.path.join(folder, "session.log")
     start = time.time()
     try:
@@ -97,10 +111,105 @@ def session(mode, corner, out, case, timeout):
     if verdict not in ("PASS", "FAIL") or (verdict == "PASS") != (not failed) or (result.returncode == 0) != (not failed):
         return False, f"FAIL flat {name}: session ended with code {result.returncode} and verdict {verdict}, see {log}"
 
-    figures = "; ".join(f"{item} {items[item][1]}" for item in ("setup", "hold", "skew"))
+    figures = "; ".join(f"{item} {items[item][1]}" for item in ("setup", "hold", "skew", "budgets"))
     if failed:
         return False, f"FAIL flat {name}: {' '.join(failed)} failed. {figures}"
     return True, f"PASS flat {name}: {figures} ({seconds:.0f} s)"
+
+
+# ----------------------------------------------------------------------------
+# Summary over sessions
+# ----------------------------------------------------------------------------
+def table(header, rows):
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    lines = []
+    for row in [header, ["-" * width for width in widths]] + rows:
+        cells = []
+        for cell, width in zip(row, widths):
+            cell = str(cell)
+            numeric = cell == "-" or cell.lstrip("-").replace(".", "", 1).isdigit()
+            cells.append(cell.rjust(width) if numeric else cell.ljust(width))
+        lines.append("  " + "  ".join(cells).rstrip())
+    return lines + [""]
+
+
+def title(text):
+    return [text, "=" * len(text), ""]
+
+
+def worst(rows):
+    timed = [row for row in rows if row["status"] in ("met", "over")]
+    return min(timed, key=lambda row: float(row["margin_ns"])) if timed else None
+
+
+def status(rows):
+    found = {row["status"] for row in rows}
+    for name in ("over", "untimed", "undriven", "met"):
+        if name in found:
+            return name
+    return "/".join(sorted(found))
+
+
+def write_handoff(out, runs, results):
+    os.makedirs(out, exist_ok=True)
+    lines = ["Flat timing hand-off summary: sika_tg",
+             "Generated by tests/flat/flat_run.py from the budgets.csv of each session.",
+             "Times in ns. Each session's own handoff.txt holds its paths, latencies and skew.",
+             ""]
+    lines += title("1 Sessions")
+    lines += ["  " + line for _, line in results] + [""]
+
+    rows = []
+    absent = []
+    for mode, corner in runs:
+        path = os.path.join(out, f"{mode}_{corner}", "budgets.csv")
+        if os.path.isfile(path):
+            with open(path) as handle:
+                rows += list(csv.DictReader(handle))
+        else:
+            absent.append(f"{mode} {corner}")
+
+    lines += title("2 Partition port budgets")
+    if absent:
+        lines += [f"No budget figures from {', '.join(absent)}.", ""]
+    instances = sorted({row["instance"] for row in rows})
+    for mode in sorted({row["mode"] for row in rows}, key=MODES.index):
+        members = [row for row in rows if row["mode"] == mode]
+        corners = sorted({row["corner"] for row in members})
+        lines += [f"Worst margin of each port group in {mode} mode, over {' and '.join(corners)}:", ""]
+        groups = []
+        for row in members:
+            key = (row["group"], row["direction"], row["side"])
+            if key not in groups:
+                groups.append(key)
+        groups.sort(key=lambda key: key[1] != "input")
+        body = []
+        for group, direction, side in groups:
+            selected = [row for row in members if (row["group"], row["direction"], row["side"]) == (group, direction, side)]
+            cells = [group, direction, side, selected[0]["budget_ns"]]
+            for instance in instances:
+                found = worst([row for row in selected if row["instance"] == instance])
+                cells.append(found["margin_ns"] if found else "-")
+            found = worst(selected)
+            cells += [found["margin_ns"] if found else "-",
+                      f"{found['instance']} {found['corner']}" if found else "-", status(selected)]
+            body.append(cells)
+        lines += table(["group", "direction", "side", "budget"] + instances + ["worst margin", "at", "status"], body)
+
+    lines += title("3 Worst margin by placement")
+    lines += ["Worst margin of each placement over every mode and corner:", ""]
+    body = []
+    for instance in instances:
+        cells = [instance]
+        for side in ("max", "min"):
+            found = worst([row for row in rows if row["instance"] == instance and row["side"] == side])
+            cells += [found["margin_ns"], f"{found['port']} {found['mode']} {found['corner']}"] if found else ["-", "-"]
+        cells.append(sum(1 for row in rows if row["instance"] == instance and row["status"] == "over"))
+        body.append(cells)
+    lines += table(["instance", "max margin", "at", "min margin", "at", "over budget"], body)
+
+    with open(os.path.join(out, "handoff.txt"), "w") as handle:
+        handle.write("\n".join(lines))
 
 
 # ----------------------------------------------------------------------------
@@ -111,6 +220,7 @@ def main():
     parser.add_argument("--mode", action="append", choices=MODES, help="mode, both by default")
     parser.add_argument("--corner", action="append", choices=CORNERS, help="corner, both by default")
     parser.add_argument("--case", help="Tcl file read after the constraints, to show the check failing")
+    parser.add_argument("--budget-case", help="SDC lines read after the partition SDC, to show the budget check failing")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "own", "flat"), help="result folder")
     parser.add_argument("--jobs", type=int, default=4, help="sessions run at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session may take")
@@ -125,9 +235,10 @@ def main():
 
     runs = [(mode, corner) for mode in args.mode or MODES for corner in args.corner or CORNERS]
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        results = list(pool.map(lambda run: session(*run, args.out, args.case, args.timeout), runs))
+        results = list(pool.map(lambda run: session(*run, args.out, args.case, args.budget_case, args.timeout), runs))
     for _, line in results:
         print(line)
+    write_handoff(args.out, runs, results)
 
     failed = sum(1 for passed, _ in results if not passed)
     if failed:

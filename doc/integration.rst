@@ -1,0 +1,420 @@
+=========================================
+Sika-TG integration: placement and hookup
+=========================================
+
+1 Design
+========
+
+Sika-TG is delivered to the chip as one hard block, ``sika_tg``, in
+sky130hd. It contains four profile SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8)
+and four instances of the hardened channel partition ``tg_channel``, and it
+is supplied by one pair of nets, VPWR and VGND. The chip places the block,
+joins its met5 supply pins to the chip grid and connects its ports as
+described here. Behaviour, ports and registers are defined in the Sika-TG
+specification and the Sika-TG interface document.
+
+The die of 1741 x 2826 um is frozen. Both levels were taken to GDS once in
+the first full pass (runs 9 to 14 of the Sika-TG run table) on an earlier
+die of 1690 x 2700 um. The partition has since been routed and signed off
+on the frozen outline (run 13), and the top has not yet been rebuilt on
+it. Each figure below names the run that produced it. A cell that reads
+"closing run" is filled by the top-level run on the frozen die.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+Edges are named for the block in R0, north up. The partitions are stacked
+along the east edge in R0, channel 0 at the south, and the SRAMs stand in
+one column near the west edge (Sika-TG specification, section 11). The
+outline figures are given in the following table.
+
+===========================  ======================  ======================
+Item                         First pass (run 14)     Frozen die
+===========================  ======================  ======================
+Die                          1690 x 2700 um          1741 x 2826 um
+Partition outline            722.66 x 652.80 um      780.16 x 685.44 um
+                                                     (run 13)
+Channels between partitions  three of 21.76 um       closing run
+Core inset                   5.06 um at the sides,   5.06 um at the sides,
+                             5.44 um at top and      5.44 um at top and
+                             bottom                  bottom
+===========================  ======================  ======================
+
+No standard cell is placed inside the core inset. The inset follows from
+the 5.0 um core margin rounded up to the site and row grid, so it does not
+change with the die.
+
+2.2 Pin sides and layers
+------------------------
+
+Signal pins lie on the die edge on met2 and met3, and supply pins on met5.
+The sides, layers and placement rules are listed in the following table.
+
+============================================  ==========  =====  ==========  ========================================
+Ports                                         Edge        Layer  Pin (um)    Placement
+============================================  ==========  =====  ==========  ========================================
+clk                                           west        met3   1.0 x 0.3   centre of the central band, at the
+                                                                             height of the channel between
+                                                                             partitions 1 and 2
+pclk, rst_n, presetn, vec_*, apb_*, scan_*    west        met3   0.8 x 0.3   spread by the pin placer over the
+                                                                             680 um central band
+edge_fire, edge_fine, edge_type               east        met3   1.0 x 0.3   straight east of the partition pin
+                                                                             that drives each port
+fail_in                                       south       met2   0.28 x 1.0  ascending bit order from west to east,
+                                                                             centred on the column between the
+                                                                             SRAMs and the partitions
+fail_out                                      north       met2   0.28 x 1.0  as fail_in, each bit at the x of its
+                                                                             fail_in bit
+VPWR, VGND                                    west, east  met5   4.0 x 4.8   both ends of each met5 strap
+============================================  ==========  =====  ==========  ========================================
+
+The first dimension of a pin is its depth from the die edge. The pin
+positions move with the partitions and the central band, so those of the
+first pass hold only for its die. They are given in the following table,
+read from the final layout of run 14.
+
+======================================  ========================================  ============
+Ports                                   Run 14, die 1690 x 2700 um                Frozen die
+======================================  ========================================  ============
+West pins except clk                    y = 1013.4 to 1692.3 um                   closing run
+clk                                     y = 1352.9 um                             closing run
+edge_*                                  y = 25.4 to 2678.3 um                     closing run
+fail_in, fail_out                       x = 731.5 to 908.4 um, pitch 1.84 um      closing run
+VGND, VPWR straps                       lower edges of the first pair at          closing run
+                                        y = 48.0 and 54.5 um, pitch 49.9 um
+======================================  ========================================  ============
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. Each
+signal that crosses between them passes the request and acknowledge
+handshake of the Sika-TG specification (section 8), so the chip needs no
+phase relation between clk and pclk. The clocks are listed in the
+following table with the mean clock arrival at the top's registers,
+measured from the clock pin, as signed off in run 14. These arrivals are estimates
+(section 9).
+
+=====  =====================  ======  ===================================  ============
+Clock  Period, func           Shift   Mean arrival ss / tt / ff (run 14)   Frozen die
+=====  =====================  ======  ===================================  ============
+clk    12.0 ns (83.3 MHz)     50 ns   5.00 / 2.75 / 1.82 ns                closing run
+pclk   20.0 ns (50 MHz)       50 ns   1.45 / 0.80 / 0.54 ns                closing run
+=====  =====================  ======  ===================================  ============
+
+The port budgets of section 4 count from these arrivals, not from the clock
+pins. In run 14 the registers on port paths lay within 0.17 ns (clk) and
+0.06 ns (pclk) of the mean at ss. The top's tree is matched to the
+partitions' insertion delay, which their timing views carry.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
+asserted asynchronously and released through a two-flop synchronizer on
+its own clock, so a domain leaves reset at the second rising edge of its
+clock with its reset pin high. The partitions leave reset one clk edge
+after the top. The effect of each reset alone is given in the following
+table (Sika-TG specification, section 3.2).
+
+==============  ===========================================================
+Reset           Effect
+==============  ===========================================================
+rst_n alone     The vector queue, issue logic, accumulator, profile state,
+                status bits, control registers and reorder buffers are
+                cleared, and the counters restart. The time sets, the
+                period table and the profile SRAMs keep their contents.
+                vec_ready is low. APB accesses to clk-domain registers end
+                with PSLVERR and no effect. The pclk domain runs on.
+presetn alone   The APB slave and its side of the handshake are cleared,
+                and an access in progress is abandoned without effect on
+                either side. apb_pready is low until the domain leaves
+                reset. The clk domain runs on, vectors and edges included.
+==============  ===========================================================
+
+The time sets, the period table and the profile SRAMs have no reset and
+must be written after power-up. The first accesses after each reset ends
+behave as shown in the following table, which follows the RTL of the
+vector queue, the APB slave and the handshake (see also Sika-TG
+interface, section 6).
+
+==============  =======================  ==================================================
+Reset ended     Interface                First access
+==============  =======================  ==================================================
+rst_n           vector                   vec_ready rises after the first clk edge out of
+                                         reset. A vector offered in the clock in which the
+                                         reset ends is accepted at that edge.
+rst_n           APB, clk-domain address  The pclk side sees the clk domain's reset state
+                                         through a two-flop synchronizer. While
+                                         APB_STATUS[0] reads 1, an access ends with
+                                         PSLVERR and no effect. Once it reads 0, an access
+                                         is held in wait states until the clk side is
+                                         ready, about eight clk periods after its reset
+                                         ends plus two pclk periods, and then completes.
+presetn         APB, clk-domain address  The access is held in wait states for up to two
+                                         pclk periods while the clk side's ready level passes
+                                         the synchronizer, and then completes.
+either          APB_STATUS               Answered in the pclk domain without wait states.
+==============  =======================  ==================================================
+
+In ``scan_mode`` the synchronizers and the partitions' reset stage are
+bypassed, and ``rst_n`` and ``presetn`` act directly.
+
+4 Port budgets
+==============
+
+The budgets are those of the Sika-TG specification (section 13.1) as the
+functional and shift-mode constraints set them. Every input, the clocks
+and resets included, is taken as driven by ``sky130_fd_sc_hd__buf_4``, and
+each output is loaded with 10 fF. Minimum delays are 0 ns, and the whole
+block is held to a 0.5 ns maximum transition. Clock uncertainty is 0.36 ns
+for setup and 0.05 ns for hold, with 5% early and late derates on cells
+and nets. The functional budgets are given in the following table.
+
+========================================================  =====  ===========  ============
+Ports                                                     Clock  Input delay  Output delay
+========================================================  =====  ===========  ============
+vec_valid, vec_data                                       clk    5.4 ns       -
+vec_ready                                                 clk    -            5.4 ns
+edge_fire, edge_fine, edge_type                           clk    -            4.2 ns
+fail_in                                                   clk    6.6 ns       -
+fail_out                                                  clk    -            4.8 ns
+apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata  pclk   9.0 ns       -
+apb_prdata, apb_pready, apb_pslverr                       pclk   -            9.0 ns
+========================================================  =====  ===========  ============
+
+The remaining ports carry no clocked budget in the functional mode. Their
+constraints are given in the following table.
+
+===================  ========================================================
+Ports                Functional mode
+===================  ========================================================
+rst_n                maximum delay 12.0 ns, clock latency ignored, no hold
+                     check
+presetn              maximum delay 20.0 ns, clock latency ignored, no hold
+                     check
+scan_en, scan_mode   held at 0
+scan_in              held at 0
+scan_out             maximum delay 12.0 ns
+===================  ========================================================
+
+In the shift mode both clocks run at 50 ns, ``scan_en``, ``scan_mode``,
+``rst_n`` and ``presetn`` are held at 1, and the budgets of the following
+table apply.
+
+========================================================  =====  ===========  =====================
+Ports                                                     Clock  Input delay  Output delay
+========================================================  =====  ===========  =====================
+scan_in[18:0], scan_out[18:0]                             clk    20 ns        20 ns
+scan_in[19], scan_out[19]                                 pclk   20 ns        20 ns
+vec_valid, vec_data, fail_in                              clk    20 ns        -
+apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata  pclk   20 ns        -
+vec_ready, edge_*, fail_out                               -      -            maximum delay 50 ns
+apb_prdata, apb_pready, apb_pslverr                       -      -            maximum delay 50 ns
+========================================================  =====  ===========  =====================
+
+5 Power
+=======
+
+5.1 Supply pins
+---------------
+
+The block is fed only at the die edge, where the chip grid joins it
+(Sika-TG specification, section 12). The met5 straps run east to west
+across the whole die in VGND and VPWR pairs, and each strap carries a pin
+at both of its ends. The grid is described in the following table.
+
+=========  ===========  =====================  =============================
+Layer      Direction    Width and spacing      Pitch
+=========  ===========  =====================  =============================
+met5       horizontal   4.8 um, 1.7 um         about 50 um (49.9 um, run 14)
+met4       vertical     1.6 um, 1.7 um         about 55.2 um (55.33 um,
+                                               run 14)
+met1       horizontal   0.48 um rails          row pitch
+=========  ===========  =====================  =============================
+
+The met5 pitch is stretched so that one pair lies over each SRAM read band.
+The met5 straps drop onto the partitions' met4 straps and onto the SRAMs'
+met4 supply ring. The IR-drop figures of section 5.2 take each met5 pin
+as an ideal source on both edges, so the drop in the chip grid up to these
+pins is not part of them.
+
+5.2 IR drop and power
+---------------------
+
+The static IR-drop limit of 3% per rail is shared as 1.0% inside a
+partition and 2.0% at the top, and each SRAM counts 4 mW (Sika-TG
+specification, section 12). The measured drop is given in the following
+table.
+
+==============  =====  =========================================  =====================
+Share           Limit  First pass                                 Frozen die
+==============  =====  =========================================  =====================
+Partition       1.0%   VPWR 0.012%, VGND 0.014% (run 9)           VGND 0.016% (run 13)
+Top             2.0%   VPWR 0.056%, VGND 0.071% (run 14),         closing run
+                       estimate
+Both levels     3.0%   VPWR 0.069%, VGND 0.085% (runs 9 and 14,   closing run
+                       make ir-sum), estimate
+==============  =====  =========================================  =====================
+
+The power is given in the following table for the bench's workload run at
+tt_025C_1v80.
+
+======================================  ======================================  ============
+Item                                    First pass                              Frozen die
+======================================  ======================================  ============
+One partition                           11.52 mW (run 9)                        11.37 mW
+                                                                                (run 13)
+One SRAM                                4 mW, assumed                           4 mW, assumed
+Block, partitions and SRAMs included    90.1 mW (run 14), estimate              closing run
+======================================  ======================================  ============
+
+6 Routing layers and keep-outs
+==============================
+
+Each layer from li1 to met5 is used inside the outline, so the chip
+routes no wire across the block. The layers of each level are listed in
+the following table.
+
+==========  ===============  ============  ==============================  ==================
+Level       Signal routing   Clock tree    Power grid                      Pins
+==========  ===============  ============  ==============================  ==================
+tg_channel  met1 to met4     met3 to met4  met1 rails, met4 straps         met3 signal,
+                                                                           met4 supply
+sika_tg     met1 to met5     met3 to met5  met1 rails, met4 and met5       met2 and met3
+                                           straps                          signal, met5
+                                                                           supply
+==========  ===============  ============  ==============================  ==================
+
+The partition's LEF blocks li1 to met4 over its whole outline, so the top
+crosses a partition on met5 alone. The SRAMs' LEF blocks met1 to met4.
+The keep-outs inside the block are listed in the following table.
+
+====================================  =============  ============================================
+Keep-out                              Size           Purpose
+====================================  =============  ============================================
+Halo around each SRAM and partition   10 um          no rows, so the channels between partitions
+                                                     stay free for routing
+Strip west of the SRAM column         soft           keeps the global placer off the SRAMs'
+                                      blockage       port-0 wiring, while buffers can still be
+                                                     legalized into it
+====================================  =============  ============================================
+
+7 Test
+======
+
+Both levels have full scan. Each clock gate is a
+``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on its test enable, chains
+are kept by clock domain so no lockup latch is needed, and no chain ends on
+a synchronizer's first stage (Sika-TG specification, section 10). The
+modes are listed in the following table.
+
+=====  =======  =========  ===============  ==================================
+Mode   scan_en  scan_mode  rst_n, presetn   Clocks
+=====  =======  =========  ===============  ==================================
+func   0        0          functional       clk 12.0 ns, pclk 20.0 ns
+shift  1        1          held at 1        clk and pclk 50 ns (20 MHz)
+=====  =======  =========  ===============  ==================================
+
+Only these two modes are constrained. Capture with ``scan_en`` low and
+``scan_mode`` high has no constraint set. The chains are listed in the
+following table with their lengths from the placement stage.
+
+==========================  ======  ==============================  ==================  ======
+Chain (scan_in, scan_out)   Clock   Registers                       Flops per chain     Run
+==========================  ======  ==============================  ==================  ======
+[4c+3:4c]                   clk     the four chains of partition c  892, 893, 892, 893  13
+[18:16]                     clk     the top's clk registers         761, 761, 762       14
+[19]                        pclk    the top's pclk registers        93                  14
+==========================  ======  ==============================  ==================  ======
+
+The block holds 16,657 scan flops, and the longest chain shifts in about
+45 us at 20 MHz. The partitions' chains are wired from the top's scan pins
+straight to the partitions' scan ports. The top's own chains end in a
+``sky130_fd_sc_hd__buf_2`` placed at the last flop.
+
+8 Hand-off views
+================
+
+``make handoff`` writes the views of both levels into build/handoff/. The
+views and the corner of each are listed in the following table.
+
+========  ====================  ============================  ========================================
+View      Levels                Corner                        Source
+========  ====================  ============================  ========================================
+GDS       sika_tg, merged       -                             final layout of the top, merged with the
+                                                              partition's GDS, the SRAMs' GDS and the
+                                                              standard cells' layout
+LEF       sika_tg, tg_channel   -                             final layout of each level, each layer
+                                                              it uses blocked over the whole outline
+Liberty   sika_tg, tg_channel   ss_100C_1v60, tt_025C_1v80,   one session for each corner, from the
+                                ff_n40C_1v95                  final layout, that corner's SPEF and the
+                                                              functional constraints
+Netlist   sika_tg, tg_channel   -                             final netlist, without fill and tap cells
+SPEF      sika_tg, tg_channel   ss_100C_1v60 (maximum RC),    OpenRCX with the kit's rules for that
+                                tt_025C_1v80 (nominal RC),    extraction corner
+                                ff_n40C_1v95 (minimum RC)
+SDC       sika_tg, tg_channel   func, shift                   the constraints of each mode
+========  ====================  ============================  ========================================
+
+The Liberty views of a routed level carry the clock insertion delay of its
+tree with a source latency of zero. Each view is written in a session with
+that corner alone loaded, because a session with several corners gives
+every view the slow clock-to-output. The SDCs set their port delays
+through the procedure ``at_mean_arrival`` of the sign-off command's SDC
+library, which a chip-level timer must load or replace by the arrivals of
+section 3.1.
+
+9 Estimates
+===========
+
+The SRAM has a typical view only (TT, 1.8 V, 25 C), which the flow and
+sign-off use at every corner with a 10% early and late derate on its
+cells. Its address and write-mask pins are held to the block's 0.5 ns
+transition instead of the view's 0.04 ns. The following figures therefore
+rest on that view and are estimates:
+
+- the slack of the top level and of flat timing across both levels
+- the mean clock arrivals and register spreads of section 3.1
+- the Liberty views of ``sika_tg`` at all three corners
+- the block's power and the top's IR drop, in which each SRAM counts 4 mW
+
+The partition contains no SRAM, so its timing, power and IR-drop figures
+are not estimates.
+
+10 Open items
+=============
+
+The items still open are those of the sign-off pending list, given in the
+following table. The list will be refreshed at release, and the figures
+come from the first pass on the earlier die.
+
+==================  ==================================================================  ============
+Item                State                                                               Run
+==================  ==================================================================  ============
+Setup, top          -0.335 ns at ss from u_sequencer.captured_even_set_reg to           14
+                    u_sequencer.diff[20] (6 of 5409 endpoints, 1.105 ns in all)
+Hold, top           -0.704 ns at ss, -0.495 ns at tt and -0.329 ns at ff into           14
+                    u_dist_3 (13 endpoints at most). The macro branch of the top's
+                    clock tree arrives about 0.9 ns later on the routed wires than
+                    the tree builder planned.
+Clock slew, top     1174.7 ps at u_dist_3/cyc_pins[17]_reg/CLK (12 of 2377 clock        14
+                    pins over 150 ps), on the same late branch
+Electrical, top     2233 pins over the 0.5 ns slew limit at ss (worst 1.954 ns at       14
+                    fail_middle[0]_reg/SCD) and 3 over capacitance, because the route
+                    stage repairs no slew at the top. 17 scan_in ports have no port
+                    buffer.
+Flat timing         setup -0.335 ns and hold -0.698 ns at ss inside the top, and a      14, make
+                    flat skew of 1.045 ns at ss (u_dist_3 after u_channel_3) against    flat-timing
+                    the 0.5 ns target. Every boundary path meets setup and hold.
+==================  ==================================================================  ============
+
+Until the electrical item is closed, the unbuffered scan inputs load the
+chip's drivers directly in the shift mode (415.9 fF on scan_in[15] at ss,
+run 14).
