@@ -126,8 +126,9 @@ Bit    Name        Acc   Meaning
 5      IDLE        ro    queue empty, no cycle in the pipeline, no edge pending
 =====  ==========  ====  =======================================================
 
-Reset values are zero, except PROF_LEN, which is zero (N = 2), and the
-period entries, time sets and profile points, which have none.
+Every register resets to zero, except STATUS.IDLE, which reads 1 once the
+clk domain is out of reset. PROF_LEN at zero gives N = 2. The period
+entries, time sets and profile points have no reset.
 
 5 Partition configuration addresses
 ===================================
@@ -148,41 +149,94 @@ Address a       Contents                                 Acc   Notes
 6 Requests that meet
 ====================
 
+An APB access to a clk-domain target is taken by the clk side at one
+rising ``clk`` edge, its landing edge. The crossing places that edge a few
+clocks after the access phase starts, and no port shows which edge it is.
+Outcomes that depend on the exact edge are therefore given against the
+landing edge.
+
 The outcome wherever two requests meet on one address or resource is
 listed in the following table.
 
-===============================================  ===================================================
-Requests                                         Outcome
-===============================================  ===================================================
-APB write to a time set while a cycle reads it   The fraction and its new order are applied between
-                                                 two cycles of the pin. Each cycle uses the time set
-                                                 entirely from before or from after the write, and
-                                                 which cycle sees it first is free.
-APB write to a period entry while a vector       A cycle reads the entry at one edge and takes it
-reads it                                         whole, old or new. The order is free.
-Profile write during a pending swap              PSLVERR, no effect. Reads complete normally.
-SRAM read and write at one address               Cannot occur. Port 1 reads only the active set,
-                                                 except the new set's point 0 during the last
-                                                 segment of a swap, while profile writes are refused.
-Vector offered in the clock that reset ends      Not accepted. vec_ready rises after the first edge
-                                                 out of reset, and the vector is accepted then.
-Two edges of one pin in one clock                The edge with the smaller time fires and the other
-                                                 is dropped with COLL, or with LATE when it is also
-                                                 too late to fire (the late test comes first). At
-                                                 equal times the edge of the later cycle fires, and
-                                                 within one cycle the lower type code.
-APB access to the clk domain while it is reset   PSLVERR, no effect.
-Two status events and a clearing write in one    The event wins: the bit stays set.
-clock
-TBASE write while edges are pending              Edges held in the reorder buffers are dropped. A cycle
-                                                 still in the pipeline keeps its old times. Each of
-                                                 its edges whose clock lies less than 2^21 clocks
-                                                 ahead of the new counter waits in the buffer and
-                                                 fires then, and every other is dropped with LATE.
-                                                 A cycle in the same clock as the load is dropped.
-CTRL write and a vector in the factor pipeline   The write applies to vectors issued from 6 clocks
-                                                 after it lands. For earlier ones the order is free.
-===============================================  ===================================================
+==============================================  ========================================================
+Requests                                        Outcome
+==============================================  ========================================================
+Time-set write while a cycle reads the set      The fraction and its new order are applied together at
+                                                the first edge, three or more after the landing edge, at
+                                                which the partition selects none of slots 0 to 2 of a
+                                                cycle. Each cycle uses the time set entirely from before
+                                                or entirely from after the write.
+Period-entry write while a cycle reads it       A cycle takes its entry whole at the edge after its
+                                                issue edge (Sika-TG specification, section 4.5). A write
+                                                that lands before that edge is seen, and one that lands
+                                                at it or later is not. Once one cycle has the new value,
+                                                every later cycle has it.
+Profile access to a point the sequencer reads   Port 1 of the SRAMs reads only the active set, except
+                                                the shadow's point 0 in the last segment of a committed
+                                                swap. Profile writes are refused while a swap is
+                                                pending, so a read and a write never meet on one
+                                                address. An APB read of that point in that segment
+                                                completes and returns the stored point. A profile read
+                                                takes the set that is the shadow in the clock before its
+                                                landing edge, so one that lands at the wrap edge of a
+                                                swap returns the point of the set that becomes active
+                                                there.
+Profile or PROF_LEN write during a swap         PSLVERR and no effect while the swap is pending. Reads
+                                                complete normally.
+Swap request and the wrap                       A request that is pending before the entry edge, at
+                                                which the phase evaluated LOOK_AHEAD clocks ahead enters
+                                                the last segment, takes effect at the wrap that ends
+                                                that segment. One that lands at the entry edge or later
+                                                waits for the following wrap. A request that lands while
+                                                one is pending, up to the edge before its wrap, joins it
+                                                and gives no second swap. One that lands at the wrap
+                                                edge is a new request. A write that clears PROFILE_EN at
+                                                the wrap edge of a committed swap gives one swap.
+Status read as a sticky bit is set              A read returns every bit as it stood before the edge at
+                                                which the read is sampled, which is the landing edge for
+                                                STATUS and the second edge after it for a partition
+                                                status word. A bit set at that edge is returned by the
+                                                next read. Reads never clear a bit.
+Clearing write as a sticky bit is set           The clear acts at the edge at which a read would be
+                                                sampled. An event at that edge wins, and the bit stays
+                                                set.
+Vector offered in the clock that reset ends     Not accepted. vec_ready rises after the first edge out
+                                                of reset, and the vector is accepted at the next edge.
+Two edges of one pin in one clock               The edge with the smaller time fires and the other is
+                                                dropped with COLL, or with LATE when it is also too late
+                                                to fire (the late test comes first). At equal times the
+                                                edge of the later cycle fires, and within one cycle the
+                                                lower type code.
+APB access while the clk domain is reset        PSLVERR, no effect.
+APB write in flight when rst_n asserts          It ends with PSLVERR unless the pclk side has already
+                                                seen its acknowledge. A write to a period entry, time
+                                                set or profile point may have taken effect even when it
+                                                ends with PSLVERR, because that storage has no reset.
+                                                Registers with a reset return to their reset values.
+APB access just after rst_n rises               An access that the APB slave forwards while
+                                                APB_STATUS[0] still reads 1, up to two pclk cycles after
+                                                the clk domain leaves reset, ends with PSLVERR and no
+                                                effect. A later one waits until the clk side is ready
+                                                and completes normally. The clk side takes no access in
+                                                the first eight clocks after the clk domain leaves
+                                                reset, so none meets the release of the partitions one
+                                                clock later.
+APB access just after presetn rises             An access that starts in the cycle in which presetn
+                                                rises, or later, is held with wait states until the
+                                                slave leaves reset and sees the clk side ready, and then
+                                                completes normally.
+TBASE write while edges are pending             Edges held in the reorder buffers are dropped. A cycle
+                                                still in the pipeline keeps its old times. Each of its
+                                                edges whose clock lies less than 2^21 clocks ahead of
+                                                the new counter waits in the buffer and fires then, and
+                                                every other is dropped with LATE. A cycle in the same
+                                                clock as the load is dropped.
+CTRL write and a vector in the factor pipeline  The write applies to vectors issued from 6 clocks after
+                                                it lands. For earlier ones the order is free. A vector
+                                                accepted at the landing edge of the write that sets
+                                                PROFILE_EN does not start the phase, and the next
+                                                accepted vector does.
+==============================================  ========================================================
 
 7 Programming rules
 ===================

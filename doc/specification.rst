@@ -645,3 +645,133 @@ Level         Estimate    Synthesized cells    Placed cell area
 tg_channel    18,000      25,267               238,235 um2
 sika_tg own   10,000      8,560                178,781 um2
 ============  ==========  ===================  ===================
+
+15 Verification
+===============
+
+15.1 Testbench
+--------------
+
+The self-checking testbench drives the top level from case files that the
+case generator writes from the clock-exact reference model. It compares
+the edge outputs, ``vec_ready``, ``fail_out`` and every APB response with
+the model in every clock. The partitions are checked in place, so the same
+bench serves both levels.
+
+An APB access lands at a ``clk`` edge that the model cannot place exactly,
+because of the crossing. The generator keeps an expected result only when
+it holds for every landing from 2 to 25 clocks after the planned start and
+12 to 40 clocks per access. Where a write meets running cycles, as a
+time-set or period-entry write does, the testbench accepts the edges of
+the old setting up to some cycle and of the new one from there on, within
+the range of cycles that the landings give.
+
+The bench runs are listed in the following table. Two further cases,
+scan_synced and either_bad, are wrong on purpose, and the testbench must
+fail them.
+
+==========  ================================================================
+Run         Content
+==========  ================================================================
+workload    1008 vectors of 4.0-clock cycles on every pin, by signature, and
+            the vector rate
+latency     idle-start latency of every slot and type order
+timebase    counter load before the wrap, a long idle, and a TBASE load
+            inside a stream
+reorder     collision, tie, late, overflow, underrun and clamp rules, and
+            full buffers whose head fires
+profile     interpolation, swaps at the wrap, inside the last segment and
+            while disabled or armed, shadow access during a committed swap,
+            a zero rate, and TBASE under a running profile
+longper     a long first period under a running profile
+tsetwr      time-set and period-entry writes during traffic
+slots       slot order with ties, a late slot 3, and time sets at or above
+            TIME_SETS
+apb         register map, read-back, PSLVERR, refused profile writes, and
+            sticky bits read as they are set
+resets      each reset alone, accesses in flight at it, during it and just
+            after it, and one-clock rst_n pulses
+random      a seeded stream under a running profile, and periods that walk
+            the lead across the window
+scan        reset bypass in scan mode
+==========  ================================================================
+
+15.2 Requests that meet
+-----------------------
+
+The outcomes of the interface document (Sika-TG interface, section 6) are
+checked by the runs in the following table. The landing edge is not
+visible at the ports, so an outcome that turns on one exact edge can only
+be approached. The period-entry and sticky-bit trials step the request one
+clock at a time across the meeting edge, and a probe on the landing edge,
+outside the bench, showed one trial of each landing on it in the tsetwr
+and apb runs on the RTL.
+
+==============================================  ==============  ============================================================
+Requests                                        Run             Check
+==============================================  ==============  ============================================================
+Time-set write while a cycle reads the set      tsetwr          Edges old up to a cycle and new from it, in 4-clock streams
+                                                                and at 8 and 9.5 clocks.
+Period-entry write while a cycle reads it       tsetwr          Edges old up to a cycle and new from it, in eight trials
+                                                                that step the write across the edge that reads the entry.
+Profile access to a point the sequencer reads   profile         A read of the shadow's point 0 and a refused write to it in
+                                                                the last segment of a committed swap.
+Profile or PROF_LEN write during a swap         profile, apb    PSLVERR and unchanged contents.
+Swap request and the wrap                       profile         Requests before the entry edge, inside the last segment, and
+                                                                joined to a committed swap. The entry and wrap edges
+                                                                themselves are not reached.
+Status read as a sticky bit is set              apb             RANGE and TSET events in eight trials that step across the
+                                                                edge at which the read is sampled, and the next read finds
+                                                                the bit set.
+Clearing write as a sticky bit is set           -               Not reached at the exact edge.
+Vector offered in the clock that reset ends     resets          Acceptance once vec_ready rises.
+Two edges of one pin in one clock               reorder, slots  Collision, late and tie rules.
+APB access while the clk domain is reset        resets, scan    PSLVERR and no effect.
+APB write in flight when rst_n asserts          resets          Six trials step rst_n across a period-entry write. The RTL
+                                                                run gives PSLVERR and no effect before the write lands,
+                                                                PSLVERR with the new value between its landing and its
+                                                                acknowledge, and completion after both.
+APB access just after rst_n rises               resets          A write in the first pclk cycle, refused in the RTL run, and
+                                                                one two clocks later, completed, each read back, and a write
+                                                                right after APB_STATUS falls.
+APB access just after presetn rises             resets          presetn at 40 points of a write and its handshake with a
+                                                                read as the next access, and at six points with a write.
+TBASE write while edges are pending             timebase        The cycles after the load keep their places. Edges near the
+                                                                load are not compared.
+CTRL write and a vector in the factor pipeline  profile         Writes outside the six-clock window. The arming edge itself
+                                                                is not reached.
+==============================================  ==============  ============================================================
+
+15.3 Surviving mutants
+----------------------
+
+Signoff's mutant check, run at both levels on the frozen RTL with this
+bench, catches 29 of the 30 mutants drawn over all modules at each level,
+and all 20 drawn in control logic. Neither survivor changes an output at
+the top level's ports, so no test can catch it, and the design is left as
+it is. ``tb/formal/mutant_proofs.py`` proves both arguments below by
+induction, with every other input free.
+
+At the top level, ``u_accumulator.start_offset[6]`` stuck at 0
+(tg_accumulator.v, line 45) survives. The start offset holds the whole
+clocks of the next cycle's base plus one, and only the start time of an
+accumulating cycle uses it. A vector is issued only with a lead of at most
+WINDOW (15 clocks), and its cycle accumulates four edges later, after the
+lead has fallen by three clocks with no other cycle in between. The offset
+is therefore at most 12 wherever it is used, and its bits 4 to 10 are zero
+there.
+
+In the partition, ``u_input.cyc_valid`` stuck at 1 in the enable of
+``u_input.u_cycle_gate`` (tg_chan_input.v, line 85) survives. The mutant
+loads the input registers of ``cyc_time``, ``cyc_period`` and ``cyc_pins``
+in every clock instead of in the clocks of ``cyc_valid`` and ``cyc_load``.
+The distribution bank changes those ports only at an edge after which
+``cyc_valid`` or ``cyc_load`` is high, because its data registers share
+that enable, so at every read of the input registers the mutant holds the
+same value as the design. The two differ only after an ``rst_n`` assertion
+between the bank's update and the partition's capture, and the partition
+then reads nothing before its next cycle. A partition driven on its own
+could change ``cyc_pins`` while the slots of a cycle are read, which
+section 6.1 allows and which exposes the mutant. The partition is verified
+in place under the top's bench, which drives it only through the bank, so
+only a bench of the partition alone could catch it.

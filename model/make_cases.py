@@ -27,6 +27,9 @@ OP_PCLK, OP_SCAN                        = 0x14, 0x15
 OP_PRESET                               = 0x20
 OP_HEADER, OP_END                       = 0x30, 0xFF
 
+# OP_WR and OP_RD2 flags
+FLAG_ERROR, FLAG_EITHER, FLAG_IN_FLIGHT = 0x1, 0x2, 0x4
+
 # NAME.vec  kind[127:124] m[123:100] probe[99] vec_data[83:0]
 ST_OFFER, ST_RST_LOW, ST_RST_HIGH, ST_MARK, ST_END = 1, 2, 3, 4, 15
 
@@ -87,6 +90,8 @@ class Op:
         self.edge = None
         self.tries = 0
         self.extra = {}
+        self.either = False
+        self.in_flight = False
 
 
 class Run:
@@ -192,6 +197,24 @@ class Run:
         op = self._op("r2", addr, first, mask, model=False)
         op.alt = second
         op.err = False
+        return op
+
+    def wr_either(self, addr, data):
+        """A write that may end with PSLVERR and no effect, or take effect."""
+        op = self._op("w", addr, data, model=False)
+        op.either = True
+        return op
+
+    def rd_after_either(self, addr, done, refused, mask=MASK32, in_flight=False):
+        """Reads done if the last wr_either took effect, refused if it ended with PSLVERR.
+
+        With in_flight, rst_n met the write in flight, and PSLVERR allows done too.
+        """
+        op = self._op("r2", addr, done, mask, model=False)
+        op.alt = refused
+        op.err = False
+        op.either = True
+        op.in_flight = in_flight
         return op
 
     def rd_range(self, addr, low, span, mask=MASK32):
@@ -462,13 +485,14 @@ class Run:
             if item[0] == "scan":
                 return command(OP_SCAN, data=item[1])
         op = item
-        flags = int(bool(op.err))
+        flags = ((FLAG_ERROR if op.err else 0) | (FLAG_EITHER if op.either else 0)
+                 | (FLAG_IN_FLIGHT if op.in_flight else 0))
         if op.kind == "w":
             return command(OP_WR, op.addr, op.data, flags=flags)
         if op.kind == "r":
             return command(OP_RD, op.addr, op.data, op.mask, flags=flags)
         if op.kind == "r2":
-            return command(OP_RD2, op.addr, op.data, op.mask, op.alt)
+            return command(OP_RD2, op.addr, op.data, op.mask, op.alt, flags=flags)
         if op.kind == "range":
             return command(OP_RANGE, op.addr, op.data, op.mask, op.alt)
         if op.kind == "poll":
@@ -1029,6 +1053,15 @@ def run_profile():
     end = bursts(run, m + 10, 6, 20, 120, mixed)
     run.at(marks[0][0] - 150)
     run.wr(CTRL, 3)
+
+    # In the last segment of the committed swap the sequencer reads the
+    # shadow's point 0. APB reads it too, its write is refused, and a second
+    # request joins the pending one.
+    run.at(marks[0][0] + 10)
+    run.rd(profile_addr(0))
+    run.wr(profile_addr(0), 0x54321, err=True)
+    run.wr(CTRL, 3)
+    run.rd(CTRL)
     run.at(marks[0][1] + 40)
     run.rd(STATUS, mask=SWAP_PEND | ACTIVE_SET | RUNNING)
     run.at(marks[1][0] + 40)
@@ -1187,6 +1220,31 @@ def run_tsetwr():
         run.wr(chan_addr(pin, tset, etype), table[pin][tset][partner])
     run.begin()
     read_status(run)
+
+    # A period entry written while its cycles read it. Cycles start from
+    # idle every 8 clocks, so each pin's edges follow its own cycle's period
+    # alone, and every trial has its own entry and pin. The stride is 135
+    # pclk periods, so every write lands alike after its start, and one clock
+    # more than a multiple of the grid, so that the writes step across the
+    # clock that reads the entry.
+    trials, grid, stride = 8, 8, 225
+    entries = [4 + trial for trial in range(trials)]
+    pins = rng.sample(range(PINS), trials)
+    load_periods(run, {entry: clocks(4.25) + rng.randrange(256) for entry in entries})
+    load_time_sets(run, {pin: {0: spread_set(rng)} for pin in pins})
+    m = run.go()
+    run.signature_mode(0)   # windows need every pin edge by edge
+    first = m + 40
+    for at in range(first, first + stride * trials, grid):
+        trial = (at - first) // stride
+        run.offer(at, only({pins[trial]: (0, 3)}, entries[trial]))
+    for trial, (entry, pin) in enumerate(zip(entries, pins)):
+        run.at(first + stride * trial + 24, ambiguous=pin, window=180)
+        run.wr(period_addr(entry), clocks(5.5) + rng.randrange(256))
+    run.begin()
+    for entry in entries:
+        run.rd(period_addr(entry))
+    read_status(run)
     run.finish()
     return run
 
@@ -1280,6 +1338,11 @@ def run_slots():
 # ----------------------------------------------------------------------------
 # APB map, readback and PSLVERR
 # ----------------------------------------------------------------------------
+
+# Vector offsets against the reads. They put trial 4 of the RTL run on both
+# meeting edges, as a probe on the landing edge showed.
+STICKY_TRIALS, STICKY_RANGE_AT, STICKY_TSET_AT = 8, -2, 11
+
 
 def run_apb():
     run = Run("apb", seed=18)
@@ -1401,6 +1464,29 @@ def run_apb():
     run.wr(CTRL, 0)
     run.begin()
     read_status(run)
+
+    # A read in the clock that sets a sticky bit returns the bit as it was,
+    # and the next read finds it set. Entry 7 clamps (RANGE), and pin 5 names
+    # a missing time set (TSET). Trials start 201 pclk periods apart, so the
+    # reads land alike, and the vectors step one clock per trial against
+    # them, so that in some trial each read lands in the clock that sets its
+    # bit.
+    load_periods(run, {7: 0x00800, 8: 0x01800})
+    m = run.go()
+    for trial in range(STICKY_TRIALS):
+        start = m + 40 + 335 * trial
+        run.offer(start + STICKY_RANGE_AT + trial, only({}, 7))
+        run.offer(start + STICKY_TSET_AT + trial, only({5: (6, 0)}, 8))
+        run.at(start)
+        run.rd_either(STATUS, 0, RANGE, mask=RANGE)
+        run.rd_either(chan_status_addr(5), 0, TSET, mask=TSET)
+        run.at(start + 120)
+        run.rd(STATUS, mask=RANGE)
+        run.rd(chan_status_addr(5), mask=TSET)
+        run.wr(STATUS, RANGE | UNDERRUN)
+        run.wr(chan_status_addr(5), TSET)
+    run.begin()
+    read_status(run)
     run.finish()
     return run
 
@@ -1413,7 +1499,7 @@ def run_resets():
     run = Run("resets", seed=19)
     rng = run.rng
     start_up(run)
-    load_periods(run, {0: 0x01000, 1: 0x02000, 2: clocks(5.5), 3: 0x0CAFE, 15: 0x12345})
+    load_periods(run, {0: 0x01000, 1: 0x02000, 2: clocks(5.5), 3: 0x0CAFE, 14: 0x0C0DE, 15: 0x12345})
     table = {pin: {tset: spread_set(rng) for tset in range(4)} for pin in range(PINS)}
     load_time_sets(run, table)
     run.wr(RATE, 0x123)
@@ -1432,12 +1518,46 @@ def run_resets():
     run.wr(period_addr(3), 0x0BEEF, err=True)
     run.rd(CTRL, expect=0, mask=0, err=True)
     run.rd(period_addr(0), expect=0, mask=0, err=True)
-    run.at(m + 760)
+
+    # A write in the first pclk cycle after rst_n rises ends with PSLVERR
+    # while the pclk side still sees the reset, and otherwise waits for the
+    # clk side and takes effect. One right after APB_STATUS falls completes.
+    run.at(m + 700)
+    run.wr_either(period_addr(14), 0x0D00D)
+    run.rd_after_either(period_addr(14), 0x0D00D, 0x0C0DE)
+    run.at(m + 820)
     run.poll(APB_STATUS, 0, 1)
+    run.wr(period_addr(14), 0x0E00E)
+    run.rd(period_addr(14))
     run.rd(CTRL)
     run.rd(RATE)
     run.rd(period_addr(3))
     run.rd(chan_addr(5, 2, 1))
+
+    # The same write two clocks later, when the pclk side sees rst_n high
+    run.reset_pulse(m + 1100, m + 1200)
+    run.at(m + 1202)
+    run.wr_either(period_addr(14), 0x0F00F)
+    run.rd_after_either(period_addr(14), 0x0F00F, 0x0E00E)
+    run.wr(period_addr(14), 0x21FFF, model=False)
+
+    # rst_n in the flight of a write. The write ends without PSLVERR only
+    # once the pclk side has seen its acknowledge, and the period entry,
+    # which has no reset, can hold the new value after PSLVERR as well. The
+    # trials start 302 clocks apart, which moves pclk 4 ns against clk in
+    # each, so that the RTL run meets the write before it lands, between its
+    # landing and its acknowledge, and after both.
+    known = 0x21FFF
+    for trial in range(6):
+        at = m + 1380 + 302 * trial
+        run.at(at)
+        run.wr_either(period_addr(14), 0x20000 + trial)
+        run.reset_pulse(at + 8, at + 48)
+        run.at(at + 130)
+        run.poll(APB_STATUS, 0, 1)
+        run.rd_after_either(period_addr(14), 0x20000 + trial, known, in_flight=True)
+        known = 0x21000 + trial
+        run.wr(period_addr(14), known, model=False)
 
     # a short pulse, and a vector offered in the clock that the reset ends
     run.begin()
@@ -1467,6 +1587,13 @@ def run_resets():
         run.wr(period_addr(15), after, model=False)
         run.rd(period_addr(15), expect=after)
         old = after
+
+    # a write as the first access after presetn
+    for step in range(6):
+        run.preset_pulse(period_addr(15), 0x30000 + step, int(step * 80.3 * 1000) + 900, 2 + step % 3)
+        run.wr(period_addr(15), 0x50000 + step, model=False)
+        run.rd(period_addr(15), expect=0x50000 + step)
+        old = 0x50000 + step
     run.pause(40)
     run.rd(period_addr(15), expect=old)
 
@@ -1582,8 +1709,27 @@ def run_scan(name="scan", bypass=True):
     return run
 
 
-# scan_synced expects the synchronizer delay in scan mode. It is a bad case
-# that the testbench must fail, and no bench run names it.
+# ----------------------------------------------------------------------------
+# Bad case of the read that follows a write with either outcome
+# ----------------------------------------------------------------------------
+
+def run_either_bad():
+    run = Run("either_bad", seed=23)
+    start_up(run)
+    load_periods(run, {0: 0x01000, 14: 0x0C0DE})
+    m = run.go()
+    run.reset_pulse(m + 20, m + 120)
+    run.at(m + 120)
+    run.wr_either(period_addr(14), 0x0D00D)
+    run.rd_after_either(period_addr(14), 0x0C0DE, 0x0D00D)
+    run.begin()
+    run.finish()
+    return run
+
+
+# scan_synced expects the synchronizer delay in scan mode, and either_bad
+# the opposite outcome of a write in the first cycle after rst_n. They are
+# bad cases that the testbench must fail, and no bench run names them.
 RUNS = {
     "workload":    run_workload,
     "latency":     run_latency,
@@ -1598,6 +1744,7 @@ RUNS = {
     "random":      run_random,
     "scan":        run_scan,
     "scan_synced": lambda: run_scan("scan_synced", bypass=False),
+    "either_bad":  run_either_bad,
 }
 
 
