@@ -45,10 +45,13 @@ check:
 # ----------------------------------------------------------------------------
 # Checks beside sign-off
 # ----------------------------------------------------------------------------
-.PHONY: fourstate scan-tg_channel scan-sika_tg flat-timing ir-sum signoff
+.PHONY: fourstate mutant-proofs scan-tg_channel scan-sika_tg flat-timing ir-sum signoff
 
 fourstate:
 	tests/fourstate/fourstate_run.py
+
+mutant-proofs:
+	tb/formal/mutant_proofs.py
 
 # Scan shift on the placed databases, or on the final netlists with
 # SCAN_SOURCE=7_final. The top takes the partition's final netlist.
@@ -251,7 +254,7 @@ $(REPORTS)/place.png: $(BUILD)/4_place.odb flow/scripts/image.tcl
 # 5 Clock tree
 # ----------------------------------------------------------------------------
 $(STAMPS)/cts.sha: FORCE $(BUILD)/4_place.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/4_place.odb $(COMMON) flow/scripts/cts.tcl $(CTS_PLAN) $(SDC_FUNC) \
+	@flow/scripts/stamp.sh $@ $(BUILD)/4_place.odb $(COMMON) flow/scripts/cts.tcl $(CTS_PLAN) $(if $(CTS_PLAN),flow/scripts/clock_views.tcl) $(SDC_FUNC) \
 	    -- $(call settings,DONT_USE TOP_LAYER $(CTS_SETTINGS))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
@@ -273,7 +276,8 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha
 # Extracts the routed layout, and repairs what still misses in rounds of
 # incremental routing. A clean layout passes through unchanged.
 $(STAMPS)/eco.sha: FORCE $(BUILD)/6_route.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/6_route.odb $(COMMON) flow/scripts/eco.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	@flow/scripts/stamp.sh $@ $(BUILD)/6_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl \
+	    $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(RCX_SLOW) $(RCX_FAST) -- $(call settings,DONT_USE TOP_LAYER ANTENNA_DIODE FILL_CELLS $(ECO_SETTINGS))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha

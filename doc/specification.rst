@@ -546,7 +546,7 @@ west strip, about 920 um wide, holds the SRAMs and the top's logic.
 
 The SRAMs (683.1 x 416.5 um) stand in one column 30 um from the west
 edge, which gives access to their port-0 pins. From the south they are
-A-even (N), an 80 um read band, A-odd (FS), the central band (about 680
+A-even (N), a 120 um read band, A-odd (FS), the central band (about 680
 um), B-even (N), a read band, and B-odd (FS). Each read band faces the
 read ports of its set and holds the capture registers. The central band
 lies at mid-height, between channels 1 and 2, and holds the queue, APB,

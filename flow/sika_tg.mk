@@ -46,19 +46,24 @@ SYNTH_SETTINGS := SYNTH_ARGS ABC_SCRIPT ABC_DELAY_PS ADDER_TREE
 # The die is frozen on the partition's frozen outline (780.16 x 685.44 um):
 # four of them with three 20 um channels make a 2801.8 um stack, and the
 # width is the 920 um west strip, the partition and the 40 um east margin.
+# The read bands between each pair of SRAMs are 120 um tall: at 80 um,
+# global routing overflowed at the east end of the northern one, where the
+# wires to the far SRAM's port 0 leave the band for the column. READ_MOUTH
+# is the stretch at that end kept free of logic.
 DIE_WIDTH     := 1741
 DIE_HEIGHT    := 2826
 CORE_MARGIN   := 5.0
 CHANNEL_GAP   := 20
 EAST_MARGIN   := 40
 SRAM_WEST_GAP := 30
-READ_BAND     := 80
+READ_BAND     := 120
+READ_MOUTH    := 60
 CENTRAL_BAND  := 680
 MACRO_HALO    := 10
 TAP_DISTANCE  := 14
 
 FLOORPLAN_SETTINGS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN CHANNEL_GAP EAST_MARGIN SRAM_WEST_GAP \
-                      READ_BAND CENTRAL_BAND MACRO_HALO TAP_DISTANCE
+                      READ_BAND READ_MOUTH CENTRAL_BAND MACRO_HALO TAP_DISTANCE
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -111,6 +116,7 @@ CTS_SETUP_MARGIN  := 0.1
 HOLD_MARGIN       := 0.1
 CTS_DETACH_PINS   := *u_sram/clk0 *u_sram/clk1
 CTS_DETACH_BUFFER := sky130_fd_sc_hd__clkbuf_8
+CTS_DRV_MARGIN    :=
 CTS_PLAN          := flow/scripts/clock_sika_tg.tcl
 CTS_TRUNK_PINS    := u_channel_*/clk
 CTS_TRUNK_BUFFER  := sky130_fd_sc_hd__clkbuf_16
@@ -120,22 +126,23 @@ CTS_DELAY_CELL    := sky130_fd_sc_hd__clkbuf_2
 CTS_DELAY_MAX     := 24
 
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
-                CTS_DETACH_BUFFER CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
+                CTS_DETACH_BUFFER CTS_DRV_MARGIN CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
                 CTS_DELAY_CELL CTS_DELAY_MAX
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# As in the partition, with met5 at the same share as met4.
-# Repair after global routing works on the placement estimate, with 30% in
-# hand for the detours of the routed wires. On the global routes each
-# repeater that repair_design adds reroutes the dirty part of the grid
-# before the next is sized, and the first net had not been passed after
-# four minutes. What the routed wires still break is left to the repair
-# on the extracted layout.
+# As in the partition, with met5 at the same share as met4. Slew and
+# capacitance keep the repair ahead of the clock tree. After the tree,
+# repair_design at the top sets off an incremental relevelization of the
+# timing graph over 11,000 vertices deep with each repeater: in the route
+# stage it had not passed its first 1000 nets after ten minutes, and in a
+# session of its own it made no progress past 3000 nets for five minutes.
+# CTS_DRV_MARGIN, ROUTE_DRV_MARGIN and ECO_DRV_MARGIN are therefore left
+# empty. Timing repair works on the placement estimate.
 ROUTE_ADJUSTMENTS       := met1:0.6 met2:0.45 met3:0.2 met4:0.15 met5:0.15
 ROUTE_SETUP_MARGIN      := 0.05
-ROUTE_DRV_MARGIN        := 30
+ROUTE_DRV_MARGIN        :=
 ROUTE_REPAIR_PARASITICS := placement
 ANTENNA_DIODE           := sky130_fd_sc_hd__diode_2
 FILL_CELLS              := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -150,7 +157,7 @@ ROUTE_SETTINGS := ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_DRV_MARGIN ROUTE_RE
 # rounds of repair and incremental routing.
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
-ECO_DRV_MARGIN   := 10
+ECO_DRV_MARGIN   :=
 ECO_ROUNDS       := 2
 
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS

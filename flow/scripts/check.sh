@@ -38,6 +38,7 @@ signoff_step function signoff/sika_tg.toml --only lock,design,bench,mutants,cove
 function_job=$!
 
 step fourstate make fourstate
+step mutant_proofs make mutant-proofs
 
 # ----------------------------------------------------------------------------
 # Partition through placement, its scan chains, top synthesis

@@ -5,6 +5,7 @@
 # CLOCK_REPORT_WIRES the wires: global_routing routes the database again,
 # extracted reads the level's final parasitics, placement estimates.
 source flow/scripts/common.tcl
+source flow/scripts/clock_views.tcl
 
 set stage $::env(CLOCK_REPORT_STAGE)
 set wires $::env(CLOCK_REPORT_WIRES)
@@ -47,27 +48,6 @@ proc group_of {name} {
         return $group
     }
     return top
-}
-
-proc view_insertion {corner} {
-    foreach lib [dict get $::corner_libs $corner] {
-        if {![string match *tg_channel* [file tail $lib]]} continue
-        set channel [open $lib]
-        set text [read $channel]
-        close $channel
-        set start [string first {pin("clk")} $text]
-        set found {}
-        foreach type {min_clock_tree_path max_clock_tree_path} {
-            set at [string first "timing_type : $type" $text $start]
-            if {$start < 0 || $at < 0 ||
-                ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
-                error "clock report: no $type on the clock pin in $lib"
-            }
-            lappend found $value
-        }
-        return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
-    }
-    return {}
 }
 
 set times [dict create]

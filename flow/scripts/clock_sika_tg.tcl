@@ -8,6 +8,8 @@
 # routed load it underestimates. The top's tree then starts behind a delay
 # line that puts its registers level with the partitions' registers.
 
+source flow/scripts/clock_views.tcl
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
@@ -146,28 +148,6 @@ foreach {arm direction pins} {low -1 {0 1} high 1 {2 3}} {
 # mean arrival at the top's registers closer to that at the partitions'
 # registers (their clock pin plus the insertion delay in their timing
 # view) at the worst corner.
-proc view_insertion {corner} {
-    foreach lib [dict get $::corner_libs $corner] {
-        if {![string match *tg_channel* [file tail $lib]]} continue
-        set channel [open $lib]
-        set text [read $channel]
-        close $channel
-        set start [string first {pin("clk")} $text]
-        if {$start < 0} {
-            set start [string first {pin(clk)} $text]
-        }
-        set found {}
-        foreach type {min_clock_tree_path max_clock_tree_path} {
-            set at [string first "timing_type : $type" $text $start]
-            if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
-                error "clock plan: no $type on the clock pin in $lib"
-            }
-            lappend found $value
-        }
-        return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
-    }
-    error "clock plan: no partition view at $corner"
-}
 
 proc plan_mismatch {} {
     estimate_parasitics -placement

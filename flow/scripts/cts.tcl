@@ -173,6 +173,15 @@ report_summary $reports/cts_summary_before_repair.txt
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# A level with CTS_DRV_MARGIN repairs slew and capacitance here, after the
+# tree, with margin for the routed wires. Once the global router holds
+# routes in a session, each repeater there set off a relevelization of the
+# timing graph that made the repair of the top run for hours.
+if {[info exists ::env(CTS_DRV_MARGIN)] && $::env(CTS_DRV_MARGIN) ne ""} {
+    repair_design -slew_margin $::env(CTS_DRV_MARGIN) -cap_margin $::env(CTS_DRV_MARGIN)
+    detailed_placement
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

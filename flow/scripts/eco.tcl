@@ -12,57 +12,42 @@ set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics
+# Extracted parasitics and misses
 # ----------------------------------------------------------------------------
-set rules [dict create ss_100C_1v60 $::env(RCX_SLOW) ff_n40C_1v95 $::env(RCX_FAST)]
-
-proc extract {tag} {
+# Each state is written, extracted and timed by a session of its own:
+# extraction drops the router's patches from the database in memory, and
+# the shift mode's output delays would stay in this session, which holds
+# the functional constraints throughout. Setup and hold in the functional
+# mode, hold in shift mode, and slew and capacitance, each against the
+# same margins as sign-off.
+proc misses {tag} {
+    set work $::build/6_eco_$tag
+    write_db $work.odb
+    set ::env(EXTRACT_DB)   $work.odb
+    set ::env(EXTRACT_SPEF) $work
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/scripts/extract.tcl \
+        >& $::env(LOGS)/6_eco_extract_$tag.log
     foreach corner $::corners {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file [dict get $::rules $corner]
-        write_spef $::build/6_eco_${tag}_$corner.spef
+        read_spef -corner $corner ${work}_$corner.spef
     }
-    foreach corner $::corners {
-        read_spef -corner $corner $::build/6_eco_${tag}_$corner.spef
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Misses
-# ----------------------------------------------------------------------------
-# Setup and hold in the functional mode, hold of the shift paths in shift
-# mode, and slew and capacitance, each against the same margins as sign-off
-proc count_electrical {} {
-    unset_case_analysis [all_inputs]
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    return [regexp -all -line {\(VIOLATED\)} $text]
-}
-
-proc misses {label} {
-    set found [dict create]
-    unset_case_analysis [all_inputs]
-    read_constraints $::env(SDC_FUNC)
-    dict set found setup      [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    dict set found hold       [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    dict set found electrical [count_electrical]
-    read_sdc $::env(SDC_SHIFT)
-    dict set found shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    unset_case_analysis [all_inputs]
-    read_constraints $::env(SDC_FUNC)
-    puts [format "eco: %-6s setup %+.3f ns, hold %+.3f ns, shift hold %+.3f ns, %d slew or load misses" \
-        $label [dict get $found setup] [dict get $found hold] [dict get $found shift_hold] \
+    set channel [open $work.misses]
+    set found [read $channel]
+    close $channel
+    file delete $work.odb $work.misses
+    puts [format "eco: %-8s setup %+.3f ns, hold %+.3f ns, shift hold %+.3f ns, %d slew or load misses" \
+        $tag [dict get $found setup] [dict get $found hold] [dict get $found shift_hold] \
         [dict get $found electrical]]
     return $found
 }
 
+# The rounds repair functional setup and hold, and slew and capacitance
+# where ECO_DRV_MARGIN is set. Shift-mode hold is repaired in the route
+# stage and only measured here.
 proc clean {found} {
     expr {[dict get $found setup] >= 0 && [dict get $found hold] >= 0 &&
-          [dict get $found shift_hold] >= 0 && [dict get $found electrical] == 0}
+          ($::env(ECO_DRV_MARGIN) eq "" || [dict get $found electrical] == 0)}
 }
 
-extract before
 set before [misses before]
 set rounds 0
 
@@ -84,16 +69,11 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
     remove_fillers
     global_route -start_incremental
 
-    unset_case_analysis [all_inputs]
-    repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN)
-    read_constraints $::env(SDC_FUNC)
+    if {$::env(ECO_DRV_MARGIN) ne ""} {
+        repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN)
+    }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    unset_case_analysis [all_inputs]
-    read_sdc $::env(SDC_SHIFT)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    unset_case_analysis [all_inputs]
-    read_constraints $::env(SDC_FUNC)
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -135,8 +115,7 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
     filler_placement $::env(FILL_CELLS)
     global_connect
 
-    extract round$rounds
-    set found [misses "round $rounds"]
+    set found [misses round$rounds]
 }
 
 # ----------------------------------------------------------------------------

@@ -146,6 +146,16 @@ tapcell -tapcell_master $tap_cell -distance $::env(TAP_DISTANCE) \
 create_blockage -soft -region [list $core_x0 [expr {$a_even_y - $macro_halo}] \
     [expr {$sram_x - $macro_halo}] [expr {$b_odd_y + $sram_height + $macro_halo}]]
 
+# The read bands' east ends open onto the column, where the wires that
+# cross the SRAMs meet the column's own. Kept free of logic, so that global
+# routing has room at the mouth.
+set mouth_x0 [expr {$sram_x + $sram_width - $::env(READ_MOUTH)}]
+set mouth_x1 [expr {$sram_x + $sram_width + $macro_halo}]
+foreach {low high} [list [expr {$a_even_y + $sram_height}] $a_odd_y \
+                         [expr {$b_even_y + $sram_height}] $b_odd_y] {
+    create_blockage -soft -region [list $mouth_x0 $low $mouth_x1 $high]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

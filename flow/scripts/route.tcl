@@ -60,13 +60,8 @@ proc legalize {report} {
 
 # With margin for extraction and for the diodes that antenna repair adds.
 # A level without ROUTE_DRV_MARGIN keeps the repair of its clock tree stage.
-# Every input is freed here, since the repair passes by nets that case
-# analysis holds, such as the scan inputs in the functional mode.
 if {[info exists ::env(ROUTE_DRV_MARGIN)] && $::env(ROUTE_DRV_MARGIN) ne ""} {
-    unset_case_analysis [all_inputs]
     repair_design -slew_margin $::env(ROUTE_DRV_MARGIN) -cap_margin $::env(ROUTE_DRV_MARGIN)
-    read_constraints $::env(SDC_FUNC)
-    unset_case_analysis $mode_ports
     legalize $reports/route_congestion_design.rpt
 }
 
