@@ -154,10 +154,12 @@ ROUTE_SETTINGS := ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_DRV_MARGIN ROUTE_RE
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
 # Margins over sign-off's figures on the extracted layout, and the most
-# rounds of repair and incremental routing.
+# rounds of repair and incremental routing. A second round in the same
+# session stopped at the top, on global routes left stale by the first
+# (RSZ-0074).
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
 ECO_DRV_MARGIN   :=
-ECO_ROUNDS       := 2
+ECO_ROUNDS       := 1
 
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS

@@ -72,7 +72,9 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
     if {$::env(ECO_DRV_MARGIN) ne ""} {
         repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN)
     }
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    # Buffer removal estimates slew on the extracted nets, and crashed there
+    # (signal 11 in Resizer::stitchTrees) in the top's second round
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
     set locked {}
