@@ -196,6 +196,14 @@ figure. Like every top-level timing figure, they rest in part on the
 SRAMs' typical-only view, which loads the top's clock tree, and are
 estimates.
 
+A later run on the frozen die (partition run 15, top run 18, with the
+top's clock trunk) misses the same groups: the input minimum of 0.2 ns
+by up to 0.34 ns at ff in every placement, cyc_time and cyc_pins maximum
+at u_channel_3 by up to 0.72 ns, rst_n maximum by up to 2.46 ns,
+chan_busy maximum by up to 1.35 ns and the functional scan_out bound by
+up to 2.37 ns. The edge outputs, cfg_rdata and the other inputs' maximum
+hold in all four placements. Run record r07, section 7, gives that run.
+
 The run times both modes at ss_100C_1v60 and ff_n40C_1v95, with each
 level's extracted parasitics. An input's arrival is read at its first
 cells inside the partition, and an output's required time at the partition

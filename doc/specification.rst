@@ -562,13 +562,19 @@ layers, trunks on met3).
 12 Clock tree and power grid
 ============================
 
-The clk pin lies on the west edge at mid-height. The top's tree runs a
-trunk to the centre of the central band and then balanced branches to
-the four partitions' clock pins, the SRAMs' clock pins and the top's
-register clusters. The insertion delay inside a partition, read from its
-timing view, is matched on the top's branches. On every path across a
-partition boundary, the clock reaches the partition register within 0.5 ns
-of the top register at the other end, at every corner.
+The clk pin lies on the west edge at mid-height. A trunk runs from it
+along the central band to a hub just west of the partitions, midway
+between the four partitions' clock pins, and from the hub an H with equal
+arms reaches the four pins, so that the far partitions (0 and 3) and the
+near ones (1 and 2) see the same wire and the same stages. The top's own
+registers and clock gates are clocked by the tree builder's tree, whose
+root stands behind a line of delay cells from the trunk's head. The line
+is as long as brings the mean clock at the top's registers level with
+that at the partitions' registers, which lie the insertion delay of the
+partition's timing view behind its clock pin. The SRAMs' clock pins hang
+on leaves of the register tree. On every path across a partition
+boundary, the clock reaches the partition register within 0.5 ns of the
+top register at the other end, at every corner.
 
 Partitions route met1 to met4 and carry met4 straps that are also their
 supply pins. The top routes met1 to met5, with met4 straps wherever it has

@@ -181,6 +181,50 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 185,210
      - r05_top_tree_route
+   * - 15
+     - tg_channel
+     - rebuilt with the clock-tree, route and ECO stages of this record
+     - final
+     - +0.373
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 258,538
+     - r07_top_clock_closure
+   * - 16
+     - sika_tg
+     - frozen die, clock plan (trunk to the partitions, delay line)
+     - route
+     - n/a
+     - n/a
+     - n/a
+     - 124
+     - n/a
+     - n/a
+     - r07_top_clock_closure
+   * - 17
+     - sika_tg
+     - keep-out at the read bands' east ends
+     - route
+     - n/a
+     - n/a
+     - n/a
+     - 134
+     - n/a
+     - n/a
+     - r07_top_clock_closure
+   * - 18
+     - sika_tg
+     - read bands of 120 um; ECO round on the routed layout
+     - final
+     - -0.020
+     - -0.020
+     - +0.040
+     - 0
+     - 0
+     - 188,525
+     - r07_top_clock_closure
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -196,6 +240,12 @@ count after detailed routing. Run 9 is at commit f22db1c of the flow, runs 10
 to 14 at the commit that adds record r06, run 13 with the frozen outline
 of the commit after it. The top's area counts its own cells without taps
 and fill (``signoff``'s cell_area_um2).
+
+Runs 15 to 18 are at the commit that adds record r07. Runs 15 and 18
+give slack from extracted parasitics as ``signoff`` reads it (run 18's
+ECO stage read the same on its own extraction). Runs 16 and 17
+stopped at the global route's overflow. Run 18's top was built on the
+views of run 15.
 
 Each run's pictures and reports lie in build/LEVEL/reports of its own run
 and are not kept, but for the layouts in runs/images. Those pictures are

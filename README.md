@@ -16,55 +16,72 @@ in doc/interface.rst, and the review table is doc/design_review.rst.
 
 ## Status
 
-The design is not signed off. The RTL is frozen. Both levels have been
-taken to GDS once (the first full pass, runs 9 to 14 of runs/runs.rst,
-commit 942b9a4). The partition gives SIGNOFF PASS. The top passes routing,
-antennas, DRC, LVS, IR drop, power, the bench, gate-level simulation,
-equivalence and mutants, and misses setup by 0.335 ns, hold by 0.704 ns
-(at ss, 0.329 ns at ff), clock slew on one branch, and slew at 2233 pins.
-Every miss stands in signoff/pending with its figure. The outline frozen
-from the first pass is in the flow from the commit after 942b9a4; the
-partition has been routed and signed off on it (run 13, SIGNOFF PASS),
-and the top has not yet been rebuilt on it.
+The design is not signed off. The RTL is frozen, and both levels are built
+on the frozen outline (partition 780.16 x 685.44 um, top 1741 x 2826 um).
+The partition gives SIGNOFF PASS (run 15). The top (run 18) passes 27
+checks, DRC, LVS and hold at every corner among them, and misses setup
+by 0.020 ns on one path, clock slew on 32 pins, slew on 2153 pins and
+load on 15 at ss.
+Flat timing across both levels fails on one late partition clock pin.
+Every miss stands in signoff/pending with its figure and cause, and the
+runs are recorded in runs/runs.rst and run record r07. The figures below
+come from runs 15 and 18, made with the flow of commit 5071e12 (the
+partition's stages before its ECO with the scripts of that commit's
+parents, whose changes leave its path unchanged); `make signoff` from a
+clean checkout was not run for them.
+
+The state of each item is given in the following table.
 
 | Item | State |
 |---|---|
 | RTL, both levels (TIME_SETS = 4) | frozen |
 | Testbench (12 runs) and reference model | pass on the RTL and on both levels' netlists |
-| Mutants | partition 29 of 30, top 29 of 30; control 20 of 20 at both |
-| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 27 checks (run 9); SIGNOFF PASS on the frozen outline (run 13), whose figures runs/signoff.csv holds |
-| `signoff run signoff/sika_tg.toml` | full run SIGNOFF FAIL with 23 checks passing (run 14); after the crossing entries and the shift-mode SDC change, structure, crossings, constrained, sdc and exceptions pass, and slack, clocks and electrical are open |
-| Flat timing across both levels | fails: the top's own misses and 1.045 ns of flat skew at ss |
-| Frozen outline | partition routed at 49.8% and signed off (run 13); top not yet rebuilt |
+| Mutants | partition 29 of 30, top 29 of 30, control 20 of 20 at both; the two survivors are proved unable to change a port (`make mutant-proofs`) |
+| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 29 checks (run 15) |
+| `signoff run signoff/sika_tg.toml` | SIGNOFF FAIL (run 18), 27 checks passing, DRC and LVS among them; slack failed because hold now passes under its old pending row (removed since), record because its figures moved from run 14 (recorded again with `--record`); setup, clocks and electrical open |
+| Flat timing across both levels | fails: flat skew 1.303 ns at ss, hold -0.055 ns at ff into the partitions, partition budgets missed in some placements |
+| Hand-off views, pin orders | `make handoff` and `make pin-orders` written; pin orders in doc/pins are from run 18; `make handoff` not yet run on run 18 |
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results
 below. Slack and skew come from extracted parasitics with 5% derates and
-0.36 ns setup uncertainty, as `signoff` reads them, on the layouts of runs
-9 and 14 (commit 942b9a4). Figures that rest on the SRAMs' typical-only
-view are estimates, which covers every top-level timing and power figure.
+0.36 ns setup uncertainty, as `signoff` reads them. Figures that rest on
+the SRAMs' typical-only view are estimates, which covers every top-level
+timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.433 ns; +0.373 ns on the frozen outline | runs 9 and 13, signoff |
-| Hold, partition | slack >= 0, every corner | +0.090 ns (ff); +0.078 ns on the frozen outline | runs 9 and 13, signoff |
-| Setup, top level | slack >= 0 at 12.0 ns, ss | -0.335 ns (estimate), 6 endpoints | run 14, signoff |
-| Hold, top level | slack >= 0, every corner | -0.704 ns ss, -0.329 ns ff (estimate), into u_dist_3 | run 14, signoff |
-| Flat timing across both levels | closes | every boundary path met; top misses as above; flat skew 1.045 ns at ss against 0.5 ns | run 14, make flat-timing |
-| Partition utilization | 50% | 49.8% on the frozen outline (56.6% in the first pass) | runs 13 and 9, check_floorplan.tcl |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 14, check_floorplan.tcl |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.012% + 0.056%, VGND 0.014% + 0.071% (estimate) | runs 9 and 14, signoff, ir_sum.py |
+| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.373 ns | run 15, signoff |
+| Hold, partition | slack >= 0, every corner | +0.079 ns (ff) | run 15, signoff |
+| Setup, top level | slack >= 0 at 12.0 ns, ss | -0.020 ns (estimate), 1 endpoint | run 18, signoff |
+| Hold, top level | slack >= 0, every corner | met at every corner (estimate) | run 18, signoff |
+| Clock slew, top level | <= 150 ps at tt | 970 ps, 32 of 2377 pins over | run 18, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup -0.020 ns, hold -0.055 ns (ff), flat skew 1.303 ns (ss) | run 18, make flat-timing |
+| Partition utilization | 50% | 49.8% | run 15, signoff (cell area 258,538 um2) |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 18, check_floorplan.tcl on the placed top |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.011% + 0.089% = 0.100%, VGND 0.016% + 0.089% = 0.106% (estimate) | runs 15 and 18, signoff |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 9, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 8,552 synthesized | run 14, signoff |
-| Power | - | partition 11.52 mW (11.37 mW on the frozen outline), top with partitions 90.1 mW (estimate), tt | runs 9, 13 and 14, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 15, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 8,552 synthesized (8,185 without buffers and ties) | run 18, signoff |
+| Power | - | partition 11.37 mW, top with partitions 89.45 mW (estimate), tt | runs 15 and 18, signoff |
 
-The top's IR drop is fed where its met5 straps meet the die edge. The
-causes of the top's misses and the work that follows are in the run
-records r05 and r06.
+## Known weaknesses
+
+- The top repairs slew and capacitance only ahead of the clock tree. After
+  the tree, repair_design relevelizes the timing graph over 11,000
+  vertices deep at each repeater and stalls (record r07, section 1).
+- The trunk's leaf buffers stand at the middle of each pair of partitions,
+  so partition 2's pin net runs 352 um and arrived 0.9 ns late in run 18.
+- The partition's input minimum budget of 0.2 ns is not met by the
+  distribution banks at ff in any placement.
+- An APB write that is in flight when rst_n asserts can take effect and
+  still end with PSLVERR (the specification's verification section lists
+  it); the frozen RTL is unchanged.
+- The ECO stage repairs functional timing in one round; shift-mode hold is
+  repaired in the route stage and only measured there.
 
 ## Tools
 
@@ -75,6 +92,7 @@ files.
 |---|---|
 | `signoff` | the project's sign-off command (`signoff run signoff/NAME.toml`); only SIGNOFF PASS is signed off |
 | Yosys (with read_slang) | synthesis |
+| SymbiYosys (`sby`) | the proofs behind the surviving mutants |
 | OpenROAD | floorplan, power grid, scan, placement, clock tree, routing |
 | Verilator, Icarus Verilog | testbench (through `signoff`), four-state and scan shift simulations |
 | Python 3 | reference model, case generator, check runners |
@@ -90,7 +108,8 @@ The test command is
     make check
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, the
-four-state reset simulation, the partition flow through placement (which
+four-state reset simulation, the proofs behind the two surviving mutants,
+the partition flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the scan shift simulation of the
 partition's four chains, `signoff run --early` on both levels, and the
@@ -104,17 +123,26 @@ calls it.
 | `make tg_channel.place` | partition synthesized, floorplanned, given its grid and scan chains, and placed |
 | `make tg_channel.cts` | partition clock tree with setup and hold repair |
 | `make tg_channel.route` | partition global and detailed routing with antenna repair |
+| `make tg_channel.eco` | partition repair on the extracted routed layout (passes a clean layout through unchanged) |
 | `make tg_channel.final` | partition fill, netlist, parasitics and GDS |
 | `make tg_channel.abstract` | the partition's LEF and its ss, tt and ff timing views for the top |
 | `make sika_tg.place` | top level placed with the partition views |
-| `make sika_tg.final` | top clock tree, routing, fill, netlist, parasitics and GDS |
+| `make sika_tg.cts` | top clock tree with the trunk to the partitions (flow/scripts/clock_sika_tg.tcl) |
+| `make sika_tg.final` | top routing, repair on the extracted layout, fill, netlist, parasitics and GDS |
 | `make fourstate` | four-state reset simulation of the RTL |
+| `make mutant-proofs` | proofs that the two surviving mutants cannot change a port |
 | `make scan-tg_channel`, `make scan-sika_tg` | scan shift simulation through every chain (`SCAN_SOURCE=7_final` for the final netlists) |
 | `make flat-timing` | flat timing across both levels, func and shift at ss and ff |
 | `make ir-sum` | IR drop summed over both levels from their `signoff` reports |
 | `make signoff` | both levels to GDS, `signoff run` on each, and every check above, one verdict line each |
+| `make handoff` | GDS (the top merged with the partitions' own layout, checked for it), LEF, Liberty at ss, tt and ff, netlist, SPEF at each extraction corner and the SDC of each mode, of both levels, in build/handoff/ |
+| `make pin-orders` | the top's pin order on each edge for its neighbours, checked against each edge's rule, in doc/pins/ |
+
+The clock latency by partition, bank and block of a level's database is
+tabled by `make LEVEL=sika_tg session SCRIPT=flow/scripts/clock_report.tcl`
+with CLOCK_REPORT_STAGE (5_cts, 6_route or 7_final) and CLOCK_REPORT_WIRES
+(placement, global_routing or extracted).
 
 A stage is rebuilt when the content of its inputs changes. Results go to
-build/, which is never committed. The hand-off views of a level are its
-GDS, netlist and SPEF in build/LEVEL/ (7_final.*), the partition's LEF and
-Liberty views in build/tg_channel/views/, and the SDCs in flow/.
+build/, which is never committed. `make handoff` writes the hand-off views
+of both levels into build/handoff/.
