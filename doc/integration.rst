@@ -15,10 +15,10 @@ specification and the Sika-TG interface document.
 
 The die of 1741 x 2826 um is frozen. Both levels were taken to GDS once in
 the first full pass (runs 9 to 14 of the Sika-TG run table) on an earlier
-die of 1690 x 2700 um. The partition has since been routed and signed off
-on the frozen outline (run 13), and the top has not yet been rebuilt on
-it. Each figure below names the run that produced it. A cell that reads
-"closing run" is filled by the top-level run on the frozen die.
+die of 1690 x 2700 um. Both have since been built on the frozen outline:
+the partition in runs 13 and 15 (SIGNOFF PASS), and the top in run 18,
+which is not signed off (section 10). Each figure below names the run
+that produced it.
 
 2 Outline and pins
 ==================
@@ -37,7 +37,8 @@ Item                         First pass (run 14)     Frozen die
 Die                          1690 x 2700 um          1741 x 2826 um
 Partition outline            722.66 x 652.80 um      780.16 x 685.44 um
                                                      (run 13)
-Channels between partitions  three of 21.76 um       closing run
+Channels between partitions  three of 21.76 um       three of 21.76 um
+                                                     (run 18)
 Core inset                   5.06 um at the sides,   5.06 um at the sides,
                              5.44 um at top and      5.44 um at top and
                              bottom                  bottom
@@ -76,16 +77,16 @@ positions move with the partitions and the central band, so those of the
 first pass hold only for its die. They are given in the following table,
 read from the final layout of run 14.
 
-======================================  ========================================  ============
-Ports                                   Run 14, die 1690 x 2700 um                Frozen die
-======================================  ========================================  ============
-West pins except clk                    y = 1013.4 to 1692.3 um                   closing run
-clk                                     y = 1352.9 um                             closing run
-edge_*                                  y = 25.4 to 2678.3 um                     closing run
-fail_in, fail_out                       x = 731.5 to 908.4 um, pitch 1.84 um      closing run
-VGND, VPWR straps                       lower edges of the first pair at          closing run
+======================================  ========================================  =========================================
+Ports                                   Run 14, die 1690 x 2700 um                Run 18, die 1741 x 2826 um
+======================================  ========================================  =========================================
+West pins except clk                    y = 1013.4 to 1692.3 um                   y = 1076.1 to 1754.7 um
+clk                                     y = 1352.9 um                             y = 1415.4 um
+edge_*                                  y = 25.4 to 2678.3 um                     y = 22.8 to 2806.0 um
+fail_in, fail_out                       x = 731.5 to 908.4 um, pitch 1.84 um      x = 728.4 to 905.1 um, pitch 1.84 um
+VGND, VPWR straps                       lower edges of the first pair at          not read for run 18
                                         y = 48.0 and 54.5 um, pitch 49.9 um
-======================================  ========================================  ============
+======================================  ========================================  =========================================
 
 3 Clocks and resets
 ===================
@@ -101,12 +102,12 @@ following table with the mean clock arrival at the top's registers,
 measured from the clock pin, as signed off in run 14. These arrivals are estimates
 (section 9).
 
-=====  =====================  ======  ===================================  ============
-Clock  Period, func           Shift   Mean arrival ss / tt / ff (run 14)   Frozen die
-=====  =====================  ======  ===================================  ============
-clk    12.0 ns (83.3 MHz)     50 ns   5.00 / 2.75 / 1.82 ns                closing run
-pclk   20.0 ns (50 MHz)       50 ns   1.45 / 0.80 / 0.54 ns                closing run
-=====  =====================  ======  ===================================  ============
+=====  =====================  ======  ===================================  =======================
+Clock  Period, func           Shift   Mean arrival ss / tt / ff (run 14)   Run 18, ss / tt / ff
+=====  =====================  ======  ===================================  =======================
+clk    12.0 ns (83.3 MHz)     50 ns   5.00 / 2.75 / 1.82 ns                4.80 / 2.64 / 1.74 ns
+pclk   20.0 ns (50 MHz)       50 ns   1.45 / 0.80 / 0.54 ns                1.60 / 0.89 / 0.59 ns
+=====  =====================  ======  ===================================  =======================
 
 The port budgets of section 4 count from these arrivals, not from the clock
 pins. In run 14 the registers on port paths lay within 0.17 ns (clk) and
@@ -257,10 +258,10 @@ table.
 Share           Limit  First pass                                 Frozen die
 ==============  =====  =========================================  =====================
 Partition       1.0%   VPWR 0.012%, VGND 0.014% (run 9)           VGND 0.016% (run 13)
-Top             2.0%   VPWR 0.056%, VGND 0.071% (run 14),         closing run
-                       estimate
-Both levels     3.0%   VPWR 0.069%, VGND 0.085% (runs 9 and 14,   closing run
-                       make ir-sum), estimate
+Top             2.0%   VPWR 0.056%, VGND 0.071% (run 14),         0.089% on each rail
+                       estimate                                   (run 18), estimate
+Both levels     3.0%   VPWR 0.069%, VGND 0.085% (runs 9 and 14,   0.100% and 0.106%
+                       make ir-sum), estimate                     (runs 15 and 18)
 ==============  =====  =========================================  =====================
 
 The power is given in the following table for the bench's workload run at
@@ -272,7 +273,8 @@ Item                                    First pass                              
 One partition                           11.52 mW (run 9)                        11.37 mW
                                                                                 (run 13)
 One SRAM                                4 mW, assumed                           4 mW, assumed
-Block, partitions and SRAMs included    90.1 mW (run 14), estimate              closing run
+Block, partitions and SRAMs included    90.1 mW (run 14), estimate              89.45 mW
+                                                                                (run 18)
 ======================================  ======================================  ============
 
 6 Routing layers and keep-outs
@@ -392,29 +394,23 @@ are not estimates.
 =============
 
 The items still open are those of the sign-off pending list, given in the
-following table. The list will be refreshed at release, and the figures
-come from the first pass on the earlier die.
+following table with the figures of run 18 on the frozen die. The list
+will be refreshed at release.
 
 ==================  ==================================================================  ============
 Item                State                                                               Run
 ==================  ==================================================================  ============
-Setup, top          -0.335 ns at ss from u_sequencer.captured_even_set_reg to           14
-                    u_sequencer.diff[20] (6 of 5409 endpoints, 1.105 ns in all)
-Hold, top           -0.704 ns at ss, -0.495 ns at tt and -0.329 ns at ff into           14
-                    u_dist_3 (13 endpoints at most). The macro branch of the top's
-                    clock tree arrives about 0.9 ns later on the routed wires than
-                    the tree builder planned.
-Clock slew, top     1174.7 ps at u_dist_3/cyc_pins[17]_reg/CLK (12 of 2377 clock        14
-                    pins over 150 ps), on the same late branch
-Electrical, top     2233 pins over the 0.5 ns slew limit at ss (worst 1.954 ns at       14
-                    fail_middle[0]_reg/SCD) and 3 over capacitance, because the route
-                    stage repairs no slew at the top. 17 scan_in ports have no port
-                    buffer.
-Flat timing         setup -0.335 ns and hold -0.698 ns at ss inside the top, and a      14, make
-                    flat skew of 1.045 ns at ss (u_dist_3 after u_channel_3) against    flat-timing
-                    the 0.5 ns target. Every boundary path meets setup and hold.
+Setup, top          -0.020 ns at ss from u_sequencer.captured_odd_set_reg to            18
+                    u_sequencer.diff[20] (1 of 5409 endpoints); the launch register
+                    takes the clock 0.81 ns after the capture register
+Clock slew, top     970 ps at ram_rdata_b_odd[2]_reg/CLK at tt (32 of 2377 clock        18
+                    pins over 150 ps)
+Electrical, top     2153 pins over the 0.5 ns slew limit at ss (worst 4.39 ns) and 15    18
+                    over capacitance; the top repairs slew only ahead of its clock
+                    tree
+Flat timing         flat skew 1.303 ns at ss (u_dist_2 against u_channel_2, whose       18, make
+                    clock pin arrives 0.9 ns late), hold -0.055 ns at ff into the       flat-timing
+                    partitions' inputs, and partition budgets missed in some
+                    placements
 ==================  ==================================================================  ============
 
-Until the electrical item is closed, the unbuffered scan inputs load the
-chip's drivers directly in the shift mode (415.9 fF on scan_in[15] at ss,
-run 14).

@@ -179,23 +179,23 @@ The clock latency by group on the extracted wires
 given in the following table, with the global-route figures of the same
 tree beside it.
 
-=======================  ===============  ===============  ===============
-Group                    ss, global route  ss, extracted    ff, extracted
-=======================  ===============  ===============  ===============
-u_channel_0/clk          2.180            2.345            0.895
-u_channel_1/clk          2.197            2.349            0.894
-u_channel_2/clk          2.514            3.246            1.321
-u_channel_3/clk          2.349            2.428            0.926
-u_channel_0 registers    4.368            4.532            1.718
-u_channel_2 registers    4.701            5.434            2.144
-u_dist_0 (mean, max)     4.182, 4.519     4.491, 4.922     1.617, 1.808
-u_dist_1 (mean, max)     4.394, 4.517     4.688, 4.915     1.686, 1.804
-u_dist_2 (mean, max)     4.516, 4.623     4.830, 4.933     1.738, 1.777
-u_dist_3 (mean, max)     4.714, 5.478     5.076, 5.979     1.821, 2.140
-top registers (mean)     4.480            4.826            1.764
-u_sequencer (min, max)   4.196, 4.437     4.531, 4.933     1.651, 1.801
-SRAM clk pins            3.255 to 5.038   3.532 to 5.367   1.270 to 1.984
-=======================  ===============  ===============  ===============
+=======================  =================  =================  =================
+Group                    ss, global route   ss, extracted      ff, extracted
+=======================  =================  =================  =================
+u_channel_0/clk          2.180              2.345              0.895
+u_channel_1/clk          2.197              2.349              0.894
+u_channel_2/clk          2.514              3.246              1.321
+u_channel_3/clk          2.349              2.428              0.926
+u_channel_0 registers    4.368              4.532              1.718
+u_channel_2 registers    4.701              5.434              2.144
+u_dist_0 (mean, max)     4.182, 4.519       4.491, 4.922       1.617, 1.808
+u_dist_1 (mean, max)     4.394, 4.517       4.688, 4.915       1.686, 1.804
+u_dist_2 (mean, max)     4.516, 4.623       4.830, 4.933       1.738, 1.777
+u_dist_3 (mean, max)     4.714, 5.478       5.076, 5.979       1.821, 2.140
+top registers (mean)     4.480              4.826              1.764
+u_sequencer (min, max)   4.196, 4.437       4.531, 4.933       1.651, 1.801
+SRAM clk pins            3.255 to 5.038     3.532 to 5.367     1.270 to 1.984
+=======================  =================  =================  =================
 
 The trunk holds partitions 0, 1 and 3 within 0.08 ns of each other, and
 partition 2's pin arrives 0.9 ns late. Its leaf net runs 352 um from the
@@ -214,8 +214,10 @@ exceptions, sdc, ir (0.089% on each rail, an estimate; 0.100% and 0.106%
 summed with the partition by ir_sum.py), mutants, lvs, drc, levels and
 goals. Hold passes at every corner and mode, so slack failed on the
 pending row that still held run 14's hold miss, and record failed on the
-figures recorded from run 14; the row was removed and the figures
-recorded again with ``--record``. It leaves these open:
+figures recorded from run 14. With the row removed, the run with
+``--record`` gave SIGNOFF OPEN (27 passed; open: slack, clocks,
+electrical) and wrote run 18's figures to runs/signoff.csv. It leaves
+these open:
 
 ::
 

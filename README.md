@@ -18,11 +18,11 @@ in doc/interface.rst, and the review table is doc/design_review.rst.
 
 The design is not signed off. The RTL is frozen, and both levels are built
 on the frozen outline (partition 780.16 x 685.44 um, top 1741 x 2826 um).
-The partition gives SIGNOFF PASS (run 15). The top (run 18) passes 27
-checks, DRC, LVS and hold at every corner among them, and misses setup
-by 0.020 ns on one path, clock slew on 32 pins, slew on 2153 pins and
-load on 15 at ss.
-Flat timing across both levels fails on one late partition clock pin.
+The partition gives SIGNOFF PASS (run 15). The top (run 18) gives
+SIGNOFF OPEN: 27 checks pass, DRC, LVS and hold at every corner among
+them, and it misses setup by 0.020 ns on one path, clock slew on 32 pins,
+slew on 2153 pins and load on 15 at ss. Flat timing across both levels
+fails on one late partition clock pin.
 Every miss stands in signoff/pending with its figure and cause, and the
 runs are recorded in runs/runs.rst and run record r07. The figures below
 come from runs 15 and 18, made with the flow of commit 5071e12 (the
@@ -38,9 +38,9 @@ The state of each item is given in the following table.
 | Testbench (12 runs) and reference model | pass on the RTL and on both levels' netlists |
 | Mutants | partition 29 of 30, top 29 of 30, control 20 of 20 at both; the two survivors are proved unable to change a port (`make mutant-proofs`) |
 | `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 29 checks (run 15) |
-| `signoff run signoff/sika_tg.toml` | SIGNOFF FAIL (run 18), 27 checks passing, DRC and LVS among them; slack failed because hold now passes under its old pending row (removed since), record because its figures moved from run 14 (recorded again with `--record`); setup, clocks and electrical open |
+| `signoff run signoff/sika_tg.toml` | SIGNOFF OPEN (run 18, with `--record`, whose figures runs/signoff.csv now holds): 27 checks pass, DRC and LVS among them; slack (setup), clocks and electrical open under their pending rows |
 | Flat timing across both levels | fails: flat skew 1.303 ns at ss, hold -0.055 ns at ff into the partitions, partition budgets missed in some placements |
-| Hand-off views, pin orders | `make handoff` and `make pin-orders` written; pin orders in doc/pins are from run 18; `make handoff` not yet run on run 18 |
+| Hand-off views, pin orders | `make handoff` built all 24 views of runs 15 and 18 (281 MB), with its merged-GDS and view checks passing; pin orders in doc/pins are from run 18 |
 
 ## Targets and results
 
