@@ -254,7 +254,7 @@ $(REPORTS)/place.png: $(BUILD)/4_place.odb flow/scripts/image.tcl
 # 5 Clock tree
 # ----------------------------------------------------------------------------
 $(STAMPS)/cts.sha: FORCE $(BUILD)/4_place.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/4_place.odb $(COMMON) flow/scripts/cts.tcl $(CTS_PLAN) $(if $(CTS_PLAN),flow/scripts/clock_views.tcl) $(SDC_FUNC) \
+	@flow/scripts/stamp.sh $@ $(BUILD)/4_place.odb $(COMMON) flow/scripts/cts.tcl $(CTS_PLAN) $(CTS_MACRO_ROUTES) $(if $(CTS_PLAN),flow/scripts/clock_views.tcl) $(SDC_FUNC) \
 	    -- $(call settings,DONT_USE TOP_LAYER $(CTS_SETTINGS))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha

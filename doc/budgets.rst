@@ -46,25 +46,26 @@ Output load            10 fF
 =====================  ==============================================
 
 The clock latencies that the budgets rest on are given in the following
-table in ns, as the development flat run of section 5 measured them. A
-partition's clock pin is read at its first clock cells, and a register
-latency lies midway between the early and the late arrival.
+table in ns, as the flat run of section 5 measured them (partition run 19,
+top run 22). A partition's clock pin is read at its first clock cells, and
+a register latency lies midway between the early and the late arrival.
 
 =========================================  ================  ================
 Latency                                    ss_100C_1v60      ff_n40C_1v95
 =========================================  ================  ================
-Partition clock pin, early to late         2.490 to 2.824    0.887 to 1.011
-Partition registers, mean per instance     4.940 to 5.021    1.780 to 1.811
-Top registers, mean                        5.010             1.821
-Insertion inside the partition             2.319 to 2.337    0.846 to 0.849
-Spread over one partition's registers      0.385             0.125
-Worst boundary skew (u_channel_3)          -1.053            -0.480
+Partition clock pin, early to late         2.418 to 2.771    0.917 to 1.044
+Partition registers, mean per instance     4.818 to 4.910    1.801 to 1.830
+Top registers, mean                        4.687             1.720
+Insertion inside the partition             2.271 to 2.274    0.836
+Spread over one partition's registers      0.401             0.131
+Worst boundary skew (u_channel_0)          0.536             0.232
 =========================================  ================  ================
 
-The mean register latency of every instance lies within 0.07 ns of the
-top's, as the matched tree intends. The registers of the bank ``u_dist_3``
-are the exception, because they take the clock up to 1.05 ns after those of
-``u_channel_3`` at ss on the late branch of the top's tree.
+The four partitions' clock pins lie within 0.09 ns of each other, and the
+mean register latency of every instance within 0.23 ns of the top's. The
+top's own registers spread over 1.0 ns at ss (4.20 to 5.20 ns), and the
+bank ``u_dist_0`` takes the clock early among them, which gives the worst
+boundary skew.
 
 3 Budgets
 =========
@@ -72,19 +73,19 @@ are the exception, because they take the clock up to 1.05 ns after those of
 The budgets are listed by interface in the following table. A range gives
 the minimum and the maximum delay.
 
-=======================  ================================================  =====  ==============  ==============
-Interface                Ports                                             Mode   Input delay     Output delay
-=======================  ================================================  =====  ==============  ==============
-Distribution bank        cyc_valid, cyc_load, cyc_time, cyc_period,        both   0.2 to 4.0 ns   -
+=======================  ================================================  =====  ===============  ==============
+Interface                Ports                                             Mode   Input delay      Output delay
+=======================  ================================================  =====  ===============  ==============
+Distribution bank        cyc_valid, cyc_load, cyc_time, cyc_period,        both   -0.3 to 4.0 ns   -
                          cyc_pins, cfg_valid, cfg_write, cfg_addr,
                          cfg_wdata
-Reset                    rst_n                                             both   0.2 to 4.0 ns   -
-Configuration read-back  cfg_rdata                                         both   -               0.0 to 6.0 ns
-Busy                     chan_busy                                         both   -               0.0 to 6.0 ns
-Edge outputs             edge_fire, edge_fine, edge_type                   both   -               0.0 to 5.5 ns
-Scan                     scan_in, scan_out                                 func   0.2 to 4.0 ns   0.0 to 6.0 ns
-Scan                     scan_in, scan_out                                 shift  0 to 20 ns      0 to 20 ns
-=======================  ================================================  =====  ==============  ==============
+Reset                    rst_n                                             both   -0.3 to 8.0 ns   -
+Configuration read-back  cfg_rdata                                         both   -                0.0 to 6.0 ns
+Busy                     chan_busy                                         both   -                0.0 to 8.0 ns
+Edge outputs             edge_fire, edge_fine, edge_type                   both   -                0.0 to 5.5 ns
+Scan                     scan_in, scan_out                                 func   -0.3 to 4.0 ns   0.0 to 9.0 ns
+Scan                     scan_in, scan_out                                 shift  -0.5 to 25 ns    0 to 25 ns
+=======================  ================================================  =====  ===============  ==============
 
 4 Derivation
 ============
@@ -124,22 +125,30 @@ the clock after the partition's registers (Sika-TG specification, section
 held for repair buffers. The budget leaves 12.0 - 4.0 - 0.36 = 7.64 ns for the
 partition's first stage.
 
-The minimum of 0.2 ns is about the clock-to-output of a bank flip-flop at
-ff (0.199 ns for ``u_dist_1/cyc_time[10]_reg`` in the development flat
-run). It therefore holds only while the bank registers take the clock no
-earlier than the partition's registers. The shift mode keeps both figures,
-because the bank registers drive the same wires while the chains shift.
+The minimum of -0.3 ns lets a bank register take the clock up to 0.5 ns
+(the flat skew limit, Sika-TG specification, section 12) before the
+partition's registers: its clock-to-output at ff is about 0.2 ns
+(0.199 ns for ``u_dist_1/cyc_time[10]_reg`` in the development flat run),
+so its data may change 0.3 ns before the partition's reference edge. The
+partition holds its inputs against that with its own hold repair. An
+earlier minimum of 0.2 ns held only while the bank registers took the
+clock no earlier than the partition's registers, and every placement
+missed it by up to 0.34 ns at ff (section 6). The shift mode keeps both
+figures, because the bank registers drive the same wires while the chains
+shift.
 
 4.3 Reset
 ---------
 
-``rst_n`` carries the bank budgets in the partition's constraints, but no
-bank drives it. It leaves the top's reset synchronizer in the central band
-through the scan-mode bypass and the reset buffer tree that reaches all
-four partitions. Inside, it enters the partition's own reset stage, and its
-worst path ends on the recovery check of ``u_reset_sync.stage[0]_reg``.
-The shift mode holds it at 1. The derivation of section 4.2 therefore does not cover it,
-and section 5 shows the budget missed.
+``rst_n`` is driven by no bank. It leaves the top's reset synchronizer
+in the central band through the scan-mode bypass and the reset buffer
+tree that reaches all four partitions, up to half the stack away. Inside,
+it enters the partition's own reset stage, and its worst path ends on the
+recovery check of ``u_reset_sync.stage[0]_reg``.
+The maximum of 8.0 ns covers the reset tree's 6.5 ns measured to
+``u_channel_0`` on the frozen die (run 18), and leaves the partition
+12.0 - 8.0 - 0.36 = 3.64 ns for its own stage. The minimum is the bank's.
+The shift mode holds the reset at 1.
 
 4.4 Configuration read-back
 ---------------------------
@@ -154,11 +163,13 @@ more hold time than a register beside the pin needs.
 4.5 Busy
 --------
 
-``chan_busy`` shares the read-back budget in the partition's constraints.
-Its load, however, is the STATUS.IDLE logic in the central band, so the
-signal of the south and north partitions travels from the ends of the
-stack to its middle before several levels of logic. The 6.0 ns maximum has
-to cover both, which leaves little in ``u_channel_0`` and ``u_channel_3``.
+``chan_busy`` is registered in the partition like the read-back data,
+but its load is the STATUS.IDLE logic in the central band, so the signal
+of the south and north partitions travels from the ends of the stack to
+its middle before several levels of logic. The maximum of 8.0 ns covers
+the 7.35 ns that the top took from ``u_channel_0`` on the frozen die
+(run 18), and leaves the partition 12.0 - 8.0 - 0.36 = 3.64 ns from its
+register to the pin.
 
 4.6 Edge outputs
 ----------------
@@ -172,15 +183,21 @@ and sets no minimum.
 4.7 Scan
 --------
 
-In the functional mode the chains carry no data, and their ports keep the
-configuration bus budgets so that no endpoint of the partition is left
-untimed. The top holds ``scan_in`` at 0 and bounds ``scan_out`` by a
-12.0 ns maximum delay from the clock source. That bound includes the
-partition's whole clock latency, which the partition's budget does not.
+In the functional mode the chains carry no data, and their ports stay
+timed so that no endpoint of the partition is left untimed: the inputs at
+the bank's budgets, since the top holds ``scan_in`` at 0. The top bounds
+``scan_out`` by a 12.0 ns maximum delay from its clock pin, which includes
+the partition's clock latency of up to 2.4 ns at ss; the maximum of 9.0 ns
+leaves the partition 2.64 ns from its last chain register to the pin.
 
-In the shift mode both levels give their scan ports 20 ns, half of the
-50 ns period. The partition's scan ports are wired straight to the top's
-pins, so the top's wire between the two lies outside both budgets.
+In the shift mode the partition's scan ports are wired straight to the
+top's scan pins, whose budget is 20 ns (Sika-TG specification, section
+13.1). The partition's maximum of 25 ns is that budget and up to 5 ns for
+the top's wire between its pin and the partition's, which measured up to
+3.5 ns on the frozen die (run 18). It leaves the partition
+50.0 - 25.0 - 0.36 = 24.64 ns. The input minimum of -0.5 ns is the flat
+skew limit, since the top adds no register between its pin and the
+partition's.
 
 5 Measured margins
 ==================
@@ -188,21 +205,19 @@ pins, so the top's wire between the two lies outside both budgets.
 5.1 Run and method
 ------------------
 
-The figures of this document come from one development run of ``make
-flat-timing`` with the budget check, on the current development databases.
-These are the partition of run 13 and the top of run 14, which was built
-on the first-pass partition and die. The closing run will refresh every
-figure. Like every top-level timing figure, they rest in part on the
-SRAMs' typical-only view, which loads the top's clock tree, and are
-estimates.
+The figures of this document come from one run of ``make flat-timing``
+with the budget check, on the partition of run 19 and the top of run 22,
+both on the frozen outline with the budgets of section 3. Like every
+top-level timing figure, they rest in part on the SRAMs' typical-only
+view, which loads the top's clock tree, and are estimates. The closing
+``make signoff`` from a clean checkout was not run for them.
 
-A later run on the frozen die (partition run 15, top run 18, with the
-top's clock trunk) misses the same groups: the input minimum of 0.2 ns
-by up to 0.34 ns at ff in every placement, cyc_time and cyc_pins maximum
-at u_channel_3 by up to 0.72 ns, rst_n maximum by up to 2.46 ns,
-chan_busy maximum by up to 1.35 ns and the functional scan_out bound by
-up to 2.37 ns. The edge outputs, cfg_rdata and the other inputs' maximum
-hold in all four placements. Run record r07, section 7, gives that run.
+The earlier budgets (input minimum 0.2 ns, rst_n and chan_busy maximum
+4.0 and 6.0 ns, functional scan_out maximum 6.0 ns, shift scan 20 ns)
+were missed on the frozen die by partition run 15 and top run 18: the
+input minimum by up to 0.34 ns at ff in every placement, rst_n by up to
+2.46 ns, chan_busy by up to 1.35 ns and the functional scan_out bound by
+up to 2.37 ns. Run records r07 (section 7) and r08 give those runs.
 
 The run times both modes at ss_100C_1v60 and ff_n40C_1v95, with each
 level's extracted parasitics. An input's arrival is read at its first
@@ -226,59 +241,49 @@ does not hold. "Held" marks a port that case analysis holds constant, and
 =======================  ======  ======  ===========  ===========  ===========  ===========
 Interface                Mode    Side    u_channel_0  u_channel_1  u_channel_2  u_channel_3
 =======================  ======  ======  ===========  ===========  ===========  ===========
-Distribution bank        both    max     +1.541       +2.388       +1.931       -0.817
-Distribution bank        both    min     -0.094       -0.134       -0.098       -0.078
-Reset                    func    max     -1.508       -0.407       +0.256       -0.445
-Reset                    func    min     +1.267       +0.977       +0.768       +0.996
-Configuration read-back  both    max     +3.934       +4.852       +5.250       +3.776
-Configuration read-back  both    min     +0.405       +0.068       +0.044       +0.427
-Busy                     both    max     -0.332       +0.997       +1.396       +0.064
-Busy                     both    min     +1.505       +1.204       +1.039       +1.498
-Edge outputs             func    max     +1.276       +1.274       +1.322       +1.244
-Edge outputs             func    min     +0.165       +0.160       +0.144       +0.175
-Edge outputs             shift   max     +0.598       +0.596       +0.647       +0.566
+Distribution bank        both    max     +2.222       +2.606       +2.797       +1.508
+Distribution bank        both    min     +0.167       +0.331       +0.277       +0.207
+Reset                    func    max     +2.309       +3.948       +3.917       +2.975
+Reset                    func    min     +1.837       +1.309       +1.283       +1.586
+Configuration read-back  both    max     +3.691       +4.952       +4.887       +3.500
+Configuration read-back  both    min     +0.407       +0.032       +0.040       +0.414
+Busy                     both    max     +1.589       +2.832       +2.877       +1.768
+Busy                     both    min     +1.630       +1.248       +1.192       +1.568
+Edge outputs             func    max     +1.291       +1.270       +1.199       +1.212
+Edge outputs             func    min     +0.163       +0.170       +0.191       +0.188
+Edge outputs             shift   max     +0.768       +0.747       +0.676       +0.689
 Scan inputs              func    both    held         held         held         held
-Scan outputs             func    max     -2.316       -1.141       -1.061       -2.410
+Scan outputs             func    max     +1.416       +1.450       +1.565       -0.788
 Scan outputs             func    min     none         none         none         none
-Scan inputs              shift   max     -1.420       -0.967       -1.239       -1.640
-Scan inputs              shift   min     +0.085       +0.022       +0.036       +0.086
-Scan outputs             shift   max     -3.437       -2.263       -2.183       -3.531
-Scan outputs             shift   min     +0.944       +0.555       +0.518       +0.937
+Scan inputs              shift   max     +2.296       +3.118       +3.306       +2.234
+Scan inputs              shift   min     +1.101       +0.773       +0.759       +1.006
+Scan outputs             shift   max     +2.139       +2.173       +2.288       -0.065
+Scan outputs             shift   min     +0.925       +0.766       +0.767       +0.897
 =======================  ======  ======  ===========  ===========  ===========  ===========
 
-Maxima are worst at ss and minima at ff, except the edge outputs of
-``u_channel_2`` in the functional mode, whose maximum is worst at ff. The
-worst bank maximum of ``u_channel_3`` is on ``cyc_pins``, and the worst
-bank minimum overall is on ``cyc_time[8]`` of ``u_channel_1``.
+Maxima are worst at ss and minima at ff, except the bank minimum of
+``u_channel_0`` (``cyc_pins``) and the read-back minimum of
+``u_channel_2``, which are worst at ss. Both misses are on
+``scan_out[1]`` of ``u_channel_3``.
 
 6 Open items
 ============
 
-The budgets that the development flat run finds missed are listed in the
-following table with their cause.
+The budgets that the flat run finds missed are listed in the following
+table with their cause.
 
 ==============================  ===========  ==========================================================
 Budget                          Worst miss   Cause
 ==============================  ===========  ==========================================================
-Bank maximum, ``u_channel_3``   0.817 ns     The ``u_dist_3`` registers take the clock up to 1.05 ns
-                                             late on the top's late branch, and the ``cyc_time`` and
-                                             ``cyc_pins`` wires of that bank run through repeaters.
-Bank minimum, every placement   0.134 ns     At ff the bank's clock-to-output alone is about 0.2 ns, and
-                                             the early derate on the top's path takes the arrival below
-                                             the minimum. The least measured delay is 0.066 ns.
-Reset maximum                   1.508 ns     ``rst_n`` comes from the central band through the reset
-                                             tree, not from a bank (section 4.3). The largest measured
-                                             delay is 5.508 ns, in ``u_channel_0``.
-Busy maximum, ``u_channel_0``   0.332 ns     The path to the idle logic in the central band
-                                             (section 4.5).
-Scan output maximum, func       2.410 ns     The top's bound counts from the clock source
-                                             (section 4.7). No data moves in this mode.
-Scan maximum, shift             3.531 ns     The top's wire between its scan pins and the partition's
-                                             lies outside both 20 ns budgets (section 4.7). The shift
-                                             paths themselves keep more than 8 ns of setup slack.
+Scan output maximum, func,      0.788 ns     The wire from the northern partition's ``scan_out[1]``
+``u_channel_3``                              to the top's scan pin on the west edge runs the length
+                                             of the column and the central band; the other 63 scan
+                                             outputs keep at least 1.4 ns. No data moves in this mode.
+Scan output maximum, shift,     0.065 ns     The same wire against the 25 ns shift budget, inside the
+``u_channel_3``                              top's own 20 ns for its pin.
 ==============================  ===========  ==========================================================
 
-Until these are closed, the partition's sign-off does not cover its
-boundary in every placement, and flat timing across both levels remains
-the check of the paths concerned. Every path across the boundary meets
-setup and hold in the same run.
+Every other budget holds in all four placements, and flat timing across
+both levels also finds setup misses inside the top and a boundary skew of
+0.536 ns (limit 0.5) at ``u_channel_0`` at ss (section 2), which the
+integration notes list with the top's open items.

@@ -16,8 +16,8 @@ specification and the Sika-TG interface document.
 The die of 1741 x 2826 um is frozen. Both levels were taken to GDS once in
 the first full pass (runs 9 to 14 of the Sika-TG run table) on an earlier
 die of 1690 x 2700 um. Both have since been built on the frozen outline:
-the partition in runs 13 and 15 (SIGNOFF PASS), and the top in run 18,
-which is not signed off (section 10). Each figure below names the run
+the partition in runs 13, 15 and 19 (SIGNOFF PASS), and the top in runs
+18 and 22, which is not signed off (section 10). Each figure below names the run
 that produced it.
 
 2 Outline and pins
@@ -99,19 +99,19 @@ signal that crosses between them passes the request and acknowledge
 handshake of the Sika-TG specification (section 8), so the chip needs no
 phase relation between clk and pclk. The clocks are listed in the
 following table with the mean clock arrival at the top's registers,
-measured from the clock pin, as signed off in run 14. These arrivals are estimates
+measured from the clock pin, as signed off in runs 14 and 22. These arrivals are estimates
 (section 9).
 
 =====  =====================  ======  ===================================  =======================
-Clock  Period, func           Shift   Mean arrival ss / tt / ff (run 14)   Run 18, ss / tt / ff
+Clock  Period, func           Shift   Mean arrival ss / tt / ff (run 14)   Run 22, ss / tt / ff
 =====  =====================  ======  ===================================  =======================
-clk    12.0 ns (83.3 MHz)     50 ns   5.00 / 2.75 / 1.82 ns                4.80 / 2.64 / 1.74 ns
-pclk   20.0 ns (50 MHz)       50 ns   1.45 / 0.80 / 0.54 ns                1.60 / 0.89 / 0.59 ns
+clk    12.0 ns (83.3 MHz)     50 ns   5.00 / 2.75 / 1.82 ns                4.69 / 2.60 / 1.72 ns
+pclk   20.0 ns (50 MHz)       50 ns   1.45 / 0.80 / 0.54 ns                1.46 / 0.80 / 0.54 ns
 =====  =====================  ======  ===================================  =======================
 
 The port budgets of section 4 count from these arrivals, not from the clock
-pins. In run 14 the registers on port paths lay within 0.17 ns (clk) and
-0.06 ns (pclk) of the mean at ss. The top's tree is matched to the
+pins. In run 22 the registers on port paths lay within 0.19 ns (clk) and
+0.09 ns (pclk) of the mean at ss. The top's tree is matched to the
 partitions' insertion delay, which their timing views carry.
 
 3.2 Resets
@@ -257,11 +257,12 @@ table.
 ==============  =====  =========================================  =====================
 Share           Limit  First pass                                 Frozen die
 ==============  =====  =========================================  =====================
-Partition       1.0%   VPWR 0.012%, VGND 0.014% (run 9)           VGND 0.016% (run 13)
-Top             2.0%   VPWR 0.056%, VGND 0.071% (run 14),         0.089% on each rail
-                       estimate                                   (run 18), estimate
-Both levels     3.0%   VPWR 0.069%, VGND 0.085% (runs 9 and 14,   0.100% and 0.106%
-                       make ir-sum), estimate                     (runs 15 and 18)
+Partition       1.0%   VPWR 0.012%, VGND 0.014% (run 9)           VGND 0.016% (run 19)
+Top             2.0%   VPWR 0.056%, VGND 0.071% (run 14),         VPWR 0.089%, VGND
+                       estimate                                   0.090% (run 22),
+                                                                  estimate
+Both levels     3.0%   VPWR 0.069%, VGND 0.085% (runs 9 and 14,   0.101% and 0.106%
+                       make ir-sum), estimate                     (runs 19 and 22)
 ==============  =====  =========================================  =====================
 
 The power is given in the following table for the bench's workload run at
@@ -271,10 +272,10 @@ tt_025C_1v80.
 Item                                    First pass                              Frozen die
 ======================================  ======================================  ============
 One partition                           11.52 mW (run 9)                        11.37 mW
-                                                                                (run 13)
+                                                                                (run 19)
 One SRAM                                4 mW, assumed                           4 mW, assumed
-Block, partitions and SRAMs included    90.1 mW (run 14), estimate              89.45 mW
-                                                                                (run 18)
+Block, partitions and SRAMs included    90.1 mW (run 14), estimate              89.79 mW
+                                                                                (run 22)
 ======================================  ======================================  ============
 
 6 Routing layers and keep-outs
@@ -306,7 +307,15 @@ Halo around each SRAM and partition   10 um          no rows, so the channels be
 Strip west of the SRAM column         soft           keeps the global placer off the SRAMs'
                                       blockage       port-0 wiring, while buffers can still be
                                                      legalized into it
+Mouth of each read band               60 um, soft    keeps logic off the east end of the read
+                                      blockage       band, where the SRAM wires leave for the
+                                                     column
 ====================================  =============  ============================================
+
+Wires from the SRAMs' pins in a read band or on an outer edge leave
+either by the west strip (at most 24 nets in each half) or by the read
+band's mouth into the column, through buffers that the clock tree stage
+sets on those routes (Sika-TG specification, section 11).
 
 7 Test
 ======
@@ -394,23 +403,21 @@ are not estimates.
 =============
 
 The items still open are those of the sign-off pending list, given in the
-following table with the figures of run 18 on the frozen die. The list
-will be refreshed at release.
+following table with the figures of run 22 on the frozen die (partition
+run 19). The list will be refreshed at release.
 
 ==================  ==================================================================  ============
 Item                State                                                               Run
 ==================  ==================================================================  ============
-Setup, top          -0.020 ns at ss from u_sequencer.captured_odd_set_reg to            18
-                    u_sequencer.diff[20] (1 of 5409 endpoints); the launch register
-                    takes the clock 0.81 ns after the capture register
-Clock slew, top     970 ps at ram_rdata_b_odd[2]_reg/CLK at tt (32 of 2377 clock        18
-                    pins over 150 ps)
-Electrical, top     2153 pins over the 0.5 ns slew limit at ss (worst 4.39 ns) and 15    18
-                    over capacitance; the top repairs slew only ahead of its clock
-                    tree
-Flat timing         flat skew 1.303 ns at ss (u_dist_2 against u_channel_2, whose       18, make
-                    clock pin arrives 0.9 ns late), hold -0.055 ns at ff into the       flat-timing
-                    partitions' inputs, and partition budgets missed in some
-                    placements
+Setup, top          -0.106 ns at ss from u_period.partial_1[9]_reg to                   22
+                    period_scaled[1]_reg (10 of 5409 endpoints, -0.745 ns in all);
+                    the top's own registers take the clock over 1.0 ns at ss
+Clock slew, top     431 ps at factor[4]_reg/CLK at tt (6 of 2377 clock pins over        22
+                    150 ps), registers on a branch net of the register tree
+Electrical, top     119 pins over the 0.5 ns slew limit at ss (worst 2.75 ns) and 3     22
+                    over capacitance, after one ECO round on the extracted layout
+Flat timing         setup -0.249 ns at ss inside the top, boundary skew 0.536 ns at     19 and 22,
+                    u_channel_0 (limit 0.5), and the budget of scan_out[1] of           make
+                    u_channel_3 missed by 0.788 ns (func) and 0.065 ns (shift); hold   flat-timing
+                    met at every corner
 ==================  ==================================================================  ============
-

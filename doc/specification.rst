@@ -559,6 +559,16 @@ distribution bank sits in this column beside its partition's west pins.
 The trunks cross the fail bus at right angles (fail bus on vertical
 layers, trunks on met3).
 
+An SRAM blocks met1 to met4 over its whole area, so a wire between a pin
+in a read band or on an SRAM's outer edge and logic beyond the SRAM leaves
+either by the strip between the SRAMs and the west edge or by the read
+band's east end (the mouth) into the column. Ahead of the clock tree,
+each such net gets a buffer in the chosen escape level with its pin and
+one level with its far end, so that the repair that follows buffers the
+route that the router will take (flow/scripts/macro_routes.tcl). Each
+half of the west strip takes at most 24 of these nets, those that gain
+most by it; the rest take the column.
+
 12 Clock tree and power grid
 ============================
 
@@ -568,7 +578,12 @@ between the four partitions' clock pins, and from the hub an H with equal
 arms reaches the four pins, so that the far partitions (0 and 3) and the
 near ones (1 and 2) see the same wire and the same stages. The top's own
 registers and clock gates are clocked by the tree builder's tree, whose
-root stands behind a line of delay cells from the trunk's head. The line
+root stands behind a line of delay cells from the trunk's head. The H
+ends in one buffer per partition at the middle of its pair and one
+beside each partition's clock pin, which then loads only a short stub.
+A clock gate whose registers lie within 250 um stays beside the logic of
+its enable while the tree is built; the tree builder moves the others to
+their registers. The line
 is as long as brings the mean clock at the top's registers level with
 that at the partitions' registers, which lie the insertion delay of the
 partition's timing view behind its clock pin. The SRAMs' clock pins hang
@@ -614,23 +629,30 @@ output is a register. The partition's budgets, which hold in all four
 placements because the instances share one orientation and one
 distribution-bank layout, are listed in the following table.
 
-=================================  ======  =============  ==============
-Ports                              Mode    Input delay    Output delay
-=================================  ======  =============  ==============
-cyc_*, cfg_valid/write/addr/wdata  func    0.2 to 4.0 ns  -
-rst_n                              func    0.2 to 4.0 ns  -
-cfg_rdata, chan_busy               func    -              0.0 to 6.0 ns
-edge_*                             func    -              0.0 to 5.5 ns
-scan_in*, scan_out*                shift   0 to 20 ns     0 to 20 ns
-=================================  ======  =============  ==============
+=================================  ======  ==============  ==============
+Ports                              Mode    Input delay     Output delay
+=================================  ======  ==============  ==============
+cyc_*, cfg_valid/write/addr/wdata  both    -0.3 to 4.0 ns  -
+rst_n                              both    -0.3 to 8.0 ns  -
+cfg_rdata                          both    -               0.0 to 6.0 ns
+chan_busy                          both    -               0.0 to 8.0 ns
+edge_*                             both    -               0.0 to 5.5 ns
+scan_in*, scan_out*                func    -0.3 to 4.0 ns  0.0 to 9.0 ns
+scan_in*, scan_out*                shift   -0.5 to 25 ns   0 to 25 ns
+=================================  ======  ==============  ==============
 
 The input budget leaves 12.0 - 4.0 - 0.36 = 7.64 ns for the partition's
-first stage. The edge output budget is the top's 4.2 ns plus 1.3 ns for
-the top's buffer and the 40 um margin. Both levels count their budgets
-from the mean clock arrival at their own registers, and the top's tree
-matches the partitions' registers to its own (section 12), so the top
-tree's latency to a partition clock pin does not enter the sum. Flat
-timing across both levels checks the result.
+first stage. The input minimum lets a bank register take the clock up to
+the flat skew limit of 0.5 ns before the partition's registers, less its
+0.2 ns clock-to-output at ff. The reset and chan_busy cross up to half the
+stack to and from the central band, and take 8.0 ns. The shift budgets
+are the top's 20 ns and up to 5 ns of the top's wire. The edge output
+budget is the top's 4.2 ns plus 1.3 ns for the top's buffer and the 40 um
+margin. Both levels count their budgets from the mean clock arrival at
+their own registers, and the top's tree matches the partitions' registers
+to its own (section 12), so the top tree's latency to a partition clock
+pin does not enter the sum. Flat timing across both levels checks the
+result, and the partition budgets document derives each figure.
 
 14 Sizes
 ========

@@ -96,7 +96,13 @@ SETUP_MARGIN  := 0.3
 TOP_LAYER     := met5
 IR_ACTIVITY   :=
 
-PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SCAN_ORDER SETUP_MARGIN TOP_LAYER IR_ACTIVITY
+# Delay cells serve hold repair, not wires: repair_design with a wire
+# length limit strung 22 clkdlybuf4s25_1 on one net of the top, and
+# placement's own repair had left them on long wires of run 18.
+REPAIR_DONT_USE := sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
+
+PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SCAN_ORDER SETUP_MARGIN TOP_LAYER IR_ACTIVITY \
+                  REPAIR_DONT_USE
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -125,22 +131,57 @@ CTS_TRUNK_SPAN    := 360
 CTS_DELAY_CELL    := sky130_fd_sc_hd__clkbuf_2
 CTS_DELAY_MAX     := 24
 
+# The clock gates whose registers lie within 250 um stay where placement
+# put them, next to the logic of their enables: moved to the middle of
+# their registers by the tree builder, they left enable wires of up to
+# 730 um that no repair after the tree reaches. The others move, and their
+# enables get buffers on the way round the SRAMs.
+CTS_FIXED_GATES := sky130_fd_sc_hd__sdlclkp_*
+CTS_GATE_MASTER := sky130_fd_sc_hd__sdlclkp_4
+CTS_GATE_REACH  := 250
+
+# The tree's buffers whose loads see more than 0.45 ns at the worst corner
+# become clkbuf_16, against the top's 0.5 ns slew limit
+CTS_CLOCK_SLEW   := 0.45
+CTS_CLOCK_DRIVER := sky130_fd_sc_hd__clkbuf_16
+
+# Ahead of the tree, nets of the SRAM pins that must go round an SRAM get
+# buffers on the free route (flow/scripts/macro_routes.tcl), and slew and
+# capacitance are repaired with a 20% margin and no wire longer than
+# 250 um. On the run 18 top, extracted wires of up to 300 um kept 0.17 to
+# 0.20 fF/um as estimated, and those of 400 um and more 0.34 to 0.46 fF/um,
+# because the router took them round SRAMs or along the partitions' edges.
+CTS_REBUFFER_CHAINS := 1
+CTS_MACRO_ROUTES   := flow/scripts/macro_routes.tcl
+MACRO_ROUTE_MASTER := sky130_sram_*
+MACRO_ROUTE_BUFFER := sky130_fd_sc_hd__buf_8
+MACRO_ROUTE_WEST   := 24
+CTS_PRE_DRV_MARGIN := 20
+CTS_MAX_WIRE       := 250
+
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
                 CTS_DETACH_BUFFER CTS_DRV_MARGIN CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
-                CTS_DELAY_CELL CTS_DELAY_MAX
+                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
+                CTS_PRE_DRV_MARGIN CTS_MAX_WIRE MACRO_HALO
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# As in the partition, with met5 at the same share as met4. Slew and
-# capacitance keep the repair ahead of the clock tree. After the tree,
-# repair_design at the top sets off an incremental relevelization of the
-# timing graph over 11,000 vertices deep with each repeater: in the route
-# stage it had not passed its first 1000 nets after ten minutes, and in a
-# session of its own it made no progress past 3000 nets for five minutes.
-# CTS_DRV_MARGIN, ROUTE_DRV_MARGIN and ECO_DRV_MARGIN are therefore left
-# empty. Timing repair works on the placement estimate.
-ROUTE_ADJUSTMENTS       := met1:0.6 met2:0.45 met3:0.2 met4:0.15 met5:0.15
+# Less capacity held back than in the partition on met2 and met4, the
+# upright layers that carry the column between the SRAMs and the
+# partitions: with the partition's 0.45 and 0.15 there, the global routes
+# of the run 19 tree went round the column's crowded stretches (setup
+# -2.79 ns, 17 overflows); with 0.3 and 0.05, setup read -0.53 ns with no
+# overflow. Slew and capacitance are repaired ahead of the clock tree, and again by the ECO
+# stage on the extracted layout. After the tree, repair_design on the
+# placement estimate sets off an incremental relevelization of the timing
+# graph over 11,000 vertices deep with each repeater: in the route stage it
+# had not passed its first 1000 nets after ten minutes, and in a session of
+# its own it made no progress past 3000 nets for five minutes. On the
+# extracted parasitics of the run 18 top it repaired 523 nets in 4 s.
+# CTS_DRV_MARGIN and ROUTE_DRV_MARGIN are therefore left empty. Timing
+# repair works on the placement estimate.
+ROUTE_ADJUSTMENTS       := met1:0.6 met2:0.3 met3:0.2 met4:0.05 met5:0.05
 ROUTE_SETUP_MARGIN      := 0.05
 ROUTE_DRV_MARGIN        :=
 ROUTE_REPAIR_PARASITICS := placement
@@ -159,7 +200,7 @@ ROUTE_SETTINGS := ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_DRV_MARGIN ROUTE_RE
 # (RSZ-0074).
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
-ECO_DRV_MARGIN   :=
+ECO_DRV_MARGIN   := 10
 ECO_ROUNDS       := 1
 
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS

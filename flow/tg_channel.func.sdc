@@ -41,26 +41,38 @@ set_load 0.010 $outputs
 # ----------------------------------------------------------------------------
 # Distribution bank and reset from the top
 # ----------------------------------------------------------------------------
+# Minimum: a bank register may take the clock up to 0.5 ns (the flat skew
+# limit) before this partition's registers, less its clock-to-output of
+# 0.2 ns at ff. Reset maximum: the reset leaves the top's synchronizer in
+# the central band and crosses half the stack through the reset tree.
 set outside [at_mean_arrival clk]
-set bank    [get_ports {rst_n cyc_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set bank    [get_ports {cyc_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 
-set_input_delay {*}$outside -max 4.0 $bank
-set_input_delay {*}$outside -min 0.2 $bank
+set_input_delay {*}$outside -max  4.0 $bank
+set_input_delay {*}$outside -min -0.3 $bank
+set_input_delay {*}$outside -max  8.0 [get_ports rst_n]
+set_input_delay {*}$outside -min -0.3 [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # Outputs to the top
 # ----------------------------------------------------------------------------
-set_output_delay {*}$outside -max 6.0 [get_ports {cfg_rdata* chan_busy}]
-set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata* chan_busy}]
+# chan_busy is taken by the idle logic in the central band, up to half the
+# stack away.
+set_output_delay {*}$outside -max 6.0 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -min 0.0 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -max 8.0 [get_ports chan_busy]
+set_output_delay {*}$outside -min 0.0 [get_ports chan_busy]
 set_output_delay {*}$outside -max 5.5 [get_ports edge_*]
 set_output_delay {*}$outside -min 0.0 [get_ports edge_*]
 
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# The chains carry no function here, but their ends stay timed, at the
-# budgets of the configuration bus, so that no endpoint is left untimed.
-set_input_delay  {*}$outside -max 4.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0.2 [get_ports scan_in*]
-set_output_delay {*}$outside -max 6.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# The chains carry no function here, but their ends stay timed so that no
+# endpoint is left untimed: the inputs at the bank's budgets, the outputs
+# within the top's 12.0 ns bound from its clock pin, which holds the
+# partition's clock latency as well.
+set_input_delay  {*}$outside -max  4.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min -0.3 [get_ports scan_in*]
+set_output_delay {*}$outside -max  9.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min  0.0 [get_ports scan_out*]

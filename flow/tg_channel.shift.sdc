@@ -39,21 +39,28 @@ set_load 0.010 $outputs
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+# The scan ports are wired straight to the top's scan pins: the top's 20 ns
+# budget plus up to 5 ns for the top's wire. The minimum allows the 0.5 ns
+# flat skew limit.
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 20.0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min  0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
+set_input_delay  {*}$outside -max 25.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min -0.5 [get_ports scan_in*]
+set_output_delay {*}$outside -max 25.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min  0.0 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Functional ports, at their functional budgets
 # ----------------------------------------------------------------------------
-set bank [get_ports {rst_n cyc_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set bank [get_ports {cyc_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 
-set_input_delay  {*}$outside -max 4.0 $bank
-set_input_delay  {*}$outside -min 0.2 $bank
-set_output_delay {*}$outside -max 6.0 [get_ports {cfg_rdata* chan_busy}]
-set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata* chan_busy}]
+set_input_delay  {*}$outside -max  4.0 $bank
+set_input_delay  {*}$outside -min -0.3 $bank
+set_input_delay  {*}$outside -max  8.0 [get_ports rst_n]
+set_input_delay  {*}$outside -min -0.3 [get_ports rst_n]
+set_output_delay {*}$outside -max 6.0 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -min 0.0 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -max 8.0 [get_ports chan_busy]
+set_output_delay {*}$outside -min 0.0 [get_ports chan_busy]
 set_output_delay {*}$outside -max 5.5 [get_ports edge_*]
 set_output_delay {*}$outside -min 0.0 [get_ports edge_*]

@@ -225,6 +225,50 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 188,525
      - r07_top_clock_closure
+   * - 19
+     - tg_channel
+     - budgets: input minimum -0.3 ns, rst_n and chan_busy 8.0 ns, scan_out 9.0 ns, shift scan 25 ns
+     - final
+     - +0.328
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 260,450
+     - r08_top_routes
+   * - 20
+     - sika_tg
+     - trials a to g on run 18's placement: gates held, macro routes, wire limit, route adjustments
+     - global route
+     - -0.520
+     - -7.964
+     - +0.037
+     - 0
+     - n/a
+     - n/a
+     - r08_top_routes
+   * - 21
+     - sika_tg
+     - run 20's trial g built to GDS on run 19's views; ECO repairs slew
+     - final
+     - -1.305
+     - -5.451
+     - +0.059
+     - 0
+     - 0
+     - 220,690
+     - r08_top_routes
+   * - 22
+     - sika_tg
+     - nets named apart from their buffers, clkbuf repeaters and rebuffer chains taken out
+     - final
+     - -0.106
+     - -0.745
+     - +0.053
+     - 0
+     - 0
+     - 221,006
+     - r08_top_routes
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -246,6 +290,14 @@ give slack from extracted parasitics as ``signoff`` reads it (run 18's
 ECO stage read the same on its own extraction). Runs 16 and 17
 stopped at the global route's overflow. Run 18's top was built on the
 views of run 15.
+
+Runs 19 to 22 are at the commit that adds record r08 (run 21 with the
+macro routes' nets named as their buffers, which the commit changes).
+Runs 19, 21 and 22 give slack from extracted parasitics as ``signoff``
+reads it; run 20's trials are after the tree with wires estimated from
+the global routes, before any repair after the tree. Runs 21 and 22 were
+built on the views of run 19. Run 21's sign-off read 451 nets without
+parasitics (record r08, section 5), so its slack is not to be trusted.
 
 Each run's pictures and reports lie in build/LEVEL/reports of its own run
 and are not kept, but for the layouts in runs/images. Those pictures are

@@ -46,56 +46,56 @@ driver   = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["shift"]
-input_ns = [0.0, 20.0]
+input_ns = [-0.5, 25.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 25.0]
 load_ff   = 10
 
 # In functional mode the chain ends keep the configuration bus's budgets
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.2, 4.0]
+input_ns = [-0.3, 4.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 9.0]
 load_ff   = 10
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.2, 4.0]
+input_ns = [-0.3, 8.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name     = "cyc_*"
-input_ns = [0.2, 4.0]
+input_ns = [-0.3, 4.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name     = "cfg_valid"
-input_ns = [0.2, 4.0]
+input_ns = [-0.3, 4.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name     = "cfg_write"
-input_ns = [0.2, 4.0]
+input_ns = [-0.3, 4.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name     = "cfg_addr*"
-input_ns = [0.2, 4.0]
+input_ns = [-0.3, 4.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name     = "cfg_wdata*"
-input_ns = [0.2, 4.0]
+input_ns = [-0.3, 4.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
@@ -105,7 +105,7 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "chan_busy"
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 8.0]
 load_ff   = 10
 
 [[timing.port]]

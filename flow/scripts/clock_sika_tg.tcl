@@ -123,7 +123,9 @@ for {set stage 1} {$stage < $stages} {incr stage} {
 set trunk_net $from
 
 # Each arm from a buffer of its own at the hub, with equal repeaters, then
-# one buffer a pin at the middle of the pair
+# one buffer a pin at the middle of the pair, and one beside each pin. The
+# partition's pin and its antenna diodes then load only a short stub, and
+# the stretch from the middle of the pair is a net between two buffers.
 set arm_length [expr {$hub_y - $pair_low}]
 set arm_stages [expr {max(1, int(ceil($arm_length / $span)))}]
 foreach {arm direction pins} {low -1 {0 1} high 1 {2 3}} {
@@ -135,7 +137,8 @@ foreach {arm direction pins} {low -1 {0 1} high 1 {2 3}} {
     foreach index $pins {
         set iterm [lindex $partitions $index]
         set y [expr {$hub_y + $direction * $arm_length}]
-        lassign [trunk_buffer clk_trunk_channel_$index $buffer $from $hub_x $y] leaf leaf_net
+        lassign [trunk_buffer clk_trunk_channel_$index $buffer $from $hub_x $y] split split_net
+        lassign [trunk_buffer clk_trunk_pin_$index $buffer $split_net $hub_x [lindex $pin_y $index]] leaf leaf_net
         $iterm connect $leaf_net
     }
 }
@@ -178,7 +181,6 @@ proc plan_mismatch {} {
 # The line runs from the head towards the middle of the roots, where a
 # trunk buffer drives them both
 set ::clock_tree_built 1
-lassign [$head getLocation] line_x line_y
 set root_x 0
 set root_y 0
 foreach iterm $tree_roots {
@@ -191,15 +193,17 @@ lassign [trunk_buffer clk_delay_end $buffer $head_net \
 move_roots $end_net
 set end_pin [$line_end findITerm A]
 
+# The cells stand in a row beside the line's end, each driving only its
+# neighbour: spread along the line, the first cell drove the rest of it
+# and overshot the mismatch on its own.
 set line_net $head_net
 set line     {}
 set best     [plan_mismatch]
 for {set cell 1} {$cell <= $::env(CTS_DELAY_MAX)} {incr cell} {
-    set share [expr {$cell / double($::env(CTS_DELAY_MAX) + 1)}]
     $end_pin disconnect
     lassign [trunk_buffer clk_delay_$cell $delay $line_net \
-        [expr {($line_x + ($root_x - $line_x) * $share) / double($dbu)}] \
-        [expr {($line_y + ($root_y - $line_y) * $share) / double($dbu)}]] inst net
+        [expr {$root_x / double($dbu) - 4.0 * ($::env(CTS_DELAY_MAX) + 1 - $cell)}] \
+        [expr {$root_y / double($dbu)}]] inst net
     $end_pin connect $net
     set trial [plan_mismatch]
     if {abs([lindex $trial 0]) >= abs([lindex $best 0])} {

@@ -24,8 +24,63 @@ unset_case_analysis $mode_ports
 # read again.
 unset_case_analysis [all_inputs]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Placement's timing repair can string weak rebuffer cells in series on a
+# side path (eight clkbuf_1 on one path of the top, 1.4 ns at ss). A level
+# with CTS_REBUFFER_CHAINS takes out every rebuffer cell of such a chain;
+# the repair after the tree buffers those paths again.
+if {[info exists ::env(CTS_REBUFFER_CHAINS)] && $::env(CTS_REBUFFER_CHAINS) ne ""} {
+    set chain_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set linked 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer ne $inst && [string match rebuffer* [$peer getName]]} { set linked 1 }
+            }
+        }
+        if {$linked} {
+            lappend chain_cells [$inst getName]
+        }
+    }
+    puts "cts: [llength $chain_cells] rebuffer cells in chains taken out"
+    if {[llength $chain_cells]} {
+        remove_buffers {*}$chain_cells
+    }
+}
+
+# A level with CTS_MACRO_ROUTES sets buffers on the routes that its nets
+# must take round the macros, which the wire estimate does not see
+if {[info exists ::env(CTS_MACRO_ROUTES)] && $::env(CTS_MACRO_ROUTES) ne ""} {
+    source $::env(CTS_MACRO_ROUTES)
+}
+
+# Slew and capacitance are repaired here, ahead of the tree, with the
+# margin and the longest unbuffered wire that the level asks for
+set drv_args {}
+if {[info exists ::env(CTS_PRE_DRV_MARGIN)] && $::env(CTS_PRE_DRV_MARGIN) ne ""} {
+    lappend drv_args -slew_margin $::env(CTS_PRE_DRV_MARGIN) -cap_margin $::env(CTS_PRE_DRV_MARGIN)
+}
+if {[info exists ::env(CTS_MAX_WIRE)] && $::env(CTS_MAX_WIRE) ne ""} {
+    lappend drv_args -max_wire_length $::env(CTS_MAX_WIRE)
+}
+# Masters that REPAIR_DONT_USE keeps out of this repair, but not out of
+# hold repair
+set repair_cells {}
+if {[info exists ::env(REPAIR_DONT_USE)] && $::env(REPAIR_DONT_USE) ne ""} {
+    foreach master $::env(REPAIR_DONT_USE) {
+        lappend repair_cells {*}[get_lib_cells */$master]
+    }
+    set_dont_use $repair_cells
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$drv_args
+if {[llength $repair_cells]} {
+    unset_dont_use $repair_cells
+}
 detailed_placement
 
 read_constraints $::env(SDC_FUNC)
@@ -69,6 +124,54 @@ if {[info exists ::env(CTS_DETACH_PINS)]} {
 }
 if {[info exists ::env(CTS_TRUNK_PINS)]} {
     set trunk_pins [detach $::env(CTS_TRUNK_PINS)]
+}
+
+# The tree builder moves each clock gate to the middle of its registers,
+# which left enable wires of up to 730 um behind it with no repair after the
+# tree. Gates of the masters in CTS_FIXED_GATES whose registers lie within
+# CTS_GATE_REACH of them stay where placement put them while the tree is
+# built, and CTS_GATE_MASTER drives their gated clock. The others move, and
+# a level with CTS_MACRO_ROUTES sets the buffers that their enables need
+# to go round the SRAMs.
+set fixed_gates {}
+set moved_gates {}
+if {[info exists ::env(CTS_FIXED_GATES)]} {
+    set gate_master {}
+    if {[info exists ::env(CTS_GATE_MASTER)] && $::env(CTS_GATE_MASTER) ne ""} {
+        set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
+    }
+    set reach [expr {$::env(CTS_GATE_REACH) * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        set match 0
+        foreach pattern $::env(CTS_FIXED_GATES) {
+            if {[string match $pattern [[$inst getMaster] getName]]} { set match 1 }
+        }
+        if {!$match} continue
+        lassign [$inst getLocation] gx gy
+        set sx 0.0
+        set sy 0.0
+        set sinks 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach sink [[$iterm getNet] getITerms] {
+                if {![$sink isInputSignal]} continue
+                lassign [[$sink getInst] getLocation] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                incr sinks
+            }
+        }
+        if {$sinks && abs($sx / $sinks - $gx) + abs($sy / $sinks - $gy) > $reach} {
+            lappend moved_gates [list $inst $gx $gy]
+            continue
+        }
+        if {$gate_master ne ""} {
+            $inst swapMaster $gate_master
+        }
+        $inst setPlacementStatus FIRM
+        lappend fixed_gates $inst
+    }
+    puts "cts: [llength $fixed_gates] clock gates held in place, [llength $moved_gates] left to the tree builder"
 }
 
 # The clock nets get no non-default rule: on one that had, incremental
@@ -157,8 +260,54 @@ if {[llength $detached]} {
     repair_clock_nets
 }
 
+# The tree builder sizes its buffers for the Liberty's slew limit. A level
+# with CTS_CLOCK_SLEW resizes each clock buffer that drives a pin slower
+# than that to CTS_CLOCK_DRIVER, ahead of the clock plan's calibration.
+if {[info exists ::env(CTS_CLOCK_SLEW)] && $::env(CTS_CLOCK_SLEW) ne ""} {
+    set_propagated_clock [all_clocks]
+    set driver_master [[ord::get_db] findMaster $::env(CTS_CLOCK_DRIVER)]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        estimate_parasitics -placement
+        set resized 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {![string match *clkbuf* [[$inst getMaster] getName]] ||
+                [$inst getMaster] eq $driver_master} continue
+            set worst 0.0
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} continue
+                set pin  [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst} { set worst $slew }
+            }
+            if {$worst > $::env(CTS_CLOCK_SLEW)} {
+                $inst swapMaster $driver_master
+                incr resized
+            }
+        }
+        puts "cts: pass $pass, $resized clock buffers resized to $::env(CTS_CLOCK_DRIVER)"
+        if {!$resized} break
+    }
+}
+
 if {[info exists ::env(CTS_PLAN)] && $::env(CTS_PLAN) ne ""} {
     source $::env(CTS_PLAN)
+}
+foreach inst $fixed_gates {
+    $inst setPlacementStatus PLACED
+}
+if {[llength $moved_gates] && [llength [info procs macro_route_pins]]} {
+    set enables {}
+    foreach entry $moved_gates {
+        lassign $entry inst gx gy
+        lassign [$inst getLocation] x y
+        puts "cts: [$inst getName] moved [format %.0f [expr {(abs($x - $gx) + abs($y - $gy)) / 1000.0}]] um"
+        lappend enables [$inst findITerm GATE]
+    }
+    puts "cts: [macro_route_pins $enables] clock gate enables routed round the SRAMs"
 }
 detailed_placement
 

@@ -14,6 +14,13 @@ set_routing_layers -signal met1-$::env(TOP_LAYER) -clock met3-$::env(TOP_LAYER)
 # A tie cell beside some cells breaks the kit's npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Masters that REPAIR_DONT_USE keeps out of this stage's repairs
+if {[info exists ::env(REPAIR_DONT_USE)] && $::env(REPAIR_DONT_USE) ne ""} {
+    foreach master $::env(REPAIR_DONT_USE) {
+        set_dont_use [get_lib_cells */$master]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -18,17 +18,19 @@ in doc/interface.rst, and the review table is doc/design_review.rst.
 
 The design is not signed off. The RTL is frozen, and both levels are built
 on the frozen outline (partition 780.16 x 685.44 um, top 1741 x 2826 um).
-The partition gives SIGNOFF PASS (run 15). The top (run 18) gives
-SIGNOFF OPEN: 27 checks pass, DRC, LVS and hold at every corner among
-them, and it misses setup by 0.020 ns on one path, clock slew on 32 pins,
-slew on 2153 pins and load on 15 at ss. Flat timing across both levels
-fails on one late partition clock pin.
+The partition gives SIGNOFF PASS (run 19, with the port budgets that the
+flat run of the top now holds in all four placements but one scan
+output). The top (run 22) gives SIGNOFF OPEN: 27 checks pass, DRC, LVS, parasitics and hold at every corner among them. It misses setup by
+0.106 ns on 10 endpoints, clock slew on 6 pins at tt, and slew on 119
+pins and load on 3 at ss, down from 2153 and 15 in run 18. Flat timing
+across both levels meets hold at every corner, and misses setup inside the
+top (-0.249 ns), the boundary skew limit by 0.036 ns at one partition, and
+one partition scan output's budget.
 Every miss stands in signoff/pending with its figure and cause, and the
-runs are recorded in runs/runs.rst and run record r07. The figures below
-come from runs 15 and 18, made with the flow of commit 5071e12 (the
-partition's stages before its ECO with the scripts of that commit's
-parents, whose changes leave its path unchanged); `make signoff` from a
-clean checkout was not run for them.
+runs are recorded in runs/runs.rst and run records r07 and r08. The
+figures below come from runs 19 and 22, made with the flow of the commit
+that adds record r08; `make signoff` from a clean checkout was not run for
+them.
 
 The state of each item is given in the following table.
 
@@ -37,10 +39,10 @@ The state of each item is given in the following table.
 | RTL, both levels (TIME_SETS = 4) | frozen |
 | Testbench (12 runs) and reference model | pass on the RTL and on both levels' netlists |
 | Mutants | partition 29 of 30, top 29 of 30, control 20 of 20 at both; the two survivors are proved unable to change a port (`make mutant-proofs`) |
-| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 29 checks (run 15) |
-| `signoff run signoff/sika_tg.toml` | SIGNOFF OPEN (run 18, with `--record`, whose figures runs/signoff.csv now holds): 27 checks pass, DRC and LVS among them; slack (setup), clocks and electrical open under their pending rows |
-| Flat timing across both levels | fails: flat skew 1.303 ns at ss, hold -0.055 ns at ff into the partitions, partition budgets missed in some placements |
-| Hand-off views, pin orders | `make handoff` built all 24 views of runs 15 and 18 (281 MB), with its merged-GDS and view checks passing; pin orders in doc/pins are from run 18 |
+| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 29 checks (run 19) |
+| `signoff run signoff/sika_tg.toml` | SIGNOFF OPEN (run 22, with `--record`, whose figures runs/signoff.csv now holds): 27 checks pass, DRC, LVS and parasitics among them; slack (setup), clocks and electrical open under their pending rows |
+| Flat timing across both levels | fails: setup -0.249 ns at ss, boundary skew 0.536 ns at ss (limit 0.5), one scan output budget missed; hold met at every corner |
+| Hand-off views, pin orders | `make handoff` built all 24 views of runs 19 and 22 (284 MB), with its merged-GDS and view checks passing; pin orders in doc/pins are from run 22 |
 
 ## Targets and results
 
@@ -52,36 +54,44 @@ timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.373 ns | run 15, signoff |
-| Hold, partition | slack >= 0, every corner | +0.079 ns (ff) | run 15, signoff |
-| Setup, top level | slack >= 0 at 12.0 ns, ss | -0.020 ns (estimate), 1 endpoint | run 18, signoff |
-| Hold, top level | slack >= 0, every corner | met at every corner (estimate) | run 18, signoff |
-| Clock slew, top level | <= 150 ps at tt | 970 ps, 32 of 2377 pins over | run 18, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup -0.020 ns, hold -0.055 ns (ff), flat skew 1.303 ns (ss) | run 18, make flat-timing |
-| Partition utilization | 50% | 49.8% | run 15, signoff (cell area 258,538 um2) |
+| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.328 ns | run 19, signoff |
+| Hold, partition | slack >= 0, every corner | +0.076 ns (ff) | run 19, signoff |
+| Setup, top level | slack >= 0 at 12.0 ns, ss | -0.106 ns (estimate), 10 endpoints | run 22, signoff |
+| Hold, top level | slack >= 0, every corner | +0.053 ns (ff, estimate) | run 22, signoff |
+| Clock slew, top level | <= 150 ps at tt | 431 ps, 6 of 2377 pins over | run 22, signoff |
+| Slew and load, top level | <= 0.5 ns, Liberty load limits | 119 pins over in slew, 3 in load, at ss | run 22, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup -0.249 ns (ss), hold +0.053 ns (ff), flat skew 0.536 ns (ss) | runs 19 and 22, make flat-timing |
+| Partition budgets, four placements | one set holds in all four | all met but scan_out[1] of u_channel_3 (0.788 ns func, 0.065 ns shift) | runs 19 and 22, make flat-timing |
+| Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; run 19 fills 50.1% of the core (cell area 260,450 um2) with its repair and hold buffers | run 19, signoff |
 | Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 18, check_floorplan.tcl on the placed top |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.011% + 0.089% = 0.100%, VGND 0.016% + 0.089% = 0.106% (estimate) | runs 15 and 18, signoff |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.012% + 0.089% = 0.101%, VGND 0.016% + 0.090% = 0.106% (estimate) | runs 19 and 22, signoff |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 15, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 8,552 synthesized (8,185 without buffers and ties) | run 18, signoff |
-| Power | - | partition 11.37 mW, top with partitions 89.45 mW (estimate), tt | runs 15 and 18, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 19, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 8,552 synthesized (8,185 without buffers and ties) | run 22, signoff |
+| Power | - | partition 11.37 mW, top with partitions 89.79 mW (estimate), tt | runs 19 and 22, signoff |
 
 ## Known weaknesses
 
-- The top repairs slew and capacitance only ahead of the clock tree. After
-  the tree, repair_design relevelizes the timing graph over 11,000
-  vertices deep at each repeater and stalls (record r07, section 1).
-- The trunk's leaf buffers stand at the middle of each pair of partitions,
-  so partition 2's pin net runs 352 um and arrived 0.9 ns late in run 18.
-- The partition's input minimum budget of 0.2 ns is not met by the
-  distribution banks at ff in any placement.
+- The top's own registers spread over 1.0 ns of clock latency at ss: the
+  tree builder balances the gated branches against the free ones only
+  coarsely. Paths from the top's input ports and within the period path
+  lose that skew (the open setup misses).
+- The tree builder hangs some registers on branch nets of the register
+  tree, among the leaf buffers; those clock pins see up to 431 ps at tt.
+- The ECO stage repairs slew and timing in one round; a second round in
+  the same session stops on stale global routes. 119 pins stay over the
+  slew limit after it.
+- The macro routes (flow/scripts/macro_routes.tcl) choose each net's
+  escape by geometry alone, and leave nets whose far end is spread over
+  more than 300 um, or whose pin's net holds several loads without a
+  repeater chain, as placed.
 - An APB write that is in flight when rst_n asserts can take effect and
   still end with PSLVERR (the specification's verification section lists
   it); the frozen RTL is unchanged.
-- The ECO stage repairs functional timing in one round; shift-mode hold is
-  repaired in the route stage and only measured there.
+- The ECO stage repairs functional timing; shift-mode hold is repaired in
+  the route stage and only measured there.
 
 ## Tools
 
@@ -127,8 +137,8 @@ calls it.
 | `make tg_channel.final` | partition fill, netlist, parasitics and GDS |
 | `make tg_channel.abstract` | the partition's LEF and its ss, tt and ff timing views for the top |
 | `make sika_tg.place` | top level placed with the partition views |
-| `make sika_tg.cts` | top clock tree with the trunk to the partitions (flow/scripts/clock_sika_tg.tcl) |
-| `make sika_tg.final` | top routing, repair on the extracted layout, fill, netlist, parasitics and GDS |
+| `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions (flow/scripts/clock_sika_tg.tcl) |
+| `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout, fill, netlist, parasitics and GDS |
 | `make fourstate` | four-state reset simulation of the RTL |
 | `make mutant-proofs` | proofs that the two surviving mutants cannot change a port |
 | `make scan-tg_channel`, `make scan-sika_tg` | scan shift simulation through every chain (`SCAN_SOURCE=7_final` for the final netlists) |
