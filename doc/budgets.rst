@@ -47,23 +47,23 @@ Output load            10 fF
 
 The clock latencies that the budgets rest on are given in the following
 table in ns, as the flat run of section 5 measured them (partition run 19,
-top run 22). A partition's clock pin is read at its first clock cells, and
+top run 23). A partition's clock pin is read at its first clock cells, and
 a register latency lies midway between the early and the late arrival.
 
 =========================================  ================  ================
 Latency                                    ss_100C_1v60      ff_n40C_1v95
 =========================================  ================  ================
-Partition clock pin, early to late         2.418 to 2.771    0.917 to 1.044
-Partition registers, mean per instance     4.818 to 4.910    1.801 to 1.830
-Top registers, mean                        4.687             1.720
+Partition clock pin, early to late         2.416 to 2.754    0.911 to 1.038
+Partition registers, mean per instance     4.815 to 4.895    1.796 to 1.824
+Top registers, mean                        4.679             1.720
 Insertion inside the partition             2.271 to 2.274    0.836
 Spread over one partition's registers      0.401             0.131
-Worst boundary skew (u_channel_0)          0.536             0.232
+Worst boundary skew (u_channel_0)          0.656             0.271
 =========================================  ================  ================
 
-The four partitions' clock pins lie within 0.09 ns of each other, and the
-mean register latency of every instance within 0.23 ns of the top's. The
-top's own registers spread over 1.0 ns at ss (4.20 to 5.20 ns), and the
+The four partitions' clock pins lie within 0.08 ns of each other, and the
+mean register latency of every instance within 0.22 ns of the top's. The
+top's own registers spread over 1.2 ns at ss (4.14 to 5.33 ns), and the
 bank ``u_dist_0`` takes the clock early among them, which gives the worst
 boundary skew.
 
@@ -206,7 +206,7 @@ partition's.
 ------------------
 
 The figures of this document come from one run of ``make flat-timing``
-with the budget check, on the partition of run 19 and the top of run 22,
+with the budget check, on the partition of run 19 and the top of run 23,
 both on the frozen outline with the budgets of section 3. Like every
 top-level timing figure, they rest in part on the SRAMs' typical-only
 view, which loads the top's clock tree, and are estimates. The closing
@@ -241,49 +241,37 @@ does not hold. "Held" marks a port that case analysis holds constant, and
 =======================  ======  ======  ===========  ===========  ===========  ===========
 Interface                Mode    Side    u_channel_0  u_channel_1  u_channel_2  u_channel_3
 =======================  ======  ======  ===========  ===========  ===========  ===========
-Distribution bank        both    max     +2.222       +2.606       +2.797       +1.508
-Distribution bank        both    min     +0.167       +0.331       +0.277       +0.207
-Reset                    func    max     +2.309       +3.948       +3.917       +2.975
-Reset                    func    min     +1.837       +1.309       +1.283       +1.586
-Configuration read-back  both    max     +3.691       +4.952       +4.887       +3.500
-Configuration read-back  both    min     +0.407       +0.032       +0.040       +0.414
-Busy                     both    max     +1.589       +2.832       +2.877       +1.768
-Busy                     both    min     +1.630       +1.248       +1.192       +1.568
-Edge outputs             func    max     +1.291       +1.270       +1.199       +1.212
-Edge outputs             func    min     +0.163       +0.170       +0.191       +0.188
-Edge outputs             shift   max     +0.768       +0.747       +0.676       +0.689
+Distribution bank        both    max     +2.202       +2.708       +2.841       +1.500
+Distribution bank        both    min     +0.054       +0.298       +0.265       +0.150
+Reset                    func    max     +1.962       +3.615       +3.550       +2.555
+Reset                    func    min     +1.949       +1.413       +1.398       +1.729
+Configuration read-back  both    max     +3.609       +4.823       +4.845       +3.510
+Configuration read-back  both    min     +0.434       +0.074       +0.068       +0.417
+Busy                     both    max     +1.593       +2.681       +2.830       +1.831
+Busy                     both    min     +1.680       +1.346       +1.249       +1.574
+Edge outputs             func    max     +1.279       +1.256       +1.200       +1.239
+Edge outputs             func    min     +0.164       +0.172       +0.192       +0.176
+Edge outputs             shift   max     +0.771       +0.748       +0.692       +0.731
 Scan inputs              func    both    held         held         held         held
-Scan outputs             func    max     +1.416       +1.450       +1.565       -0.788
+Scan outputs             func    max     +1.350       +1.959       +1.674       +1.535
 Scan outputs             func    min     none         none         none         none
-Scan inputs              shift   max     +2.296       +3.118       +3.306       +2.234
-Scan inputs              shift   min     +1.101       +0.773       +0.759       +1.006
-Scan outputs             shift   max     +2.139       +2.173       +2.288       -0.065
-Scan outputs             shift   min     +0.925       +0.766       +0.767       +0.897
+Scan inputs              shift   max     +2.281       +3.085       +3.394       +2.165
+Scan inputs              shift   min     +1.035       +0.767       +0.735       +1.025
+Scan outputs             shift   max     +2.058       +2.667       +2.382       +2.243
+Scan outputs             shift   min     +0.943       +0.765       +0.788       +0.856
 =======================  ======  ======  ===========  ===========  ===========  ===========
 
 Maxima are worst at ss and minima at ff, except the bank minimum of
-``u_channel_0`` (``cyc_pins``) and the read-back minimum of
-``u_channel_2``, which are worst at ss. Both misses are on
-``scan_out[1]`` of ``u_channel_3``.
+``u_channel_0`` (``cyc_pins[7]``, the least margin of all at 0.054 ns),
+which is worst at ss. Every budget holds in all four placements. In the
+top of run 22 the functional and shift maxima of ``scan_out[1]`` of
+``u_channel_3`` were missed by 0.788 and 0.065 ns; in run 23 the scan
+outputs of ``u_channel_3`` keep at least 1.535 and 2.243 ns.
 
 6 Open items
 ============
 
-The budgets that the flat run finds missed are listed in the following
-table with their cause.
-
-==============================  ===========  ==========================================================
-Budget                          Worst miss   Cause
-==============================  ===========  ==========================================================
-Scan output maximum, func,      0.788 ns     The wire from the northern partition's ``scan_out[1]``
-``u_channel_3``                              to the top's scan pin on the west edge runs the length
-                                             of the column and the central band; the other 63 scan
-                                             outputs keep at least 1.4 ns. No data moves in this mode.
-Scan output maximum, shift,     0.065 ns     The same wire against the 25 ns shift budget, inside the
-``u_channel_3``                              top's own 20 ns for its pin.
-==============================  ===========  ==========================================================
-
-Every other budget holds in all four placements, and flat timing across
-both levels also finds setup misses inside the top and a boundary skew of
-0.536 ns (limit 0.5) at ``u_channel_0`` at ss (section 2), which the
-integration notes list with the top's open items.
+No budget is missed in the flat run of section 5. Flat timing across both
+levels still finds setup misses inside the top (-0.061 ns at ss) and a
+boundary skew of 0.656 ns (limit 0.5) at ``u_channel_0`` at ss (section
+2), which the integration notes list with the top's open items.

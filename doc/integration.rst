@@ -17,7 +17,7 @@ The die of 1741 x 2826 um is frozen. Both levels were taken to GDS once in
 the first full pass (runs 9 to 14 of the Sika-TG run table) on an earlier
 die of 1690 x 2700 um. Both have since been built on the frozen outline:
 the partition in runs 13, 15 and 19 (SIGNOFF PASS), and the top in runs
-18 and 22, which is not signed off (section 10). Each figure below names the run
+18, 22 and 23, which is not signed off (section 10). Each figure below names the run
 that produced it.
 
 2 Outline and pins
@@ -403,21 +403,20 @@ are not estimates.
 =============
 
 The items still open are those of the sign-off pending list, given in the
-following table with the figures of run 22 on the frozen die (partition
+following table with the figures of run 23 on the frozen die (partition
 run 19). The list will be refreshed at release.
 
 ==================  ==================================================================  ============
 Item                State                                                               Run
 ==================  ==================================================================  ============
-Setup, top          -0.106 ns at ss from u_period.partial_1[9]_reg to                   22
-                    period_scaled[1]_reg (10 of 5409 endpoints, -0.745 ns in all);
-                    the top's own registers take the clock over 1.0 ns at ss
-Clock slew, top     431 ps at factor[4]_reg/CLK at tt (6 of 2377 clock pins over        22
-                    150 ps), registers on a branch net of the register tree
-Electrical, top     119 pins over the 0.5 ns slew limit at ss (worst 2.75 ns) and 3     22
-                    over capacitance, after one ECO round on the extracted layout
-Flat timing         setup -0.249 ns at ss inside the top, boundary skew 0.536 ns at     19 and 22,
-                    u_channel_0 (limit 0.5), and the budget of scan_out[1] of           make
-                    u_channel_3 missed by 0.788 ns (func) and 0.065 ns (shift); hold   flat-timing
-                    met at every corner
+Setup, top          -0.061 ns at ss from u_period.partial_1[9]_reg to                   23
+                    period_scaled[1]_reg (8 of 5409 endpoints, -0.304 ns in all);
+                    the top's own registers take the clock over 1.2 ns at ss
+Clock slew, top     197 ps at fail_out[0]_reg/CLK at tt (34 of 2377 clock pins over     23
+                    150 ps), on leaves that registers moved from branch nets load
+Electrical, top     106 pins over the 0.5 ns slew limit at ss (worst 1.26 ns) and 1     23
+                    over capacitance, after two ECO passes on the extracted layout
+Flat timing         setup -0.061 ns at ss inside the top and boundary skew 0.656 ns     19 and 23,
+                    at u_channel_0 (limit 0.5); hold and every partition budget met     make
+                    in all four placements                                              flat-timing
 ==================  ==================================================================  ============

@@ -141,9 +141,14 @@ CTS_GATE_MASTER := sky130_fd_sc_hd__sdlclkp_4
 CTS_GATE_REACH  := 250
 
 # The tree's buffers whose loads see more than 0.45 ns at the worst corner
-# become clkbuf_16, against the top's 0.5 ns slew limit
+# become clkbuf_16, against the top's 0.5 ns slew limit. Registers that the
+# tree builder hangs on a branch net among its leaf buffers move to the
+# nearest leaf of the same root within 80 um: in run 22, factor[4]_reg on
+# such a net saw 431 ps at tt.
 CTS_CLOCK_SLEW   := 0.45
 CTS_CLOCK_DRIVER := sky130_fd_sc_hd__clkbuf_16
+CTS_BRANCH_SINKS := 1
+CTS_BRANCH_REACH := 80
 
 # Ahead of the tree, nets of the SRAM pins that must go round an SRAM get
 # buffers on the free route (flow/scripts/macro_routes.tcl), and slew and
@@ -161,7 +166,7 @@ CTS_MAX_WIRE       := 250
 
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
                 CTS_DETACH_BUFFER CTS_DRV_MARGIN CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
-                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
+                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
                 CTS_PRE_DRV_MARGIN CTS_MAX_WIRE MACRO_HALO
 
 # ----------------------------------------------------------------------------
@@ -197,10 +202,13 @@ ROUTE_SETTINGS := ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_DRV_MARGIN ROUTE_RE
 # Margins over sign-off's figures on the extracted layout, and the most
 # rounds of repair and incremental routing. A second round in the same
 # session stopped at the top, on global routes left stale by the first
-# (RSZ-0074).
+# (RSZ-0074), so the stage runs twice, each pass a session of its own: in
+# run 22 one round left 122 slew and load misses, most on wires of buffers
+# that the round itself had added.
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
 ECO_DRV_MARGIN   := 10
 ECO_ROUNDS       := 1
+ECO_PASSES       := 2
 
-ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS ECO_PASSES

@@ -280,3 +280,50 @@ Not run here: ``make signoff`` from a clean checkout. The partition's
 stage stamps for placement and the clock tree were renewed by hand after
 the changes to place.tcl and cts.tcl, whose new steps its settings leave
 out, so that its run 19 databases stand.
+
+8 Top, run 23
+=============
+
+Run 23 is run 22 with two changes, from the clock tree on. Registers that
+the tree builder hangs on a branch net among its leaf buffers move to the
+nearest leaf net of the same root (the same clock gate or the free tree)
+within 80 um (139 of 163 moved). A first version, which chose leaves of any
+root, moved gated registers onto the free tree; it was stopped in the route
+stage, before any result was used. The ECO stage runs twice, each pass a
+session of its own:
+
+::
+
+    pass 1   routed -0.204 ns, hold -0.032 ns, 153 slew or load misses; after -0.504 ns, +0.048 ns, 127
+    pass 2   after -0.061 ns, hold +0.047 ns, 107 slew or load misses
+
+``signoff run signoff/sika_tg.toml --record`` on run 23 gives SIGNOFF OPEN
+with 27 checks passing, DRC and LVS among them (89.76 mW, IR 0.089% and
+0.090%, estimates), and writes its figures to runs/signoff.csv:
+
+::
+
+    setup/func/ss_100C_1v60   -0.061293 ns, u_period.partial_1[9]_reg/Q to period_scaled[1]_reg/D; 8 of 5409 endpoints miss, by 0.3039 ns in all
+    clocks slew/tt            197.02 ps at fail_out[0]_reg/CLK; 34 of 2377 pins over 150 ps
+    electrical slew/ss        106 pins over; worst wire14509/A 1.259 ns (at most 0.5)
+    electrical cap/ss         1 pin over; u_ram_b_odd.u_sram/dout1[16] 32.65 fF (at most 27.56)
+
+Setup and slew improve on run 22; clock slew does not: the registers moved
+from branch nets now load their new leaves (fail_out[0]_reg, 57 um from
+its buffer, 197 ps), so 34 pins exceed 150 ps at tt instead of 6. A move
+should take a buffer of its own where the leaf is not beside the register.
+
+``make flat-timing`` on runs 19 and 23: func ss setup -0.061 ns, hold
++0.268 ns, flat skew 0.656 ns (u_dist_0 against u_channel_0); func ff
+setup +3.285 ns, hold +0.050 ns, skew 0.271 ns, both pass at ff. Of the
+1392 budgeted port sides, none is over budget; the least margin is
+0.054 ns (cyc_pins[7] of u_channel_0, min, ss). The partition budgets
+document gives the margins by interface from this run. The partition's
+figures in runs/signoff.csv were recorded again from run 19 (SIGNOFF PASS,
+28 checks with the record written).
+
+Open after run 23, in signoff/pending: setup in the top's period path
+(1.2 ns spread of the top's register latency), clock slew on 34 pins,
+106 slew and 1 load miss, and the flat boundary skew at u_channel_0.
+The hand-off views and doc/pins were built from run 22, whose pin
+placement run 23 keeps.

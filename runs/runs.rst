@@ -269,6 +269,17 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 221,006
      - r08_top_routes
+   * - 23
+     - sika_tg
+     - registers on branch nets moved to a leaf of their root; ECO in two passes
+     - final
+     - -0.061
+     - -0.304
+     - +0.048
+     - 0
+     - 0
+     - 221,293
+     - r08_top_routes
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -291,11 +302,11 @@ ECO stage read the same on its own extraction). Runs 16 and 17
 stopped at the global route's overflow. Run 18's top was built on the
 views of run 15.
 
-Runs 19 to 22 are at the commit that adds record r08 (run 21 with the
+Runs 19 to 22 are at the commit that adds record r08, run 23 at the one after it (run 21 with the
 macro routes' nets named as their buffers, which the commit changes).
-Runs 19, 21 and 22 give slack from extracted parasitics as ``signoff``
+Runs 19, 21, 22 and 23 give slack from extracted parasitics as ``signoff``
 reads it; run 20's trials are after the tree with wires estimated from
-the global routes, before any repair after the tree. Runs 21 and 22 were
+the global routes, before any repair after the tree. Runs 21 to 23 were
 built on the views of run 19. Run 21's sign-off read 451 nets without
 parasitics (record r08, section 5), so its slack is not to be trusted.
 

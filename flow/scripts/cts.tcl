@@ -260,6 +260,69 @@ if {[llength $detached]} {
     repair_clock_nets
 }
 
+# A level with CTS_BRANCH_SINKS moves each register that the tree builder
+# hung on a branch net, beside the clock buffers that the net drives, to
+# the nearest leaf net of the same root (the same clock gate or the free
+# tree) within CTS_BRANCH_REACH of it. A leaf's clock pins lie close to its
+# buffer.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return $net
+}
+if {[info exists ::env(CTS_BRANCH_SINKS)] && $::env(CTS_BRANCH_SINKS) ne ""} {
+    set reach [expr {$::env(CTS_BRANCH_REACH) * [$block getDbUnitsPerMicron]}]
+    set leaves {}
+    set branches {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+        set buffers 0
+        set registers {}
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set master [[$sink getInst] getMaster]
+            if {[string match *clkbuf* [$master getName]]} {
+                incr buffers
+            } elseif {[$master isSequential] && ![string match *clkp* [$master getName]]} {
+                lappend registers $sink
+            }
+        }
+        if {$buffers} {
+            foreach sink $registers { lappend branches [list $sink [clock_root $net]] }
+        } elseif {[llength $registers]} {
+            lappend leaves [list $net [clock_root $net] {*}[[$driver getInst] getLocation]]
+        }
+    }
+    set moved 0
+    foreach entry $branches {
+        lassign $entry sink root
+        lassign [[$sink getInst] getLocation] x y
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf net leaf_root lx ly
+            if {$leaf_root ne $root} continue
+            set d [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$d <= $reach && ($best eq "" || $d < [lindex $best 1])} { set best [list $net $d] }
+        }
+        if {$best eq ""} continue
+        $sink disconnect
+        $sink connect [lindex $best 0]
+        incr moved
+        puts "cts: [[$sink getInst] getName] moved from a branch net to [[lindex $best 0] getName],\
+            [format %.0f [expr {[lindex $best 1] / 1000.0}]] um from its buffer"
+    }
+    puts "cts: $moved of [llength $branches] registers on branch nets moved to a leaf of their root"
+}
+
 # The tree builder sizes its buffers for the Liberty's slew limit. A level
 # with CTS_CLOCK_SLEW resizes each clock buffer that drives a pin slower
 # than that to CTS_CLOCK_DRIVER, ahead of the clock plan's calibration.

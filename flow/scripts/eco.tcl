@@ -2,7 +2,18 @@
 # eco.tcl  Repair of the last misses on the routed layout
 # ----------------------------------------------------------------------------
 source flow/scripts/common.tcl
-load_design $build/6_route.odb
+
+# A level with ECO_PASSES of 2 runs this stage twice, each pass a session
+# of its own: a second round in one session stopped on global routes left
+# stale by the first (RSZ-0074). The second pass starts from the first's
+# database.
+set pass 1
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne ""} {
+    set pass $::env(ECO_PASS)
+}
+set source [expr {$pass == 1 ? "6_route" : "6_eco"}]
+set report [expr {$pass == 1 ? "eco.txt" : "eco_pass$pass.txt"}]
+load_design $build/$source.odb
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -21,12 +32,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # mode, hold in shift mode, and slew and capacitance, each against the
 # same margins as sign-off.
 proc misses {tag} {
-    set work $::build/6_eco_$tag
+    set work $::build/6_eco_${::pass}_$tag
     write_db $work.odb
     set ::env(EXTRACT_DB)   $work.odb
     set ::env(EXTRACT_SPEF) $work
     exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/scripts/extract.tcl \
-        >& $::env(LOGS)/6_eco_extract_$tag.log
+        >& $::env(LOGS)/6_eco_extract_${::pass}_$tag.log
     foreach corner $::corners {
         read_spef -corner $corner ${work}_$corner.spef
     }
@@ -142,14 +153,14 @@ if {$antennas} {
     lappend faults "$antennas nets break the antenna rules"
 }
 
-set channel [open $reports/eco.txt w]
+set channel [open $reports/$report w]
 puts $channel [format "%-12s %10s %10s %12s %12s" state "setup" "hold" "shift hold" "slew/load"]
 foreach {label values} [list "routed" $before "after eco" $found] {
     puts $channel [format "%-12s %+7.3f ns %+7.3f ns %+9.3f ns %12d" $label \
         [dict get $values setup] [dict get $values hold] [dict get $values shift_hold] \
         [dict get $values electrical]]
 }
-puts $channel "\nrounds $rounds, extracted parasitics at [join $::corners {, }]"
+puts $channel "\npass $pass, rounds $rounds, extracted parasitics at [join $::corners {, }]"
 close $channel
 
 foreach file [glob -nocomplain $build/6_eco_*.spef] {
