@@ -42,7 +42,7 @@ The state of each item is given in the following table.
 | `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 29 checks (run 19) |
 | `signoff run signoff/sika_tg.toml` | SIGNOFF OPEN (run 23, with `--record`, whose figures runs/signoff.csv now holds): 27 checks pass, DRC, LVS and parasitics among them; slack (setup), clocks and electrical open under their pending rows |
 | Flat timing across both levels | fails: setup -0.061 ns at ss, boundary skew 0.656 ns at ss (limit 0.5); hold and every partition budget met |
-| Hand-off views, pin orders | `make handoff` built all 24 views of runs 19 and 22 (284 MB), with its merged-GDS and view checks passing; pin orders in doc/pins are from run 22 |
+| Hand-off views, pin orders | `make handoff` built all 24 views of runs 19 and 22 (284 MB; not rebuilt for run 23), with its merged-GDS and view checks passing; pin orders in doc/pins are from run 22 |
 
 ## Targets and results
 
