@@ -150,6 +150,14 @@ CTS_CLOCK_DRIVER := sky130_fd_sc_hd__clkbuf_16
 CTS_BRANCH_SINKS := 1
 CTS_BRANCH_REACH := 80
 
+# The clock plan brings each clock gate of clk whose registers are clocked
+# more than 0.15 ns before the median of its free tree towards it,
+# with up to six delay cells ahead of the gate's clock pin: in run 23 the
+# far distribution banks' gated registers were 0.5 ns early, and set the
+# boundary skew against the partitions' registers (0.656 ns).
+CTS_GATE_LEVEL := 0.15
+CTS_GATE_CELLS := 6
+
 # Ahead of the tree, nets of the SRAM pins that must go round an SRAM get
 # buffers on the free route (flow/scripts/macro_routes.tcl), and slew and
 # capacitance are repaired with a 20% margin and no wire longer than
@@ -166,7 +174,7 @@ CTS_MAX_WIRE       := 250
 
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
                 CTS_DETACH_BUFFER CTS_DRV_MARGIN CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
-                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
+                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
                 CTS_PRE_DRV_MARGIN CTS_MAX_WIRE MACRO_HALO
 
 # ----------------------------------------------------------------------------

@@ -144,6 +144,213 @@ foreach {arm direction pins} {low -1 {0 1} high 1 {2 3}} {
 }
 
 # ----------------------------------------------------------------------------
+# Registers on the SRAMs' clock nets
+# ----------------------------------------------------------------------------
+# The branch move of the clock tree stage takes the nearest net with
+# registers on it, which can be the net of an SRAM's own clock buffer: in
+# run 23, 39 registers there saw up to 197 ps at tt, behind the SRAM's pin
+# and its wire. Each moves on to the nearest register leaf of its root
+# within twice CTS_BRANCH_REACH, or else, with the others of its SRAM net,
+# to a buffer of their own driven from the SRAM buffer's leaf.
+proc block_net {net} {
+    foreach sink [$net getITerms] {
+        if {[[$sink getInst] isBlock]} { return 1 }
+    }
+    return 0
+}
+
+proc register_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential] &&
+                  ![string match *clkp* [$master getName]]}]
+}
+
+set leaf_nets {}
+set macro_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    set registers {}
+    set buffers 0
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        if {[string match *clkbuf* [[[$sink getInst] getMaster] getName]]} {
+            incr buffers
+        } elseif {[register_pin $sink]} {
+            lappend registers $sink
+        }
+    }
+    if {![llength $registers]} continue
+    if {[block_net $net]} {
+        lappend macro_nets [list $net $registers]
+    } elseif {!$buffers} {
+        lappend leaf_nets [list $net [clock_root $net] {*}[[$driver getInst] getLocation]]
+    }
+}
+
+set reach     [expr {2 * $::env(CTS_BRANCH_REACH) * $dbu}]
+set rehomed   0
+set own       0
+foreach entry $macro_nets {
+    lassign $entry net registers
+    set root [clock_root $net]
+    set left {}
+    foreach sink $registers {
+        lassign [[$sink getInst] getLocation] x y
+        set best {}
+        foreach leaf $leaf_nets {
+            lassign $leaf leaf_net leaf_root lx ly
+            if {$leaf_root ne $root} continue
+            set d [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$d <= $reach && ($best eq "" || $d < [lindex $best 1])} { set best [list $leaf_net $d] }
+        }
+        if {$best eq ""} {
+            lappend left $sink
+            continue
+        }
+        $sink disconnect
+        $sink connect [lindex $best 0]
+        incr rehomed
+    }
+    if {![llength $left]} continue
+    set sx 0.0
+    set sy 0.0
+    foreach sink $left {
+        lassign [[$sink getInst] getLocation] x y
+        set sx [expr {$sx + $x / double([llength $left])}]
+        set sy [expr {$sy + $y / double([llength $left])}]
+    }
+    set from [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    lassign [trunk_buffer clk_macro_regs_$own [[ord::get_db] findMaster $::env(CTS_DETACH_BUFFER)] $from \
+        [expr {$sx / $dbu}] [expr {$sy / $dbu}]] inst regs_net
+    foreach sink $left {
+        $sink disconnect
+        $sink connect $regs_net
+    }
+    incr own
+}
+puts "clock plan: $rehomed registers taken off the SRAMs' clock nets to a leaf, $own buffers for the rest"
+
+# ----------------------------------------------------------------------------
+# Clock gate levels
+# ----------------------------------------------------------------------------
+# The tree builder balances the gated branches coarsely: in run 23 the
+# registers behind the far distribution banks' gates were clocked 0.5 ns
+# before the median of the top's registers, which set the boundary skew
+# against the partitions' registers. Each clock gate of clk whose
+# registers' mean arrival lies more than CTS_GATE_LEVEL below the median
+# of the registers on the free tree (no gate between them and the clk pin)
+# gets delay cells ahead of its clock pin, one a pass while a cell brings
+# it closer, at most CTS_GATE_CELLS.
+proc gated_registers {net} {
+    set found {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend found {*}[gated_registers [$iterm getNet]]
+                }
+            }
+        } elseif {[register_pin $sink]} {
+            lappend found "[$inst getName]/[[$sink getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set gates {}
+set clk_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+        set clock_pin [$inst findITerm CLK]
+        if {[clock_root [$clock_pin getNet]] ne $port_net} continue
+        set pins [gated_registers [[$inst findITerm GCLK] getNet]]
+        if {[llength $pins]} { lappend gates [list $inst $pins] }
+    } elseif {![$inst isBlock] && [[$inst getMaster] isSequential]} {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        if {[clock_root [$clock_pin getNet]] ne $port_net} continue
+        lappend clk_pins "[$inst getName]/CLK"
+    }
+}
+
+estimate_parasitics -placement
+set times {}
+foreach pin $clk_pins {
+    lappend times [get_property [get_pins $pin] arrival_max_rise]
+}
+set times  [lsort -real $times]
+set median [lindex $times [expr {[llength $times] / 2}]]
+set level  $::env(CTS_GATE_LEVEL)
+
+set open_gates {}
+foreach entry $gates {
+    lassign $entry inst pins
+    set before [mean_arrival $pins]
+    if {$median - $before > $level} {
+        lappend open_gates [list $inst $pins $before $before 0]
+    }
+}
+set gate_lines {}
+for {set pass 1} {$pass <= $::env(CTS_GATE_CELLS) && [llength $open_gates]} {incr pass} {
+    set added {}
+    foreach entry $open_gates {
+        lassign $entry inst pins before now cells
+        set clock_pin [$inst findITerm CLK]
+        set from [$clock_pin getNet]
+        lassign [$inst getLocation] x y
+        lassign [trunk_buffer clk_level_[llength $added]_$pass $delay $from \
+            [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}]] cell net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lappend added [list $inst $pins $before $now $cells $cell $net $from]
+    }
+    estimate_parasitics -placement
+    set open_gates {}
+    foreach entry $added {
+        lassign $entry inst pins before now cells cell net from
+        set trial [mean_arrival $pins]
+        if {abs($median - $trial) >= abs($median - $now)} {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $from
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $cell
+            lappend gate_lines [format "%-36s %4d registers  %.3f to %.3f ns  %d cells" \
+                [$inst getName] [llength $pins] $before $now $cells]
+            continue
+        }
+        incr cells
+        if {$median - $trial > $level && $cells < $::env(CTS_GATE_CELLS)} {
+            lappend open_gates [list $inst $pins $before $trial $cells]
+        } else {
+            lappend gate_lines [format "%-36s %4d registers  %.3f to %.3f ns  %d cells" \
+                [$inst getName] [llength $pins] $before $trial $cells]
+        }
+    }
+}
+foreach entry $open_gates {
+    lassign $entry inst pins before now cells
+    lappend gate_lines [format "%-36s %4d registers  %.3f to %.3f ns  %d cells" \
+        [$inst getName] [llength $pins] $before $now $cells]
+}
+set gate_lines [linsert [lsort $gate_lines] 0 [format "Median of %d registers on the free tree of clk %.3f ns, placement estimate" \
+    [llength $clk_pins] $median]]
+puts "clock plan: gates levelled\n[join $gate_lines \n]"
+
+# ----------------------------------------------------------------------------
 # Delay line
 # ----------------------------------------------------------------------------
 # The tree's root buffers move off the clk pin's net onto a line of delay
@@ -226,4 +433,6 @@ set channel [open $reports/cts_plan.txt w]
 puts $channel "Trunk of $stages stages, hub at ([format %.1f $hub_x], [format %.1f $hub_y]) um,\
     delay line of [llength $line] $::env(CTS_DELAY_CELL), placement estimate"
 puts $channel [join [lindex $best 1] \n]
+puts $channel "\nClock gates of clk brought towards the free tree's median"
+puts $channel [join $gate_lines \n]
 close $channel
