@@ -280,6 +280,17 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 221,293
      - r08_top_routes
+   * - 24
+     - sika_tg
+     - registers off the SRAMs' clock nets, clock gates levelled; make signoff from a clean clone
+     - final
+     - -0.242
+     - -
+     - +0.052
+     - 0
+     - 0
+     - 220,310
+     - r09_clean_signoff
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -309,6 +320,11 @@ reads it; run 20's trials are after the tree with wires estimated from
 the global routes, before any repair after the tree. Runs 21 to 23 were
 built on the views of run 19. Run 21's sign-off read 451 nets without
 parasitics (record r08, section 5), so its slack is not to be trusted.
+
+Run 24 is ``make signoff`` in a clone whose build folder began empty: the
+top at commit e85c224, the partition at b257a97, whose stages the later
+commits leave unchanged (record r09). Its setup is the worst of every
+check (-0.242 ns, a scan output port); setup TNS was not read for it.
 
 Each run's pictures and reports lie in build/LEVEL/reports of its own run
 and are not kept, but for the layouts in runs/images. Those pictures are

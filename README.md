@@ -18,19 +18,20 @@ in doc/interface.rst, and the review table is doc/design_review.rst.
 
 The design is not signed off. The RTL is frozen, and both levels are built
 on the frozen outline (partition 780.16 x 685.44 um, top 1741 x 2826 um).
-The partition gives SIGNOFF PASS (run 19, with the port budgets that the
-flat run of the top now holds in all four placements but one scan
-output). The top (run 23) gives SIGNOFF OPEN: 27 checks pass, DRC, LVS, parasitics and hold at every corner among them. It misses setup by
-0.061 ns on 8 endpoints, clock slew on 34 pins at tt, and slew on 106
-pins and load on 1 at ss, down from 2153 and 15 in run 18. Flat timing
-across both levels meets hold at every corner and every partition budget in
-all four placements, and misses setup inside the top (-0.061 ns) and the
-boundary skew limit by 0.156 ns at one partition.
-Every miss stands in signoff/pending with its figure and cause, and the
-runs are recorded in runs/runs.rst and run records r07 and r08. The
-figures below come from runs 19 and 23 (run 22 where named), made with the flow of the commit
-that adds run 23 to record r08; `make signoff` from a clean checkout was not run for
-them.
+`make signoff` was run in a clone whose build folder began empty (run 24,
+record r09): the top at commit e85c224 and the partition at b257a97, whose
+stages the later commits leave unchanged. It ends "signoff: OPEN, every
+failure stands in signoff/pending". The partition gives SIGNOFF PASS (28
+checks; setup +0.328 ns, hold +0.076 ns, as run 19). The top gives SIGNOFF
+OPEN: 27 checks pass, DRC, LVS, parasitics, record and hold at every
+corner among them. It misses setup by 0.090 ns on 10 endpoints of the
+period path and by 0.242 ns on the scan_out[2] port, clock slew on 7 pins
+at tt (167 ps), and slew on 87 pins and load on 3 at ss, most behind weak
+repeaters that the ECO set. Flat timing meets hold and the boundary skew
+limit (0.329 ns, from 0.656 ns in run 23), and misses setup (-0.318 ns)
+and three partition budgets. Every miss stands in signoff/pending with its
+figure and cause. The figures below come from run 24 unless another run
+is named.
 
 The state of each item is given in the following table.
 
@@ -39,10 +40,10 @@ The state of each item is given in the following table.
 | RTL, both levels (TIME_SETS = 4) | frozen |
 | Testbench (12 runs) and reference model | pass on the RTL and on both levels' netlists |
 | Mutants | partition 29 of 30, top 29 of 30, control 20 of 20 at both; the two survivors are proved unable to change a port (`make mutant-proofs`) |
-| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 29 checks (run 19) |
-| `signoff run signoff/sika_tg.toml` | SIGNOFF OPEN (run 23, with `--record`, whose figures runs/signoff.csv now holds): 27 checks pass, DRC, LVS and parasitics among them; slack (setup), clocks and electrical open under their pending rows |
-| Flat timing across both levels | fails: setup -0.061 ns at ss, boundary skew 0.656 ns at ss (limit 0.5); hold and every partition budget met |
-| Hand-off views, pin orders | `make handoff` built all 24 views of runs 19 and 22 (284 MB; not rebuilt for run 23), with its merged-GDS and view checks passing; pin orders in doc/pins are from run 22 |
+| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 28 checks (run 24, clean clone; run 19 gave the same figures) |
+| `signoff run signoff/sika_tg.toml` | SIGNOFF OPEN (run 24, clean clone): 27 checks pass, DRC, LVS, parasitics and record among them; slack (setup, output setup), clocks and electrical open under their pending rows |
+| Flat timing across both levels | fails: setup -0.318 ns at ss, budgets over at scan_out (u_channel_0, u_channel_3) and cfg_rdata (u_channel_1); hold met, boundary skew 0.329 ns (limit 0.5) |
+| Hand-off views, pin orders | `make handoff` built all 24 views of runs 19 and 22 (284 MB; not rebuilt for runs 23 and 24), with its merged-GDS and view checks passing; pin orders in doc/pins are from run 22 |
 
 ## Targets and results
 
@@ -56,12 +57,12 @@ timing and power figure.
 |---|---|---|---|
 | Setup, partition | slack >= 0 at 12.0 ns, ss | +0.328 ns | run 19, signoff |
 | Hold, partition | slack >= 0, every corner | +0.076 ns (ff) | run 19, signoff |
-| Setup, top level | slack >= 0 at 12.0 ns, ss | -0.061 ns (estimate), 8 endpoints | run 23, signoff |
-| Hold, top level | slack >= 0, every corner | +0.048 ns (ff, estimate) | run 23, signoff |
-| Clock slew, top level | <= 150 ps at tt | 197 ps, 34 of 2377 pins over (run 22: 431 ps, 6 pins) | run 23, signoff |
-| Slew and load, top level | <= 0.5 ns, Liberty load limits | 106 pins over in slew, 1 in load, at ss | run 23, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup -0.061 ns (ss), hold +0.050 ns (ff), flat skew 0.656 ns (ss) | runs 19 and 23, make flat-timing |
-| Partition budgets, four placements | one set holds in all four | all met, least margin 0.054 ns | runs 19 and 23, make flat-timing |
+| Setup, top level | slack >= 0 at 12.0 ns, ss | -0.242 ns (estimate): scan_out[2] port -0.242 ns, registers -0.090 ns on 10 endpoints | run 24, signoff |
+| Hold, top level | slack >= 0, every corner | +0.052 ns (ff, estimate) | run 24, signoff |
+| Clock slew, top level | <= 150 ps at tt | 167 ps, 7 of 2377 pins over (run 23: 197 ps, 34 pins) | run 24, signoff |
+| Slew and load, top level | <= 0.5 ns, Liberty load limits | 87 pins over in slew (worst 3.48 ns), 3 in load, at ss | run 24, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup -0.318 ns (ss), hold +0.052 ns (ff), flat skew 0.329 ns (ss) | run 24, make flat-timing |
+| Partition budgets, four placements | one set holds in all four | 3 of 1392 port sides over: scan_out max at u_channel_0 (-1.454 ns) and u_channel_3 (-0.774 ns), cfg_rdata min at u_channel_1 (-0.027 ns); run 23 met all | run 24, make flat-timing |
 | Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; run 19 fills 50.1% of the core (cell area 260,450 um2) with its repair and hold buffers | run 19, signoff |
 | Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 18, check_floorplan.tcl on the placed top |
 | Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.012% + 0.089% = 0.101%, VGND 0.016% + 0.090% = 0.106% (estimate) | runs 19 and 23, signoff |
@@ -70,21 +71,17 @@ timing and power figure.
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
 | Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 19, signoff |
 | Top-level own size | plan 10,000 cells, limit 20,000 | 8,552 synthesized (8,185 without buffers and ties) | run 23, signoff |
-| Power | - | partition 11.37 mW, top with partitions 89.76 mW (estimate), tt | runs 19 and 23, signoff |
+| Power | - | partition 11.37 mW, top with partitions 89.84 mW (estimate), tt | run 24, signoff |
 
 ## Known weaknesses
 
-- The top's own registers spread over 1.2 ns of clock latency at ss: the
-  tree builder balances the gated branches against the free ones only
-  coarsely. Paths from the top's input ports and within the period path
-  lose that skew (the open setup misses).
-- The tree builder hangs some registers on branch nets of the register
-  tree (431 ps at tt in run 22). Run 23 moves them to a leaf of the same
-  root up to 80 um away, which loads those leaves: 34 clock pins over
-  150 ps at tt, worst 197 ps.
-- The ECO stage repairs slew and timing in two passes, each a session of
-  its own, since a second round in one session stops on stale global
-  routes. Pins stay over the slew limit after two passes (106 in run 23).
+- The clock plan levels the clock gates on the placement estimate; on the
+  routed layout the period path's capture registers are clocked 0.56 ns
+  before its launch registers (the open setup miss).
+- The ECO stage's repair sets weak repeaters (clkbuf_1) on long stretches
+  and sees their routed wire in no later pass: the worst slew pin (3.48 ns)
+  and the scan_out[2] miss stand behind one.
+- The seven clock pins over 150 ps at tt in run 24 were not traced.
 - The macro routes (flow/scripts/macro_routes.tcl) choose each net's
   escape by geometry alone, and leave nets whose far end is spread over
   more than 300 um, or whose pin's net holds several loads without a
