@@ -83,7 +83,7 @@ Distribution bank        cyc_valid, cyc_load, cyc_time, cyc_period,        both 
                          cyc_pins, cfg_valid, cfg_write, cfg_addr,
                          cfg_wdata
 Reset                    rst_n                                             both   -0.3 to 8.0 ns   -
-Configuration read-back  cfg_rdata                                         both   -                0.0 to 6.0 ns
+Configuration read-back  cfg_rdata                                         both   -                -0.4 to 6.0 ns
 Busy                     chan_busy                                         both   -                0.0 to 8.0 ns
 Edge outputs             edge_fire, edge_fine, edge_type                   both   -                0.0 to 5.5 ns
 Scan                     scan_in, scan_out                                 func   -0.3 to 4.0 ns   0.0 to 9.0 ns
@@ -160,8 +160,13 @@ The shift mode holds the reset at 1.
 register of the bank beside it. The maximum of 6.0 ns leaves the partition
 12.0 - 6.0 - 0.36 = 5.64 ns from its register to the pin, where the path is
 only the register and its output buffer. The top keeps 6.0 ns for a wire
-across the column and the capture register's setup time. The minimum of 0.0 ns asks the top for no
-more hold time than a register beside the pin needs.
+across the column and the capture register's setup time. The minimum of
+-0.4 ns makes the partition hold ``cfg_rdata`` for 0.4 ns after the
+reference edge. The banks' read-back registers belong to the top's own
+tree, whose registers spread over 0.87 ns at ss, and in run 32 they took
+the clock up to 0.28 ns after the mean arrival; with the 0.05 ns hold
+uncertainty the top needed up to 0.229 ns more than the earlier minimum
+of 0.0 ns (section 5.1).
 
 4.5 Busy
 --------

@@ -32,13 +32,19 @@ MACRO_GDS          := $(SRAM_KIT)/gds/$(SRAM).gds build/tg_channel/7_final.gds
 # left the top's interpolation subtract as an 11-stage maj3 ripple that
 # read 13.1 ns once placed, because the top's logic spreads across the
 # central band and ABC sees no wire. The top is small, so it is mapped
-# at 5.0 ns.
+# at 5.0 ns. A target of 4.0 ns (run 34) gave the same netlist: in ABC's
+# load model without wires the top already meets it.
 SYNTH_ARGS   :=
 ABC_SCRIPT   :=
 ABC_DELAY_PS := 5000
 ADDER_TREE   := sklansky
 
 SYNTH_SETTINGS := SYNTH_ARGS ABC_SCRIPT ABC_DELAY_PS ADDER_TREE
+
+# a222oi_1, the only size of its kind, rose in 0.53 ns at ss into a
+# 5 fF load in the host read multiplexer (runs 26 to 32), over the 0.5 ns
+# slew limit, and no repair can size it up. The top maps without it.
+SYNTH_DONT_USE += sky130_fd_sc_hd__a222oi_1
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -178,6 +184,12 @@ CTS_SPLIT_SPAN := 600
 # range_event_reg, a register of the free tree, on the routed layout.
 CTS_GATE_SKEW :=
 
+# Useful skew by register: the SRAMs' read_n registers take the clock one
+# delay cell (about 0.2 ns at ss) late. The path from the vec_valid pin
+# into them missed setup by 0.104 to 0.124 ns in runs 28 to 32, and their
+# own paths on to the SRAMs keep 7.5 ns and more.
+CTS_REG_SKEW := u_ram_*.read_n_reg
+
 # Ahead of the tree, nets of the SRAM pins that must go round an SRAM get
 # buffers on the free route (flow/scripts/macro_routes.tcl), and slew and
 # capacitance are repaired with a 20% margin and no wire longer than
@@ -194,7 +206,7 @@ CTS_MAX_WIRE       := 250
 
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
                 CTS_DETACH_BUFFER CTS_DRV_MARGIN CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
-                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_LEAF_REACH CTS_SPLIT_SPAN CTS_GATE_SKEW CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
+                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_LEAF_REACH CTS_SPLIT_SPAN CTS_GATE_SKEW CTS_REG_SKEW CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
                 CTS_PRE_DRV_MARGIN CTS_MAX_WIRE MACRO_HALO
 
 # ----------------------------------------------------------------------------
@@ -247,4 +259,8 @@ ECO_ROUNDS       := 1
 ECO_PASSES       := 3
 ECO_DONT_USE     := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
 
-ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS ECO_PASSES ECO_DONT_USE
+# A net that still misses slew or load on the extracted layout and whose
+# driver is no buffer gets this one beside its driver's pin.
+ECO_DRV_BUFFER   := sky130_fd_sc_hd__buf_8
+
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER ECO_ROUNDS ECO_PASSES ECO_DONT_USE

@@ -57,9 +57,11 @@ set_input_delay {*}$outside -min -0.3 [get_ports rst_n]
 # Outputs to the top
 # ----------------------------------------------------------------------------
 # chan_busy is taken by the idle logic in the central band, up to half the
-# stack away.
+# stack away. The banks' read-back registers take the clock up to 0.28 ns
+# after the mean arrival at ss (flat run 32), so the partition holds
+# cfg_rdata 0.4 ns past it.
 set_output_delay {*}$outside -max 6.0 [get_ports cfg_rdata*]
-set_output_delay {*}$outside -min 0.0 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -min -0.4 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -max 8.0 [get_ports chan_busy]
 set_output_delay {*}$outside -min 0.0 [get_ports chan_busy]
 set_output_delay {*}$outside -max 5.5 [get_ports edge_*]

@@ -107,4 +107,8 @@ ECO_HOLD_MARGIN  := 0.05
 ECO_DRV_MARGIN   := 10
 ECO_ROUNDS       := 1
 
-ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_ROUNDS
+# A net that still misses slew or load on the extracted layout and whose
+# driver is no buffer gets this one beside its driver's pin.
+ECO_DRV_BUFFER   := sky130_fd_sc_hd__buf_8
+
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER ECO_ROUNDS

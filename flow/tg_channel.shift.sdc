@@ -59,7 +59,7 @@ set_input_delay  {*}$outside -min -0.3 $bank
 set_input_delay  {*}$outside -max  8.0 [get_ports rst_n]
 set_input_delay  {*}$outside -min -0.3 [get_ports rst_n]
 set_output_delay {*}$outside -max 6.0 [get_ports cfg_rdata*]
-set_output_delay {*}$outside -min 0.0 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -min -0.4 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -max 8.0 [get_ports chan_busy]
 set_output_delay {*}$outside -min 0.0 [get_ports chan_busy]
 set_output_delay {*}$outside -max 5.5 [get_ports edge_*]

@@ -286,6 +286,39 @@ foreach entry $leaf_nets {
 puts "clock plan: $far_moved registers far from their leaf moved to a nearer leaf, $far_own given a buffer of their own"
 
 # ----------------------------------------------------------------------------
+# Useful skew by register
+# ----------------------------------------------------------------------------
+# CTS_REG_SKEW names registers that take the clock one CTS_DELAY_CELL late,
+# each through a cell of its own beside it: captures whose own paths on
+# have the slack. In runs 28 to 32 the worst setup path ran from the
+# vec_valid pin into u_ram_a_even.read_n_reg (-0.104 to -0.124 ns), while
+# the paths from the read_n registers on to the SRAMs' csb1 pins and the
+# read_done registers kept 7.5 ns and more.
+set skew_lines {}
+foreach pattern $::env(CTS_REG_SKEW) {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ![register_pin $clock_pin] || [$clock_pin getNet] eq "NULL"} {
+            error "clock plan: CTS_REG_SKEW names [$inst getName], which is not a clocked register"
+        }
+        set from [$clock_pin getNet]
+        lassign [$inst getLocation] x y
+        lassign [trunk_buffer clk_reg_skew_[llength $skew_lines] $delay $from \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] cell net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lappend skew_lines [format "%-40s one %s from %s" [$inst getName] $::env(CTS_DELAY_CELL) [$from getName]]
+        incr found
+    }
+    if {!$found} {
+        error "clock plan: CTS_REG_SKEW pattern $pattern names no instance"
+    }
+}
+puts "clock plan: [llength $skew_lines] registers take the clock one delay cell late"
+
+# ----------------------------------------------------------------------------
 # Long nets inside the tree
 # ----------------------------------------------------------------------------
 # The tree builder drove 13 and 16 leaf buffers spread over 1.1 and 1.5 mm
@@ -293,9 +326,15 @@ puts "clock plan: $far_moved registers far from their leaf moved to a nearer lea
 # to 0.66 ns of slew at ss, over the 0.5 ns limit. Its buffers are named
 # by level (clkbuf_<level>_..._<clock>). Where a net between two levels
 # has three sinks or more, spread more than CTS_SPLIT_SPAN apart in
-# height, every net of that level and clock is split at its sinks' median
-# height, each part driven by a CTS_TRUNK_BUFFER at its sinks' centre, so
-# that every path through the level gets the same one buffer more.
+# height, every net of that level and clock is halved at its sinks' median
+# height, and each half again while it reaches more than CTS_SPLIT_SPAN,
+# each part driven by a CTS_TRUNK_BUFFER at its sinks' centre, so that
+# every path through the level gets the same one buffer more. In run 33
+# one half still spanned 1221 um (0.53 ns at ss); in run 34 runs of sinks
+# up to the span alone left 16 leaf buffers on one part (0.55 ns).
+# A leaf of the gates' tree that spreads its gates and buffers as far
+# apart is split alone, and the gates' levels below make up the buffer:
+# in run 33 clknet_leaf_12_clk reached from 38 to 1207 um (0.52 ns).
 proc tree_level {inst} {
     if {[regexp {^clkbuf_([0-9]+)_.*_(clk[a-z_]*)$} [$inst getName] -> level clock]} {
         return "$clock $level"
@@ -303,61 +342,103 @@ proc tree_level {inst} {
     return {}
 }
 
+proc sinks_span {sinks} {
+    set ys {}
+    foreach sink $sinks { lappend ys [lindex [[$sink getInst] getLocation] 1] }
+    return [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set split_span   [expr {$::env(CTS_SPLIT_SPAN) * $dbu}]
 set split_groups [dict create]
+set split_leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set key [tree_level [$driver getInst]]
-    if {$key eq ""} continue
     set sinks {}
-    set inner 1
+    set registers 0
+    set gates 0
     foreach sink [$net getITerms] {
         if {![$sink isInputSignal]} continue
         set master [[$sink getInst] getMaster]
-        if {[$master isBlock] || [$master isSequential] || [string match *dlclkp* [$master getName]]} {
-            set inner 0
+        if {[string match *dlclkp* [$master getName]]} {
+            incr gates
+        } elseif {[$master isBlock] || [$master isSequential]} {
+            incr registers
         }
         lappend sinks $sink
     }
-    if {!$inner || ![llength $sinks]} continue
-    dict lappend split_groups $key [list $net $sinks]
+    if {$registers || ![llength $sinks]} continue
+    set key [tree_level [$driver getInst]]
+    if {$key ne "" && !$gates} {
+        dict lappend split_groups $key [list $net $sinks]
+    } elseif {[string match clkbuf_leaf_* [[$driver getInst] getName]] && $gates &&
+              [llength $sinks] >= 2 && [sinks_span $sinks] > $split_span} {
+        lappend split_leaves [list $net $sinks]
+    }
 }
 
-set split_span  [expr {$::env(CTS_SPLIT_SPAN) * $dbu}]
 set split_cells 0
 set split_lines {}
 set split_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+
+# A net's sinks sorted by height are halved at the median, and each half
+# again while it reaches more than the span; each part goes behind a buffer
+proc split_halves {sorted} {
+    if {[llength $sorted] < 2} {
+        return [list $sorted]
+    }
+    set half [expr {([llength $sorted] + 1) / 2}]
+    set parts {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        if {[llength $part] > 1 && [sinks_span $part] > $::split_span} {
+            lappend parts {*}[split_halves $part]
+        } else {
+            lappend parts $part
+        }
+    }
+    return $parts
+}
+
+proc split_net {net sinks} {
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} $sinks]
+    set parts [split_halves $sorted]
+    foreach part $parts {
+        lassign [trunk_buffer clk_split_$::split_cells $::split_master $net \
+            {*}[sinks_centre $part]] inst part_net
+        foreach sink $part {
+            $sink disconnect
+            $sink connect $part_net
+        }
+        incr ::split_cells
+    }
+    return [llength $parts]
+}
+
 dict for {key nets} $split_groups {
     set widest 0
     foreach entry $nets {
         lassign $entry net sinks
         if {[llength $sinks] < 3} continue
-        set ys {}
-        foreach sink $sinks { lappend ys [lindex [[$sink getInst] getLocation] 1] }
-        set span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set span [sinks_span $sinks]
         if {$span > $widest} { set widest $span }
     }
     if {$widest <= $split_span} continue
+    set parts 0
     foreach entry $nets {
         lassign $entry net sinks
-        set sorted [lsort -command {apply {{a b} {
-            expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} $sinks]
-        set half  [expr {([llength $sorted] + 1) / 2}]
-        set parts [list [lrange $sorted 0 [expr {$half - 1}]]]
-        if {[llength $sorted] > 1} { lappend parts [lrange $sorted $half end] }
-        foreach part $parts {
-            lassign [trunk_buffer clk_split_$split_cells $split_master $net \
-                {*}[sinks_centre $part]] inst part_net
-            foreach sink $part {
-                $sink disconnect
-                $sink connect $part_net
-            }
-            incr split_cells
-        }
+        incr parts [split_net $net $sinks]
     }
-    lappend split_lines [format "%-10s level %2d  %2d nets, widest sinks %5.0f um apart in height" \
-        [lindex $key 0] [lindex $key 1] [llength $nets] [expr {$widest / double($dbu)}]]
+    lappend split_lines [format "%-10s level %2d  %2d nets in %2d parts, widest sinks %5.0f um apart in height" \
+        [lindex $key 0] [lindex $key 1] [llength $nets] $parts [expr {$widest / double($dbu)}]]
+}
+foreach entry $split_leaves {
+    lassign $entry net sinks
+    set span [sinks_span $sinks]
+    set parts [split_net $net $sinks]
+    lappend split_lines [format "%-24s leaf in %2d parts, sinks %5.0f um apart in height" \
+        [$net getName] $parts [expr {$span / double($dbu)}]]
 }
 puts "clock plan: $split_cells buffers split the tree's long nets\n[join $split_lines \n]"
 
@@ -715,6 +796,8 @@ puts $channel "\nLevels of the tree split, $split_cells buffers"
 puts $channel [join $split_lines \n]
 puts $channel "\nRegisters more than $::env(CTS_LEAF_REACH) um from their leaf's buffer"
 puts $channel [join $far_lines \n]
+puts $channel "\nRegisters that take the clock late (useful skew)"
+puts $channel [join $skew_lines \n]
 puts $channel "\nClock gates of clk brought towards the free tree's median"
 puts $channel [join $gate_lines \n]
 puts $channel "\nClock gates of clk on the global routes, mean arrival of their registers"

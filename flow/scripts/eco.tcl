@@ -62,6 +62,113 @@ proc misses {tag} {
     return $found
 }
 
+# ----------------------------------------------------------------------------
+# Slew and load misses on the extracted layout
+# ----------------------------------------------------------------------------
+# repair_design times the nets on its own estimate once the incremental
+# global routes stand, and that estimate misses nets that the router took
+# round an SRAM: in runs 26 to 32 the same scan nets across the SRAM stack
+# (buf_6 repeaters 600 um apart) kept 0.50 to 0.68 ns of slew at ss
+# through every pass. So the misses are read here, on the extracted
+# parasitics that the session holds: a buffer or inverter that drives a
+# missed data net becomes the strongest of its kind; an SRAM output gets a
+# buffer beside its pin, and any other driver one halfway to the missed
+# pin. On run 32's final layout buf_12, the strongest buffer that the kit's
+# exclusions leave, brought the six scan nets to 0.33 to 0.45 ns.
+# The strongest size of a kind that the level may use
+proc eco_strongest {kind} {
+    set banned $::env(DONT_USE)
+    if {[info exists ::env(ECO_DONT_USE)]} {
+        lappend banned {*}$::env(ECO_DONT_USE)
+    }
+    foreach size {16 12 8 6 4} {
+        set name ${kind}_$size
+        if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+        set free 1
+        foreach pattern $banned {
+            if {[string match $pattern $name]} { set free 0 }
+        }
+        if {$free} { return $name }
+    }
+    return ""
+}
+
+proc extracted_drv_plan {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set block [ord::get_db_block]
+    set plan [dict create]
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+            error "eco: unread line in $file: $line"
+        }
+        # The timer's names, whose brackets the database escapes
+        set pin [get_pins -quiet $name]
+        set iterm {}
+        if {[llength $pin] == 1} {
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+        } elseif {[llength [set port [get_ports -quiet $name]]] == 1} {
+            set net [[sta::sta_to_db_port $port] getNet]
+        } else {
+            error "eco: no pin or port $name"
+        }
+        # Clock nets stand as the clock plan built them
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $plan [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set dinst  [$driver getInst]
+        set master [$dinst getMaster]
+        set action {}
+        if {![$master isBlock] &&
+            [regexp {^(.*__)(buf|clkbuf|inv|clkinv)_(\d+)$} [$master getName] -> lib family size]} {
+            set strongest [eco_strongest $lib$family]
+            if {$strongest ne "" && [regexp {_(\d+)$} $strongest -> top] && $top > $size} {
+                set action [list resize [$dinst getName] $strongest]
+            }
+        }
+        # A macro's output gets its buffer beside the pin, any other driver
+        # halfway to the missed pin
+        if {![llength $action]} {
+            set box [$driver getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {![$master isBlock] && $iterm ne ""} {
+                set box [$iterm getBBox]
+                set x [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2}]
+                set y [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+            }
+            set action [list buffer $x $y]
+        }
+        dict set plan [$net getName] $action
+    }
+    return $plan
+}
+
+proc extracted_drv_apply {plan} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    dict for {net action} $plan {
+        switch [lindex $action 0] {
+            resize {
+                replace_cell [lindex $action 1] [lindex $action 2]
+            }
+            buffer {
+                incr count
+                insert_buffer -net $net -buffer_cell $::env(ECO_DRV_BUFFER) \
+                    -location [list [expr {[lindex $action 1] / double($dbu)}] \
+                                    [expr {[lindex $action 2] / double($dbu)}]] \
+                    -buffer_name eco_${::pass}_drv_$count -net_name eco_${::pass}_drv_net_$count
+            }
+        }
+        puts "eco: missed net $net: $action"
+    }
+    return [dict size $plan]
+}
+
 # The rounds repair functional setup and hold, and slew and capacitance
 # where ECO_DRV_MARGIN is set. Shift-mode hold is repaired in the route
 # stage and only measured here.
@@ -88,10 +195,14 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
         dict set was [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
 
+    if {$::env(ECO_DRV_MARGIN) ne ""} {
+        set drv_plan [extracted_drv_plan $reports/eco_missed_${pass}_$rounds.rpt]
+    }
     remove_fillers
     global_route -start_incremental
 
     if {$::env(ECO_DRV_MARGIN) ne ""} {
+        puts "eco: [extracted_drv_apply $drv_plan] missed nets by their extracted slew and load"
         repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN)
     }
     # Buffer removal estimates slew on the extracted nets, and crashed there

@@ -211,8 +211,13 @@ foreach bterm [$block getBTerms] {
         lappend west_pins $name
     }
 }
-set band_y0 [expr {round($middle_y - $central_band / 2.0)}]
-set band_y1 [expr {round($middle_y + $central_band / 2.0)}]
+# The pins keep 10 um clear of the SRAMs' halos: a pin level with an
+# SRAM's halo has no route into the band that stays clear of the SRAM. In
+# runs 26 to 32 the scan pins at the band's ends (1076 to 1091 um, halo to
+# 1083.5 um) had their repeaters strung across the SRAM stack.
+set pin_inset [expr {$::env(MACRO_HALO) + 10.0}]
+set band_y0 [expr {round($middle_y - $central_band / 2.0 + $pin_inset)}]
+set band_y1 [expr {round($middle_y + $central_band / 2.0 - $pin_inset)}]
 set_io_pin_constraint -pin_names $west_pins -region left:$band_y0-$band_y1
 place_pins -hor_layers met3 -ver_layers met2
 
