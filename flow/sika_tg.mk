@@ -157,12 +157,15 @@ CTS_BRANCH_SINKS := 1
 CTS_BRANCH_REACH := 80
 
 # The clock plan brings each clock gate of clk whose registers are clocked
-# more than 0.15 ns before the median of its free tree towards it,
+# more than 0.1 ns before the median of its free tree towards it,
 # with up to six delay cells ahead of the gate's clock pin: in run 23 the
 # far distribution banks' gated registers were 0.5 ns early, and set the
 # boundary skew against the partitions' registers (0.656 ns). The levels
-# are set on the placement estimate, then stepped on global routes.
-CTS_GATE_LEVEL := 0.15
+# are set on the placement estimate, then stepped on global routes. At
+# 0.15 ns (runs 26 to 35) u_dist_0's cycle gate stayed 0.128 ns early on
+# the global routes of run 35, and its registers set a boundary skew of
+# 0.526 ns against u_channel_0 in flat timing.
+CTS_GATE_LEVEL := 0.1
 CTS_GATE_CELLS := 6
 
 # A register more than 200 um from its leaf's buffer moves to a nearer
@@ -184,11 +187,14 @@ CTS_SPLIT_SPAN := 600
 # range_event_reg, a register of the free tree, on the routed layout.
 CTS_GATE_SKEW :=
 
-# Useful skew by register: the SRAMs' read_n registers take the clock one
-# delay cell (about 0.2 ns at ss) late. The path from the vec_valid pin
-# into them missed setup by 0.104 to 0.124 ns in runs 28 to 32, and their
-# own paths on to the SRAMs keep 7.5 ns and more.
-CTS_REG_SKEW := u_ram_*.read_n_reg
+# Useful skew by register: the SRAMs' read_n registers take the clock two
+# delay cells late. The path from the vec_valid pin into them missed setup
+# by 0.104 to 0.124 ns in runs 28 to 32, and their own paths on to the
+# SRAMs keep 7.5 ns and more. With one cell (0.184 ns at ss, run 35) flat
+# timing still read -0.029 ns there, counting the pin's budget from a
+# partition register clocked 0.07 ns later than the top's own reference.
+CTS_REG_SKEW       := u_ram_*.read_n_reg
+CTS_REG_SKEW_CELLS := 2
 
 # Ahead of the tree, nets of the SRAM pins that must go round an SRAM get
 # buffers on the free route (flow/scripts/macro_routes.tcl), and slew and
@@ -206,7 +212,7 @@ CTS_MAX_WIRE       := 250
 
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
                 CTS_DETACH_BUFFER CTS_DRV_MARGIN CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
-                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_LEAF_REACH CTS_SPLIT_SPAN CTS_GATE_SKEW CTS_REG_SKEW CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
+                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_LEAF_REACH CTS_SPLIT_SPAN CTS_GATE_SKEW CTS_REG_SKEW CTS_REG_SKEW_CELLS CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
                 CTS_PRE_DRV_MARGIN CTS_MAX_WIRE MACRO_HALO
 
 # ----------------------------------------------------------------------------
@@ -263,4 +269,10 @@ ECO_DONT_USE     := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_s
 # driver is no buffer gets this one beside its driver's pin.
 ECO_DRV_BUFFER   := sky130_fd_sc_hd__buf_8
 
-ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER ECO_ROUNDS ECO_PASSES ECO_DONT_USE
+# The third pass times on the extracted parasitics alone and repairs
+# setup by sizing: on the estimate it lost setup and was discarded in
+# runs 31 and 33.
+ECO_EXTRACTED_PASSES := 3
+
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER ECO_ROUNDS ECO_PASSES ECO_DONT_USE \
+                ECO_EXTRACTED_PASSES

@@ -379,6 +379,39 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 220,990
      - r10_routed_levels
+   * - 33
+     - tg_channel
+     - cfg_rdata minimum -0.4 ns
+     - final
+     - +0.381
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 260,580
+     - r11_extracted_repairs
+   * - 33
+     - sika_tg
+     - ECO repair of extracted slew and load, no a222oi_1, west pins clear of the SRAM halos, read_n registers late
+     - final
+     - -0.058
+     - -0.120
+     - +0.055
+     - 0
+     - 0
+     - 218,980
+     - r11_extracted_repairs
+   * - 34
+     - sika_tg
+     - tree nets split into runs of sinks up to 600 um tall (stopped in the ECO)
+     - eco
+     - -0.143
+     - -
+     - +0.056
+     - 0
+     - -
+     - -
+     - r11_extracted_repairs
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of

@@ -288,12 +288,12 @@ puts "clock plan: $far_moved registers far from their leaf moved to a nearer lea
 # ----------------------------------------------------------------------------
 # Useful skew by register
 # ----------------------------------------------------------------------------
-# CTS_REG_SKEW names registers that take the clock one CTS_DELAY_CELL late,
-# each through a cell of its own beside it: captures whose own paths on
-# have the slack. In runs 28 to 32 the worst setup path ran from the
-# vec_valid pin into u_ram_a_even.read_n_reg (-0.104 to -0.124 ns), while
-# the paths from the read_n registers on to the SRAMs' csb1 pins and the
-# read_done registers kept 7.5 ns and more.
+# CTS_REG_SKEW names registers that take the clock CTS_REG_SKEW_CELLS
+# delay cells late, through cells of their own beside them: captures whose
+# own paths on have the slack. In runs 28 to 32 the worst setup path ran
+# from the vec_valid pin into u_ram_a_even.read_n_reg (-0.104 to
+# -0.124 ns), while the paths from the read_n registers on to the SRAMs'
+# csb1 pins and the read_done registers kept 7.5 ns and more.
 set skew_lines {}
 foreach pattern $::env(CTS_REG_SKEW) {
     set found 0
@@ -305,18 +305,22 @@ foreach pattern $::env(CTS_REG_SKEW) {
         }
         set from [$clock_pin getNet]
         lassign [$inst getLocation] x y
-        lassign [trunk_buffer clk_reg_skew_[llength $skew_lines] $delay $from \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] cell net
+        set net $from
+        for {set cell 0} {$cell < $::env(CTS_REG_SKEW_CELLS)} {incr cell} {
+            lassign [trunk_buffer clk_reg_skew_[llength $skew_lines]_$cell $delay $net \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] inst_cell net
+        }
         $clock_pin disconnect
         $clock_pin connect $net
-        lappend skew_lines [format "%-40s one %s from %s" [$inst getName] $::env(CTS_DELAY_CELL) [$from getName]]
+        lappend skew_lines [format "%-40s %d %s from %s" [$inst getName] $::env(CTS_REG_SKEW_CELLS) \
+            $::env(CTS_DELAY_CELL) [$from getName]]
         incr found
     }
     if {!$found} {
         error "clock plan: CTS_REG_SKEW pattern $pattern names no instance"
     }
 }
-puts "clock plan: [llength $skew_lines] registers take the clock one delay cell late"
+puts "clock plan: [llength $skew_lines] registers take the clock late by delay cells"
 
 # ----------------------------------------------------------------------------
 # Long nets inside the tree

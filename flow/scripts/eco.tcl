@@ -52,6 +52,7 @@ proc misses {tag} {
     foreach corner $::corners {
         read_spef -corner $corner ${work}_$corner.spef
     }
+    set ::extracted_state $work
     set channel [open $work.misses]
     set found [read $channel]
     close $channel
@@ -73,16 +74,19 @@ proc misses {tag} {
 # parasitics that the session holds: a buffer or inverter that drives a
 # missed data net becomes the strongest of its kind; an SRAM output gets a
 # buffer beside its pin, and any other driver one halfway to the missed
-# pin. On run 32's final layout buf_12, the strongest buffer that the kit's
-# exclusions leave, brought the six scan nets to 0.33 to 0.45 ns.
-# The strongest size of a kind that the level may use
+# pin. On run 32's final layout buf_12 brought the six scan nets to 0.33
+# to 0.45 ns.
+# The strongest driver of a kind that the level may use: for a buffer the
+# kit's buf_16 is excluded, and clkbuf_16 drives harder than buf_12 (in
+# run 36 a buf_12 left 0.52 ns at the end of a 745 um stretch round an
+# SRAM).
 proc eco_strongest {kind} {
+    regexp {^(.*__)(clk)?(buf|inv)$} $kind -> lib clock base
     set banned $::env(DONT_USE)
     if {[info exists ::env(ECO_DONT_USE)]} {
         lappend banned {*}$::env(ECO_DONT_USE)
     }
-    foreach size {16 12 8 6 4} {
-        set name ${kind}_$size
+    foreach name [list ${lib}${base}_16 ${lib}clk${base}_16 ${lib}${base}_12 ${lib}${base}_8] {
         if {[[ord::get_db] findMaster $name] eq "NULL"} continue
         set free 1
         foreach pattern $banned {
@@ -126,7 +130,8 @@ proc extracted_drv_plan {file} {
         if {![$master isBlock] &&
             [regexp {^(.*__)(buf|clkbuf|inv|clkinv)_(\d+)$} [$master getName] -> lib family size]} {
             set strongest [eco_strongest $lib$family]
-            if {$strongest ne "" && [regexp {_(\d+)$} $strongest -> top] && $top > $size} {
+            if {$strongest ne "" && $strongest ne [$master getName] &&
+                !([string match *_16 [$master getName]] && [string match *clk* $strongest])} {
                 set action [list resize [$dinst getName] $strongest]
             }
         }
@@ -177,6 +182,8 @@ proc clean {found} {
           ($::env(ECO_DRV_MARGIN) eq "" || [dict get $found electrical] == 0)}
 }
 
+set extracted [expr {[info exists ::env(ECO_EXTRACTED_PASSES)] &&
+                     [lsearch -exact $::env(ECO_EXTRACTED_PASSES) $pass] >= 0}]
 set before [misses before]
 set rounds 0
 
@@ -201,14 +208,34 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
     remove_fillers
     global_route -start_incremental
 
+    # A pass of ECO_EXTRACTED_PASSES times on the extracted parasitics of
+    # the state it starts from, read again over the global routes' estimate
+    # that the incremental routes set, and repairs setup by sizing alone,
+    # which leaves the wires in place. On run 33's final layout this sized
+    # six cells of the period path and took setup from -0.058 to +0.040 ns,
+    # where the third pass on the estimate had lost 12 ps. Moves that add
+    # or remove cells or swap pins are left out: they need wires that only
+    # the estimate has.
+    if {$extracted} {
+        foreach corner $::corners {
+            read_spef -corner $corner ${::extracted_state}_$corner.spef
+        }
+    }
     if {$::env(ECO_DRV_MARGIN) ne ""} {
         puts "eco: [extracted_drv_apply $drv_plan] missed nets by their extracted slew and load"
-        repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN)
+        if {!$extracted} {
+            repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN)
+        }
     }
-    # Buffer removal estimates slew on the extracted nets, and crashed there
-    # (signal 11 in Resizer::stitchTrees) in the top's second round
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    if {$extracted} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    } else {
+        # Buffer removal estimates slew on the extracted nets, and crashed
+        # there (signal 11 in Resizer::stitchTrees) in the top's second round
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -287,13 +314,15 @@ puts $channel "\npass $pass, rounds $rounds, extracted parasitics at [join $::co
 # A pass that leaves setup worse and no fewer slew and load misses than it
 # found, with hold no worse, is discarded and its input stands: in runs 26
 # and 30 the third pass lost 28 and 48 ps of setup and added 2 and 3
-# misses.
-set discard [expr {$rounds &&
-    [dict get $found setup] < [dict get $before setup] &&
-    [dict get $found electrical] >= [dict get $before electrical] &&
-    [dict get $found hold] >= min(0.0, [dict get $before hold])}]
+# misses. So is a pass that breaks hold where it found it met, since a
+# pass that sizes alone repairs no hold.
+set discard [expr {$rounds && (
+    ([dict get $found setup] < [dict get $before setup] &&
+     [dict get $found electrical] >= [dict get $before electrical] &&
+     [dict get $found hold] >= min(0.0, [dict get $before hold])) ||
+    ([dict get $before hold] >= 0 && [dict get $found hold] < 0))}]
 if {$discard} {
-    puts $channel "pass discarded: worse setup and no fewer misses; its input stands"
+    puts $channel "pass discarded: worse setup and no fewer misses, or hold broken; its input stands"
 }
 close $channel
 
