@@ -46,29 +46,28 @@ Output load            10 fF
 =====================  ==============================================
 
 The clock latencies that the budgets rest on are given in the following
-table in ns, as the flat run of section 5 measured them (partition and top
-of run 32). A partition's clock pin is read at its first clock cells, and
-a register latency lies midway between the early and the late arrival.
+table in ns, as the flat run of section 5 measured them (partition of
+run 33, top of run 38). A partition's clock pin is read at its first clock
+cells, and a register latency lies midway between the early and the late
+arrival.
 
 =========================================  ================  ================
 Latency                                    ss_100C_1v60      ff_n40C_1v95
 =========================================  ================  ================
-Partition clock pin, early to late         2.383 to 2.673    0.902 to 1.013
-Partition registers, mean per instance     4.782 to 4.817    1.787 to 1.800
-Top registers, mean                        4.788             1.768
-Insertion inside the partition             2.271 to 2.274    0.836
-Spread over one partition's registers      0.401             0.131
-Spread over the top's registers            0.874             0.316
-Worst boundary skew (u_channel_1)          0.431             0.128
+Partition clock pin, early to late         2.443 to 2.778    0.920 to 1.048
+Partition registers, mean per instance     4.818 to 4.890    1.796 to 1.824
+Top registers, mean                        4.698             1.734
+Insertion inside the partition             2.244 to 2.245    0.826
+Spread over one partition's registers      0.339             0.110
+Spread over the top's registers            0.598             0.243
+Worst boundary skew (u_channel_1)          0.440             0.185
 =========================================  ================  ================
 
-The four partitions' clock pins lie within 0.04 ns of each other, and the
-mean register latency of every instance within 0.03 ns of the top's. The
-top's own registers spread over 0.87 ns at ss (4.53 to 5.40 ns); the
-worst boundary skew runs from the bank register ``u_dist_1/cyc_pins[19]``
-into ``u_channel_1``, and the read-back registers of the banks
-(``u_dist_N/access_rdata``) take the clock up to 0.43 ns after the
-partition registers that drive them.
+The four partitions' clock pins lie within 0.07 ns of each other, and the
+mean register latency of every instance within 0.12 to 0.19 ns after the
+top's at ss. The top's own registers spread over 0.60 ns at ss (4.44 to
+5.04 ns); the worst boundary skew runs from the bank register
+``u_dist_1/cfg_addr[0]`` into ``u_channel_1``.
 
 3 Budgets
 =========
@@ -214,7 +213,7 @@ partition's.
 ------------------
 
 The figures of this document come from the ``make flat-timing`` run
-inside the closing ``make signoff`` of run 32, from a clone whose build
+inside the closing ``make signoff`` of run 38, from a clone whose build
 folder began empty, with the partition and top on the frozen outline and
 the budgets of section 3. Like every top-level timing figure, they rest in
 part on the SRAMs' typical-only view, which loads the top's clock tree,
@@ -225,7 +224,10 @@ The earlier budgets (input minimum 0.2 ns, rst_n and chan_busy maximum
 were missed on the frozen die by partition run 15 and top run 18: the
 input minimum by up to 0.34 ns at ff in every placement, rst_n by up to
 2.46 ns, chan_busy by up to 1.35 ns and the functional scan_out bound by
-up to 2.37 ns. Run records r07 (section 7) and r08 give those runs.
+up to 2.37 ns. Run records r07 (section 7) and r08 give those runs. The
+configuration read-back minimum of 0.0 ns was missed in run 32 at
+``u_channel_1`` (-0.086 ns) and ``u_channel_2`` (-0.229 ns), and is
+-0.4 ns from run 33 on (record r11).
 
 The run times both modes at ss_100C_1v60 and ff_n40C_1v95, with each
 level's extracted parasitics. An input's arrival is read at its first
@@ -249,44 +251,34 @@ does not hold. "Held" marks a port that case analysis holds constant, and
 =======================  ======  ======  ===========  ===========  ===========  ===========
 Interface                Mode    Side    u_channel_0  u_channel_1  u_channel_2  u_channel_3
 =======================  ======  ======  ===========  ===========  ===========  ===========
-Distribution bank        both    max     +1.755       +2.377       +2.664       +0.934
-Distribution bank        both    min     +0.302       +0.383       +0.341       +0.343
-Reset                    func    max     +2.220       +3.851       +3.734       +2.729
-Reset                    func    min     +1.883       +1.355       +1.354       +1.691
-Configuration read-back  both    max     +3.944       +5.061       +5.135       +3.791
-Configuration read-back  both    min     +0.307       -0.086       -0.229       +0.295
-Busy                     both    max     +1.469       +2.657       +2.845       +1.717
-Busy                     both    min     +1.631       +1.263       +1.152       +1.540
-Edge outputs             func    max     +1.264       +1.254       +1.251       +1.285
-Edge outputs             func    min     +0.167       +0.171       +0.173       +0.160
-Edge outputs             shift   max     +0.782       +0.772       +0.769       +0.803
+Distribution bank        both    max     +1.972       +2.911       +1.992       +0.497
+Distribution bank        both    min     +0.305       +0.226       +0.296       +0.262
+Reset                    func    max     +2.604       +4.109       +4.045       +2.957
+Reset                    func    min     +1.727       +1.266       +1.270       +1.634
+Configuration read-back  both    max     +3.811       +5.072       +4.714       +3.778
+Configuration read-back  both    min     +0.824       +0.496       +0.503       +0.805
+Busy                     both    max     +2.150       +3.072       +3.140       +2.055
+Busy                     both    min     +1.522       +1.223       +1.157       +1.529
+Edge outputs             func    max     +1.282       +1.242       +1.210       +1.248
+Edge outputs             func    min     +0.160       +0.176       +0.189       +0.176
+Edge outputs             shift   max     +0.768       +0.728       +0.697       +0.735
 Scan inputs              func    both    held         held         held         held
-Scan outputs             func    max     +1.262       +1.579       +1.721       +1.024
+Scan outputs             func    max     +1.307       +1.911       +1.798       +1.180
 Scan outputs             func    min     none         none         none         none
-Scan inputs              shift   max     +2.262       +3.061       +3.282       +2.262
-Scan inputs              shift   min     +1.096       +0.773       +0.751       +1.067
-Scan outputs             shift   max     +1.944       +2.261       +2.403       +1.706
-Scan outputs             shift   min     +0.914       +0.777       +0.762       +0.829
+Scan inputs              shift   max     +2.178       +3.028       +3.093       +2.349
+Scan inputs              shift   min     +1.046       +0.763       +0.755       +1.077
+Scan outputs             shift   max     +2.020       +2.625       +2.512       +1.894
+Scan outputs             shift   min     +0.906       +0.717       +0.705       +0.855
 =======================  ======  ======  ===========  ===========  ===========  ===========
 
-The configuration read-back minimum is missed at ``u_channel_1`` (11
-ports, worst ``cfg_rdata[11]`` at -0.086 ns) and ``u_channel_2`` (8 ports,
-worst ``cfg_rdata[6]`` at -0.229 ns), at ss, in both modes: the banks'
-read-back registers there are clocked up to 0.28 ns after the top's mean
-arrival, from which the 0.0 ns minimum counts. The flat hold on those
-paths is met (the worst hold of the run is +0.050 ns at ff). Every other
-budget holds in all four placements; the least margin is the edge-output
-minimum of ``u_channel_3`` at ff (+0.160 ns). In run 24 the functional
-scan_out maximum was missed at ``u_channel_0`` and ``u_channel_3``; in
-run 32 it keeps at least 1.024 ns.
+Every budget holds in all four placements. The least margin is the edge
+output minimum of ``u_channel_0`` at ff (+0.160 ns); the distribution
+bank maximum of ``u_channel_3`` keeps +0.497 ns. The configuration
+read-back minimum, over by up to 0.229 ns in run 32, keeps +0.496 ns.
 
 6 Open items
 ============
 
-The configuration read-back minimum (section 5.2) does not hold at
-``u_channel_1`` and ``u_channel_2``. The fix the method asks for is a
-minimum that allows the banks' clock spread, such as -0.3 ns as on the
-inputs, in flow/tg_channel.func.sdc for all four placements, after which
-the partition signs off again and the top is rebuilt on its views; it was
-not made. Flat timing also finds setup misses inside the top (-0.138 ns
-at ss), which the integration notes list with the top's open items.
+No budget is open. Flat timing finds a setup miss inside the top
+(-0.065 ns at ss from the vec_valid pin), which the integration notes list
+with its cause; it crosses no partition boundary.

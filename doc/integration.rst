@@ -75,12 +75,14 @@ VPWR, VGND                                    west, east  met5   4.0 x 4.8   bot
 The first dimension of a pin is its depth from the die edge. The pin
 positions move with the partitions and the central band, so those of the
 first pass hold only for its die. They are given in the following table,
-read from the final layout of run 14.
+read from the final layouts of runs 14 and 38 (doc/pins lists every pin
+of run 38). From run 33 on the west pins keep 20 um clear of the SRAMs'
+halos.
 
 ======================================  ========================================  =========================================
-Ports                                   Run 14, die 1690 x 2700 um                Run 18, die 1741 x 2826 um
+Ports                                   Run 14, die 1690 x 2700 um                Run 38, die 1741 x 2826 um
 ======================================  ========================================  =========================================
-West pins except clk                    y = 1013.4 to 1692.3 um                   y = 1076.1 to 1754.7 um
+West pins except clk                    y = 1013.4 to 1692.3 um                   y = 1095.1 to 1734.3 um
 clk                                     y = 1352.9 um                             y = 1415.4 um
 edge_*                                  y = 25.4 to 2678.3 um                     y = 22.8 to 2806.0 um
 fail_in, fail_out                       x = 731.5 to 908.4 um, pitch 1.84 um      x = 728.4 to 905.1 um, pitch 1.84 um
@@ -109,9 +111,9 @@ clk    12.0 ns (83.3 MHz)     50 ns   5.00 / 2.75 / 1.82 ns                4.69 
 pclk   20.0 ns (50 MHz)       50 ns   1.45 / 0.80 / 0.54 ns                1.46 / 0.80 / 0.54 ns
 =====  =====================  ======  ===================================  =======================
 
-In run 32 the mean arrival of clk at the top's registers was 4.79 ns at
-ss and 1.77 ns at ff (``make flat-timing``); tt and pclk were not read
-for it. The port budgets of section 4 count from these arrivals, not from the clock
+In run 38 the mean arrival of clk at the top's registers was 4.70 ns at
+ss and 1.73 ns at ff, and at the partitions' registers 4.82 to 4.89 ns and
+1.80 to 1.82 ns (``make flat-timing``); tt and pclk were not read for it. The port budgets of section 4 count from these arrivals, not from the clock
 pins. In run 22 the registers on port paths lay within 0.19 ns (clk) and
 0.09 ns (pclk) of the mean at ss. The top's tree is matched to the
 partitions' insertion delay, which their timing views carry.
@@ -259,12 +261,13 @@ table.
 ==============  =====  =========================================  =====================
 Share           Limit  First pass                                 Frozen die
 ==============  =====  =========================================  =====================
-Partition       1.0%   VPWR 0.012%, VGND 0.014% (run 9)           VGND 0.016% (run 19)
+Partition       1.0%   VPWR 0.012%, VGND 0.014% (run 9)           VPWR 0.011%, VGND
+                                                                  0.016% (run 38)
 Top             2.0%   VPWR 0.056%, VGND 0.071% (run 14),         VPWR 0.089%, VGND
-                       estimate                                   0.090% (runs 22, 32),
-                                                                  estimate
-Both levels     3.0%   VPWR 0.069%, VGND 0.085% (runs 9 and 14,   0.101% and 0.106%
-                       make ir-sum), estimate                     (runs 19, 22, 32)
+                       estimate                                   0.090% (runs 22, 32,
+                                                                  38), estimate
+Both levels     3.0%   VPWR 0.069%, VGND 0.085% (runs 9 and 14,   0.100% and 0.106%
+                       make ir-sum), estimate                     (run 38)
 ==============  =====  =========================================  =====================
 
 The power is given in the following table for the bench's workload run at
@@ -273,11 +276,11 @@ tt_025C_1v80.
 ======================================  ======================================  ============
 Item                                    First pass                              Frozen die
 ======================================  ======================================  ============
-One partition                           11.52 mW (run 9)                        11.37 mW
-                                                                                (run 19)
+One partition                           11.52 mW (run 9)                        11.35 mW
+                                                                                (run 38)
 One SRAM                                4 mW, assumed                           4 mW, assumed
-Block, partitions and SRAMs included    90.1 mW (run 14), estimate              90.24 mW
-                                                                                (run 32)
+Block, partitions and SRAMs included    90.1 mW (run 14), estimate              90.41 mW
+                                                                                (run 38)
 ======================================  ======================================  ============
 
 6 Routing layers and keep-outs
@@ -355,7 +358,10 @@ straight to the partitions' scan ports. The top's own chains end in a
 8 Hand-off views
 ================
 
-``make handoff`` writes the views of both levels into build/handoff/. The
+``make handoff`` writes the views of both levels into build/handoff/. In
+run 38's clean clone it wrote 24 files (282 MB), and its checks found the
+partition's 78,399 standard cells under the four instances of the top's
+merged GDS and each level's views in agreement with its final layout. The
 views and the corner of each are listed in the following table.
 
 ========  ====================  ============================  ========================================
@@ -405,21 +411,18 @@ are not estimates.
 =============
 
 The items still open are those of the sign-off pending list, given in the
-following table with the figures of run 32, the closing ``make signoff``
-from a clean checkout (partition and top on the frozen die).
+following table with the figures of run 38, the closing ``make signoff``
+from a clean checkout (partition and top on the frozen die). Both levels
+give SIGNOFF PASS there.
 
 ==================  ==================================================================  ============
 Item                State                                                               Run
 ==================  ==================================================================  ============
-Setup, top          -0.124 ns at ss from the vec_valid port to                          32
-                    u_ram_a_even.read_n_reg (4 of 5409 endpoints, -0.249 ns in all;
-                    the others are factor[19], u_ram_b_even.read_n and hs_rdata[10],
-                    within -0.053 ns); the ECO's passes move setup by up to 0.35 ns
-Electrical, top     18 pins over the 0.5 ns slew limit at ss (worst 0.685 ns) on        32
-                    nets that the ECO's repair does not see, and 1 over capacitance
-                    (u_ram_b_odd.u_sram/dout1[16], 32.7 fF against 27.56 fF)
-Flat timing         setup -0.138 ns at ss inside the top; the configuration             32,
-                    read-back minimum budget missed at u_channel_1 (-0.086 ns) and     make
-                    u_channel_2 (-0.229 ns); hold met (+0.050 ns) and boundary skew    flat-timing
-                    0.431 ns (limit 0.5)
+Flat timing         setup -0.065 ns at ss from the vec_valid pin into                   38,
+                    u_ram_a_even.read_n_reg and read_addr_even[2:6] (5 endpoints):      make
+                    flat timing counts the pin's 5.4 ns budget from the mean clock      flat-timing
+                    arrival over every register, the partitions' included, 0.13 ns
+                    later than the mean over the top's own registers, from which the
+                    top alone keeps +0.066 ns on these paths; hold (+0.051 ns),
+                    boundary skew (0.440 ns, limit 0.5) and every budget met
 ==================  ==================================================================  ============

@@ -9,8 +9,9 @@ Run 32 left three open classes: top setup (-0.124 ns, from the vec_valid
 pin into ``u_ram_a_even.read_n_reg``), 18 slew pins and one SRAM load pin
 that no ECO pass repaired, and the configuration read-back minimum budget,
 which flat timing found over by up to 0.229 ns at ``u_channel_2``. Runs
-33 to 36 take each at its cause. All runs use THREADS=8 and were built
-in the main work tree from the partition of run 33.
+33 to 37 take each at its cause; they use THREADS=8 and were built in
+the main work tree, the tops from the partition of run 33. Run 38 is
+``make signoff`` in a clone whose build folder began empty.
 
 2 Runs
 ======
@@ -35,8 +36,12 @@ Run  Change                                                     Result
      ECO pass sizes on the extracted parasitics alone           or load miss, hold +0.051 ns); flat timing
                                                                 -0.029 ns (vec_valid) and boundary skew
                                                                 0.526 ns
-36   gate levels at 0.1 ns (was 0.15 ns), read_n registers      see section 6
-     two delay cells late
+36   gate levels at 0.1 ns (was 0.15 ns), read_n registers      top setup +0.017 ns, 2 slew pins at 0.506 ns
+     two delay cells late                                       (a buf_12 on 745 um round an SRAM); flat
+                                                                skew 0.440 ns, flat setup -0.065 ns
+37   missed data nets take clkbuf_16 in place of buf_12         top SIGNOFF PASS, 31 checks; flat as run 36
+38   ``make signoff`` from a clone whose build folder began     see section 7
+     empty, commit f5313fb
 ===  =========================================================  ==============================================
 
 3 Causes read
@@ -153,3 +158,86 @@ stood 0.128 ns before the median of the free tree, inside the 0.15 ns
 that CTS_GATE_LEVEL left alone. Every budget held (worst margin +0.159 ns).
 Run 36 levels the gates to 0.1 ns and gives the ``read_n`` registers two
 delay cells.
+
+6 Runs 36 and 37
+================
+
+Run 36 levels the clock gates to within 0.1 ns of the free tree's median
+on the global routes (u_dist_0's cycle gate now at 4.819 ns against a
+median of 4.789 ns) and gives the read_n registers two delay cells. The
+ECO passes:
+
+::
+
+    pass 1   routed -0.045 ns, hold +0.055 ns, 78 slew or load misses; after -0.029 ns, +0.053 ns, 2
+    pass 2   after -0.030 ns, 2; discarded
+    pass 3   sizing on the extracted parasitics: after +0.017 ns, +0.053 ns, 2
+
+The two misses were one net: ``wire18664``, a ``buf_12`` at (299.5,
+1740.8) um in the central band, drove the next repeater of a scan net at
+(456.3, 2184.2) um beyond SRAM ``u_ram_b_even``, 745 um of wire round the
+SRAM (0.506 ns at sign-off). The buffer that pass 3 set halfway landed
+beside the driver, since halfway lies over the SRAM. Run 37 repeats run
+36's ECO with ``clkbuf_16`` as the strongest data buffer (the kit
+excludes ``buf_16``): its first pass left no slew or load miss, and the
+third took setup from -0.029 to +0.016 ns. ``signoff run
+signoff/sika_tg.toml`` on run 37 gave SIGNOFF PASS with 31 checks: setup
++0.016 ns, hold +0.051 ns, power 90.41 mW (estimate), cell area 218,950
+um2.
+
+Flat timing on runs 36 and 37 meets hold (+0.051 ns), every budget (least
+margin +0.160 ns) and the boundary skew limit (0.440 ns, ``u_dist_1``
+into ``u_channel_1``), and misses setup on five paths from the vec_valid
+pin into ``u_ram_a_even.read_n_reg`` and ``read_addr_even[2:6]``
+(-0.065 ns). The top's port budgets count from the mean clock arrival at
+the registers (``at_mean_arrival``): timed alone, the top counts the
+vec_valid budget from ``u_period.entry[4][0]_reg`` at 4.943 ns and these
+paths keep +0.066 to +0.086 ns; flat timing takes the mean over every
+register, the partitions' 14,280 included, and counts from
+``u_channel_1/g_pin[1].u_reorder.entry[340]_reg`` at 5.074 ns.
+
+7 Run 38
+========
+
+Run 38 is ``make signoff`` (flow/scripts/signoff.sh) in a clone of the
+repository at commit f5313fb whose build folder began empty. Its final
+netlists and DEFs of both levels are byte-identical to those of runs 33
+(partition) and 37 (top), and its flat timing gives run 37's figures
+line for line. The verdicts, as signoff.sh wrote them to
+build/own/signoff/verdicts.txt, are given in the following block (the
+scan line shortened):
+
+::
+
+    PASS  build                 sika_tg: 7_final_image done in 3 s
+    PASS  signoff_tg_channel    SIGNOFF PASS tg_channel: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    PASS  signoff_sika_tg       SIGNOFF PASS sika_tg: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  ir_sum                VPWR 0.011 + 0.089 = 0.100%, VGND 0.016 + 0.090 = 0.106% (partition + top, limit 3.0%), from tg_channel PASS and sika_tg PASS
+    PASS  floorplan_tg_channel  check_floorplan: tg_channel passed
+    PASS  floorplan_sika_tg     check_floorplan: sika_tg passed
+    PASS  channel_width         3 channels of 21.76 21.76 21.76 um (limit 25.0), no row or cell in them
+    PASS  scan_tg_channel       4 chains of 892 893 892 893 flops, 3570 of 3570 scan flops chained, 0 plain flops, 4786 shift cycles, 51 s, every pattern intact
+    PASS  scan_sika_tg          20 chains of 892 893 ... 761 761 762 93 flops, 16657 of 16657 scan flops chained, 0 plain flops, 4786 shift cycles, 580 s, every pattern intact
+    PASS  fourstate             6 control outputs known at all 360 samples through both resets, 0 data misses, 1 s
+    OPEN  flat_timing           1 of 4 sessions failed, see build/own/signoff/flat
+
+``signoff run signoff/sika_tg.toml`` figures: setup_slack_ns 0.016255,
+hold_slack_ns 0.05051, power_mw 90.413 (estimate), cell_area_um2
+218,950, wire_length_um 1,764,300, synth_cells 8,637. The partition's:
+setup_slack_ns 0.38074, hold_slack_ns 0.089313, power_mw 11.352,
+cell_area_um2 260,580. runs/signoff.csv was renewed from ``--record`` runs
+on the same build. ``make handoff`` in the same clone wrote all 24 views
+(282 MB); its GDS check found 78,399 partition cells under the four
+instances of the top's merged GDS.
+
+8 Open after this record
+========================
+
+Flat timing's setup miss (-0.065 ns, five paths from the vec_valid pin)
+stands in signoff/pending. Timed alone, with the reference that
+``signoff`` uses, the top meets these paths by +0.066 ns; flat timing
+counts the pin's budget from the mean over every register, the
+partitions' included. The specification counts each level's budgets from
+its own registers (section 13.2), so the flat check's choice of reference
+for the top's ports is the next thing to settle, before any more skew is
+spent on the vec_valid paths.

@@ -412,6 +412,50 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - -
      - -
      - r11_extracted_repairs
+   * - 35
+     - sika_tg
+     - tree nets halved while taller than 600 um, gate-tree leaves split, third ECO pass sizes on extracted parasitics
+     - final
+     - +0.008
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 219,190
+     - r11_extracted_repairs
+   * - 36
+     - sika_tg
+     - gate levels at 0.1 ns, read_n registers two delay cells late
+     - final
+     - +0.017
+     - 0.000
+     - +0.053
+     - 0
+     - 0
+     - 218,900
+     - r11_extracted_repairs
+   * - 37
+     - sika_tg
+     - missed data nets take clkbuf_16 in the ECO
+     - final
+     - +0.016
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 218,950
+     - r11_extracted_repairs
+   * - 38
+     - both
+     - make signoff from a clean clone, commit f5313fb
+     - final
+     - +0.016
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 218,950
+     - r11_extracted_repairs
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -457,6 +501,13 @@ Run 32 is ``make signoff`` in a clone whose build folder began empty:
 both levels were built there from commit 7779870 and signed off with
 the pending rows of commit 1ea7e52, and it came out identical to run 31
 stage by stage. Setup TNS was not read for runs 26 to 32.
+
+Runs 33 to 38 are recorded in r11. Runs 33 to 37 were built in the main
+work tree at the commits that bring their changes (9215d65 to f5313fb),
+the tops of runs 34 to 37 on the partition of run 33; run 34 was stopped
+in its ECO stage, whose first pass it gives. Run 38 is ``make signoff``
+in a clone whose build folder began empty, at commit f5313fb; its row
+gives the top (the partition's figures are run 33's).
 
 Each run's pictures and reports lie in build/LEVEL/reports of its own run
 and are not kept, but for the layouts in runs/images. Those pictures are

@@ -16,23 +16,23 @@ in doc/interface.rst, and the review table is doc/design_review.rst.
 
 ## Status
 
-The design is not signed off, and release 1.0 is not made (see Release
-below). The RTL is frozen, and both levels are built on the frozen outline
-(partition 780.16 x 685.44 um, top 1741 x 2826 um). `make signoff` was run
-in a clone whose build folder began empty (run 32, record r10): both
-levels were built there from commit 7779870 and signed off at 1ea7e52,
-which changes only signoff/pending. It ends "signoff: OPEN, every failure
-stands in signoff/pending". The partition gives SIGNOFF PASS (28 checks;
-setup +0.328 ns, hold +0.076 ns, as run 19). The top gives SIGNOFF OPEN:
-every check passes but slack and electrical, among them DRC, LVS,
-parasitics, clock slew and skew, output setup, record and hold at every
-corner. It misses setup by 0.124 ns on 4 endpoints (the worst from the
-vec_valid port), and slew on 18 pins and load on one SRAM output pin at
-ss. Flat timing meets hold and the boundary skew limit (0.431 ns), and
-misses setup (-0.138 ns) and the configuration read-back minimum budget
-at two partition placements. Every miss stands in signoff/pending with
-its figure and cause. The figures below come from run 32 unless another
-run is named.
+The design is not signed off as a whole, and release 1.0 is not made (see
+Release below). Both levels are: `make signoff` was run in a clone whose
+build folder began empty (run 38, commit f5313fb, record r11), and gives
+SIGNOFF PASS for the partition (28 checks; setup +0.381 ns, hold
++0.089 ns) and for the top (30 checks; setup +0.016 ns, hold +0.051 ns,
+no slew or load miss), DRC, LVS, parasitics, clocks, electrical and
+record among them. The project's own checks pass but one: flat timing
+across both levels meets hold, the boundary skew limit (0.440 ns against
+0.5 ns) and every partition budget in all four placements, and misses
+setup by 0.065 ns at ss on five paths from the vec_valid pin. Flat timing
+counts the top's input budgets from the mean clock arrival over every
+register, the partitions' included, which lies 0.13 ns later than the
+mean over the top's own registers from which `signoff` times the top;
+there these paths keep +0.066 ns. The miss stands in signoff/pending. The
+RTL is frozen, and both levels are built on the frozen outline (partition
+780.16 x 685.44 um, top 1741 x 2826 um). The figures below come from run
+38 unless another run is named.
 
 The state of each item is given in the following table.
 
@@ -41,10 +41,11 @@ The state of each item is given in the following table.
 | RTL, both levels (TIME_SETS = 4) | frozen |
 | Testbench (12 runs) and reference model | pass on the RTL and on both levels' netlists |
 | Mutants | partition 29 of 30, top 29 of 30, control 20 of 20 at both; the two survivors are proved unable to change a port (`make mutant-proofs`) |
-| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 28 checks (run 32, clean clone; runs 19, 24 and 26 gave the same figures) |
-| `signoff run signoff/sika_tg.toml` | SIGNOFF OPEN (run 32, clean clone): every check but slack (setup) and electrical passes, DRC, LVS, parasitics, clocks and record among them; those two are open under their pending rows |
-| Flat timing across both levels | fails: setup -0.138 ns at ss, cfg_rdata minimum budget over at u_channel_1 and u_channel_2; hold met, boundary skew 0.431 ns (limit 0.5) |
-| Hand-off views, pin orders | `make handoff` built all 24 views (284 MB) of run 31, whose databases run 32 reproduced, with its merged-GDS and view checks passing; `make pin-orders` on run 31 wrote doc/pins unchanged from run 22 |
+| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 28 checks (run 38, clean clone, where the lock check has no lock to read; run 33 in the work tree gave 29 with it, and the same figures) |
+| `signoff run signoff/sika_tg.toml` | SIGNOFF PASS, 30 checks (run 38, clean clone; run 37 in the work tree gave 31 with the lock check, and the same figures) |
+| Flat timing across both levels | fails: setup -0.065 ns at ss from the vec_valid pin (5 endpoints); hold met, boundary skew 0.440 ns (limit 0.5), every budget met |
+| Own checks | IR sum, floorplans, channel widths, scan shift of both levels and four-state pass (run 38) |
+| Hand-off views, pin orders | `make handoff` in run 38's clean clone built all 24 views (282 MB), with its merged-GDS check (78,399 partition cells in the top's GDS) and view checks passing; `make pin-orders` on run 37, whose layout run 38 reproduced byte for byte, wrote doc/pins (west pins moved by the 20 um halo clearance) |
 
 ## Targets and results
 
@@ -56,58 +57,60 @@ timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.328 ns | run 19, signoff |
-| Hold, partition | slack >= 0, every corner | +0.076 ns (ff) | run 19, signoff |
-| Setup, top level | slack >= 0 at 12.0 ns, ss | -0.124 ns (estimate) on 4 endpoints, from the vec_valid port; output ports met | run 32, signoff |
-| Hold, top level | slack >= 0, every corner | +0.050 ns (ff, estimate) | run 32, signoff |
-| Clock slew, top level | <= 150 ps at tt | met, no pin over (run 24: 167 ps, 7 pins) | run 32, signoff |
-| Slew and load, top level | <= 0.5 ns, Liberty load limits | 18 pins over in slew (worst 0.685 ns), 1 in load (an SRAM output, 32.7 fF against 27.56 fF), at ss (run 24: 87 and 3) | run 32, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup -0.138 ns (ss), hold +0.050 ns (ff), flat skew 0.431 ns (ss) | run 32, make flat-timing |
-| Partition budgets, four placements | one set holds in all four | 19 of 1392 port sides over, all cfg_rdata minimum: u_channel_1 (11, worst -0.086 ns) and u_channel_2 (8, worst -0.229 ns); run 23 met all | run 32, make flat-timing |
-| Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; run 19 fills 50.1% of the core (cell area 260,450 um2) with its repair and hold buffers | run 19, signoff |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 18, check_floorplan.tcl on the placed top |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.012% + 0.089% = 0.101%, VGND 0.016% + 0.090% = 0.106% (estimate) | run 32, signoff and make ir-sum |
+| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.381 ns | run 38, signoff |
+| Hold, partition | slack >= 0, every corner | +0.089 ns (ff) | run 38, signoff |
+| Setup, top level | slack >= 0 at 12.0 ns, ss | +0.016 ns (estimate), period path | run 38, signoff |
+| Hold, top level | slack >= 0, every corner | +0.051 ns (ff, estimate) | run 38, signoff |
+| Clock slew, top level | <= 150 ps at tt | met | run 38, signoff |
+| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over (run 32: 18 in slew, 1 in load) | run 38, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup -0.065 ns (ss, vec_valid pin), hold +0.051 ns (ff), flat skew 0.440 ns (ss) | run 38, make flat-timing |
+| Partition budgets, four placements | one set holds in all four | all 1392 port sides met, least margin +0.160 ns (edge output minimum, ff) | run 38, make flat-timing |
+| Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; the partition fills 50.2% of the core (cell area 260,580 um2) with its repair and hold buffers | run 38, signoff |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 38, check_floorplan.tcl |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.011% + 0.089% = 0.100%, VGND 0.016% + 0.090% = 0.106% (estimate) | run 38, signoff and make ir-sum |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 19, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 8,552 synthesized (8,185 without buffers and ties) | run 32, signoff |
-| Power | - | partition 11.37 mW, top with partitions 90.24 mW (estimate), tt | run 32, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 38, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 8,637 synthesized | run 38, signoff |
+| Power | - | partition 11.35 mW, top with partitions 90.41 mW (estimate), tt | run 38, signoff |
 
 ## Release
 
 Release 1.0 is not signed off. The closing `make signoff` from a clean
-checkout (run 32, commit 1ea7e52, flow of 7779870) gives SIGNOFF PASS for
-tg_channel and SIGNOFF OPEN for sika_tg, so `signoff run --release` was
-not run and no v1.0 tag is set. The items still open, with their best
-figures, are:
+checkout (run 38, commit f5313fb) gives SIGNOFF PASS for tg_channel and
+for sika_tg, but the project's flat timing check fails, so `signoff run
+--release` was not run and no v1.0 tag is set. The item still open, with
+its best figure, is:
 
 | Item | Best figure | Run |
 |---|---|---|
-| Top setup at ss | -0.097 ns (run 26, period path); -0.124 ns at the vec_valid port in the closing run | 26, 32 |
-| Top slew and load at ss | 18 pins over 0.5 ns (worst 0.685 ns), 1 SRAM output pin at 32.7 fF | 32 |
-| Flat timing | setup -0.138 ns; cfg_rdata minimum budget over at u_channel_1 (-0.086 ns) and u_channel_2 (-0.229 ns) | 32 |
+| Flat timing, setup at ss | -0.029 ns (run 35, vec_valid pin, with the boundary skew at 0.526 ns); -0.065 ns with the skew met (0.440 ns) in the closing run | 35, 38 |
 
-`make handoff` builds every view of both levels; the set of run 31, whose
-databases run 32 reproduced stage by stage, is described in
-doc/integration.rst.
+`make handoff` builds every view of both levels; run 38's set was built
+in its clean clone and is described in doc/integration.rst.
 
 ## Known weaknesses
 
-- The ECO stage's passes move setup by up to 0.35 ns each, since every
-  pass reroutes what it touched; a pass that leaves setup worse and no
-  fewer misses is discarded, but the stage does not converge.
-- The ECO's repair_design does not see the extracted slew of the nets
-  that remain over 0.5 ns (the same nets in runs 26, 29 and 30), and no
-  stage repairs the load on `u_ram_b_odd.u_sram/dout1[16]`.
-- The configuration read-back minimum budget (0.0 ns) leaves no room for
-  the banks' read-back registers being clocked after the top's mean
-  arrival; the change to the partition SDC, with the partition signed
-  off again and the top rebuilt, was not made.
+- Flat timing counts the top's input budgets from a reference that
+  `signoff` does not use for the top alone (the mean over every register,
+  partitions included, 0.13 ns later in run 38); the two readings of the
+  vec_valid paths differ by that much, and only the flat one misses.
+- The top's setup margin is +0.016 ns. The ECO's first two passes move
+  setup by up to 0.35 ns, since every pass reroutes what it touched; the
+  third pass sizes on the extracted parasitics alone and has brought
+  setup from -0.029 and -0.052 ns to +0.016 and +0.008 ns (runs 36, 35).
+- The scan nets from the west pins to partitions 0 and 3 still get
+  repeaters on both sides of an SRAM, and the router takes the wire round
+  it; the ECO's repair of extracted slew makes their drivers
+  clkbuf_16, which meets the limit, but the chains are not re-planned.
 - The period path (about 11 ns of logic from u_period.partial_0/1 to
-  period_scaled and range_event) has no margin left for the clock paths
-  that launch and capture do not share; useful skew on its capture gate
-  moved the miss to range_event_reg (run 29).
+  period_scaled) and the path from period_scaled on to
+  u_accumulator.lead[20] have little margin between them, so skew on
+  one capture moves the miss to the next stage (runs 29, 33).
+- The SRAMs' read_n registers take the clock two delay cells late for
+  the vec_valid paths (CTS_REG_SKEW); their own paths on to the SRAMs keep
+  7.5 ns and more.
 - The macro routes (flow/scripts/macro_routes.tcl) choose each net's
   escape by geometry alone, and leave nets whose far end is spread over
   more than 300 um, or whose pin's net holds several loads without a
@@ -163,7 +166,7 @@ calls it.
 | `make tg_channel.abstract` | the partition's LEF and its ss, tt and ff timing views for the top |
 | `make sika_tg.place` | top level placed with the partition views |
 | `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split and clock gates levelled on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
-| `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in three passes (a pass that leaves setup worse and no fewer misses is discarded), fill, netlist, parasitics and GDS |
+| `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in three passes (the nets that miss slew or load on the extracted layout resized or buffered first; the third pass sizes on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded), fill, netlist, parasitics and GDS |
 | `make fourstate` | four-state reset simulation of the RTL |
 | `make mutant-proofs` | proofs that the two surviving mutants cannot change a port |
 | `make scan-tg_channel`, `make scan-sika_tg` | scan shift simulation through every chain (`SCAN_SOURCE=7_final` for the final netlists) |
