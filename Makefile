@@ -125,6 +125,10 @@ MACRO_LIBS_FAST    :=
 MACRO_LIBS_TYP     :=
 MACRO_GDS          :=
 
+# Transition at the clock pins while a level's timing views are written,
+# as CORNER=ns pairs; empty for an ideal edge
+VIEW_CLOCK_TRANSITION :=
+
 include flow/$(LEVEL).mk
 
 BUILD   := build/$(LEVEL)
@@ -137,7 +141,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 export LEVEL BUILD LOGS REPORTS VIEWS
 export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP TRACKS DONT_USE SYNTH_DONT_USE CELL_GDS RCX_SLOW RCX_FAST RCX_TYP
-export TIE_HI TIE_LO PASS_BUFFER ABC_DRIVER ABC_LOAD
+export TIE_HI TIE_LO PASS_BUFFER ABC_DRIVER ABC_LOAD VIEW_CLOCK_TRANSITION
 export RTL_FILES BLOCKS SYNTH_MACRO_MODELS SYNTH_MACRO_LIBS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYP MACRO_GDS SDC_FUNC SDC_SHIFT
 export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) \
        $(ECO_SETTINGS)
@@ -181,7 +185,7 @@ abstract:  $(VIEWS)/$(LEVEL).lef
 # Hardened partitions are built to their views first, without this level's
 # settings in their environment
 LEVEL_SETTINGS := $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) \
-                  $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
+                  $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) VIEW_CLOCK_TRANSITION
 
 blocks:
 	@for block in $(BLOCKS); do \
@@ -259,8 +263,12 @@ $(REPORTS)/place.png: $(BUILD)/4_place.odb flow/scripts/image.tcl
 # ----------------------------------------------------------------------------
 # 5 Clock tree
 # ----------------------------------------------------------------------------
+# A clock plan also reads the partitions' mean insertion delays, written
+# beside their timing views
+BLOCK_INSERTIONS := $(patsubst %.lib,%.insertion,$(filter %/views/%.lib,$(MACRO_TIMING)))
+
 $(STAMPS)/cts.sha: FORCE $(BUILD)/4_place.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/4_place.odb $(COMMON) flow/scripts/cts.tcl $(MACRO_TIMING) $(CTS_PLAN) $(CTS_MACRO_ROUTES) $(if $(CTS_PLAN),flow/scripts/clock_views.tcl flow/scripts/clock_levels.tcl) $(SDC_FUNC) \
+	@flow/scripts/stamp.sh $@ $(BUILD)/4_place.odb $(COMMON) flow/scripts/cts.tcl $(MACRO_TIMING) $(CTS_PLAN) $(CTS_MACRO_ROUTES) $(if $(CTS_PLAN),flow/scripts/clock_views.tcl flow/scripts/clock_levels.tcl $(BLOCK_INSERTIONS)) $(SDC_FUNC) \
 	    -- $(call settings,DONT_USE TOP_LAYER $(CTS_SETTINGS) $(if $(CTS_PLAN),ROUTE_ADJUSTMENTS))
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
@@ -327,7 +335,7 @@ export ABSTRACT_SOURCE
 
 $(STAMPS)/abstract.sha: FORCE $(BUILD)/$(ABSTRACT_SOURCE).odb
 	@flow/scripts/stamp.sh $@ $(ABSTRACT_INPUTS) $(COMMON) flow/scripts/abstract.tcl $(SDC_FUNC) \
-	    flow/scripts/lef_antenna.py -- $(call settings,ANTENNA_GATE_AREA)
+	    flow/scripts/lef_antenna.py -- $(call settings,ANTENNA_GATE_AREA VIEW_CLOCK_TRANSITION)
 
 $(VIEWS)/$(LEVEL).lef: $(STAMPS)/abstract.sha
 	@mkdir -p $(VIEWS)

@@ -385,7 +385,11 @@ SDC       sika_tg, tg_channel   func, shift                   the constraints of
 The Liberty views of a routed level carry the clock insertion delay of its
 tree with a source latency of zero. Each view is written in a session with
 that corner alone loaded, because a session with several corners gives
-every view the slow clock-to-output. The SDCs set their port delays
+every view the slow clock-to-output, and after a full timing update,
+without which the partition's chan_busy clock-to-output read 0.07 ns short
+at ss. The partition's views assume the transition that the top's trunk
+gives its clock pin, 0.22, 0.13 and 0.09 ns at ss, tt and ff (measured in
+flat run 38); the top's views assume an ideal edge at ``clk``. The SDCs set their port delays
 through the procedure ``at_mean_arrival`` of the sign-off command's SDC
 library, which a chip-level timer must load or replace by the arrivals of
 section 3.1.

@@ -585,8 +585,9 @@ A clock gate whose registers lie within 250 um stays beside the logic of
 its enable while the tree is built; the tree builder moves the others to
 their registers. The line
 is as long as brings the mean clock at the top's registers level with
-that at the partitions' registers, which lie the insertion delay of the
-partition's timing view behind its clock pin. The SRAMs' clock pins hang
+that at the partitions' registers, which lie the mean insertion delay of
+the partition's timing view behind its clock pin, with the transition that
+the trunk gives that pin. The SRAMs' clock pins hang
 on leaves of the register tree. On every path across a partition
 boundary, the clock reaches the partition register within 0.5 ns of the
 top register at the other end, at every corner.

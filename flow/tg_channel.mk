@@ -112,3 +112,13 @@ ECO_ROUNDS       := 1
 ECO_DRV_BUFFER   := sky130_fd_sc_hd__buf_8
 
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER ECO_ROUNDS
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# Transition at the clock pin while the views are written. The top's trunk
+# ends in a clkbuf_16 beside each partition's clock pin, which gave 0.216,
+# 0.132 and 0.094 ns there at ss, tt and ff (flat run 38). With an ideal
+# edge the view put the partition's registers 0.10 ns early at ss (mean
+# insertion 2.158 against 2.256 ns), and the top levelled its own to that.
+VIEW_CLOCK_TRANSITION := ss_100C_1v60=0.22 tt_025C_1v80=0.13 ff_n40C_1v95=0.09

@@ -1,25 +1,29 @@
 # ----------------------------------------------------------------------------
 # clock_views.tcl  Partition insertion delay from its timing view
 # ----------------------------------------------------------------------------
-# The midpoint of the shortest and longest clock-tree path at the clock
-# pin of the partition's view at one corner, or empty without a view
+# The mean clock arrival at the partition's registers behind its clock pin
+# at one corner, as written beside its timing view by the abstract stage,
+# or empty without a partition view. The view itself holds only the
+# shortest and longest tree path, whose midpoint lay 0.10 ns short of the
+# mean at ss in flat run 38 (2.141 against 2.244 ns).
 proc view_insertion {corner} {
     foreach lib [dict get $::corner_libs $corner] {
         if {![string match *tg_channel* [file tail $lib]]} continue
-        set channel [open $lib]
+        set file [file rootname $lib].insertion
+        if {![file exists $file]} {
+            error "no insertion delay beside $lib: $file is missing"
+        }
+        set channel [open $file]
         set text [read $channel]
         close $channel
-        set start [string first {pin("clk")} $text]
-        set found {}
-        foreach type {min_clock_tree_path max_clock_tree_path} {
-            set at [string first "timing_type : $type" $text $start]
-            if {$start < 0 || $at < 0 ||
-                ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
-                error "no $type on the clock pin in $lib"
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(#|$)} $line]} continue
+            if {![regexp {^\S+\s+(\S+)\s+([0-9.eE+-]+)\s*$} $line -> named value] || $named ne $corner} {
+                error "$file: unparsed line '$line' for corner $corner"
             }
-            lappend found $value
+            return $value
         }
-        return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+        error "$file: no insertion delay"
     }
     return {}
 }

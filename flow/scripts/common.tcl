@@ -122,6 +122,46 @@ proc load_design {file} {
 }
 
 # ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# The transition that the level above delivers at the clock pins, from
+# VIEW_CLOCK_TRANSITION (CORNER=ns pairs) at the session's one corner;
+# nothing when the setting is empty
+proc view_clock_transition {corner} {
+    set pairs {}
+    if {[info exists ::env(VIEW_CLOCK_TRANSITION)]} {
+        set pairs $::env(VIEW_CLOCK_TRANSITION)
+    }
+    if {![llength $pairs]} {
+        puts "view: ideal clock edge"
+        return
+    }
+    set value {}
+    foreach pair $pairs {
+        if {![regexp {^([^=]+)=([0-9.]+)$} $pair -> name ns]} {
+            error "VIEW_CLOCK_TRANSITION: unparsed entry '$pair'"
+        }
+        if {$name eq $corner} {
+            set value $ns
+        }
+    }
+    if {$value eq ""} {
+        error "VIEW_CLOCK_TRANSITION names no transition for $corner"
+    }
+    set ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend ports [get_full_name $source]
+        }
+    }
+    if {![llength $ports]} {
+        error "view_clock_transition: no clock port"
+    }
+    set_input_transition $value [get_ports [lsort -unique $ports]]
+    puts "view: clock transition $value ns at [lsort -unique $ports]"
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # Reads SDC files with object queries that fail when any of their patterns

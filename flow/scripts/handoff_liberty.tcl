@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 read_spef $build/7_final_$corner.spef
 set_clock_latency -source 0 [all_clocks]
+view_clock_transition $corner
 
 # A driving cell on a clock port is counted into every arc of the view, so
 # the SDC must leave it out while ::timing_view is set. The constraints are
@@ -55,4 +56,8 @@ if {[llength $driven]} {
 # ----------------------------------------------------------------------------
 # View
 # ----------------------------------------------------------------------------
+# Timing is updated in full first: without that, the partition's view of
+# run 33 gave chan_busy a clock-to-output 0.07 ns shorter at ss than a
+# plain STA session on the same netlist and parasitics.
+report_worst_slack -max -digits 3
 write_timing_model -library_name ${level}_$corner -cell_name $level $output/${level}_$corner.lib

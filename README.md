@@ -163,7 +163,7 @@ calls it.
 | `make tg_channel.route` | partition global and detailed routing with antenna repair |
 | `make tg_channel.eco` | partition repair on the extracted routed layout (passes a clean layout through unchanged) |
 | `make tg_channel.final` | partition fill, netlist, parasitics and GDS |
-| `make tg_channel.abstract` | the partition's LEF and its ss, tt and ff timing views for the top |
+| `make tg_channel.abstract` | the partition's LEF, its ss, tt and ff timing views for the top and its mean clock insertion delay at each corner |
 | `make sika_tg.place` | top level placed with the partition views |
 | `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split and clock gates levelled on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
 | `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in three passes (the nets that miss slew or load on the extracted layout resized or buffered first; the third pass sizes on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded), fill, netlist, parasitics and GDS |
