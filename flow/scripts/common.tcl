@@ -122,6 +122,39 @@ proc load_design {file} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew and load misses
+# ----------------------------------------------------------------------------
+# The timer's list of slew and load misses, with the worst load pin of the
+# full report added where the list leaves it out: -violators drops a pin
+# whose load is over its limit by less than 1 fF, since a slack under
+# 1e-15 F counts as zero there. In run 39 u_ram_a_even.u_sram/dout0[31] was
+# over by 0.06 fF (27.62 against 27.56 fF), which sign-off counts and the
+# flow's list did not show. Extra flags such as -max_fanout go to the list.
+proc drv_violators {args} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance {*}$args -violators
+    set text [sta::redirect_string_end]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance
+    set worst [sta::redirect_string_end]
+    set listed {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+            lappend listed $name
+        }
+    }
+    foreach line [split $worst \n] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name] && $name ni $listed} {
+            if {![regexp {max capacitance} $text]} {
+                append text "\nmax capacitance\n"
+            }
+            append text "$line\n"
+        }
+    }
+    return $text
+}
+
+# ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
 # The transition that the level above delivers at the clock pins, from

@@ -422,6 +422,8 @@ report_cts -out_file $reports/cts_tree.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
     > $reports/cts_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
+set channel [open $reports/cts_drv.txt w]
+puts $channel [drv_violators -max_fanout]
+close $channel
 
 write_db $build/5_cts.odb

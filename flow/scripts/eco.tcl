@@ -98,7 +98,9 @@ proc eco_strongest {kind} {
 }
 
 proc extracted_drv_plan {file} {
-    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file w]
+    puts $channel [drv_violators]
+    close $channel
     set channel [open $file]
     set lines [split [read $channel] "\n"]
     close $channel

@@ -30,9 +30,7 @@ read_constraints $::env(SDC_FUNC)
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+set electrical [regexp -all -line {\(VIOLATED\)} [drv_violators]]
 
 unset_case_analysis [all_inputs]
 read_sdc $::env(SDC_SHIFT)

@@ -60,5 +60,7 @@ foreach corner $corners {
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
     > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.txt
+set channel [open $reports/final_drv.txt w]
+puts $channel [drv_violators -max_fanout]
+close $channel
 report_wire_length -detailed_route -summary > $reports/final_wire.txt

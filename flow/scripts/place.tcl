@@ -67,7 +67,9 @@ report_summary $reports/place_summary.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
     > $reports/place_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/place_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.txt
+set channel [open $reports/place_drv.txt w]
+puts $channel [drv_violators -max_fanout]
+close $channel
 
 # Static drop on each supply, fed along its pins
 if {$::env(IR_ACTIVITY) ne ""} {
