@@ -46,28 +46,32 @@ Output load            10 fF
 =====================  ==============================================
 
 The clock latencies that the budgets rest on are given in the following
-table in ns, as the flat run of section 5 measured them (partition of
-run 33, top of run 38). A partition's clock pin is read at its first clock
-cells, and a register latency lies midway between the early and the late
-arrival.
+table in ns, as the flat run of section 5 measured them (run 40). A
+partition's clock pin is read at its first clock cells, and a register
+latency lies midway between the early and the late arrival. The view's
+insertion is the mean that the abstract stage writes beside the
+partition's timing view, with the transition that the top's trunk gives
+the clock pin.
 
 =========================================  ================  ================
 Latency                                    ss_100C_1v60      ff_n40C_1v95
 =========================================  ================  ================
-Partition clock pin, early to late         2.443 to 2.778    0.920 to 1.048
-Partition registers, mean per instance     4.818 to 4.890    1.796 to 1.824
-Top registers, mean                        4.698             1.734
-Insertion inside the partition             2.244 to 2.245    0.826
+Partition clock pin, early to late         2.456 to 2.791    0.932 to 1.056
+Partition registers, mean per instance     4.831 to 4.902    1.808 to 1.831
+Top registers, mean                        4.796             1.770
+Insertion inside the partition             2.244 to 2.246    0.826
+Insertion of the partition's view, mean    2.258             0.830
 Spread over one partition's registers      0.339             0.110
-Spread over the top's registers            0.598             0.243
-Worst boundary skew (u_channel_1)          0.440             0.185
+Spread over the top's registers            0.637             0.258
+Worst boundary skew (u_channel_1)          0.324             0.148
 =========================================  ================  ================
 
 The four partitions' clock pins lie within 0.07 ns of each other, and the
-mean register latency of every instance within 0.12 to 0.19 ns after the
-top's at ss. The top's own registers spread over 0.60 ns at ss (4.44 to
-5.04 ns); the worst boundary skew runs from the bank register
-``u_dist_1/cfg_addr[0]`` into ``u_channel_1``.
+mean register latency of every instance within 0.035 to 0.106 ns after
+the top's at ss (0.12 to 0.19 ns in run 38, whose partition views were
+written with an ideal clock edge). The top's own registers spread over
+0.64 ns at ss (4.55 to 5.19 ns); the worst boundary skew runs from the
+bank register ``u_dist_1/cfg_addr[0]`` into ``u_channel_1``.
 
 3 Budgets
 =========
@@ -213,11 +217,11 @@ partition's.
 ------------------
 
 The figures of this document come from the ``make flat-timing`` run
-inside the closing ``make signoff`` of run 38, from a clone whose build
-folder began empty, with the partition and top on the frozen outline and
-the budgets of section 3. Like every top-level timing figure, they rest in
-part on the SRAMs' typical-only view, which loads the top's clock tree,
-and are estimates.
+inside the closing ``make signoff`` of run 40, from a clone at commit
+50b5c02 whose build folder began empty, with the partition and top on
+the frozen outline and the budgets of section 3. Like every top-level
+timing figure, they rest in part on the SRAMs' typical-only view, which
+loads the top's clock tree, and are estimates.
 
 The earlier budgets (input minimum 0.2 ns, rst_n and chan_busy maximum
 4.0 and 6.0 ns, functional scan_out maximum 6.0 ns, shift scan 20 ns)
@@ -251,34 +255,34 @@ does not hold. "Held" marks a port that case analysis holds constant, and
 =======================  ======  ======  ===========  ===========  ===========  ===========
 Interface                Mode    Side    u_channel_0  u_channel_1  u_channel_2  u_channel_3
 =======================  ======  ======  ===========  ===========  ===========  ===========
-Distribution bank        both    max     +1.972       +2.911       +1.992       +0.497
-Distribution bank        both    min     +0.305       +0.226       +0.296       +0.262
-Reset                    func    max     +2.604       +4.109       +4.045       +2.957
-Reset                    func    min     +1.727       +1.266       +1.270       +1.634
-Configuration read-back  both    max     +3.811       +5.072       +4.714       +3.778
-Configuration read-back  both    min     +0.824       +0.496       +0.503       +0.805
-Busy                     both    max     +2.150       +3.072       +3.140       +2.055
-Busy                     both    min     +1.522       +1.223       +1.157       +1.529
-Edge outputs             func    max     +1.282       +1.242       +1.210       +1.248
-Edge outputs             func    min     +0.160       +0.176       +0.189       +0.176
-Edge outputs             shift   max     +0.768       +0.728       +0.697       +0.735
+Distribution bank        both    max     +1.829       +2.732       +1.662       +0.563
+Distribution bank        both    min     +0.314       +0.262       +0.346       +0.296
+Reset                    func    max     +2.459       +3.935       +3.883       +2.813
+Reset                    func    min     +1.776       +1.328       +1.330       +1.687
+Configuration read-back  both    max     +3.879       +5.186       +4.854       +3.944
+Configuration read-back  both    min     +0.793       +0.457       +0.447       +0.763
+Busy                     both    max     +2.554       +3.160       +3.202       +2.100
+Busy                     both    min     +1.516       +1.206       +1.143       +1.524
+Edge outputs             func    max     +1.294       +1.278       +1.223       +1.240
+Edge outputs             func    min     +0.161       +0.164       +0.184       +0.178
+Edge outputs             shift   max     +0.755       +0.739       +0.684       +0.701
 Scan inputs              func    both    held         held         held         held
-Scan outputs             func    max     +1.307       +1.911       +1.798       +1.180
+Scan outputs             func    max     +1.318       +1.892       +1.707       +1.219
 Scan outputs             func    min     none         none         none         none
-Scan inputs              shift   max     +2.178       +3.028       +3.093       +2.349
-Scan inputs              shift   min     +1.046       +0.763       +0.755       +1.077
-Scan outputs             shift   max     +2.020       +2.625       +2.512       +1.894
-Scan outputs             shift   min     +0.906       +0.717       +0.705       +0.855
+Scan inputs              shift   max     +2.198       +3.072       +3.097       +2.333
+Scan inputs              shift   min     +1.058       +0.770       +0.752       +1.065
+Scan outputs             shift   max     +2.058       +2.631       +2.447       +1.958
+Scan outputs             shift   min     +0.917       +0.705       +0.701       +0.875
 =======================  ======  ======  ===========  ===========  ===========  ===========
 
 Every budget holds in all four placements. The least margin is the edge
-output minimum of ``u_channel_0`` at ff (+0.160 ns); the distribution
-bank maximum of ``u_channel_3`` keeps +0.497 ns. The configuration
-read-back minimum, over by up to 0.229 ns in run 32, keeps +0.496 ns.
+output minimum of ``u_channel_0`` at ff (+0.161 ns); the distribution
+bank maximum of ``u_channel_3`` keeps +0.563 ns. The configuration
+read-back minimum, over by up to 0.229 ns in run 32, keeps +0.447 ns.
 
 6 Open items
 ============
 
-No budget is open. Flat timing finds a setup miss inside the top
-(-0.065 ns at ss from the vec_valid pin), which the integration notes list
-with its cause; it crosses no partition boundary.
+No budget is open. Flat timing across both levels passes in both modes
+at ss and ff in run 40 (setup +0.018 ns, hold +0.052 ns, boundary skew
+0.324 ns).

@@ -75,9 +75,9 @@ VPWR, VGND                                    west, east  met5   4.0 x 4.8   bot
 The first dimension of a pin is its depth from the die edge. The pin
 positions move with the partitions and the central band, so those of the
 first pass hold only for its die. They are given in the following table,
-read from the final layouts of runs 14 and 38 (doc/pins lists every pin
-of run 38). From run 33 on the west pins keep 20 um clear of the SRAMs'
-halos.
+read from the final layouts of runs 14 and 40 (doc/pins lists every pin of
+run 40, whose pins are those of run 38). From run 33 on the west pins keep
+20 um clear of the SRAMs' halos.
 
 ======================================  ========================================  =========================================
 Ports                                   Run 14, die 1690 x 2700 um                Run 38, die 1741 x 2826 um
@@ -111,12 +111,13 @@ clk    12.0 ns (83.3 MHz)     50 ns   5.00 / 2.75 / 1.82 ns                4.69 
 pclk   20.0 ns (50 MHz)       50 ns   1.45 / 0.80 / 0.54 ns                1.46 / 0.80 / 0.54 ns
 =====  =====================  ======  ===================================  =======================
 
-In run 38 the mean arrival of clk at the top's registers was 4.70 ns at
-ss and 1.73 ns at ff, and at the partitions' registers 4.82 to 4.89 ns and
-1.80 to 1.82 ns (``make flat-timing``); tt and pclk were not read for it. The port budgets of section 4 count from these arrivals, not from the clock
+In run 40 the mean arrival of clk at the top's registers was 4.80 ns at
+ss and 1.77 ns at ff, and at the partitions' registers 4.83 to 4.90 ns and
+1.81 to 1.83 ns (``make flat-timing``); tt and pclk were not read for it. The port budgets of section 4 count from these arrivals, not from the clock
 pins. In run 22 the registers on port paths lay within 0.19 ns (clk) and
 0.09 ns (pclk) of the mean at ss. The top's tree is matched to the
-partitions' insertion delay, which their timing views carry.
+partitions' mean insertion delay, which the flow writes beside their
+timing views.
 
 3.2 Resets
 ----------
@@ -262,12 +263,12 @@ table.
 Share           Limit  First pass                                 Frozen die
 ==============  =====  =========================================  =====================
 Partition       1.0%   VPWR 0.012%, VGND 0.014% (run 9)           VPWR 0.011%, VGND
-                                                                  0.016% (run 38)
+                                                                  0.016% (run 40)
 Top             2.0%   VPWR 0.056%, VGND 0.071% (run 14),         VPWR 0.089%, VGND
                        estimate                                   0.090% (runs 22, 32,
-                                                                  38), estimate
+                                                                  38, 40), estimate
 Both levels     3.0%   VPWR 0.069%, VGND 0.085% (runs 9 and 14,   0.100% and 0.106%
-                       make ir-sum), estimate                     (run 38)
+                       make ir-sum), estimate                     (run 40)
 ==============  =====  =========================================  =====================
 
 The power is given in the following table for the bench's workload run at
@@ -277,10 +278,10 @@ tt_025C_1v80.
 Item                                    First pass                              Frozen die
 ======================================  ======================================  ============
 One partition                           11.52 mW (run 9)                        11.35 mW
-                                                                                (run 38)
+                                                                                (run 40)
 One SRAM                                4 mW, assumed                           4 mW, assumed
-Block, partitions and SRAMs included    90.1 mW (run 14), estimate              90.41 mW
-                                                                                (run 38)
+Block, partitions and SRAMs included    90.1 mW (run 14), estimate              90.39 mW
+                                                                                (run 40)
 ======================================  ======================================  ============
 
 6 Routing layers and keep-outs
@@ -359,7 +360,7 @@ straight to the partitions' scan ports. The top's own chains end in a
 ================
 
 ``make handoff`` writes the views of both levels into build/handoff/. In
-run 38's clean clone it wrote 24 files (282 MB), and its checks found the
+run 40's clean clone it wrote 24 files (282 MB), and its checks found the
 partition's 78,399 standard cells under the four instances of the top's
 merged GDS and each level's views in agreement with its final layout. The
 views and the corner of each are listed in the following table.
@@ -389,10 +390,10 @@ every view the slow clock-to-output, and after a full timing update,
 without which the partition's chan_busy clock-to-output read 0.07 ns short
 at ss. The partition's views assume the transition that the top's trunk
 gives its clock pin, 0.22, 0.13 and 0.09 ns at ss, tt and ff (measured in
-flat run 38); the top's views assume an ideal edge at ``clk``. The SDCs set their port delays
-through the procedure ``at_mean_arrival`` of the sign-off command's SDC
-library, which a chip-level timer must load or replace by the arrivals of
-section 3.1.
+flat run 38); the top's views assume an ideal edge at ``clk``. The SDCs
+set their port delays through the procedure ``at_mean_arrival`` of the
+sign-off command's SDC library, which a chip-level timer must load or
+replace by the arrivals of section 3.1.
 
 9 Estimates
 ===========
@@ -414,19 +415,9 @@ are not estimates.
 10 Open items
 =============
 
-The items still open are those of the sign-off pending list, given in the
-following table with the figures of run 38, the closing ``make signoff``
-from a clean checkout (partition and top on the frozen die). Both levels
-give SIGNOFF PASS there.
-
-==================  ==================================================================  ============
-Item                State                                                               Run
-==================  ==================================================================  ============
-Flat timing         setup -0.065 ns at ss from the vec_valid pin into                   38,
-                    u_ram_a_even.read_n_reg and read_addr_even[2:6] (5 endpoints):      make
-                    flat timing counts the pin's 5.4 ns budget from the mean clock      flat-timing
-                    arrival over every register, the partitions' included, 0.13 ns
-                    later than the mean over the top's own registers, from which the
-                    top alone keeps +0.066 ns on these paths; hold (+0.051 ns),
-                    boundary skew (0.440 ns, limit 0.5) and every budget met
-==================  ==================================================================  ============
+The sign-off pending list is empty. In run 40, the closing ``make
+signoff`` from a clean checkout at commit 50b5c02 (partition and top on
+the frozen die), both levels give SIGNOFF PASS and every check of the
+project's own passes, flat timing across both levels among them (setup
++0.018 ns, hold +0.052 ns, boundary skew 0.324 ns against 0.5 ns, every
+partition budget met in all four placements).

@@ -456,6 +456,28 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 218,950
      - r11_extracted_repairs
+   * - 39
+     - sika_tg
+     - partition views at the trunk's clock transition with their mean insertion, delay line levelled to it
+     - final
+     - +0.018
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 218,920
+     - r12_levelled_views
+   * - 40
+     - both
+     - worst load pin added to the miss lists; make signoff from a clean clone, commit 50b5c02
+     - final
+     - +0.018
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 218,940
+     - r12_levelled_views
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -508,6 +530,12 @@ the tops of runs 34 to 37 on the partition of run 33; run 34 was stopped
 in its ECO stage, whose first pass it gives. Run 38 is ``make signoff``
 in a clone whose build folder began empty, at commit f5313fb; its row
 gives the top (the partition's figures are run 33's).
+
+Runs 39 and 40 are recorded in r12. Run 39 was built in the main work
+tree at commit 3603445, its top from placement on the partition of run
+33 with that partition's new views. Run 40 is ``make signoff`` in a
+clone whose build folder began empty, at commit 50b5c02; its partition
+is byte-identical to run 33's, and its row gives the top.
 
 Each run's pictures and reports lie in build/LEVEL/reports of its own run
 and are not kept, but for the layouts in runs/images. Those pictures are

@@ -4,19 +4,19 @@ sika_tg,bench_fail_bus_clocks,2
 sika_tg,bench_kvector_from_ns,67134
 sika_tg,bench_kvector_to_ns,114966
 sika_tg,bench_vector_to_edge_clocks,15
-sika_tg,cell_area_um2,218949
+sika_tg,cell_area_um2,218939
 sika_tg,core_area_um2,4.87176e+06
 sika_tg,die_area_um2,4.92007e+06
 sika_tg,excepted_endpoints,708
 sika_tg,exceptions,22
-sika_tg,hold_slack_ns,0.05051
+sika_tg,hold_slack_ns,0.051946
 sika_tg,max_delays_ns,82
 sika_tg,period_ns,12
-sika_tg,power_mw,90.4133
-sika_tg,setup_slack_ns,0.016255
+sika_tg,power_mw,90.3883
+sika_tg,setup_slack_ns,0.017922
 sika_tg,synth_cells,8637
 sika_tg,timed_endpoints,11995
-sika_tg,wire_length_um,1.76433e+06
+sika_tg,wire_length_um,1.76369e+06
 tg_channel,bench_clocks_per_kvector,3986
 tg_channel,bench_fail_bus_clocks,2
 tg_channel,bench_kvector_from_ns,67134

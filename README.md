@@ -16,23 +16,20 @@ in doc/interface.rst, and the review table is doc/design_review.rst.
 
 ## Status
 
-The design is not signed off as a whole, and release 1.0 is not made (see
-Release below). Both levels are: `make signoff` was run in a clone whose
-build folder began empty (run 38, commit f5313fb, record r11), and gives
-SIGNOFF PASS for the partition (28 checks; setup +0.381 ns, hold
-+0.089 ns) and for the top (30 checks; setup +0.016 ns, hold +0.051 ns,
-no slew or load miss), DRC, LVS, parasitics, clocks, electrical and
-record among them. The project's own checks pass but one: flat timing
-across both levels meets hold, the boundary skew limit (0.440 ns against
-0.5 ns) and every partition budget in all four placements, and misses
-setup by 0.065 ns at ss on five paths from the vec_valid pin. Flat timing
-counts the top's input budgets from the mean clock arrival over every
-register, the partitions' included, which lies 0.13 ns later than the
-mean over the top's own registers from which `signoff` times the top;
-there these paths keep +0.066 ns. The miss stands in signoff/pending. The
-RTL is frozen, and both levels are built on the frozen outline (partition
+Both levels are signed off, and the project's own checks pass. `make
+signoff` was run in a clone whose build folder began empty (run 40,
+commit 50b5c02, record r12), and gives SIGNOFF PASS for the partition
+(28 checks; setup +0.381 ns, hold +0.089 ns) and for the top (30 checks;
+setup +0.018 ns, hold +0.052 ns, no slew or load miss), DRC, LVS,
+parasitics, clocks, electrical and record among them. Flat timing across
+both levels passes in both modes at ss and ff: setup +0.018 ns, hold
++0.052 ns, boundary skew 0.324 ns against 0.5 ns, and every partition
+budget met in all four placements. signoff/pending is empty. The RTL is
+frozen, and both levels are built on the frozen outline (partition
 780.16 x 685.44 um, top 1741 x 2826 um). The figures below come from run
-38 unless another run is named.
+40 unless another run is named.
+
+Release 1.0 is not yet made: `signoff run --release` has not been run on run 40's build (see Release below).
 
 The state of each item is given in the following table.
 
@@ -41,11 +38,11 @@ The state of each item is given in the following table.
 | RTL, both levels (TIME_SETS = 4) | frozen |
 | Testbench (12 runs) and reference model | pass on the RTL and on both levels' netlists |
 | Mutants | partition 29 of 30, top 29 of 30, control 20 of 20 at both; the two survivors are proved unable to change a port (`make mutant-proofs`) |
-| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 28 checks (run 38, clean clone, where the lock check has no lock to read; run 33 in the work tree gave 29 with it, and the same figures) |
-| `signoff run signoff/sika_tg.toml` | SIGNOFF PASS, 30 checks (run 38, clean clone; run 37 in the work tree gave 31 with the lock check, and the same figures) |
-| Flat timing across both levels | fails: setup -0.065 ns at ss from the vec_valid pin (5 endpoints); hold met, boundary skew 0.440 ns (limit 0.5), every budget met |
-| Own checks | IR sum, floorplans, channel widths, scan shift of both levels and four-state pass (run 38) |
-| Hand-off views, pin orders | `make handoff` in run 38's clean clone built all 24 views (282 MB), with its merged-GDS check (78,399 partition cells in the top's GDS) and view checks passing; `make pin-orders` on run 37, whose layout run 38 reproduced byte for byte, wrote doc/pins (west pins moved by the 20 um halo clearance) |
+| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 28 checks (run 40, clean clone, where the lock check has no lock to read; the record run on the same build in the main tree passed 28 with the lock check and without the record check, and the same figures) |
+| `signoff run signoff/sika_tg.toml` | SIGNOFF PASS, 30 checks (run 40, clean clone; the record run on the same build in the main tree passed 30 with the lock check and without the record check, and the same figures) |
+| Flat timing across both levels | passes: setup +0.018 ns (ss), hold +0.052 ns (ff), boundary skew 0.324 ns (limit 0.5), every budget met (run 40) |
+| Own checks | IR sum, floorplans, channel widths, scan shift of both levels, four-state and flat timing pass (run 40) |
+| Hand-off views, pin orders | `make handoff` in run 40's clean clone built all 24 views (282 MB), with its merged-GDS check (78,399 partition cells in the top's GDS) and view checks passing; `make pin-orders` on run 40 wrote doc/pins unchanged from run 38 |
 
 ## Targets and results
 
@@ -57,49 +54,50 @@ timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.381 ns | run 38, signoff |
-| Hold, partition | slack >= 0, every corner | +0.089 ns (ff) | run 38, signoff |
-| Setup, top level | slack >= 0 at 12.0 ns, ss | +0.016 ns (estimate), period path | run 38, signoff |
-| Hold, top level | slack >= 0, every corner | +0.051 ns (ff, estimate) | run 38, signoff |
-| Clock slew, top level | <= 150 ps at tt | met | run 38, signoff |
-| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over (run 32: 18 in slew, 1 in load) | run 38, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup -0.065 ns (ss, vec_valid pin), hold +0.051 ns (ff), flat skew 0.440 ns (ss) | run 38, make flat-timing |
-| Partition budgets, four placements | one set holds in all four | all 1392 port sides met, least margin +0.160 ns (edge output minimum, ff) | run 38, make flat-timing |
-| Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; the partition fills 50.2% of the core (cell area 260,580 um2) with its repair and hold buffers | run 38, signoff |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 38, check_floorplan.tcl |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.011% + 0.089% = 0.100%, VGND 0.016% + 0.090% = 0.106% (estimate) | run 38, signoff and make ir-sum |
+| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.381 ns | run 40, signoff |
+| Hold, partition | slack >= 0, every corner | +0.089 ns (ff) | run 40, signoff |
+| Setup, top level | slack >= 0 at 12.0 ns, ss | +0.018 ns (estimate), period path | run 40, signoff |
+| Hold, top level | slack >= 0, every corner | +0.052 ns (ff, estimate) | run 40, signoff |
+| Clock slew, top level | <= 150 ps at tt | met | run 40, signoff |
+| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over (run 32: 18 in slew, 1 in load; run 39: one SRAM load pin 0.06 fF over) | run 40, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup +0.018 ns (ss, period path), hold +0.052 ns (ff), flat skew 0.324 ns (ss) (run 38: setup -0.065 ns, skew 0.440 ns) | run 40, make flat-timing |
+| Partition budgets, four placements | one set holds in all four | all 1392 port sides met, least margin +0.161 ns (edge output minimum, ff) | run 40, make flat-timing |
+| Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; the partition fills 50.2% of the core (cell area 260,580 um2) with its repair and hold buffers | run 40, signoff |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 40, check_floorplan.tcl |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.011% + 0.089% = 0.100%, VGND 0.016% + 0.090% = 0.106% (estimate) | run 40, signoff and make ir-sum |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 38, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 8,637 synthesized | run 38, signoff |
-| Power | - | partition 11.35 mW, top with partitions 90.41 mW (estimate), tt | run 38, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 40, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 8,637 synthesized | run 40, signoff |
+| Power | - | partition 11.35 mW, top with partitions 90.39 mW (estimate), tt | run 40, signoff |
 
 ## Release
 
-Release 1.0 is not signed off. The closing `make signoff` from a clean
-checkout (run 38, commit f5313fb) gives SIGNOFF PASS for tg_channel and
-for sika_tg, but the project's flat timing check fails, so `signoff run
---release` was not run and no v1.0 tag is set. The item still open, with
-its best figure, is:
-
-| Item | Best figure | Run |
-|---|---|---|
-| Flat timing, setup at ss | -0.029 ns (run 35, vec_valid pin, with the boundary skew at 0.526 ns); -0.065 ns with the skew met (0.440 ns) in the closing run | 35, 38 |
-
-`make handoff` builds every view of both levels; run 38's set was built
-in its clean clone and is described in doc/integration.rst.
+Release 1.0 is not yet made. Run 40, the closing `make signoff` from a
+clean checkout at commit 50b5c02, leaves nothing open; `signoff run
+--release` at both levels has not been run on it yet.
 
 ## Known weaknesses
 
-- Flat timing counts the top's input budgets from a reference that
-  `signoff` does not use for the top alone (the mean over every register,
-  partitions included, 0.13 ns later in run 38); the two readings of the
-  vec_valid paths differ by that much, and only the flat one misses.
-- The top's setup margin is +0.016 ns. The ECO's first two passes move
-  setup by up to 0.35 ns, since every pass reroutes what it touched; the
-  third pass sizes on the extracted parasitics alone and has brought
-  setup from -0.029 and -0.052 ns to +0.016 and +0.008 ns (runs 36, 35).
+- Flat timing counts the top's port budgets from the mean clock arrival
+  over every register, the partitions' included, which `signoff` does
+  not use for the top alone; in run 40 that mean lies about 0.06 ns after
+  the top's own (4.80 ns at ss), and the vec_valid paths keep +0.039 ns
+  in flat timing; their slack timed alone was not read in run 40.
+- The top's setup margin is +0.018 ns (the period path). The ECO's first
+  two passes move setup by up to 0.35 ns, since every pass reroutes what
+  it touched; the third pass sizes on the extracted parasitics alone.
+- The partition's timing views assume a clock transition at its pin
+  (VIEW_CLOCK_TRANSITION, 0.22/0.13/0.09 ns) that was measured on run
+  38's trunk. Nothing checks it against the trunk of a later run; a
+  changed trunk needs it measured again.
+- The delay line ahead of the top's tree moves in steps of one clkbuf_2
+  (about 0.15 ns at ss); the top's registers stay 0.035 to 0.106 ns
+  before the partitions' at ss.
+- OpenSTA's list of load misses leaves out a pin over its limit by less
+  than 1 fF. The flow adds the worst pin of the full report, so a second
+  such pin shows only after the first is repaired, one an ECO pass.
 - The scan nets from the west pins to partitions 0 and 3 still get
   repeaters on both sides of an SRAM, and the router takes the wire round
   it; the ECO's repair of extracted slew makes their drivers
