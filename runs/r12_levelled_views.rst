@@ -163,6 +163,15 @@ The record runs passed 28 checks (partition) and 30 (top), the lock
 check among them and the record check left out, as it is in a run that
 writes the record.
 
+``signoff run --release`` was then run at both levels on the same build
+in the main work tree at commit 8128749, whose flow and design files are
+those of 50b5c02:
+
+::
+
+    SIGNOFF PASS tg_channel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS sika_tg: 31 passed; not applicable: frozen, rebuilt, faults
+
 7 Open after this record
 ========================
 

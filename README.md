@@ -29,7 +29,7 @@ frozen, and both levels are built on the frozen outline (partition
 780.16 x 685.44 um, top 1741 x 2826 um). The figures below come from run
 40 unless another run is named.
 
-Release 1.0 is not yet made: `signoff run --release` has not been run on run 40's build (see Release below).
+Release 1.0 is signed off and tagged v1.0 (see Release below).
 
 The state of each item is given in the following table.
 
@@ -74,9 +74,26 @@ timing and power figure.
 
 ## Release
 
-Release 1.0 is not yet made. Run 40, the closing `make signoff` from a
-clean checkout at commit 50b5c02, leaves nothing open; `signoff run
---release` at both levels has not been run on it yet.
+Release 1.0 is signed off. `make signoff` and `make handoff` were run in
+a clone at commit 50b5c02 whose build folder began empty (run 40), and
+`signoff run --release` was run at both levels on that build in the main
+tree at commit 8128749, which differs from 50b5c02 only in records and
+documents (runs/, doc/, README). The tag v1.0 is on the commit that adds
+this section. The verdicts and figures of the release runs are given in
+the following table.
+
+| Level | Verdict with `--release` | Setup | Hold | Power (tt) | Cell area |
+|---|---|---|---|---|---|
+| tg_channel | SIGNOFF PASS, 29 checks | +0.381 ns | +0.089 ns | 11.35 mW | 260,582 um2 |
+| sika_tg | SIGNOFF PASS, 31 checks | +0.018 ns (estimate) | +0.052 ns (estimate) | 90.39 mW (estimate) | 218,939 um2 |
+
+The project's own checks of run 40 all pass: flat timing across both
+levels (setup +0.018 ns, hold +0.052 ns, boundary skew 0.324 ns, every
+partition budget met in the four placements), IR drop over both levels
+(0.100% and 0.106%), floorplans, channel widths, scan shift of both
+levels and four-state. `make handoff` wrote all 24 views (282 MB), with
+the merged-GDS check finding the partition's 78,399 cells under the four
+instances; the integration notes describe them (Sika-TG integration: placement and hookup, section 8).
 
 ## Known weaknesses
 
