@@ -45,7 +45,7 @@ check:
 # ----------------------------------------------------------------------------
 # Checks beside sign-off
 # ----------------------------------------------------------------------------
-.PHONY: fourstate mutant-proofs scan-tg_channel scan-sika_tg flat-timing ir-sum signoff
+.PHONY: fourstate mutant-proofs scan-tg_channel scan-sika_tg flat-timing view-clock ir-sum signoff
 
 fourstate:
 	tests/fourstate/fourstate_run.py
@@ -66,6 +66,11 @@ scan-sika_tg:
 
 flat-timing:
 	tests/flat/flat_run.py
+
+# The top's extracted trunk against the clock transition of the partition
+# views. A VIEW_CLOCK_TRANSITION given here stands in for the partition's.
+view-clock:
+	tests/clock/view_clock_run.py $(if $(filter command line,$(origin VIEW_CLOCK_TRANSITION)),--transition '$(VIEW_CLOCK_TRANSITION)')
 
 ir-sum:
 	flow/scripts/ir_sum.py build/signoff/tg_channel/report.json build/signoff/sika_tg/report.json

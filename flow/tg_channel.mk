@@ -122,3 +122,12 @@ ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER E
 # edge the view put the partition's registers 0.10 ns early at ss (mean
 # insertion 2.158 against 2.256 ns), and the top levelled its own to that.
 VIEW_CLOCK_TRANSITION := ss_100C_1v60=0.22 tt_025C_1v80=0.13 ff_n40C_1v95=0.09
+
+# How far the top's extracted trunk may leave that transition at the
+# partition's clock pins (make view-clock). The bound is 10 ps of the
+# partition's mean insertion delay, which grows by 0.449, 0.346 and
+# 0.270 ps a ps of transition at ss, tt and ff on the steeper side of the
+# set value (run 40's final layout, tests/clock/view_clock_run.py --slopes
+# at the set value and 0.05 ns either side). 10 ps over each slope, in
+# whole ps, gives the values below.
+VIEW_CLOCK_TOLERANCE := ss_100C_1v60=0.022 tt_025C_1v80=0.028 ff_n40C_1v95=0.037

@@ -83,7 +83,7 @@ finish() {
 }
 
 checks="signoff_tg_channel signoff_sika_tg flat_timing ir_sum floorplan_tg_channel floorplan_sika_tg
-        channel_width scan_tg_channel scan_sika_tg fourstate"
+        channel_width scan_tg_channel scan_sika_tg fourstate view_clock"
 
 # ----------------------------------------------------------------------------
 # Build
@@ -138,6 +138,7 @@ esac
 step scan_tg_channel ${MAKE:-make} --no-print-directory scan-tg_channel SCAN_SOURCE=7_final
 step scan_sika_tg ${MAKE:-make} --no-print-directory scan-sika_tg SCAN_SOURCE=7_final
 step fourstate ${MAKE:-make} --no-print-directory fourstate
+step view_clock ${MAKE:-make} --no-print-directory view-clock
 
 status=PASS
 wait $flat_job || status=FAIL
