@@ -41,6 +41,11 @@ step fourstate make fourstate
 step mutant_proofs make mutant-proofs
 
 # ----------------------------------------------------------------------------
+# Flow procedures on small cases
+# ----------------------------------------------------------------------------
+step drv_list openroad -no_init -no_splash -threads 1 -exit tests/drv/drv_list.tcl
+
+# ----------------------------------------------------------------------------
 # Partition through placement, its scan chains, top synthesis
 # ----------------------------------------------------------------------------
 step tg_channel_place make tg_channel.place THREADS=4

@@ -124,31 +124,40 @@ proc load_design {file} {
 # ----------------------------------------------------------------------------
 # Slew and load misses
 # ----------------------------------------------------------------------------
-# The timer's list of slew and load misses, with the worst load pin of the
-# full report added where the list leaves it out: -violators drops a pin
-# whose load is over its limit by less than 1 fF, since a slack under
-# 1e-15 F counts as zero there. In run 39 u_ram_a_even.u_sram/dout0[31] was
-# over by 0.06 fF (27.62 against 27.56 fF), which sign-off counts and the
-# flow's list did not show. Extra flags such as -max_fanout go to the list.
+# Every pin over its slew or load limit, and over its fanout limit with
+# -max_fanout, in the layout of report_check_types -violators. The pins
+# are read from the full report, which tags each pin by the sign of its
+# slack, because -violators takes a slack under 1e-15 for zero and so
+# drops a load that is over its limit by less than 1 fF (run 39:
+# u_ram_a_even.u_sram/dout0[31], 27.62 against 27.56 fF). The report is
+# asked for a row for every pin: with fewer rows it ranks them as it goes,
+# which took 3.4 s for the slew rows of the placed top against 0.14 s.
 proc drv_violators {args} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance {*}$args -violators
-    set text [sta::redirect_string_end]
-    sta::redirect_string_begin
-    report_check_types -max_capacitance
-    set worst [sta::redirect_string_end]
-    set listed {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-            lappend listed $name
+    set checks [list -max_slew]
+    foreach flag $args {
+        if {$flag ne "-max_fanout"} {
+            error "drv_violators: unknown flag $flag"
         }
+        lappend checks $flag
     }
-    foreach line [split $worst \n] {
-        if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name] && $name ni $listed} {
-            if {![regexp {max capacitance} $text]} {
-                append text "\nmax capacitance\n"
-            }
-            append text "$line\n"
+    lappend checks -max_capacitance
+
+    set count [expr {[sta::network_pin_count] + [llength [get_ports -quiet *]] + 1}]
+    set text ""
+    foreach check $checks {
+        sta::redirect_string_begin
+        report_check_types $check -max_count $count
+        set report [sta::redirect_string_end]
+        set lines [split $report \n]
+        if {[llength $lines] >= $count && [regexp -all -line {\((?:VIOLATED|MET)\)$} $report] >= $count} {
+            error "drv_violators: the $check report may be cut short at $count rows"
+        }
+
+        # The heading as reported, then the missed pins alone
+        set rows [lsearch -all -inline -glob $lines {*(VIOLATED)}]
+        if {[llength $rows]} {
+            set heading [string range $report 0 [expr {[string first [lindex $rows 0] $report] - 1}]]
+            append text [string trimright $heading \n] \n [join $rows \n] \n\n
         }
     }
     return $text
