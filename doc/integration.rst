@@ -119,6 +119,54 @@ pins. In run 22 the registers on port paths lay within 0.19 ns (clk) and
 partitions' mean insertion delay, which the flow writes beside their
 timing views.
 
+The partitions' timing views are written with a rising and falling
+transition at their clock pin of 0.22, 0.13 and 0.09 ns at ss, tt and ff
+(VIEW_CLOCK_TRANSITION), the transition that the top's trunk gave there
+in flat run 38. The mean insertion delay beside each view is taken at the
+same transition. When the trunk delivers another transition, the
+partition's registers move by the change in that delay, which the top's
+delay line does not follow. ``make view-clock``, a step of ``make
+signoff``, reads the rising transition at u_channel_0/clk to
+u_channel_3/clk from the top's final layout with extracted parasitics,
+one corner per session, and fails when one of them differs from the
+views' transition by more than the tolerance. Only the rising transition
+is judged, because the views' arcs and the mean insertion delay are taken
+from the rising clock edge.
+
+The tolerance is the change in transition that moves the partition's
+mean insertion delay by 10 ps. The delay was measured on the partition's
+final layout of run 40 at the views' transition and 0.05 ns either side
+(``tests/clock/view_clock_run.py --slopes``, with the abstract stage's
+own setup), and the steeper of the two halves gives the slope. The
+tolerance is 10 ps divided by that slope, rounded down to whole
+picoseconds (VIEW_CLOCK_TOLERANCE). The measurement and the tolerance at
+each corner are given in the following table.
+
+======  ==========  =====================================  ============  =========
+Corner  Transition  Mean insertion at -0.05, 0, +0.05 ns   Slope, ps/ps  Tolerance
+======  ==========  =====================================  ============  =========
+ss      0.22 ns     2.2350, 2.2575, 2.2783 ns              0.449         22 ps
+tt      0.13 ns     1.2364, 1.2537, 1.2692 ns              0.346         28 ps
+ff      0.09 ns     0.8168, 0.8303, 0.8405 ns              0.270         37 ps
+======  ==========  =====================================  ============  =========
+
+The delays at the views' transition are those written beside the views of
+run 40. On the top of run 40 every pin met its tolerance. The rising
+transitions read by ``make view-clock`` on that build are given in the
+following table, with the largest difference from the views' transition.
+
+======  ===========  ===========  ===========  ===========  ==================
+Corner  u_channel_0  u_channel_1  u_channel_2  u_channel_3  Largest difference
+======  ===========  ===========  ===========  ===========  ==================
+ss      0.2141 ns    0.2146 ns    0.2165 ns    0.2149 ns    -5.9 ps
+tt      0.1322 ns    0.1329 ns    0.1341 ns    0.1326 ns    +4.1 ps
+ff      0.0934 ns    0.0939 ns    0.0948 ns    0.0936 ns    +4.8 ps
+======  ===========  ===========  ===========  ===========  ==================
+
+The falling transition at the same pins was 0.155 to 0.157 ns at ss,
+0.089 to 0.090 ns at tt and 0.063 to 0.064 ns at ff, below the views'
+value, and is not judged.
+
 3.2 Resets
 ----------
 
