@@ -11,6 +11,7 @@ import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -78,12 +79,15 @@ def session(level, script, corner, out, extra, timeout):
     environment.update(CORNERS=corner, VIEW_CLOCK_OUT=result, **extra)
     command = ["make", "--no-print-directory", f"LEVEL={level}", "session", f"SCRIPT={script}", "THREADS=1"]
     start = time.time()
-    try:
-        with open(log, "w") as handle:
-            code = subprocess.run(command, cwd=ROOT, env=environment, stdout=handle,
-                                  stderr=subprocess.STDOUT, timeout=timeout).returncode
-    except subprocess.TimeoutExpired:
-        return None, f"{level} {corner}: no result after {timeout} s, see {log}"
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command, cwd=ROOT, env=environment, stdout=handle,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
+            return None, f"{level} {corner}: no result after {timeout} s, see {log}"
     if code != 0:
         return None, f"{level} {corner}: session ended with code {code}, see {log}"
     if not os.path.isfile(result):
