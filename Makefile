@@ -251,7 +251,7 @@ MACRO_TIMING := $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYP)
 # 4 Placement
 # ----------------------------------------------------------------------------
 $(STAMPS)/place.sha: FORCE $(BUILD)/3_pdn.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/3_pdn.odb $(COMMON) flow/scripts/place.tcl flow/scripts/scan.tcl $(MACRO_TIMING) \
+	@flow/scripts/stamp.sh $@ $(BUILD)/3_pdn.odb $(COMMON) flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl $(MACRO_TIMING) \
 	    $(SDC_FUNC) -- $(call settings,DONT_USE $(PLACE_SETTINGS))
 
 $(BUILD)/4_place.odb: $(STAMPS)/place.sha

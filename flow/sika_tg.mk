@@ -107,8 +107,22 @@ IR_ACTIVITY   :=
 # placement's own repair had left them on long wires of run 18.
 REPAIR_DONT_USE := sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
 
+# Spare groups as in the partition, on a grid over each row region. The
+# top's registers stand in clusters, so the reach and not the share sets
+# the pitch, and a node with no register within reach takes no group.
+# Groups near the APB and its crossings take flops on pclk as well.
+SPARE_PREFIX := spare_
+SPARE_PITCH  := 200
+SPARE_REACH  := 150
+SPARE_CLOCKS := clk pclk
+SPARE_GATES  := sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__or2_1 \
+                sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__a21o_1 \
+                sky130_fd_sc_hd__buf_2
+SPARE_FLOPS  := sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__dfrtp_1
+SPARE_TIE    := sky130_fd_sc_hd__conb_1
+
 PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SCAN_ORDER SETUP_MARGIN TOP_LAYER IR_ACTIVITY \
-                  REPAIR_DONT_USE
+                  REPAIR_DONT_USE SPARE_PREFIX SPARE_PITCH SPARE_REACH SPARE_CLOCKS SPARE_GATES SPARE_FLOPS SPARE_TIE
 
 # ----------------------------------------------------------------------------
 # Clock tree

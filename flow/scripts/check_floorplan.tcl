@@ -521,17 +521,231 @@ if {$level eq "sika_tg"} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups by name, SPARE_PREFIX and a group number. Every group holds the
+# planned mix, with a plain and a reset flop on each of its clocks, its
+# gates and tie cell dont_touch, every input on its own tie cell and every
+# gate output open. Every register must have a group within 150 um, to
+# the group's farthest cell, that holds flops on the register's clock.
+# Seen to fail on the placed partition with two groups moved away
+# (tests/cases/floorplan_spare_gap.def): 86 registers out of reach, first
+# cfg_rdata[0]_reg at 204.5 um.
+set spare_reach 150.0
+set spare_mix   {nand2 1 nor2 1 and2 1 or2 1 inv 2 mux2 1 a21o 1 buf 1 conb 1}
+set spare_flops {dfxtp dfrtp}
+
+# Clock port behind a clock pin, through buffers, inverters and clock
+# gates, as {port gated}; an empty port when the trace ends elsewhere
+proc clock_root {net} {
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return [list "" $gated]
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $gated]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list "" $gated]
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|clkdlybuf|dlygate|dlymetal)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^sky130_fd_sc_hd__s?dlclkp} $master]} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [list "" $gated]
+        }
+    }
+    return [list "" $gated]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+set spare_prefix ""
+if {[dict exists $settings SPARE_PREFIX]} {
+    set spare_prefix [dict get $settings SPARE_PREFIX]
+}
+set faults  {}
+set groups  {}
+set spares  0
+if {$spare_prefix eq ""} {
+    lappend faults "SPARE_PREFIX missing from $settings_file"
+}
+foreach inst [$block getInsts] {
+    if {$spare_prefix eq "" || ![string match $spare_prefix* [$inst getName]]} continue
+    incr spares
+    set rest [string range [$inst getName] [string length $spare_prefix] end]
+    if {![regexp {^([0-9]+)_} $rest -> group]} {
+        lappend faults "[$inst getName] names no group"
+        continue
+    }
+    dict lappend groups $group $inst
+}
+if {$spare_prefix ne "" && ![dict size $groups]} {
+    lappend faults "no spare group"
+}
+
+set group_clocks {}
+set group_cells  {}
+dict for {group insts} $groups {
+    set counts {}
+    set clocks {}
+    set tie    ""
+    foreach inst $insts {
+        if {[string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
+            set tie $inst
+        }
+    }
+    foreach inst $insts {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_[0-9]+$} $master -> kind]} {
+            lappend faults "$name is a $master"
+            continue
+        }
+        if {$kind in $spare_flops} {
+            if {[$inst isDoNotTouch]} {
+                lappend faults "$name is dont_touch, which stops the tree builder"
+            }
+            lassign [clock_root [[$inst findITerm CLK] getNet]] port gated
+            if {$port eq "" || $gated} {
+                lappend faults "$name is not clocked straight from a clock port"
+                continue
+            }
+            dict incr counts "$kind $port"
+            if {$port ni $clocks} {
+                lappend clocks $port
+            }
+        } else {
+            if {![$inst isDoNotTouch]} {
+                lappend faults "$name is not dont_touch"
+            }
+            dict incr counts $kind
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$kind ne "conb" && $kind ni $spare_flops && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    lappend faults "$name/$pin drives a load"
+                }
+            } elseif {$pin ne "CLK"} {
+                set tied 0
+                if {$tie ne "" && $net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other getInst] eq $tie} {
+                            set tied 1
+                        }
+                    }
+                }
+                if {!$tied} {
+                    lappend faults "$name/$pin is not on the group's tie cell"
+                }
+            }
+        }
+    }
+    dict for {kind count} $spare_mix {
+        if {![dict exists $counts $kind] || [dict get $counts $kind] != $count} {
+            lappend faults "group $group holds [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}] $kind, planned $count"
+        }
+    }
+    if {![llength $clocks]} {
+        lappend faults "group $group has no flop"
+    }
+    foreach port $clocks {
+        foreach kind $spare_flops {
+            if {![dict exists $counts "$kind $port"] || [dict get $counts "$kind $port"] != 1} {
+                lappend faults "group $group has no single $kind on $port"
+            }
+        }
+    }
+    dict set group_clocks $group $clocks
+    dict set group_cells  $group [lmap inst $insts {centre $inst}]
+}
+if {[llength $faults]} {
+    verdict FAIL spare_groups "[llength $faults] faults, first: [lindex $faults 0]"
+} else {
+    verdict PASS spare_groups "[dict size $groups] groups of [dict size $spare_mix] gate kinds, $spares cells, gates dont_touch, flops on ungated clocks"
+}
+
+# Reach from each register, clock gates and macros left out
+set faults   {}
+set counted  0
+set worst    -1.0
+set farthest ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__s?df} $master]} continue
+    if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]} continue
+    incr counted
+    lassign [clock_root [[$inst findITerm CLK] getNet]] port gated
+    if {$port eq ""} {
+        lappend faults "the clock of [$inst getName] leads to no port"
+        continue
+    }
+    lassign [centre $inst] x y
+    set best ""
+    dict for {group clocks} $group_clocks {
+        if {$port ni $clocks} continue
+        set span 0.0
+        foreach point [dict get $group_cells $group] {
+            set span [expr {max($span, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+        }
+        if {$best eq "" || $span < $best} {
+            set best $span
+        }
+    }
+    if {$best eq ""} {
+        lappend faults "no spare group has flops on $port, the clock of [$inst getName]"
+        continue
+    }
+    set best [expr {$best / $dbu}]
+    if {$best > $spare_reach} {
+        lappend faults [format "%s is %.1f um from its nearest group on %s" [$inst getName] $best $port]
+    }
+    if {$best > $worst} {
+        set worst    $best
+        set farthest [$inst getName]
+    }
+}
+if {!$counted} {
+    verdict FAIL spare_reach "no register found"
+} elseif {[llength $faults]} {
+    verdict FAIL spare_reach "[llength $faults] registers out of reach, first: [lindex $faults 0]"
+} else {
+    verdict PASS spare_reach [format "%d registers within %.1f um of a group on their clock (limit %.0f, worst %s)" \
+        $counted $worst $spare_reach $farthest]
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Every flip-flop is a scan flop; only the kit's clock gates and the SRAMs
-# hold state otherwise.
+# Every flip-flop is a scan flop; only the spare flops, the kit's clock
+# gates and the SRAMs hold state otherwise. Spares are known by name alone.
 set plain {}
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__s(df|edf)} $master]} {
         lappend flops $inst
-    } elseif {[regexp {^sky130_fd_sc_hd__(df|edf|dl[xr]|dlr|dlxb|dlxt)} $master]} {
+    } elseif {[regexp {^sky130_fd_sc_hd__(df|edf|dl[xr]|dlr|dlxb|dlxt)} $master] &&
+              ($spare_prefix eq "" || ![string match $spare_prefix* [$inst getName]])} {
         lappend plain "[$inst getName] ($master)"
     }
 }
@@ -540,7 +754,7 @@ if {[llength $plain]} {
 } elseif {![llength $flops]} {
     verdict FAIL scan_flops "no scan flop found"
 } else {
-    verdict PASS scan_flops "[llength $flops] scan flops, no plain flop"
+    verdict PASS scan_flops "[llength $flops] scan flops, no plain flop besides the spares"
 }
 
 # A flop whose SCD still sits on its own Q is not in a chain yet

@@ -21,6 +21,12 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Spare cells in the first highlight colour
+set spares [select -type Inst -name $::env(SPARE_PREFIX)* -highlight 0]
+if {!$spares} {
+    error "image: no instance matches $::env(SPARE_PREFIX)*"
+}
+
 # Offscreen, the picture needs its area and width given
 set image [file join $::env(REPORTS) $::env(IMAGE_NAME)]
 set die   [[ord::get_db_block] getDieArea]

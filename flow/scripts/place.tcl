@@ -33,6 +33,12 @@ foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock indices
     scan_stitch $clock [split $indices ,] $::env(SCAN_NOT_LAST) $::env(SCAN_ORDER)
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# After the chains, so that the spare flops stay plain and out of them
+source flow/scripts/spares.tcl
 check_constraints
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,10 @@
 #   446 flops, at net \g_pin[1].u_reorder.entry[110]); chain 1 passed no
 #   pattern in 957 cycles; 2677 of 3570 scan flops on the chains. 4 chains
 #   of 892 none 892 893 flops, ...
+# and on a plain functional flop beside a spare group's flops:
+#   tests/scan/scan_run.py tg_channel 4 --netlist tests/cases/scan_plain_flop.v
+#   FAIL scan tg_channel: 1 plain flops outside the spares, first hold_reg.
+#   4 chains of 1 1 1 1 flops, 4 of 4 scan flops chained, 2 spare flops, ...
 import argparse
 import json
 import os
@@ -299,19 +303,41 @@ def trace(module, modules, start, visited, prefix=""):
             raise ChainError(f"{instance.name} pin {inner_out} is not connected")
 
 
-def count_flops(module, modules):
-    scan  = 0
-    plain = 0
+# Spare flops are plain flops known by the level's SPARE_PREFIX alone.
+# Every other plain flop is a fault, since it stays out of every chain.
+def spare_prefix(module):
+    path = os.path.join(ROOT, "flow", f"{module}.mk")
+    if not os.path.isfile(path):
+        fail(f"{path} is missing, which names the spare cells of {module}")
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*SPARE_PREFIX\s*:?=\s*(\S+)\s*$", line)
+            if match:
+                return match.group(1)
+    fail(f"{path} sets no SPARE_PREFIX")
+
+
+def count_flops(module, modules, path=""):
+    scan   = 0
+    spares = 0
+    plain  = []
+    prefix = spare_prefix(module.name)
     for instance in module.instances:
+        name = instance.name.lstrip("\\")
         if SCAN_FLOP.match(instance.master):
             scan += 1
         elif PLAIN_FLOP.match(instance.master):
-            plain += 1
+            if name.startswith(prefix):
+                spares += 1
+            else:
+                plain.append(path + name)
         elif instance.master in modules:
-            inner_scan, inner_plain = count_flops(modules[instance.master], modules)
-            scan  += inner_scan
-            plain += inner_plain
-    return scan, plain
+            inner_scan, inner_spares, inner_plain = count_flops(modules[instance.master], modules,
+                                                                f"{path}{name}/")
+            scan   += inner_scan
+            spares += inner_spares
+            plain  += inner_plain
+    return scan, spares, plain
 
 
 def trace_chains(top, modules, chains):
@@ -476,7 +502,7 @@ def main():
         modules, top, text = load_level(args.level, netlist, args.block)
 
     # Chains in the netlist
-    scan_flops, plain_flops = count_flops(top, modules)
+    scan_flops, spare_flops, plain_flops = count_flops(top, modules)
     traced = trace_chains(top, modules, args.chains)
     if scan_flops == 0:
         fail(f"{netlist} has no scan flops, so its chains are not stitched")
@@ -531,13 +557,15 @@ def main():
 
     lengths = " ".join(str(measured[chain][0]) if measured.get(chain, (-1, 0))[0] >= 0 else "none"
                        for chain in range(args.chains))
+    if plain_flops:
+        misses.append(f"{len(plain_flops)} plain flops outside the spares, first {plain_flops[0]}")
     chained = sum(counted for counted, _ in traced if counted is not None)
     if chained != scan_flops:
         misses.append(f"{chained} of {scan_flops} scan flops on the chains")
     seconds = time.time() - start
 
     figures = (f"{args.chains} chains of {lengths} flops, {chained} of {scan_flops} scan flops chained, "
-               f"{plain_flops} plain flops, {int(shifted.group(1))} shift cycles, {seconds:.0f} s")
+               f"{spare_flops} spare flops, {len(plain_flops)} other plain flops, {int(shifted.group(1))} shift cycles, {seconds:.0f} s")
     if misses:
         print(f"FAIL scan {args.level}: {'; '.join(misses)}. {figures}")
         sys.exit(1)
