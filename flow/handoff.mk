@@ -7,6 +7,7 @@ HANDOFF_BLOCK   := tg_channel
 HANDOFF_LEVELS  := $(HANDOFF_BLOCK) $(HANDOFF_TOP)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
+HANDOFF_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 .PHONY: handoff pin-orders
 
@@ -14,12 +15,12 @@ HANDOFF_MODES   := func shift
 # Sessions
 # ----------------------------------------------------------------------------
 # An OpenROAD session on a level's final database, with the level's own
-# settings, into a log: level, script, corner, log name
+# settings, into a log: level, script, corner, log name, mode
 define handoff_session
 @mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 @echo "handoff: $(1) $(4)"
 @start=$$(date +%s); \
-  CORNERS=$(3) HANDOFF_DIR=$(HANDOFF)/$(1) $(MAKE) --no-print-directory LEVEL=$(1) session \
+  CORNERS=$(3) HANDOFF_MODE=$(5) HANDOFF_DIR=$(HANDOFF)/$(1) $(MAKE) --no-print-directory LEVEL=$(1) session \
       SCRIPT=flow/scripts/$(2) > $(HANDOFF)/logs/$(1)_$(4).log 2>&1 || \
   { tail -n 20 $(HANDOFF)/logs/$(1)_$(4).log; echo "handoff: $(1) $(4) failed, see $(HANDOFF)/logs/$(1)_$(4).log"; exit 1; }; \
   echo "handoff: $(1) $(4) done in $$(( $$(date +%s) - start )) s"
@@ -29,6 +30,12 @@ endef
 # SRAM's run-time copy
 HANDOFF_LIB_INPUTS_$(HANDOFF_BLOCK) :=
 HANDOFF_LIB_INPUTS_$(HANDOFF_TOP)   := build/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_%.lib $(wildcard build/kit/*.lib)
+
+# The hand-off timing check reads the kit's cells and the views that the
+# level instantiates: for the top, the partition's hand-off view and the
+# SRAM's run-time copy
+HANDOFF_CHECK_LIBS_$(HANDOFF_BLOCK) :=
+HANDOFF_CHECK_LIBS_$(HANDOFF_TOP)   := $(HANDOFF)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK)_%.lib $(wildcard build/kit/*.lib)
 
 # ----------------------------------------------------------------------------
 # Views of one level
@@ -55,17 +62,46 @@ $(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/7_final_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: flow/$(1).%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/logs/$(1)_views.log $(HANDOFF)/$(1)/$(1).v \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef)
 endef
 
-HANDOFF_FILES :=
+# ----------------------------------------------------------------------------
+# Constraints of one level and mode
+# ----------------------------------------------------------------------------
+# Plain SDC at each corner, since the register nearest the mean clock
+# arrival differs by corner, and the timing of the hand-off netlist, SPEF,
+# views and SDC in a plain sta session against the final database's: level,
+# mode. Both sides load one corner a session, because with several corners
+# loaded the mean arrival mixes them.
+define handoff_mode
+$(HANDOFF)/$(1)/$(1)_%.$(2).sdc: build/$(1)/7_final.odb flow/$(1).$(2).sdc flow/scripts/common.tcl \
+        flow/scripts/handoff_sdc.tcl $(HANDOFF_LIB_INPUTS_$(1))
+	$$(call handoff_session,$(1),handoff_sdc.tcl,$$*,sdc_$(2)_$$*,$(2))
+
+build/$(1)/reports/final_ports_$(2)_%.txt: build/$(1)/7_final.odb build/$(1)/7_final_%.spef flow/$(1).$(2).sdc \
+        flow/scripts/common.tcl flow/scripts/handoff_timing.tcl $(HANDOFF_LIB_INPUTS_$(1))
+	$$(call handoff_session,$(1),handoff_timing.tcl,$$*,ports_$(2)_$$*,$(2))
+
+$(HANDOFF)/logs/$(1)_timing_$(2)_%.log: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%.spef $(HANDOFF)/$(1)/$(1)_%.$(2).sdc \
+        build/$(1)/reports/final_ports_$(2)_%.txt flow/scripts/handoff_timing.tcl $(HANDOFF_CHECK_LIBS_$(1))
+	@LEVEL=$(1) CORNERS=$$* HANDOFF_MODE=$(2) HANDOFF_NETLIST=$$(word 1,$$^) HANDOFF_SPEF=$$(word 2,$$^) \
+	    HANDOFF_SDC=$$(word 3,$$^) HANDOFF_FLOW_REPORT=$$(word 4,$$^) HANDOFF_RESULT=$$@ \
+	    HANDOFF_LIBS="$(HANDOFF_KIT)/sky130_fd_sc_hd__$$*.lib $$(filter %.lib,$$^)" \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/scripts/handoff_timing.tcl > $$(basename $$@).sta.log 2>&1 || \
+	    { tail -n 20 $$(basename $$@).sta.log; exit 1; }
+	@tail -n 1 $$@
+
+HANDOFF_FILES   += $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).$(2).sdc $(HANDOFF)/logs/$(1)_timing_$(2)_$(corner).log)
+HANDOFF_REPORTS += $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/reports/final_ports_$(2)_$(corner).txt)
+endef
+
+HANDOFF_FILES   :=
+HANDOFF_REPORTS :=
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
+
+.SECONDARY: $(HANDOFF_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Layouts
