@@ -380,7 +380,9 @@ Netlist   sika_tg, tg_channel   -                             final netlist, wit
 SPEF      sika_tg, tg_channel   ss_100C_1v60 (maximum RC),    OpenRCX with the kit's rules for that
                                 tt_025C_1v80 (nominal RC),    extraction corner
                                 ff_n40C_1v95 (minimum RC)
-SDC       sika_tg, tg_channel   func, shift                   the constraints of each mode
+SDC       sika_tg, tg_channel   func and shift, each at       plain SDC, one session for each mode
+                                ss_100C_1v60, tt_025C_1v80,   and corner, from the final layout and
+                                ff_n40C_1v95                  the level's constraints of that mode
 ========  ====================  ============================  ========================================
 
 The Liberty views of a routed level carry the clock insertion delay of its
@@ -390,10 +392,64 @@ every view the slow clock-to-output, and after a full timing update,
 without which the partition's chan_busy clock-to-output read 0.07 ns short
 at ss. The partition's views assume the transition that the top's trunk
 gives its clock pin, 0.22, 0.13 and 0.09 ns at ss, tt and ff (measured in
-flat run 38); the top's views assume an ideal edge at ``clk``. The SDCs
-set their port delays through the procedure ``at_mean_arrival`` of the
-sign-off command's SDC library, which a chip-level timer must load or
-replace by the arrivals of section 3.1.
+flat run 38); the top's views assume an ideal edge at ``clk``.
+
+The SDCs are plain SDC and need no library of the flow's or of the
+sign-off command's. Each is written in an OpenROAD session on the final
+layout with one corner loaded, which reads the level's constraints of that
+mode as the final stage does (clock tree built, ahead of the parasitics)
+and writes out every constraint that the timer receives, its objects by
+name. Each port delay names its clock and, by ``-reference_pin``, the clock
+pin of the register whose arrival lies nearest the mean over the level's
+registers at that corner. That register differs by corner, so each mode
+has one file for each corner (build/handoff/LEVEL/LEVEL_CORNER.MODE.sdc).
+At the partition it is ``g_pin[3].u_store.g_set[0].g_present.g_type[0].word[0]_reg``
+at ss and tt and ``g_pin[0].u_store.g_set[0].g_present.order[0]_reg`` at ff.
+Driving cell, load, uncertainty, derates, maximum transition and case
+analysis are written as the flow sets them, and every exception keeps the
+comment above it in the level's constraints as its written reason.
+
+``make handoff`` times every SDC in a plain OpenSTA session with one corner
+loaded, which reads only the hand-off netlist, the hand-off SPEF of that
+corner, the kit's cells and the views that the level instantiates (for the
+top, the partition's hand-off Liberty view of that corner and the SRAM's
+run-time view). It compares the worst setup and hold slack of the level,
+and of the inputs and of the outputs of each port group (the ports that
+share a name up to the first underscore, such as vec_* or cfg_*), with the
+same figures of the final layout timed with the level's own constraints.
+The check fails on a difference of more than 5 ps, on a figure that either
+side lacks, on a query that matches nothing, on an endpoint that
+``check_setup`` finds untimed, and on an SDC that holds anything but
+constraint commands and object queries.
+
+Run on run 40's build, ``make handoff`` wrote 44 files (282 MB), and every
+SDC gave the final layout's figures to the 0.1 ps that the reports carry,
+in both modes at all three corners (18 figures at the partition, 24 at the
+top). The worst slack of each level, which both sides give alike, and the
+largest difference over the figures of each mode and corner are given in
+the following table. The top's figures are estimates (section 9).
+
+==========  =====  ============  ==========  =========  ==================
+Level       Mode   Corner        Setup       Hold       Largest difference
+==========  =====  ============  ==========  =========  ==================
+tg_channel  func   ss_100C_1v60  +0.381 ns   +0.409 ns  0.0 ps
+tg_channel  func   tt_025C_1v80  +1.966 ns   +0.183 ns  0.0 ps
+tg_channel  func   ff_n40C_1v95  +2.183 ns   +0.083 ns  0.0 ps
+tg_channel  shift  ss_100C_1v60  +20.662 ns  +0.409 ns  0.0 ps
+tg_channel  shift  tt_025C_1v80  +22.702 ns  +0.183 ns  0.0 ps
+tg_channel  shift  ff_n40C_1v95  +23.416 ns  +0.083 ns  0.0 ps
+sika_tg     func   ss_100C_1v60  +0.018 ns   +0.346 ns  0.0 ps
+sika_tg     func   tt_025C_1v80  +2.495 ns   +0.101 ns  0.0 ps
+sika_tg     func   ff_n40C_1v95  +3.384 ns   +0.052 ns  0.0 ps
+sika_tg     shift  ss_100C_1v60  +8.559 ns   +0.346 ns  0.0 ps
+sika_tg     shift  tt_025C_1v80  +10.252 ns  +0.101 ns  0.0 ps
+sika_tg     shift  ff_n40C_1v95  +10.938 ns  +0.052 ns  0.0 ps
+==========  =====  ============  ==========  =========  ==================
+
+The partition's hold slack at ff is set by the bank input cyc_pins[18].
+The final stage's own summary, timed with ss and ff loaded together,
+counts the partition's port delays at ff from the ss register as well, and
+reads a hold slack of +0.094 ns at ff.
 
 9 Estimates
 ===========

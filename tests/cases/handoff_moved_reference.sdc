@@ -4,8 +4,9 @@
 # The partition's plain functional SDC at ss as handoff_sdc.tcl wrote it on
 # run 40's build, with the reference of the cfg_rdata output delays moved
 # from the register nearest the mean clock arrival to cycle_time[0]_reg,
-# the latest clock pin of the final stage's latency report at ss. handoff_timing.tcl must then find the out:cfg
-# figures apart from the final stage's:
+# the latest clock pin of the final stage's latency report at ss.
+# handoff_timing.tcl must then find the out:cfg figures apart from the
+# final stage's:
 #   LEVEL=tg_channel CORNERS=ss_100C_1v60 HANDOFF_MODE=func \
 #       HANDOFF_NETLIST=build/handoff/tg_channel/tg_channel.v \
 #       HANDOFF_SPEF=build/handoff/tg_channel/tg_channel_ss_100C_1v60.spef \
