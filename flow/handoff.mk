@@ -88,7 +88,7 @@ $(HANDOFF)/logs/$(1)_timing_$(2)_%.log: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$
 	@LEVEL=$(1) CORNERS=$$* HANDOFF_MODE=$(2) HANDOFF_NETLIST=$$(word 1,$$^) HANDOFF_SPEF=$$(word 2,$$^) \
 	    HANDOFF_SDC=$$(word 3,$$^) HANDOFF_FLOW_REPORT=$$(word 4,$$^) HANDOFF_RESULT=$$@ \
 	    HANDOFF_LIBS="$(HANDOFF_KIT)/sky130_fd_sc_hd__$$*.lib $$(filter %.lib,$$^)" \
-	    sta -no_init -no_splash -threads $(THREADS) -exit flow/scripts/handoff_timing.tcl > $$(basename $$@).sta.log 2>&1 || \
+	    timeout 1800 sta -no_init -no_splash -threads $(THREADS) -exit flow/scripts/handoff_timing.tcl > $$(basename $$@).sta.log 2>&1 || \
 	    { tail -n 20 $$(basename $$@).sta.log; exit 1; }
 	@tail -n 1 $$@
 
