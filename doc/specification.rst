@@ -569,6 +569,82 @@ route that the router will take (flow/scripts/macro_routes.tcl). Each
 half of the west strip takes at most 24 of these nets, those that gain
 most by it; the rest take the column.
 
+11.1 Spare cells
+----------------
+
+Both levels carry groups of spare cells, so that a logic fix can be made
+in the metal layers alone once the base layers are fixed. Every group
+contains the cells in the following table, which cover a change of a few
+gates: any two-input function and its complement, an and-or, a 2:1
+select, a repeater, a changed constant and one register bit with or
+without reset.
+
+===========================  =====  =========================================
+Cell                         Count  Use
+===========================  =====  =========================================
+sky130_fd_sc_hd__nand2_1     1      two-input NAND
+sky130_fd_sc_hd__nor2_1      1      two-input NOR
+sky130_fd_sc_hd__and2_1      1      two-input AND
+sky130_fd_sc_hd__or2_1       1      two-input OR
+sky130_fd_sc_hd__inv_1       2      polarity
+sky130_fd_sc_hd__mux2_1      1      2:1 select or hold
+sky130_fd_sc_hd__a21o_1      1      and-or
+sky130_fd_sc_hd__buf_2       1      repeater or delay
+sky130_fd_sc_hd__conb_1      1      ties of the group, a changed constant
+sky130_fd_sc_hd__dfxtp_1     1      register bit, one per clock of the group
+sky130_fd_sc_hd__dfrtp_1     1      register bit with reset, one per clock
+===========================  =====  =========================================
+
+Every input of a group is tied low at the group's own tie cell, the reset
+of the dfrtp_1 is held high, and every output is open. The gates, the tie
+cell and its two nets are dont_touch, so that no repair resizes, buffers
+or removes them. The flops are left free, because the tree builder must
+reconnect their clock pins. They hang on the net of the clock port ahead
+of every clock gate, so that the tree builder puts them on the ungated
+tree. A group with top-level registers on pclk within reach (the APB and
+its side of the crossings) holds a pair of flops on each clock, and a
+change on either side of the clk/pclk crossing finds flops on its own
+clock. The spare flops are plain flops outside the scan chains, and the
+scan checks know them by the name prefix ``spare_`` alone.
+
+Every register must have a whole group within 150 um, measured to the
+group's farthest cell, with flops on the register's clock. A fix then adds
+at most 300 um of wire out to the spare and back, about 57 fF and 0.5 kohm
+on met2 at ss.
+
+The groups are added after global placement and legalized with the rest
+of the cells. Each row region is cut into equal rectangles no larger than
+the pitch, with a group at the centre of each, so that a register lies at
+most half a diagonal from a group's centre. A rectangle with no register
+within 150 um of its centre takes no group, which leaves out the top's
+west strip, its east margin and most of its read bands. The grid of each
+level is given in the following table, with the figures of the placement
+with spares on run 40's floorplan.
+
+==========================  ===================  ===================================
+Quantity                    tg_channel           sika_tg
+==========================  ===================  ===================================
+Pitch                       150 um               200 um
+Rectangles                  6 x 5, 128.3 x       central band 5 x 4, 181.0 x 165.2
+                            134.9 um             um, column 1 x 3, 187.2 x 146.0 um
+Half diagonal               93.1 um              122.6 um (central band)
+Groups                      30                   38, three of them with pclk flops
+Cells                       360                  462
+Share                       1.4% of 25,267       5.3% of 8,637 synthesized, 3.4% of
+                            synthesized          13,411 placed
+Worst register to group     98.5 um              128.7 um
+==========================  ===================  ===================================
+
+In the partition the share sets the pitch, with 1 to 2% of the cells kept
+as spares (at 200 um the core would take 16 groups, 0.8%). At the top the
+reach sets it. The top's registers stand in clusters spread over the
+whole die height, and 38 groups are as few as a grid that keeps 150 um
+allows, so its share comes out higher. A pitch of 212 um would put the
+half diagonal of the central band at 150 um, with no room for the spread
+of a group's own cells. The floorplan check verifies the mix, the ties,
+the clocks and the reach on the placed partition and on both final
+layouts.
+
 12 Clock tree and power grid
 ============================
 
