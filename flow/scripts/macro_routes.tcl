@@ -94,9 +94,11 @@ proc mr_l_free {x0 y0 x1 y1} {
 # Repeater chains
 # ----------------------------------------------------------------------------
 # A buffer of repair: placement's repair also takes clkbuf cells, which
-# count unless they drive a clock net
+# count unless they drive a clock net. Spare cells are dont_touch and
+# stay as placed: a spare buffer's output is open, and following it
+# stopped the stage on an empty net.
 proc mr_is_repeater {inst} {
-    if {[$inst isFixed] || [string match macro_route_* [$inst getName]]} { return 0 }
+    if {[$inst isFixed] || [$inst isDoNotTouch] || [string match macro_route_* [$inst getName]]} { return 0 }
     set master [[$inst getMaster] getName]
     if {![string match *__buf_* $master] && ![string match *__clkbuf_* $master]} { return 0 }
     foreach iterm [$inst getITerms] {
@@ -404,7 +406,7 @@ set mr_cell_plans {}
 foreach inst [$mr_block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [mr_is_repeater $inst] ||
-        [string match macro_route_* [$inst getName]]} continue
+        [$inst isDoNotTouch] || [string match macro_route_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set x [mr_um $x]
     set y [mr_um $y]

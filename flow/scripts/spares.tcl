@@ -172,12 +172,6 @@ foreach node $nodes {
     set tie [odb::dbInst_create $block $tie_master ${name}_tie]
     set hi  [odb::dbNet_create $block ${name}_hi]
     set lo  [odb::dbNet_create $block ${name}_lo]
-
-    # Tie nets are typed as such, so that the top's macro routes, which
-    # follow signal nets through buffers, pass over the spare buffer's
-    # open output
-    $hi setSigType TIEOFF
-    $lo setSigType TIEOFF
     [$tie findITerm HI] connect $hi
     [$tie findITerm LO] connect $lo
 
