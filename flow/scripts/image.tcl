@@ -36,3 +36,18 @@ save_image -area $area -width 1200 $image
 if {![file exists $image]} {
     error "image: $image was not written"
 }
+
+# ----------------------------------------------------------------------------
+# Spare groups of the routed layout
+# ----------------------------------------------------------------------------
+# On the routed layout the wiring hides the highlight, so a second picture
+# leaves the wiring out
+if {$stage ne "4_place"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    set image [file join $::env(REPORTS) [file rootname $::env(IMAGE_NAME)]_spares.png]
+    file delete $image
+    save_image -area $area -width 1200 $image
+    if {![file exists $image]} {
+        error "image: $image was not written"
+    }
+}
