@@ -194,12 +194,17 @@ CTS_LEAF_REACH := 200
 # and 16 leaf buffers over 1.1 and 1.5 mm (0.65 ns of slew at ss).
 CTS_SPLIT_SPAN := 600
 
-# Useful skew, none set. The period path from u_period.partial_0/1 to
-# period_scaled carries about 11 ns of logic: in run 26 it missed setup by
-# 0.097 ns with both gates on the median. With its capture gate set
-# 0.15 ns after the median (run 29), the same cone missed by 0.240 ns into
+# Useful skew by gate. The interpolation subtract's capture gate is set
+# 0.25 ns after the median, which the levelling meets with one delay cell:
+# in run 41 the path from u_sequencer.captured_odd_set_reg, a free-tree
+# register clocked 0.3 ns after the median, into diff[19] missed setup by
+# 0.057 ns after the ECO, while the paths on from the diff registers kept
+# 3.4 ns. The period path from u_period.partial_0/1 to period_scaled
+# carries about 11 ns of logic and gets none: in run 26 it missed setup by
+# 0.097 ns with both gates on the median, and with its capture gate set
+# 0.15 ns after the median (run 29) the same cone missed by 0.240 ns into
 # range_event_reg, a register of the free tree, on the routed layout.
-CTS_GATE_SKEW :=
+CTS_GATE_SKEW := u_sequencer.u_cg_diff.u_cell 0.25
 
 # Useful skew by register: the SRAMs' read_n registers take the clock two
 # delay cells late. The path from the vec_valid pin into them missed setup
@@ -272,6 +277,9 @@ ROUTE_SETTINGS := ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_DRV_MARGIN ROUTE_RE
 # 26: a clkbuf_2 on 500 um, 1.08 ns at ss). A bound of 250 um on the
 # stretch that a repeater drives (run 29) strung repeaters into the SRAM
 # read paths, and setup fell from -0.240 to -0.741 ns over the passes.
+# Slew and load are repaired on the extracted misses alone, at Liberty's
+# and the SDC's limits, wherever ECO_DRV_MARGIN is set; its value is no
+# longer a margin, since repair_design on the estimate is left out.
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
 ECO_DRV_MARGIN   := 10

@@ -223,11 +223,12 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
             read_spef -corner $corner ${::extracted_state}_$corner.spef
         }
     }
+    # Slew and load are repaired on the nets that miss on the extracted
+    # layout alone. repair_design on the estimate also buffered nets that
+    # the extracted layout shows clean: in run 41 it set wire19243 on the
+    # period path, which lost 0.22 ns there (+0.008 to -0.215 ns).
     if {$::env(ECO_DRV_MARGIN) ne ""} {
         puts "eco: [extracted_drv_apply $drv_plan] missed nets by their extracted slew and load"
-        if {!$extracted} {
-            repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN)
-        }
     }
     if {$extracted} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
