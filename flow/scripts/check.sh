@@ -72,6 +72,30 @@ else
     echo "check: floorplan_bad_case passed (the check rejects the misplaced pin)"
 fi
 
+echo "check: spare_reach_bad_case"
+if flow/scripts/check_floorplan.tcl tg_channel build/tg_channel/4_place.odb \
+       tests/cases/floorplan_spare_gap.def > $out/spare_reach_bad_case.log 2>&1; then
+    echo "check: spare_reach_bad_case FAILED, the registers out of reach were not found"
+    failed=1
+elif ! grep -q "^FAIL  *spare_reach" $out/spare_reach_bad_case.log; then
+    echo "check: spare_reach_bad_case FAILED, the check stopped without a spare_reach verdict"
+    failed=1
+else
+    echo "check: spare_reach_bad_case passed (the check rejects the moved groups)"
+fi
+
+echo "check: scan_plain_flop_bad_case"
+if tests/scan/scan_run.py tg_channel 4 --netlist tests/cases/scan_plain_flop.v \
+       > $out/scan_plain_flop_bad_case.log 2>&1; then
+    echo "check: scan_plain_flop_bad_case FAILED, the plain flop was passed"
+    failed=1
+elif ! grep -q "plain flops outside the spares" $out/scan_plain_flop_bad_case.log; then
+    echo "check: scan_plain_flop_bad_case FAILED, the check stopped for another reason"
+    failed=1
+else
+    echo "check: scan_plain_flop_bad_case passed (the check rejects the plain flop)"
+fi
+
 wait $function_job || failed=1
 wait $scan_job || failed=1
 for name in function tg_channel_early sika_tg_early; do
