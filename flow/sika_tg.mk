@@ -291,10 +291,11 @@ ECO_DONT_USE     := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_s
 # driver is no buffer gets this one beside its driver's pin.
 ECO_DRV_BUFFER   := sky130_fd_sc_hd__buf_8
 
-# The third pass times on the extracted parasitics alone and repairs
-# setup by sizing: on the estimate it lost setup and was discarded in
-# runs 31 and 33.
-ECO_EXTRACTED_PASSES := 3
+# The second and third passes time on the extracted parasitics alone and
+# repair setup by sizing: on the estimate the third lost setup and was
+# discarded in runs 31 and 33, and in run 42 the second took setup from
+# -0.008 to -0.208 ns to repair two load pins.
+ECO_EXTRACTED_PASSES := 2 3
 
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER ECO_ROUNDS ECO_PASSES ECO_DONT_USE \
                 ECO_EXTRACTED_PASSES
