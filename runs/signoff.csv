@@ -4,33 +4,33 @@ sika_tg,bench_fail_bus_clocks,2
 sika_tg,bench_kvector_from_ns,67134
 sika_tg,bench_kvector_to_ns,114966
 sika_tg,bench_vector_to_edge_clocks,15
-sika_tg,cell_area_um2,218939
+sika_tg,cell_area_um2,223300
 sika_tg,core_area_um2,4.87176e+06
 sika_tg,die_area_um2,4.92007e+06
 sika_tg,excepted_endpoints,708
 sika_tg,exceptions,22
-sika_tg,hold_slack_ns,0.051946
+sika_tg,hold_slack_ns,0.055834
 sika_tg,max_delays_ns,82
 sika_tg,period_ns,12
-sika_tg,power_mw,90.3883
-sika_tg,setup_slack_ns,0.017922
+sika_tg,power_mw,93.8569
+sika_tg,setup_slack_ns,0.001375
 sika_tg,synth_cells,8637
 sika_tg,timed_endpoints,11995
-sika_tg,wire_length_um,1.76369e+06
+sika_tg,wire_length_um,1.78557e+06
 tg_channel,bench_clocks_per_kvector,3986
 tg_channel,bench_fail_bus_clocks,2
 tg_channel,bench_kvector_from_ns,67134
 tg_channel,bench_kvector_to_ns,114966
 tg_channel,bench_vector_to_edge_clocks,15
-tg_channel,cell_area_um2,260582
+tg_channel,cell_area_um2,263959
 tg_channel,core_area_um2,519438
 tg_channel,die_area_um2,534753
 tg_channel,excepted_endpoints,0
 tg_channel,exceptions,4
-tg_channel,hold_slack_ns,0.089313
+tg_channel,hold_slack_ns,0.074076
 tg_channel,period_ns,12
-tg_channel,power_mw,11.3524
-tg_channel,setup_slack_ns,0.380743
+tg_channel,power_mw,11.9324
+tg_channel,setup_slack_ns,0.326133
 tg_channel,synth_cells,25267
 tg_channel,timed_endpoints,15014
-tg_channel,wire_length_um,930203
+tg_channel,wire_length_um,936408

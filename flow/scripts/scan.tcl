@@ -153,7 +153,12 @@ proc scan_nearest_order {band chain} {
     return $order
 }
 
+# The database escapes the brackets of a bus bit (stage\[0\]_reg), and
+# the patterns are matched against the name as written. In run 43 the
+# escaped name passed *.stage?0?_reg, and the pclk chain ended on
+# u_reset_pclk.stage[0]_reg.
 proc scan_name_matches {name patterns} {
+    set name [string map {\\ {}} $name]
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
             return 1
