@@ -408,8 +408,8 @@ straight to the partitions' scan ports. The top's own chains end in a
 ================
 
 ``make handoff`` writes the views of both levels into build/handoff/. In
-run 40's clean clone it wrote 24 files (282 MB), and its checks found the
-partition's 78,399 standard cells under the four instances of the top's
+run 45's clean clone it wrote 44 files (284 MB), and its checks found the
+partition's 78,410 standard cells under the four instances of the top's
 merged GDS and each level's views in agreement with its final layout. The
 views and the corner of each are listed in the following table.
 
@@ -519,9 +519,11 @@ are not estimates.
 10 Open items
 =============
 
-The sign-off pending list is empty. In run 40, the closing ``make
-signoff`` from a clean checkout at commit 50b5c02 (partition and top on
-the frozen die), both levels give SIGNOFF PASS and every check of the
-project's own passes, flat timing across both levels among them (setup
-+0.018 ns, hold +0.052 ns, boundary skew 0.324 ns against 0.5 ns, every
-partition budget met in all four placements).
+The sign-off pending list is empty. In run 45, the closing ``make
+signoff`` of release 1.0.1 from a clean checkout at commit 3566c78, both
+levels give SIGNOFF PASS and every check of the project's own passes,
+flat timing across both levels among them (setup +0.052 ns, hold
++0.064 ns, boundary skew 0.460 ns against 0.5 ns, every partition budget
+met in all four placements), and the view clock check (least margin
+13.8 ps). Both levels carry spare cell groups (Sika-TG specification,
+section 11.1).

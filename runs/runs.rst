@@ -478,6 +478,72 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 218,940
      - r12_levelled_views
+   * - 41
+     - tg_channel
+     - spare groups (30), miss lists from the full report
+     - final
+     - +0.326
+     - 0.000
+     - +0.074
+     - 0
+     - 0
+     - 263,959
+     - r13_spare_cells
+   * - 41
+     - sika_tg
+     - spare groups (38); ECO pass 2 stopped with RSZ-0074
+     - eco
+     - -0.215
+     - n/a
+     - +0.050
+     - 0
+     - n/a
+     - n/a
+     - r13_spare_cells
+   * - 42
+     - sika_tg
+     - ECO on extracted misses alone, diff gate 0.25 ns late
+     - final
+     - -0.155
+     - -1.078
+     - +0.056
+     - 0
+     - 0
+     - n/a
+     - r13_spare_cells
+   * - 43
+     - sika_tg
+     - second ECO pass on extracted parasitics
+     - final
+     - +0.001
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 223,300
+     - r13_spare_cells
+   * - 44
+     - sika_tg
+     - scan chains end off synchronizer first stages (unescaped names)
+     - final
+     - +0.046
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 223,198
+     - r13_spare_cells
+   * - 45
+     - both
+     - make signoff from a clean clone, commit 3566c78
+     - final
+     - +0.047
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 223,198
+     - r13_spare_cells
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -536,6 +602,13 @@ tree at commit 3603445, its top from placement on the partition of run
 33 with that partition's new views. Run 40 is ``make signoff`` in a
 clone whose build folder began empty, at commit 50b5c02; its partition
 is byte-identical to run 33's, and its row gives the top.
+
+Runs 41 to 45 are recorded in r13. Runs 41 to 44 were built in the main
+work tree at the commits that bring their changes (7135466 to 3566c78),
+the tops of runs 42 to 44 on the partition of run 41. Slack of runs 41 to
+44 is the flow's own on the extracted layout; run 45's is ``signoff``'s.
+Run 45 is ``make signoff`` in a clone whose build folder began empty, at
+commit 3566c78.
 
 Each run's pictures and reports lie in build/LEVEL/reports of its own run
 and are not kept, but for the layouts in runs/images. Those pictures are

@@ -16,33 +16,28 @@ in doc/interface.rst, and the review table is doc/design_review.rst.
 
 ## Status
 
-Both levels are signed off, and the project's own checks pass. `make
-signoff` was run in a clone whose build folder began empty (run 40,
-commit 50b5c02, record r12), and gives SIGNOFF PASS for the partition
-(28 checks; setup +0.381 ns, hold +0.089 ns) and for the top (30 checks;
-setup +0.018 ns, hold +0.052 ns, no slew or load miss), DRC, LVS,
-parasitics, clocks, electrical and record among them. Flat timing across
-both levels passes in both modes at ss and ff: setup +0.018 ns, hold
-+0.052 ns, boundary skew 0.324 ns against 0.5 ns, and every partition
-budget met in all four placements. signoff/pending is empty. The RTL is
-frozen, and both levels are built on the frozen outline (partition
-780.16 x 685.44 um, top 1741 x 2826 um). The figures below come from run
-40 unless another run is named.
-
-Release 1.0 is signed off and tagged v1.0 (see Release below).
+Release 1.0.1 adds spare cell groups to both levels, hand-off
+constraints in plain SDC with a timing check of their own, a check of
+the partition views' clock transition against the top's trunk, and slew
+and load miss lists that hold every pin over its limit. Both levels were
+closed again on the frozen outline (partition 780.16 x 685.44 um, top
+1741 x 2826 um) and the RTL is unchanged. `make signoff` was run in a
+clone at commit 3566c78 whose build folder began empty, with the lock
+copied in (run 45, record r13). It gives SIGNOFF PASS for the partition (29 checks; setup +0.326 ns, hold +0.074 ns) and for the top (31 checks; setup +0.047 ns, hold +0.064 ns, estimates), and every own check passes, the new view clock check among them. signoff/pending is empty. The figures below come from
+run 45 unless another run is named.
 
 The state of each item is given in the following table.
 
 | Item | State |
 |---|---|
-| RTL, both levels (TIME_SETS = 4) | frozen |
+| RTL, both levels (TIME_SETS = 4) | frozen since release 1.0 |
 | Testbench (12 runs) and reference model | pass on the RTL and on both levels' netlists |
-| Mutants | partition 29 of 30, top 29 of 30, control 20 of 20 at both; the two survivors are proved unable to change a port (`make mutant-proofs`) |
-| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 28 checks (run 40, clean clone, where the lock check has no lock to read; the record run on the same build in the main tree passed 28 with the lock check and without the record check, and the same figures) |
-| `signoff run signoff/sika_tg.toml` | SIGNOFF PASS, 30 checks (run 40, clean clone; the record run on the same build in the main tree passed 30 with the lock check and without the record check, and the same figures) |
-| Flat timing across both levels | passes: setup +0.018 ns (ss), hold +0.052 ns (ff), boundary skew 0.324 ns (limit 0.5), every budget met (run 40) |
-| Own checks | IR sum, floorplans, channel widths, scan shift of both levels, four-state and flat timing pass (run 40) |
-| Hand-off views, pin orders | `make handoff` in run 40's clean clone built all 24 views (282 MB), with its merged-GDS check (78,399 partition cells in the top's GDS) and view checks passing; `make pin-orders` on run 40 wrote doc/pins unchanged from run 38 |
+| Spare cells | partition 30 groups, 360 cells (1.4% of its synthesized cells), every register within 100.8 um of a group; top 38 groups, 462 cells (5.3% of its synthesized cells), every register within 150 um (run 41, Sika-TG specification, section 11.1) |
+| `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 29 checks, the lock check among them (run 45) |
+| `signoff run signoff/sika_tg.toml` | SIGNOFF PASS, 31 checks (run 45) |
+| Flat timing across both levels | passes: setup +0.052 ns (ss), hold +0.064 ns (ff), boundary skew 0.460 ns (limit 0.5), every budget met (run 45) |
+| Own checks | IR sum, floorplans with spare reach, channel widths, scan shift of both levels (spares passed by name), four-state, view clock and flat timing pass (run 45) |
+| Hand-off views | `make handoff` in run 45's clone wrote 44 files (284 MB); each plain SDC, timed in `sta` on the hand-off netlist, SPEF and views, matched the final database within 0.0 ps at ss, tt and ff in both modes |
 
 ## Targets and results
 
@@ -54,85 +49,99 @@ timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.381 ns | run 40, signoff |
-| Hold, partition | slack >= 0, every corner | +0.089 ns (ff) | run 40, signoff |
-| Setup, top level | slack >= 0 at 12.0 ns, ss | +0.018 ns (estimate), period path | run 40, signoff |
-| Hold, top level | slack >= 0, every corner | +0.052 ns (ff, estimate) | run 40, signoff |
-| Clock slew, top level | <= 150 ps at tt | met | run 40, signoff |
-| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over (run 32: 18 in slew, 1 in load; run 39: one SRAM load pin 0.06 fF over) | run 40, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | setup +0.018 ns (ss, period path), hold +0.052 ns (ff), flat skew 0.324 ns (ss) (run 38: setup -0.065 ns, skew 0.440 ns) | run 40, make flat-timing |
-| Partition budgets, four placements | one set holds in all four | all 1392 port sides met, least margin +0.161 ns (edge output minimum, ff) | run 40, make flat-timing |
-| Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; the partition fills 50.2% of the core (cell area 260,580 um2) with its repair and hold buffers | run 40, signoff |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 40, check_floorplan.tcl |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.011% + 0.089% = 0.100%, VGND 0.016% + 0.090% = 0.106% (estimate) | run 40, signoff and make ir-sum |
+| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.326 ns | run 45, signoff |
+| Hold, partition | slack >= 0, every corner | +0.074 ns (ff) | run 45, signoff |
+| Setup, top level | slack >= 0 at 12.0 ns, ss | +0.047 ns (estimate) | run 45, signoff |
+| Hold, top level | slack >= 0, every corner | +0.064 ns (ff, estimate) | run 45, signoff |
+| Clock slew, top level | <= 150 ps at tt | met, 130 ps | run 45, signoff |
+| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over | run 45, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.052 ns (ss), hold +0.064 ns (ff), boundary skew 0.460 ns (limit 0.5), every budget met (run 45)FIG | run 45, make flat-timing |
+| Partition budgets, four placements | one set holds in all four | all 1392 port sides met, least margin +0.161 ns (edge output minimum, ff) | run 45, make flat-timing |
+| Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; the cells fill 50.8% of the rows (cell area 263,959 um2) with repair, hold buffers and spares | run 45, signoff and check_floorplan.tcl |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 45, check_floorplan.tcl |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.015% + 0.090% = 0.105%, VGND 0.016% + 0.090% = 0.106% (estimate) | run 45, signoff and make ir-sum |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 40, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 8,637 synthesized | run 40, signoff |
-| Power | - | partition 11.35 mW, top with partitions 90.39 mW (estimate), tt | run 40, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 45, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 8,637 synthesized | run 45, signoff |
+| Power | - | partition 11.93 mW, top with partitions 93.83 mW (estimate), tt | run 45, signoff |
 
-## Release
+## Release 1.0.1
 
-Release 1.0 is signed off. `make signoff` and `make handoff` were run in
-a clone at commit 50b5c02 whose build folder began empty (run 40), and
-`signoff run --release` was run at both levels on that build in the main
-tree at commit 8128749, which differs from 50b5c02 only in records and
-documents (runs/, doc/, README). The tag v1.0 is on the commit that adds
-this section. The verdicts and figures of the release runs are given in
-the following table.
+Release 1.0.1 is the build of run 45: `make signoff` and `make handoff`
+in a clone at commit 3566c78 whose build folder began empty, with the
+lock copied in. The commit that adds this section differs from 3566c78
+only in records and documents (runs/, doc/, README). The verdicts and
+figures of run 45 are given in the following table.
+
+| Level | Verdict | Setup | Hold | Power (tt) | Cell area | Spares |
+|---|---|---|---|---|---|---|
+| tg_channel | SIGNOFF PASS, 29 checks | +0.326 ns | +0.074 ns | 11.93 mW | 263,959 um2 | 30 groups, 360 cells |
+| sika_tg | SIGNOFF PASS, 31 checks | +0.047 ns (estimate) | +0.064 ns (estimate) | 93.83 mW (estimate) | 223,198 um2 | 38 groups, 462 cells |
+
+The project's own checks of run 45 all pass, and `make handoff` wrote
+all 44 files with its merged-GDS check (the partition's 78,410 cells
+under the four instances) and the plain-SDC timing check (0.0 ps apart
+from the final database at every corner in both modes).
+`signoff run --release` at both levels on run 45's build in its clone gave SIGNOFF PASS for tg_channel (29 checks) and sika_tg (31 checks). The tag v1.0.1 is on the commit that adds this section.
+
+## Release 1.0 (superseded by 1.0.1)
+
+Release 1.0 was signed off and is tagged v1.0 (commit f7d735d). `make
+signoff` and `make handoff` were run in a clone at commit 50b5c02 whose
+build folder began empty (run 40), and `signoff run --release` was run
+at both levels on that build in the main tree at commit 8128749. The
+verdicts and figures of those release runs are given in the following
+table.
 
 | Level | Verdict with `--release` | Setup | Hold | Power (tt) | Cell area |
 |---|---|---|---|---|---|
 | tg_channel | SIGNOFF PASS, 29 checks | +0.381 ns | +0.089 ns | 11.35 mW | 260,582 um2 |
 | sika_tg | SIGNOFF PASS, 31 checks | +0.018 ns (estimate) | +0.052 ns (estimate) | 90.39 mW (estimate) | 218,939 um2 |
 
-The project's own checks of run 40 all pass: flat timing across both
-levels (setup +0.018 ns, hold +0.052 ns, boundary skew 0.324 ns, every
-partition budget met in the four placements), IR drop over both levels
-(0.100% and 0.106%), floorplans, channel widths, scan shift of both
-levels and four-state. `make handoff` wrote all 24 views (282 MB), with
-the merged-GDS check finding the partition's 78,399 cells under the four
-instances; the integration notes describe them (Sika-TG integration: placement and hookup, section 8).
-
 ## Known weaknesses
 
 - Flat timing counts the top's port budgets from the mean clock arrival
   over every register, the partitions' included, which `signoff` does
-  not use for the top alone; in run 40 that mean lies about 0.06 ns after
-  the top's own (4.80 ns at ss), and the vec_valid paths keep +0.039 ns
-  in flat timing; their slack timed alone was not read in run 40.
-- The top's setup margin is +0.018 ns (the period path). The ECO's first
-  two passes move setup by up to 0.35 ns, since every pass reroutes what
-  it touched; the third pass sizes on the extracted parasitics alone.
-- The partition's timing views assume a clock transition at its pin
-  (VIEW_CLOCK_TRANSITION, 0.22/0.13/0.09 ns) that was measured on run
-  38's trunk. Nothing checks it against the trunk of a later run; a
-  changed trunk needs it measured again.
-- The delay line ahead of the top's tree moves in steps of one clkbuf_2
-  (about 0.15 ns at ss); the top's registers stay 0.035 to 0.106 ns
-  before the partitions' at ss.
-- OpenSTA's list of load misses leaves out a pin over its limit by less
-  than 1 fF. The flow adds the worst pin of the full report, so a second
-  such pin shows only after the first is repaired, one an ECO pass.
+  not use for the top alone.
+- The top's setup margin rests on the ECO: its first pass reroutes what
+  it touched and moved setup by up to 0.2 ns in runs 41 to 44; the
+  second and third passes size on the extracted parasitics alone and
+  cannot add buffers.
+- The top's spare share is 5.3% of its synthesized cells, above the 1 to
+  2% of the partition, because every top register must have a group
+  within 150 um and the top's registers are spread over the whole die.
+- Each spare group has flops with data tied low and outputs open; they
+  sit on the clock tree and add to clock power (partition 11.35 to
+  11.93 mW from run 40 to run 41). They are outside the scan chains.
+- The view clock check (`make view-clock`) judges the rising transition
+  only, and its tolerance rests on the insertion slope measured on run
+  40's partition.
+- The hand-off timing check compares the worst path of each port group
+  and the WNS; a lost constraint on a port that is not the worst of its
+  group shows only as an untimed endpoint.
+- The delay line ahead of the top's tree and the gate levels move in
+  steps of one clkbuf_2 (about 0.15 to 0.23 ns at ss).
 - The scan nets from the west pins to partitions 0 and 3 still get
   repeaters on both sides of an SRAM, and the router takes the wire round
   it; the ECO's repair of extracted slew makes their drivers
   clkbuf_16, which meets the limit, but the chains are not re-planned.
 - The period path (about 11 ns of logic from u_period.partial_0/1 to
   period_scaled) and the path from period_scaled on to
-  u_accumulator.lead[20] have little margin between them, so skew on
-  one capture moves the miss to the next stage (runs 29, 33).
+  u_accumulator.lead have little margin between them, so skew on one
+  capture moves the miss to the next stage (runs 29, 33, 41).
 - The SRAMs' read_n registers take the clock two delay cells late for
-  the vec_valid paths (CTS_REG_SKEW); their own paths on to the SRAMs keep
-  7.5 ns and more.
+  the vec_valid paths, and the interpolation subtract's capture gate
+  u_sequencer.u_cg_diff 0.25 ns after the free tree's median (useful
+  skew, flow/sika_tg.mk).
 - The macro routes (flow/scripts/macro_routes.tcl) choose each net's
   escape by geometry alone, and leave nets whose far end is spread over
   more than 300 um, or whose pin's net holds several loads without a
   repeater chain, as placed.
 - An APB write that is in flight when rst_n asserts can take effect and
   still end with PSLVERR (the specification's verification section lists
-  it); the frozen RTL is unchanged.
+  it); release 1.0.1's RTL is unchanged.
 - The ECO stage repairs functional timing; shift-mode hold is repaired in
   the route stage and only measured there.
 
@@ -150,7 +159,7 @@ files.
 | Verilator, Icarus Verilog | testbench (through `signoff`), four-state and scan shift simulations |
 | Python 3 | reference model, case generator, check runners |
 | KLayout | GDS stream of the final layout |
-| OpenSTA (`sta`) | flat timing across both levels |
+| OpenSTA (`sta`) | flat timing across both levels, the hand-off timing check |
 | ImageMagick `convert` | reduces the layout pictures in runs/images |
 | sky130A PDK in `$PDK_ROOT` | sky130_fd_sc_hd cells, sky130_sram_macros |
 
@@ -166,29 +175,33 @@ the partition flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the scan shift simulation of the
 partition's four chains, `signoff run --early` on both levels, and the
-floorplan check with its bad case. `.ci/run` installs what it needs and
-calls it.
+floorplan check with its bad cases (a misplaced pin, spare groups moved
+out of reach), the scan check's bad case (a plain flop beside the
+spares) and the test of the slew and load miss lists on a case with two
+pins less than 1 fF over their limits. `.ci/run` installs what it needs
+and calls it.
 
 ## Build
 
 | Target | Result |
 |---|---|
-| `make tg_channel.place` | partition synthesized, floorplanned, given its grid and scan chains, and placed |
+| `make tg_channel.place` | partition synthesized, floorplanned, given its grid and scan chains, and placed, with its spare groups (flow/scripts/spares.tcl) |
 | `make tg_channel.cts` | partition clock tree with setup and hold repair |
 | `make tg_channel.route` | partition global and detailed routing with antenna repair |
 | `make tg_channel.eco` | partition repair on the extracted routed layout (passes a clean layout through unchanged) |
 | `make tg_channel.final` | partition fill, netlist, parasitics and GDS |
 | `make tg_channel.abstract` | the partition's LEF, its ss, tt and ff timing views for the top and its mean clock insertion delay at each corner |
-| `make sika_tg.place` | top level placed with the partition views |
+| `make sika_tg.place` | top level placed with the partition views, with its spare groups |
 | `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split and clock gates levelled on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
-| `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in three passes (the nets that miss slew or load on the extracted layout resized or buffered first; the third pass sizes on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded), fill, netlist, parasitics and GDS |
+| `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in three passes (the nets that miss slew or load on the extracted layout resized or buffered; the first pass also repairs setup and hold on the global routes' estimate, the second and third size on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded), fill, netlist, parasitics and GDS |
 | `make fourstate` | four-state reset simulation of the RTL |
 | `make mutant-proofs` | proofs that the two surviving mutants cannot change a port |
 | `make scan-tg_channel`, `make scan-sika_tg` | scan shift simulation through every chain (`SCAN_SOURCE=7_final` for the final netlists) |
 | `make flat-timing` | flat timing across both levels, func and shift at ss and ff |
+| `make view-clock` | the transition at the four partition clock pins of the top's final extracted timing at ss, tt and ff against the partition views' VIEW_CLOCK_TRANSITION |
 | `make ir-sum` | IR drop summed over both levels from their `signoff` reports |
 | `make signoff` | both levels to GDS, `signoff run` on each, and every check above, one verdict line each |
-| `make handoff` | GDS (the top merged with the partitions' own layout, checked for it), LEF, Liberty at ss, tt and ff, netlist, SPEF at each extraction corner and the SDC of each mode, of both levels, in build/handoff/ |
+| `make handoff` | GDS (the top merged with the partitions' own layout, checked for it), LEF, Liberty at ss, tt and ff, netlist, SPEF at each extraction corner and plain SDC of each mode and corner, of both levels, in build/handoff/, each SDC timed in a plain `sta` session against the final database (5 ps) |
 | `make pin-orders` | the top's pin order on each edge for its neighbours, checked against each edge's rule, in doc/pins/ |
 
 The clock latency by partition, bank and block of a level's database is
