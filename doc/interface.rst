@@ -208,11 +208,33 @@ Two edges of one pin in one clock               The edge with the smaller time f
                                                 edge of the later cycle fires, and within one cycle the
                                                 lower type code.
 APB access while the clk domain is reset        PSLVERR, no effect.
-APB write in flight when rst_n asserts          It ends with PSLVERR unless the pclk side has already
-                                                seen its acknowledge. A write to a period entry, time
-                                                set or profile point may have taken effect even when it
-                                                ends with PSLVERR, because that storage has no reset.
-                                                Registers with a reset return to their reset values.
+APB write in flight when rst_n asserts          In release 1.1 it completes with OKAY when it was
+                                                performed before rst_n asserted, and ends with PSLVERR
+                                                and no effect when it was not. A write is performed at
+                                                its commit edge, which is the landing edge for a
+                                                register, period entry or profile point, the second
+                                                edge after it for a partition status word, and the
+                                                edge that applies a time-set fraction, three to six
+                                                edges after the landing edge (Sika-TG specification,
+                                                section 8.1). The response comes two pclk cycles after
+                                                the pclk side sees the clk domain in reset or not
+                                                ready. Registers with a reset return to their reset
+                                                values either way. The outcome holds also for an rst_n
+                                                pulse too short to show in APB_STATUS.
+                                                In release 1.0, which 1.1 replaces, it ended with
+                                                PSLVERR unless the pclk side had already seen its
+                                                acknowledge. A write to a period entry, time set or
+                                                profile point could have taken effect even when it
+                                                ended with PSLVERR, because that storage has no reset.
+APB read in flight when rst_n asserts           It ends with PSLVERR unless the pclk side has already
+                                                seen its acknowledge, in both releases.
+APB access in flight when presetn asserts       No response, because presetn resets the slave. The clk
+                                                side performs the access if it took it before it saw
+                                                the request fall. A transfer that the requester holds
+                                                through presetn is taken as a new access once the slave
+                                                leaves reset, as for an access just after presetn
+                                                rises. This is the outcome of both releases, whether or
+                                                not rst_n asserts as well.
 APB access just after rst_n rises               An access that the APB slave forwards while
                                                 APB_STATUS[0] still reads 1, up to two pclk cycles after
                                                 the clk domain leaves reset, ends with PSLVERR and no

@@ -474,9 +474,299 @@ The clk side accepts a request only on a rising request that follows a
 low request seen since its own reset ended, and it captures address, data
 and direction in that clock. ``presetn`` does not clear the held address,
 data and direction, so a reset in mid-transfer can neither repeat an old
-access nor make a new one. The pclk side ends a pending access with
-PSLVERR when it sees the clk domain in reset, and it starts a new access
-only when the acknowledge is low.
+access nor make a new one. The pclk side ends a pending access without an
+acknowledge when it sees the clk domain in reset, with the response given
+in section 8.1, and it starts a new access only when the acknowledge is
+low.
+
+8.1 Write outcome at a clk-domain reset (release 1.1)
+-----------------------------------------------------
+
+Release 1.1 changes the response to an APB write that is in flight when
+``rst_n`` asserts. The write completes with OKAY when it was performed
+before the reset and ends with PSLVERR when it was not. The response
+therefore tells a host whether a period entry, a time set or a profile
+point has changed, although that storage has no reset. Release 1.0 ended
+such a write with PSLVERR unless the pclk side had already seen its
+acknowledge, also when the write had been performed, and release 1.1
+replaces that outcome. Every other outcome of the crossing stays as in
+release 1.0. The change is made in the top level only, as a metal-only
+change on spare cells, and the partitions and the SRAMs are not changed.
+
+8.1.1 Access timing
+~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the acceptance edge ``a``, the ``clk`` edge at which
+the clk side raises ``c_valid`` and captures the command. The command is
+acted on in the clock that follows, so ``a+1`` is the landing edge of the
+interface document (Sika-TG interface, section 6). ``rst_n`` asserts
+asynchronously in the top and, through the partition's reset stage, at the
+same moment in the partitions. Every register on the way is either
+cleared by it or has no reset and keeps its value.
+
+The registers that each kind of write passes are given in the following
+table, in which ack stands for the edge at which the acknowledge rises.
+
+==================  ======  ===================================================  ======
+Write               Edge    Registers loaded                                     rst_n
+==================  ======  ===================================================  ======
+every write         a       ``u_cdc`` c_valid, busy and armed                    clears
+every write         a       ``u_cdc`` c_addr, c_wdata and c_write                keeps
+control register    a+1     the register itself                                  clears
+period entry        a+1     ``u_period`` table entry, its clock gate enabled     keeps
+                            by period_write from c_valid
+profile point       a+1     SRAM port 0 input registers, the array being         keeps
+                            written at the falling edge that follows
+profile point       a+1     ``u_regs`` ram_wait                                  clears
+profile point       a+2     ``u_regs`` ram_busy                                  clears
+partition access    a+1     ``u_regs`` chan_busy and chan_wait, bank cfg_valid   clears
+                            and cfg_write
+partition access    a+1     bank cfg_addr and cfg_wdata                          keeps
+partition access    a+2     partition access_valid                               clears
+partition access    a+2     partition access_write, access_addr, access_data     keeps
+status word         a+3     the partition status bits (write 1 to clear)         clears
+time-set fraction   a+3     partition write_pending                              clears
+time-set fraction   a+3     partition write_order                                keeps
+time-set fraction   a+4+d   the fraction and the order of the set                keeps
+every write         ack     ``u_cdc`` acknowledge                                clears
+every write         ack     ``u_cdc`` resp_error and resp_rdata                  keeps
+==================  ======  ===================================================  ======
+
+A time-set fraction is held in ``write_pending`` until the first edge, from
+``a+4`` on, that ends a clock in which the partition selects none of slots
+0 to 2 of a cycle. Cycles enter the partition input registers at least
+SPACING = 4 clocks apart (section 4.5), and each takes slots 0 to 2 in
+three consecutive clocks, so the delay ``d`` is at most 3. It equals ``j``
+when a cycle entered the partition input registers at edge ``a+j`` (j = 1,
+2 or 3) and is 0 otherwise. All four partitions receive their cycles in
+the same clock, so ``d`` is the same for each of them.
+
+The edge at which each write is performed, its commit edge, and the edge
+at which the acknowledge rises are given in the following table.
+
+===============================================  ===========  ===========
+Write                                            Commit edge  Acknowledge
+===============================================  ===========  ===========
+Control register (CTRL, STATUS, RATE, PROF_LEN)  a+1          a+1
+TBASE                                            a+1          a+1
+Period entry                                     a+1          a+1
+Profile point                                    a+1          a+3
+Partition status word or reserved address        a+3          a+8
+Time-set fraction                                a+4+d        a+8
+Profile or PROF_LEN write refused in a swap      none         a+1
+===============================================  ===========  ===========
+
+A register with a reset holds its reset value after ``rst_n`` whether or
+not its write was performed. TBASE is therefore taken as committed at
+``a+1``, where the top's counter is loaded, although the partitions load
+theirs two edges later. A write to a reserved partition address or to a
+time set at or above TIME_SETS changes nothing and counts as performed at
+the commit edge of its row.
+
+8.1.2 Record of a performed write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk side records a performed write in the register ``landed`` of the
+handshake. It has no reset, so ``rst_n`` leaves it as it was. The
+partitions' slot use is not visible at their ports, so the top follows it
+with ``cycle_arriving``, which equals the partitions' ``in_valid`` (slot 0),
+and two new registers that delay it by one and two clocks (slots 1 and 2).
+The record is set at the commit edge and cleared as follows, in the names
+of ``tg_regs`` and ``tg_cdc_handshake``::
+
+    slots_free = ~(cycle_arriving | cycle_reading_1 | cycle_reading_2)
+    commit     = cmd_write & (  cmd_valid & ~is_channel & ~cmd_error
+                              | cmd_addr[7]  & chan_wait >= 2
+                              | ~cmd_addr[7] & chan_wait >= 3 & slots_free)
+    landed    <= ~request_low & (landed | commit & ~armed)
+
+``chan_wait`` is 1 to 7 in the clocks that follow edges ``a+1`` to ``a+7``
+of a partition access and 0 at every other time, and ``cmd_addr`` holds
+until the next acceptance. The first clock in which ``commit`` is high is
+the one that ends at the commit edge of section 8.1.1. The record is not
+cleared while the access lasts, so later clocks in which ``commit`` is high
+again change nothing.
+
+``request_low`` is high in every clock in which the clk side, settled after
+its reset, sees the request low. The record is therefore cleared at the
+edge at which the clk side lowers the acknowledge after an access, and at
+the edge at which it raises ``ready`` after a reset. ``armed`` is low from
+the acceptance until the request is seen low, so a write dropped by
+``presetn`` cannot set the record after it has been cleared. Once ``rst_n``
+has asserted, the record does not change until the pclk side lowers the
+request, because no access is accepted and ``request_low`` stays low while
+the request is high.
+
+8.1.3 Decision on the pclk side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record reaches the pclk side through a two-flop synchronizer
+(``landed_seen``). The pclk side sees the clk side lost when ``clk_alive``
+is low or, with the request raised, ``ready_seen`` is low, as in release
+1.0. Release 1.1 changes the pclk side as follows::
+
+    loss     = ~clk_alive | ~ready_seen
+    lost_1  <= loss
+    lost_2  <= lost_1
+    launch   = p_start & ~request & ~ack_seen & ready_seen & clk_alive & ~landed_seen
+    abandon  = p_start & ~finish & (  ~request & ~clk_alive
+                                    | request & loss & lost_1 & lost_2)
+    p_done   = finish | abandon
+    p_error  = abandon ? ~(request & landed_seen) : resp_error
+
+A raised request that meets the loss is thus ended in the third
+consecutive pclk cycle of the loss, two pclk cycles after the pclk side
+first sees it, with OKAY when ``landed_seen`` is high and PSLVERR
+otherwise. A request that was not raised is ended at once with PSLVERR, as
+in release 1.0, and an access that ends with its acknowledge takes the clk
+side's response as before.
+
+The wait of two pclk cycles is enough for the following reason. The
+record's last change for an access is at its commit edge, before ``rst_n``
+asserts, or at most one clock-to-output delay (below 1 ns) after it when
+``rst_n`` asserts just after that edge. The loss reaches the pclk side
+through ``clk_alive`` and ``ready``, which change when ``rst_n`` asserts.
+Every path into a synchronizer's first stage is bounded to 12.0 ns, so the
+record reaches its first stage no later than 12.5 ns after ``rst_n``
+asserts, and neither reset-state level reaches its own before that. The
+difference is less than one pclk cycle, so at most one pclk edge lies
+between the first reset-state arrival and the record's. A first stage that
+samples a changing level can resolve either way, and it then shows the new
+level one pclk cycle later. The record is therefore shown at most two pclk
+cycles after the loss is first shown, also when the reset-state
+synchronizer resolves to the new level and the record's synchronizer to
+the old one. This assumes, as every synchronizer of the design does, that
+a first stage resolves within one pclk cycle. A longer wait would also be
+correct, because the record does not change until the request falls.
+
+``landed_seen`` in the launch condition covers a record left set by the
+previous write. That happens when ``rst_n`` asserts after the pclk side
+has seen that write's acknowledge but before the clk side has seen its
+request fall. ``rst_n`` then clears the acknowledge and leaves the record
+set, and a new request that started on it would read the old record. The
+clk side clears the record at the edge at which it raises ``ready`` again,
+so the pclk side starts the new access once it sees both. After a normal
+access the record falls at the same edge as the acknowledge, and the start
+of the next access is delayed only when the two synchronizers resolve in
+different pclk cycles.
+
+8.1.4 Outcomes at rst_n
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is taken to assert between two ``clk`` edges. Whether a write is
+performed, for each interval in which ``rst_n`` asserts, is given in the
+following table. In release 1.1 a performed write completes with OKAY and
+any other write ends with PSLVERR. An entry marked ack is one in which the
+acknowledge has already risen.
+
+===========================  ===============  =============  ===========  =================
+rst_n asserts after          Register or      Profile point  Partition    Time-set fraction
+                             period entry                    status word
+===========================  ===============  =============  ===========  =================
+the request rises, before a  no               no             no           no
+edge a                       no               no             no           no
+edge a+1                     yes, ack         yes            no           no
+edge a+2                     yes, ack         yes            no           no
+edge a+3                     yes, ack         yes, ack       yes          no
+edge a+4                     yes, ack         yes, ack       yes          yes if d = 0
+edge a+5                     yes, ack         yes, ack       yes          yes if d <= 1
+edge a+6                     yes, ack         yes, ack       yes          yes if d <= 2
+edge a+7                     yes, ack         yes, ack       yes          yes
+edge a+8                     yes, ack         yes, ack       yes, ack     yes, ack
+===========================  ===============  =============  ===========  =================
+
+Once the pclk side has seen the acknowledge, the access completes with
+the clk side's response in both releases, and a later ``rst_n`` does not
+change it. A read in flight ends with PSLVERR unless the pclk side has
+seen its acknowledge, as in release 1.0, and a refused write ends with
+PSLVERR in every interval. A raised request ended without its
+acknowledge is answered two pclk cycles later than in release 1.0.
+
+Release 1.0 gave PSLVERR in every row except those marked ack, and in
+those only when the pclk side had seen the acknowledge before ``rst_n``
+cleared it. A performed write thus ended with PSLVERR for a profile point
+with ``rst_n`` after edge ``a+1`` or ``a+2``, for a partition word from its
+commit edge to edge ``a+7``, and in a marked row whenever the acknowledge
+was cleared before its synchronizer took it.
+
+An assertion so close to a commit edge that the cleared enable reaches the
+storage's clock gate and the record on different sides of that edge has no
+defined outcome, as for any register behind an asynchronously asserted
+reset. The record is set in the same clock as the storage's enable, from
+registers that ``rst_n`` clears at the same moment, so that window is only
+as wide as the difference of two short logic paths.
+
+8.1.5 Other resets and the next access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pulse of ``rst_n`` shorter than one ``clk`` cycle (12 ns) leaves the
+synchronized reset low for 12 to 24 ns plus the pulse, which is 0.6 to
+1.2 pclk cycles, so ``clk_alive`` can miss it. ``ready`` falls with it and
+does not rise again before the clk side has settled and seen the request
+low, at least ten clocks later (two in the reset synchronizer and eight of
+settling) and never while the request is high. The pclk side therefore
+sees the loss through ``ready_seen`` within four pclk edges of the pulse,
+and the record, which the pulse does not clear, is shown two cycles later
+at the latest (section 8.1.3). Every pulse down to the least width that
+clears the clk domain's flip-flops is covered in this way.
+
+The outcome for the other resets, and for the access that follows each
+reset, is given in the following table.
+
+=================  ===============================================  ===========================================
+Reset              Access in flight                                 Next access
+=================  ===============================================  ===========================================
+rst_n alone        As in section 8.1.4. The pclk side lowers the    The clk side ignores the request for eight
+                   request when it decides.                         clocks after it leaves reset, and then
+                                                                    raises ready and clears the record at the
+                                                                    first edge at which it sees the request
+                                                                    low. An access forwarded while APB_STATUS
+                                                                    reads 1 ends with PSLVERR at once. The
+                                                                    first one started after that sees a clear
+                                                                    record and has its own outcome.
+rst_n pulse        As in section 8.1.4, through ready_seen.         As after rst_n alone.
+presetn alone      No response, because presetn resets the slave.   Held with wait states until the slave has
+                   The clk side performs the write if it accepted   left reset and sees the clk side ready and
+                   it before it saw the request fall. The record    the record low, and then completed normally
+                   is cleared at the first edge at which the clk    (Sika-TG interface, section 6). A transfer
+                   side sees the request low, and armed keeps the   held through presetn is taken as such a new
+                   dropped write from setting it again.             access.
+both               No response. The record keeps its value until    As after rst_n alone, once the slave has
+                   the clk side, settled, sees the request low.     left reset.
+=================  ===============================================  ===========================================
+
+8.1.6 New registers and the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers added by release 1.1 are listed in the following table. A
+reset of rst_n or presetn means the synchronized reset of that domain.
+
+====================  ================  =====  =============  ===================================================
+Register              Module            Clock  Reset          Function
+====================  ================  =====  =============  ===================================================
+cycle_reading_1       sika_tg           clk    rst_n          cycle_arriving one clock later, slot 1
+cycle_reading_2       sika_tg           clk    rst_n          cycle_reading_1 one clock later, slot 2
+landed                tg_cdc_handshake  clk    none           record of a performed write (section 8.1.2)
+u_sync_landed, two    tg_cdc_handshake  pclk   presetn, to 0  synchronizer of landed, giving landed_seen
+stages
+lost_1                tg_cdc_handshake  pclk   presetn, to 0  loss one pclk cycle back
+lost_2                tg_cdc_handshake  pclk   presetn, to 0  loss two pclk cycles back
+====================  ================  =====  =============  ===================================================
+
+The new registers are spare flip-flops without scan, so they are on no
+scan chain. ``presetn`` clears ``landed_seen`` while ``landed`` may still
+be set. The synchronizers of ``landed`` and ``ready`` leave that reset at
+the same edge and have the same depth, so ``landed_seen`` shows a sample
+of the record no later than ``ready_seen`` first shows ``ready``, and the
+slave cannot start an access on the cleared synchronizer alone.
+
+``landed`` is a new level from clk to pclk. The sign-off configuration of
+the top must list it as a synchronizer crossing (scheme synchroniser, from
+``u_cdc.landed`` into the first stage of ``u_cdc.u_sync_landed``), and the
+constraints must bound the path into that first stage like those of the
+other levels (12.0 ns maximum delay with clock latency ignored, and no
+hold check). ``lost_1`` and ``lost_2`` take only ``clk_alive`` and
+``ready_seen``, which are already synchronized, and make no crossing.
 
 9 Fail bus
 ==========
