@@ -571,8 +571,8 @@ handshake. It has no reset, so ``rst_n`` leaves it as it was. The
 partitions' slot use is not visible at their ports, so the top follows it
 with ``cycle_arriving``, which equals the partitions' ``in_valid`` (slot 0),
 and two new registers that delay it by one and two clocks (slots 1 and 2).
-The record is set at the commit edge and cleared as follows, in the names
-of ``tg_regs`` and ``tg_cdc_handshake``::
+The record is set at the commit edge and cleared as follows, in the
+signal names of the RTL::
 
     slots_free = ~(cycle_arriving | cycle_reading_1 | cycle_reading_2)
     commit     = cmd_write & (  cmd_valid & ~is_channel & ~cmd_error
@@ -593,9 +593,8 @@ edge at which the clk side lowers the acknowledge after an access, and at
 the edge at which it raises ``ready`` after a reset. ``armed`` is low from
 the acceptance until the request is seen low, so a write dropped by
 ``presetn`` cannot set the record after it has been cleared. Once ``rst_n``
-has asserted, the record does not change until the pclk side lowers the
-request, because no access is accepted and ``request_low`` stays low while
-the request is high.
+has asserted, the record does not change while the request is high,
+because no access is accepted and ``request_low`` stays low.
 
 8.1.3 Decision on the pclk side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,7 +723,7 @@ rst_n alone        As in section 8.1.4. The pclk side lowers the    The clk side
                                                                     reads 1 ends with PSLVERR at once. The
                                                                     first one started after that sees a clear
                                                                     record and has its own outcome.
-rst_n pulse        As in section 8.1.4, through ready_seen.         As after rst_n alone.
+short rst_n pulse  As in section 8.1.4, through ready_seen.         As after rst_n alone.
 presetn alone      No response, because presetn resets the slave.   Held with wait states until the slave has
                    The clk side performs the write if it accepted   left reset and sees the clk side ready and
                    it before it saw the request fall. The record    the record low, and then completed normally
@@ -747,8 +746,7 @@ Register              Module            Clock  Reset          Function
 cycle_reading_1       sika_tg           clk    rst_n          cycle_arriving one clock later, slot 1
 cycle_reading_2       sika_tg           clk    rst_n          cycle_reading_1 one clock later, slot 2
 landed                tg_cdc_handshake  clk    none           record of a performed write (section 8.1.2)
-u_sync_landed, two    tg_cdc_handshake  pclk   presetn, to 0  synchronizer of landed, giving landed_seen
-stages
+u_sync_landed         tg_cdc_handshake  pclk   presetn, to 0  two-flop synchronizer of landed (landed_seen)
 lost_1                tg_cdc_handshake  pclk   presetn, to 0  loss one pclk cycle back
 lost_2                tg_cdc_handshake  pclk   presetn, to 0  loss two pclk cycles back
 ====================  ================  =====  =============  ===================================================
