@@ -45,7 +45,7 @@ check:
 # ----------------------------------------------------------------------------
 # Checks beside sign-off
 # ----------------------------------------------------------------------------
-.PHONY: fourstate mutant-proofs scan-tg_channel scan-sika_tg flat-timing ir-sum signoff
+.PHONY: fourstate mutant-proofs scan-tg_channel scan-sika_tg flat-timing view-clock ir-sum signoff
 
 fourstate:
 	tests/fourstate/fourstate_run.py
@@ -66,6 +66,11 @@ scan-sika_tg:
 
 flat-timing:
 	tests/flat/flat_run.py
+
+# The top's extracted trunk against the clock transition of the partition
+# views. A VIEW_CLOCK_TRANSITION given here stands in for the partition's.
+view-clock:
+	tests/clock/view_clock_run.py $(if $(filter command line,$(origin VIEW_CLOCK_TRANSITION)),--transition '$(VIEW_CLOCK_TRANSITION)')
 
 ir-sum:
 	flow/scripts/ir_sum.py build/signoff/tg_channel/report.json build/signoff/sika_tg/report.json
@@ -251,7 +256,7 @@ MACRO_TIMING := $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(MACRO_LIBS_TYP)
 # 4 Placement
 # ----------------------------------------------------------------------------
 $(STAMPS)/place.sha: FORCE $(BUILD)/3_pdn.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/3_pdn.odb $(COMMON) flow/scripts/place.tcl flow/scripts/scan.tcl $(MACRO_TIMING) \
+	@flow/scripts/stamp.sh $@ $(BUILD)/3_pdn.odb $(COMMON) flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl $(MACRO_TIMING) \
 	    $(SDC_FUNC) -- $(call settings,DONT_USE $(PLACE_SETTINGS))
 
 $(BUILD)/4_place.odb: $(STAMPS)/place.sha

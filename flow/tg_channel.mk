@@ -61,7 +61,21 @@ SETUP_MARGIN  := 0.3
 TOP_LAYER     := met4
 IR_ACTIVITY   := 0.2
 
-PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SCAN_ORDER SETUP_MARGIN TOP_LAYER IR_ACTIVITY
+# Spare groups for metal-only changes stand on a grid over the core. A
+# 150 um pitch puts 30 groups on the core, 1.4% of the synthesized cells,
+# and every register within 93 um of a group's centre.
+SPARE_PREFIX := spare_
+SPARE_PITCH  := 150
+SPARE_REACH  := 150
+SPARE_CLOCKS := clk
+SPARE_GATES  := sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__or2_1 \
+                sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__a21o_1 \
+                sky130_fd_sc_hd__buf_2
+SPARE_FLOPS  := sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__dfrtp_1
+SPARE_TIE    := sky130_fd_sc_hd__conb_1
+
+PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SCAN_ORDER SETUP_MARGIN TOP_LAYER IR_ACTIVITY \
+                  SPARE_PREFIX SPARE_PITCH SPARE_REACH SPARE_CLOCKS SPARE_GATES SPARE_FLOPS SPARE_TIE
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -122,3 +136,12 @@ ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER E
 # edge the view put the partition's registers 0.10 ns early at ss (mean
 # insertion 2.158 against 2.256 ns), and the top levelled its own to that.
 VIEW_CLOCK_TRANSITION := ss_100C_1v60=0.22 tt_025C_1v80=0.13 ff_n40C_1v95=0.09
+
+# How far the top's extracted trunk may leave that transition at the
+# partition's clock pins (make view-clock). The bound is 10 ps of the
+# partition's mean insertion delay, which grows by 0.449, 0.346 and
+# 0.270 ps a ps of transition at ss, tt and ff on the steeper side of the
+# set value (run 40's final layout, tests/clock/view_clock_run.py --slopes
+# at the set value and 0.05 ns either side). 10 ps over each slope, in
+# whole ps, gives the values below.
+VIEW_CLOCK_TOLERANCE := ss_100C_1v60=0.022 tt_025C_1v80=0.028 ff_n40C_1v95=0.037

@@ -21,6 +21,12 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Spare cells in the first highlight colour
+set spares [select -type Inst -name $::env(SPARE_PREFIX)* -highlight 0]
+if {!$spares} {
+    error "image: no instance matches $::env(SPARE_PREFIX)*"
+}
+
 # Offscreen, the picture needs its area and width given
 set image [file join $::env(REPORTS) $::env(IMAGE_NAME)]
 set die   [[ord::get_db_block] getDieArea]
@@ -29,4 +35,19 @@ file delete $image
 save_image -area $area -width 1200 $image
 if {![file exists $image]} {
     error "image: $image was not written"
+}
+
+# ----------------------------------------------------------------------------
+# Spare groups of the routed layout
+# ----------------------------------------------------------------------------
+# On the routed layout the wiring hides the highlight, so a second picture
+# leaves the wiring out
+if {$stage ne "4_place"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    set image [file join $::env(REPORTS) [file rootname $::env(IMAGE_NAME)]_spares.png]
+    file delete $image
+    save_image -area $area -width 1200 $image
+    if {![file exists $image]} {
+        error "image: $image was not written"
+    }
 }
