@@ -222,3 +222,94 @@ written.
      - low
      - Corrected (specification 14).
      - none needed
+
+4 Release 1.1 write outcome
+===========================
+
+The design of the release-1.1 write outcome (specification 8.1, interface
+section 6) was reviewed against concrete cases, simulated on the design
+as written with the routed delays of release 1.0. The cases found right
+were the period entry and the profile point at every interval, the
+time-set fraction with d = 0 to 3, the partition status word, presetn
+alone at 0 to 260 ns into writes, both resets together, rst_n followed by
+presetn, short pulses caught through ready_seen, an access just after
+rst_n rises, reads across rst_n, back-to-back writes and a record unknown
+at power-up. The faults shown and their fixes are listed in the following
+table. Covering tests are trials of the resets run of the release-1.1
+testbench (``+test=resets``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A time-set write with d = 0 and write_pending set at a+3: rst_n
+       clears the top's chan_wait just before a+4 and reaches the
+       partition's write_pending after it. The record stays clear, the
+       fraction is written and the write ends with PSLVERR (with a 4 ns
+       lag, rst_n 44.05 to 47.05 ns after edge a). The partitions' reset
+       lags the top's by 6.2 to 7.9 ns at ss and 2.0 to 2.7 ns at ff.
+     - medium
+     - Stated limit. No partition port shows its reset state and the
+       partitions are not changed, so the window cannot be closed in the
+       top. The specification states the reset arrivals (8.1.1), the
+       window and its outcome, PSLVERR with the write performed, and two
+       timing rules that keep every OKAY a performed write (8.1.4).
+     - resets, time-set trials at d = 0 to 3 (outcome without lag);
+       flat timing for the two rules, not yet run
+   * - E2
+     - A PERIOD[5] write accepted, landed and acknowledged, then presetn
+       and rst_n. The requester holds PSEL and PENABLE, the slave forwards
+       the transfer again while clk_alive is low and ends it with PSLVERR
+       at once, although the entry holds the new value.
+     - medium
+     - Stated limit. The response of a held transfer reports only its
+       second forwarding, and the requester must be reset with presetn or
+       repeat the write (specification 8.1.5, interface section 6). The
+       record is not given to that forwarding, because a new write would
+       then complete with OKAY on a record left set by the previous one.
+     - resets, trial of rst_n after presetn with the transfer held
+   * - E3
+     - In scan mode the reset synchronizer is bypassed, and a short rst_n
+       pulse lets a request launched on a stale view of the clk side be
+       accepted after eight clocks of settling, performed and answered
+       with PSLVERR. Not reached on the routed layout (crossing delays
+       0.76 and 0.83 ns).
+     - medium
+     - Stated limit. The outcomes are given for func mode, and
+       functional use in scan mode is excluded (specification 8.1.5).
+       Nine clocks of settling would change the func-mode settling that
+       the interface states.
+     - none needed
+   * - E4
+     - The new registers are spare flip-flops without scan, while section
+       10 said that both levels have full scan.
+     - low
+     - Section 10 names the spare flip-flops and the registers of the
+       change as the registers off the chains.
+     - none needed
+   * - E5
+     - The TBASE timing said the top's counter loads at a+1, but it loads
+       at a+3, at the same edge as the partitions.
+     - low
+     - TBASE counts as committed at a+1, where load_value is taken. All
+       counters load at a+3, and rst_n in between leaves them at their
+       reset values (specification 8.1.1).
+     - none needed
+   * - E6
+     - The verification plan (specification 15.2) and the rst_n row of
+       section 3.2 still gave the release-1.0 outcome.
+     - low
+     - Both give the release-1.1 outcome and its limits.
+     - none needed
+
+Two points were left open by the review. The width of the profile-point
+window depends on the path from c_valid to the SRAMs' csb0, which arrives
+2.5 to 4.7 ns after the clock at ss, and has not been measured against
+the record's path. A write dropped by presetn just after its acceptance
+still raises the acknowledge for one clock, as in release 1.0.

@@ -220,7 +220,14 @@ APB write in flight when rst_n asserts          In release 1.1 it completes with
                                                 the pclk side sees the clk domain in reset or not
                                                 ready. Registers with a reset return to their reset
                                                 values either way. The outcome holds also for an rst_n
-                                                pulse too short to show in APB_STATUS.
+                                                pulse too short to show in APB_STATUS. A write that
+                                                completes with OKAY has always been performed. A write
+                                                can be performed and still end with PSLVERR when rst_n
+                                                asserts in a window just before its commit edge, up to
+                                                7.9 ns wide for a time-set fraction, and in scan mode
+                                                (Sika-TG specification, sections 8.1.4 and 8.1.5), so
+                                                a write to a period entry, time set or profile point
+                                                that ends with PSLVERR is repeated.
                                                 In release 1.0, which 1.1 replaces, it ended with
                                                 PSLVERR unless the pclk side had already seen its
                                                 acknowledge. A write to a period entry, time set or
@@ -234,7 +241,11 @@ APB access in flight when presetn asserts       No response, because presetn res
                                                 through presetn is taken as a new access once the slave
                                                 leaves reset, as for an access just after presetn
                                                 rises. This is the outcome of both releases, whether or
-                                                not rst_n asserts as well.
+                                                not rst_n asserts as well. Its response reports only
+                                                that new access, so a held write that was performed
+                                                before presetn ends with PSLVERR when rst_n follows. The
+                                                requester must be reset with presetn, or repeat a write
+                                                that ends with PSLVERR.
 APB access just after rst_n rises               An access that the APB slave forwards while
                                                 APB_STATUS[0] still reads 1, up to two pclk cycles after
                                                 the clk domain leaves reset, ends with PSLVERR and no

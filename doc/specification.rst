@@ -111,8 +111,11 @@ rst_n alone         The vector queue, issue logic, accumulator, profile state, s
                     control registers (CTRL, RATE, PROF_LEN) and the reorder buffers are
                     cleared, and the counters restart. vec_ready is low while the domain is
                     in reset. The time sets, the period table and the profile SRAMs keep
-                    their contents. APB accesses to clk-domain targets complete with
-                    PSLVERR and no effect. The pclk domain runs on.
+                    their contents. An APB access to a clk-domain target that starts during
+                    the reset ends with PSLVERR and no effect. A write in flight when rst_n
+                    asserts completes with OKAY if it was performed and otherwise ends with
+                    PSLVERR, within the limits of section 8.1 (release 1.1). The pclk
+                    domain runs on.
 presetn alone       The APB slave and its side of the handshake are cleared. An access in
                     progress is abandoned and completes on neither side a second time. The
                     clk domain runs on, vectors and edges included.
@@ -489,7 +492,12 @@ therefore tells a host whether a period entry, a time set or a profile
 point has changed, although that storage has no reset. Release 1.0 ended
 such a write with PSLVERR unless the pclk side had already seen its
 acknowledge, also when the write had been performed, and release 1.1
-replaces that outcome. Every other outcome of the crossing stays as in
+replaces that outcome. A write that completes with OKAY has always been
+performed. The reverse holds except in three cases, each a limit of
+release 1.1 with its reason: an assertion in a window just before the
+commit edge (section 8.1.4), a transfer held through ``presetn`` and
+functional use in scan mode (section 8.1.5). In each of them a performed
+write can end with PSLVERR. Every other outcome of the crossing stays as in
 release 1.0. The change is made in the top level only, as a metal-only
 change on spare cells, and the partitions and the SRAMs are not changed.
 
@@ -500,9 +508,27 @@ Edges are counted from the acceptance edge ``a``, the ``clk`` edge at which
 the clk side raises ``c_valid`` and captures the command. The command is
 acted on in the clock that follows, so ``a+1`` is the landing edge of the
 interface document (Sika-TG interface, section 6). ``rst_n`` asserts
-asynchronously in the top and, through the partition's reset stage, at the
-same moment in the partitions. Every register on the way is either
-cleared by it or has no reset and keeps its value.
+asynchronously through the reset synchronizer, and every register on the
+way is either cleared by it or has no reset and keeps its value. The
+top's registers are cleared first. The partitions are cleared later,
+because the reset reaches them over the long nets to their pins and then
+passes their delay cells, reset stage and buffers. The arrival times
+measured on the routed layout of release 1.0 at ss, from the output of
+the reset synchronizer, are given in the following table.
+
+===============================  ==================
+Register or pin                  Reset arrives (ss)
+===============================  ==================
+``u_regs`` chan_wait             6.98 to 7.41 ns
+cycle_arriving                   7.92 ns
+partition rst_n pins             8.17 to 9.52 ns
+partition write_pending          5.41 ns after its pin
+===============================  ==================
+
+``write_pending`` therefore clears 6.2 to 7.9 ns after ``chan_wait`` at
+ss, and 2.0 to 2.7 ns after it at ff. The lag matters only for a
+time-set fraction, which is the one write that a partition performs into
+storage without reset (section 8.1.4).
 
 The registers that each kind of write passes are given in the following
 table, in which ack stands for the edge at which the acknowledge rises.
@@ -513,6 +539,9 @@ Write               Edge    Registers loaded                                    
 every write         a       ``u_cdc`` c_valid, busy and armed                    clears
 every write         a       ``u_cdc`` c_addr, c_wdata and c_write                keeps
 control register    a+1     the register itself                                  clears
+TBASE               a+1     ``u_issue`` load_value                               keeps
+TBASE               a+1     ``u_issue`` load_0, bank cyc_load                    clears
+TBASE               a+3     the top's and the partitions' counters               clears
 period entry        a+1     ``u_period`` table entry, its clock gate enabled     keeps
                             by period_write from c_valid
 profile point       a+1     SRAM port 0 input registers, the array being         keeps
@@ -558,10 +587,13 @@ Profile or PROF_LEN write refused in a swap      none         a+1
 
 A register with a reset holds its reset value after ``rst_n`` whether or
 not its write was performed. TBASE is therefore taken as committed at
-``a+1``, where the top's counter is loaded, although the partitions load
-theirs two edges later. A write to a reserved partition address or to a
-time set at or above TIME_SETS changes nothing and counts as performed at
-the commit edge of its row.
+``a+1``, where ``u_issue`` takes the written value into ``load_value``.
+All five counters load it at ``a+3``, the top's through ``load_0`` and
+``load_1`` and the partitions' through the banks' ``cyc_load`` and their
+input registers. An ``rst_n`` between ``a+1`` and ``a+3`` leaves every
+counter at its reset value. A write to a reserved partition address or to
+a time set at or above TIME_SETS changes nothing and counts as performed
+at the commit edge of its row.
 
 8.1.2 Record of a performed write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,11 +684,12 @@ different pclk cycles.
 8.1.4 Outcomes at rst_n
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is taken to assert between two ``clk`` edges. Whether a write is
-performed, for each interval in which ``rst_n`` asserts, is given in the
-following table. In release 1.1 a performed write completes with OKAY and
-any other write ends with PSLVERR. An entry marked ack is one in which the
-acknowledge has already risen.
+``rst_n`` is taken to assert between two ``clk`` edges, as it reaches the
+top's registers. Whether a write is performed, for each interval in which
+``rst_n`` asserts, is given in the following table. In release 1.1 a
+performed write completes with OKAY and any other write ends with
+PSLVERR, apart from the window described below the table. An entry marked
+ack is one in which the acknowledge has already risen.
 
 ===========================  ===============  =============  ===========  =================
 rst_n asserts after          Register or      Profile point  Partition    Time-set fraction
@@ -688,26 +721,69 @@ with ``rst_n`` after edge ``a+1`` or ``a+2``, for a partition word from its
 commit edge to edge ``a+7``, and in a marked row whenever the acknowledge
 was cleared before its synchronizer took it.
 
-An assertion so close to a commit edge that the cleared enable reaches the
-storage's clock gate and the record on different sides of that edge has no
-defined outcome, as for any register behind an asynchronously asserted
-reset. The record is set in the same clock as the storage's enable, from
-registers that ``rst_n`` clears at the same moment, so that window is only
-as wide as the difference of two short logic paths.
+An assertion just before a commit edge can clear the record's inputs
+before that edge while the storage still takes its enable at it. The
+write is then performed and ends with PSLVERR. The window in which this
+happens is as wide as the difference between the two arrivals, and its
+width for each kind of write is given in the following table.
+
+=================  ==================================================  ============================
+Write              Storage enabled from                                Window
+=================  ==================================================  ============================
+Period entry       c_valid, through period_write to the entry's        not measured
+                   clock gate
+Profile point      c_valid, through ram_access_n to the SRAMs' csb0    not measured (csb0 2.5 to
+                                                                       4.7 ns after the clock, ss)
+Time-set fraction  the partition's write_pending                       6.2 to 7.9 ns (ss),
+                                                                       2.0 to 2.7 ns (ff)
+=================  ==================================================  ============================
+
+For a period entry and a profile point the record and the storage take
+their enables from ``c_valid``, so the window is the difference of two
+logic paths. For a time-set fraction it is the lag of the partitions'
+reset (section 8.1.1). An ``rst_n`` that reaches ``chan_wait`` in the last
+6.2 to 7.9 ns before the edge that applies the fraction clears the record's
+fraction term before that edge, while ``write_pending`` still holds at it,
+so the fraction and its order are written and the write ends with
+PSLVERR. In the table above such an assertion falls in the row before the
+one that gives yes. This window is a limit of release 1.1. No partition
+port shows the partition's reset state, and the partitions are not
+changed, so the top cannot tell on which side of the edge the reset
+reached ``write_pending``. A copy of the reset delayed to match the
+partitions would narrow the window but not close it, because the lag
+differs by partition and by corner, and the spare cells cannot build a
+delay of about 7 ns. A host that receives PSLVERR for a write to storage
+without reset therefore repeats the write, which is harmless.
+
+The reverse, a record set for a write that was not performed, is excluded
+by two timing rules, which flat timing across both levels must show at ss
+and at ff:
+
+- ``rst_n`` reaches ``write_pending`` in every partition later than it
+  reaches ``chan_wait``, ``cycle_sent``, ``cycle_arriving``,
+  ``cycle_reading_1`` and ``cycle_reading_2`` in the top.
+- The cleared ``c_valid`` reaches the D input of ``landed`` no later,
+  each counted against its own capturing clock edge, than it reaches the
+  enable of every period-entry clock gate and the csb0 pin of every SRAM.
+
+An assertion that meets the reset recovery of a register at a commit edge
+has no defined outcome, as for any register behind an asynchronously
+asserted reset, and the same rules keep that outcome on the side of
+PSLVERR.
 
 8.1.5 Other resets and the next access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pulse of ``rst_n`` shorter than one ``clk`` cycle (12 ns) leaves the
-synchronized reset low for 12 to 24 ns plus the pulse, which is 0.6 to
-1.2 pclk cycles, so ``clk_alive`` can miss it. ``ready`` falls with it and
-does not rise again before the clk side has settled and seen the request
-low, at least ten clocks later (two in the reset synchronizer and eight of
-settling) and never while the request is high. The pclk side therefore
-sees the loss through ``ready_seen`` within four pclk edges of the pulse,
-and the record, which the pulse does not clear, is shown two cycles later
-at the latest (section 8.1.3). Every pulse down to the least width that
-clears the clk domain's flip-flops is covered in this way.
+In func mode a pulse of ``rst_n`` shorter than one ``clk`` cycle (12 ns)
+leaves the synchronized reset low for 12 to 24 ns plus the pulse, which is
+0.6 to 1.2 pclk cycles, so ``clk_alive`` can miss it. ``ready`` falls with
+it and does not rise again before the clk side has settled and seen the
+request low, at least ten clocks later (two in the reset synchronizer and
+eight of settling) and never while the request is high. The pclk side
+therefore sees the loss through ``ready_seen`` within four pclk edges of
+the pulse, and the record, which the pulse does not clear, is shown two
+cycles later at the latest (section 8.1.3). Every pulse down to the least
+width that clears the clk domain's flip-flops is covered in this way.
 
 The outcome for the other resets, and for the access that follows each
 reset, is given in the following table.
@@ -734,6 +810,30 @@ both               No response. The record keeps its value until    As after rst
                    the clk side, settled, sees the request low.     left reset.
 =================  ===============================================  ===========================================
 
+A transfer that the requester holds through ``presetn`` is forwarded
+again once the slave has left reset, and the slave cannot tell it from a
+new transfer with the same fields. Its response therefore reports only
+that second forwarding. When ``rst_n`` asserts after ``presetn``, the
+second forwarding meets the clk domain in reset and ends with PSLVERR at
+once, although the write may have been performed before ``presetn``. This
+is a limit of release 1.1. A requester must be reset with ``presetn``, or
+repeat a write that ends with PSLVERR. The record is not given to a
+forwarding that meets the clk domain in reset, because a new write could
+then complete with OKAY on a record left set by the previous write
+(section 8.1.3) without being performed.
+
+The outcomes of section 8.1 are given for func mode. With ``scan_mode`` =
+1 the reset synchronizer is bypassed, so a short ``rst_n`` pulse is not
+lengthened by its two clocks, and the eight clocks of settling no longer
+cover a request that the pclk side launched on its view of the clk side
+from before the pulse. Such a request can be accepted and performed, and
+then end with PSLVERR. Settling for nine clocks or more would close the
+case, but would change the settling of func mode that the interface
+document states. Scan mode is a test mode, and functional use in it is
+not covered by the outcomes of release 1.1. On the routed layout of
+release 1.0 the case is not reached, because the two crossings that it
+depends on take only 0.76 and 0.83 ns.
+
 8.1.6 New registers and the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -747,16 +847,22 @@ cycle_reading_1       sika_tg           clk    rst_n          cycle_arriving one
 cycle_reading_2       sika_tg           clk    rst_n          cycle_reading_1 one clock later, slot 2
 landed                tg_cdc_handshake  clk    none           record of a performed write (section 8.1.2)
 u_sync_landed         tg_cdc_handshake  pclk   presetn, to 0  two-flop synchronizer of landed (landed_seen)
-lost_1                tg_cdc_handshake  pclk   presetn, to 0  loss one pclk cycle back
-lost_2                tg_cdc_handshake  pclk   presetn, to 0  loss two pclk cycles back
+lost_1                tg_cdc_handshake  pclk   none           loss one pclk cycle back
+lost_2                tg_cdc_handshake  pclk   none           loss two pclk cycles back
 ====================  ================  =====  =============  ===================================================
 
 The new registers are spare flip-flops without scan, so they are on no
-scan chain. ``presetn`` clears ``landed_seen`` while ``landed`` may still
-be set. The synchronizers of ``landed`` and ``ready`` leave that reset at
-the same edge and have the same depth, so ``landed_seen`` shows a sample
-of the record no later than ``ready_seen`` first shows ``ready``, and the
-slave cannot start an access on the cleared synchronizer alone.
+scan chain (section 10). ``lost_1`` and ``lost_2`` need no reset, because
+they only hold samples of ``loss``. ``abandon`` reads them only with the
+request raised, and the launch that raises it needs ``loss`` low, so
+``lost_1`` is low in the cycle after the launch and no sample from before
+it can end the access. The three pclk spare groups then have enough
+flip-flops with reset for ``u_sync_landed``.
+``presetn`` clears ``landed_seen`` while ``landed`` may still be set. The
+synchronizers of ``landed`` and ``ready`` leave that reset at the same
+edge and have the same depth, so ``landed_seen`` shows a sample of the
+record no later than ``ready_seen`` first shows ``ready``, and the slave
+cannot start an access on the cleared synchronizer alone.
 
 ``landed`` is a new level from clk to pclk. The sign-off configuration of
 the top must list it as a synchronizer crossing (scheme synchroniser, from
@@ -776,11 +882,14 @@ bit order from west to east on both edges. Both banks reset to zero.
 10 Test
 =======
 
-Both levels have full scan, with every clock gate a
-``sky130_fd_sc_hd__sdlclkp`` whose test enable is ``scan_en``. Chains are
-kept by clock domain, so no lockup latch is needed, and no chain ends on a
-synchronizer's first stage. The chain plan is given in the following
-table.
+Every register of both levels is on a scan chain except the spare
+flip-flops (section 11.1). Every clock gate is a
+``sky130_fd_sc_hd__sdlclkp`` whose test enable is ``scan_en``. In release
+1.1 the registers of the write-outcome change (section 8.1.6) are spare
+flip-flops connected in the metal layers, so they stay off the chains and
+their logic is tested in func mode only. Chains are kept by clock domain,
+so no lockup latch is needed, and no chain ends on a synchronizer's first
+stage. The chain plan is given in the following table.
 
 ===================  ================  =========================================
 Top-level ports      Domain            Chain
@@ -1120,10 +1229,18 @@ Clearing write as a sticky bit is set           -               Not reached at t
 Vector offered in the clock that reset ends     resets          Acceptance once vec_ready rises.
 Two edges of one pin in one clock               reorder, slots  Collision, late and tie rules.
 APB access while the clk domain is reset        resets, scan    PSLVERR and no effect.
-APB write in flight when rst_n asserts          resets          Six trials step rst_n across a period-entry write. The RTL
-                                                                run gives PSLVERR and no effect before the write lands,
-                                                                PSLVERR with the new value between its landing and its
-                                                                acknowledge, and completion after both.
+APB write in flight when rst_n asserts          resets          Release 1.1: trials step rst_n one clock at a time from
+                                                                before the request to after the acknowledge across a
+                                                                period-entry, profile-point, partition status and time-set
+                                                                write, the last with a cycle entering 0 to 3 clocks after
+                                                                landing (d = 0 to 3). A period entry, profile point or time
+                                                                set must complete with OKAY where it reads back the new
+                                                                value and end with PSLVERR where it reads back the old one,
+                                                                and the status write must give the row of section 8.1.4.
+                                                                Further trials give presetn alone, both resets, rst_n after
+                                                                presetn with the transfer held (section 8.1.5) and
+                                                                one-clock rst_n pulses. The RTL has no reset lag, so the
+                                                                windows of section 8.1.4 rest on flat timing alone.
 APB access just after rst_n rises               resets          A write in the first pclk cycle, refused in the RTL run, and
                                                                 one two clocks later, completed, each read back, and a write
                                                                 right after APB_STATUS falls.
