@@ -652,6 +652,13 @@ otherwise. A request that was not raised is ended at once with PSLVERR, as
 in release 1.0, and an access that ends with its acknowledge takes the clk
 side's response as before.
 
+The slave's read data register keeps its release-1.0 load, which is taken
+at ``finish`` and in every cycle in which a forwarded access meets the
+loss, and is cleared when that access meets the loss or has an error
+response. That load also falls in the cycle of ``p_done``, with the value
+that the new response needs, so the 32 read data registers are left out
+of the change.
+
 The wait of two pclk cycles is enough for the following reason. The
 record's last change for an access is at its commit edge, before ``rst_n``
 asserts, or at most one clock-to-output delay (below 1 ns) after it when
