@@ -80,6 +80,7 @@ signoff:
 	flow/scripts/signoff.sh
 
 include flow/handoff.mk
+include flow/eco.mk
 else
 
 # ----------------------------------------------------------------------------
