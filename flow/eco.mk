@@ -1,11 +1,18 @@
 # ----------------------------------------------------------------------------
-# eco.mk  Patched source copies for metal-only changes
+# eco.mk  Patched source copies and the metal-only ECO stage
 # ----------------------------------------------------------------------------
 ECO1_PATCH ?= eco/sika_tg-eco1.patch
 ECO1_DIR   := build/sika_tg-eco1
 ECO1_SRC   := $(ECO1_DIR)/src
+ECO1_START := build/sika_tg/7_final
+ECO1_SDC   := eco/sika_tg-eco1.func.sdc
+ECO1_LOGS  := $(ECO1_DIR)/logs
 
-.PHONY: eco1-source
+export ECO1_DIR ECO1_START ECO1_SDC
+
+ifndef LEVEL
+
+.PHONY: eco1-source eco1
 
 # The copy is made afresh each time, so the patch never meets its own
 # output. Offsets and fuzz count as a failed patch, because a hunk placed
@@ -21,3 +28,79 @@ eco1-source:
 	if grep -q '^Hunk' $(ECO1_DIR)/patch.log; then \
 	  cat $(ECO1_DIR)/patch.log; echo "eco1-source: $(ECO1_PATCH) applies only with offsets"; exit 1; fi
 	@echo "eco1-source: $(ECO1_PATCH) applied in $(ECO1_SRC)"
+
+# The patched copy is synthesized with the top's own settings, then the
+# stage runs with the top's settings on the released final database,
+# which it reads and never writes.
+eco1: eco1-source
+	@test -f $(ECO1_START).odb || { echo "eco1: no released top $(ECO1_START).odb"; exit 1; }
+	@$(MAKE) --no-print-directory LEVEL=sika_tg DESIGN_JSON=eco/sika_tg-eco1.json BUILD=$(ECO1_DIR) synth
+	@$(MAKE) --no-print-directory -f Makefile -f flow/eco.mk LEVEL=sika_tg eco1-stage
+
+else
+
+# ----------------------------------------------------------------------------
+# ECO 1 stage, with the top's settings
+# ----------------------------------------------------------------------------
+.PHONY: eco1-stage
+
+ECO1_CONES  := flow/scripts/eco1_cones.py
+ECO1_SPARES := $(SPARE_GATES)
+
+# A step into its own log, whose end is shown when it fails
+define eco1_run
+@mkdir -p $(ECO1_LOGS) $(ECO1_DIR)/reports
+@echo "eco1: $(2)"
+@start=$$(date +%s); ulimit -s $(STACK_KB); $(1) > $(ECO1_LOGS)/$(2).log 2>&1 || { tail -n 40 $(ECO1_LOGS)/$(2).log; echo "eco1: $(2) failed, see $(ECO1_LOGS)/$(2).log"; exit 1; }; \
+  echo "eco1: $(2) done in $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_LOGS)/$(2).log
+endef
+
+eco1-stage: $(ECO1_DIR)/7_final.gds
+	@cat $(ECO1_DIR)/reports/mapping_summary.txt
+
+# The released top is read through a stamp of its content, so that this
+# stage never sets off the base flow's own rule for it
+$(ECO1_DIR)/stamps/start.sha: FORCE
+	@mkdir -p $(@D)
+	@flow/scripts/stamp.sh $@ $(ECO1_START).odb $(foreach corner,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,$(ECO1_START)_$(corner).spef)
+
+# Cells, pins and places of the released top
+$(ECO1_DIR)/start.dump: $(ECO1_DIR)/stamps/start.sha flow/scripts/eco1_dump.tcl
+	$(call eco1_run,ECO1_DUMP=$@ $(OPENROAD) flow/scripts/eco1_dump.tcl,1_dump)
+
+# The patched netlist, flat, with the macros as cells of known pins
+ECO1_FLATTEN = $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),read_liberty -lib $(lib);) read_verilog $<; \
+               hierarchy -top sika_tg; setattr -mod -unset keep_hierarchy *; \
+               flatten -noscopeinfo -separator /; write_json $@
+
+$(ECO1_DIR)/patched.json: $(ECO1_DIR)/1_synth.v $(MACRO_LIBS_SLOW)
+	$(call eco1_run,yosys -q -p '$(ECO1_FLATTEN)',2_patched)
+
+# Changed and new registers, and the residual logic of their cones
+$(ECO1_DIR)/cone.v: $(ECO1_DIR)/patched.json $(ECO1_DIR)/start.dump $(ECO1_CONES)
+	$(call eco1_run,python3 $(ECO1_CONES) find --liberty $(LIB_SLOW) --patched $(ECO1_DIR)/patched.json \
+	    --dump $(ECO1_DIR)/start.dump --spare-prefix $(SPARE_PREFIX) --cone $@ --state $(ECO1_DIR)/cone.json,3_cones)
+	@sed -n '/^eco1_cones/,$$p' $(ECO1_LOGS)/3_cones.log | head -n 40
+
+# The residual logic onto the spare gates and their tied forms
+$(ECO1_DIR)/mapped.json: $(ECO1_DIR)/cone.v $(ECO1_CONES)
+	$(call eco1_run,python3 $(ECO1_CONES) map --cone $< --genlib $(ECO1_DIR)/spare_gates.genlib --mapped $@ \
+	    $(ECO1_SPARES),4_map)
+
+# Each mapped gate and new register onto a spare, and the pin edits
+$(ECO1_DIR)/edits.txt: $(ECO1_DIR)/mapped.json $(ECO1_DIR)/start.dump $(ECO1_CONES) $(ECO1_SDC)
+	$(call eco1_run,python3 $(ECO1_CONES) assign --liberty $(LIB_SLOW) --dump $(ECO1_DIR)/start.dump \
+	    --state $(ECO1_DIR)/cone.json --mapped $< --genlib $(ECO1_DIR)/spare_gates.genlib \
+	    --spare-prefix $(SPARE_PREFIX) --sdc $(ECO1_SDC) --edits $@ --report $(ECO1_DIR)/reports/mapping.txt,5_assign)
+	@sed -n '/^Spares used/,/^New nets/p' $(ECO1_DIR)/reports/mapping.txt > $(ECO1_DIR)/reports/mapping_summary.txt
+
+# Rewiring, incremental routing, extraction and the final views
+$(ECO1_DIR)/7_final.odb: $(ECO1_DIR)/edits.txt $(ECO1_DIR)/stamps/start.sha flow/scripts/eco1_route.tcl $(COMMON) \
+                         $(SDC_FUNC) $(ECO1_SDC) $(MACRO_TIMING)
+	$(call eco1_run,$(OPENROAD) flow/scripts/eco1_route.tcl,6_route)
+	@cat $(ECO1_DIR)/reports/eco1_summary.txt
+
+$(ECO1_DIR)/7_final.gds: $(ECO1_DIR)/7_final.odb flow/scripts/stream.py
+	$(call eco1_run,BUILD=$(ECO1_DIR) klayout -b -r flow/scripts/stream.py,7_stream)
+
+endif

@@ -1,0 +1,1244 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco1_cones.py  Changed cones of ECO 1 and their spare cells
+# ----------------------------------------------------------------------------
+import argparse
+import json
+import math
+import random
+import re
+import sys
+
+
+def fail(message):
+    print(f"eco1_cones: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+def liberty_cells(path):
+    text = open(path).read()
+    cells = {}
+    for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
+        start = match.end()
+        depth, index = 1, start
+        while depth:
+            char = text[index]
+            depth += (char == "{") - (char == "}")
+            index += 1
+        cells[match.group(1)] = (match.start(), index)
+    return text, cells
+
+
+def liberty_functions(path):
+    text, spans = liberty_cells(path)
+    masters = {}
+    for name, (start, end) in spans.items():
+        body = text[start:end]
+        sequential = re.search(r"\b(ff|latch|statetable|ff_bank|latch_bank)\s*\(", body) is not None \
+            or "clock_gating_integrated_cell" in body
+        pins = {}
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            depth, index = 1, pin.end()
+            while depth:
+                char = body[index]
+                depth += (char == "{") - (char == "}")
+                index += 1
+            inner = body[pin.end():index]
+            direction = re.search(r'direction\s*:\s*"?(\w+)"?', inner)
+            function = re.search(r'\bfunction\s*:\s*"([^"]*)"', inner)
+            clock = re.search(r'\bclock\s*:\s*"?true"?', inner) is not None
+            pins[pin.group(1)] = {
+                "direction": direction.group(1) if direction else "input",
+                "function": function.group(1) if function else None,
+                "clock": clock,
+            }
+        masters[name] = {"sequential": sequential, "pins": pins}
+    return masters
+
+
+# Liberty functions as Python expressions over integers used as bit vectors
+def compile_function(text):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            result = f"(~{primary()})"
+        elif token == "(":
+            result = disjunction()
+            if take() != ")":
+                raise ValueError(text)
+        elif token == "0":
+            result = "0"
+        elif token == "1":
+            result = "(-1)"
+        else:
+            result = f"v[{token!r}]"
+        while peek() == "'":
+            take()
+            result = f"(~{result})"
+        return result
+
+    def conjunction():
+        result = primary()
+        while peek() is not None and peek() not in ("|", "+", "^", ")"):
+            if peek() in ("&", "*"):
+                take()
+            result = f"({result} & {primary()})"
+        return result
+
+    def exclusive():
+        result = conjunction()
+        while peek() == "^":
+            take()
+            result = f"({result} ^ {conjunction()})"
+        return result
+
+    def disjunction():
+        result = exclusive()
+        while peek() in ("|", "+"):
+            take()
+            result = f"({result} | {exclusive()})"
+        return result
+
+    expression = disjunction()
+    if position != len(tokens):
+        raise ValueError(text)
+    return expression
+
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+# Both netlists take one form: cells with pins on nets, and ports. A net
+# is named by a string; constants are the nets "0" and "1".
+class Netlist:
+    def __init__(self):
+        self.cells = {}      # name -> {"master", "pins": {pin: net}, "x", "y", "raw"}
+        self.ports = {}      # name -> (direction, net)
+        self.driver = {}     # net -> (cell, pin) or ("port", name)
+        self.loads = {}      # net -> [(cell, pin)]
+        self.net_type = {}
+
+    def index(self, masters, directions):
+        for name, cell in self.cells.items():
+            for pin, net in cell["pins"].items():
+                if net in (None, "0", "1"):
+                    continue
+                if directions(cell["master"], pin) == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        for name, (direction, net) in self.ports.items():
+            if net is None:
+                continue
+            if direction.lower().startswith("in"):
+                self.driver[net] = ("port", name)
+            else:
+                self.loads.setdefault(net, []).append(("port", name))
+
+
+def read_patched(path):
+    data = json.load(open(path))
+    module = data["modules"][data["top"]] if "top" in data else None
+    if module is None:
+        tops = [m for m in data["modules"].values() if m.get("attributes", {}).get("top")]
+        module = tops[0] if tops else data["modules"]["sika_tg"]
+    names = {}
+    for name, entry in module["netnames"].items():
+        for offset, bit in enumerate(entry["bits"]):
+            if isinstance(bit, str):
+                continue
+            label = name if len(entry["bits"]) == 1 else f"{name}[{offset}]"
+            if bit not in names or (names[bit][1] and not entry["hide_name"]):
+                names[bit] = (label, entry["hide_name"])
+
+    def net(bit):
+        if isinstance(bit, str):
+            return "1" if bit == "1" else "0"
+        return names[bit][0] if bit in names else f"$bit{bit}"
+
+    netlist = Netlist()
+    directions = {}
+    for name, cell in module["cells"].items():
+        pins = {}
+        for pin, bits in cell["connections"].items():
+            if len(bits) == 1:
+                pins[pin] = net(bits[0])
+            else:
+                for offset, bit in enumerate(bits):
+                    pins[f"{pin}[{offset}]"] = net(bit)
+        for pin, direction in cell.get("port_directions", {}).items():
+            width = len(cell["connections"].get(pin, []))
+            if width > 1:
+                for offset in range(width):
+                    directions[(cell["type"], f"{pin}[{offset}]")] = direction
+            else:
+                directions[(cell["type"], pin)] = direction
+        netlist.cells[plain(name)] = {"master": cell["type"], "pins": pins, "raw": name}
+    for name, port in module["ports"].items():
+        bits = port["bits"]
+        for offset, bit in enumerate(bits):
+            label = name if len(bits) == 1 else f"{name}[{offset}]"
+            netlist.ports[label] = (port["direction"], net(bit))
+    return netlist, directions
+
+
+def read_dump(path):
+    netlist = Netlist()
+    directions = {}
+    current = None
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        kind = fields[0]
+        if kind == "inst":
+            name, master, x, y, dont_touch = fields[1:6]
+            current = {"master": master, "pins": {}, "x": float(x), "y": float(y),
+                       "raw": name, "dont_touch": dont_touch == "1"}
+            netlist.cells[plain(name)] = current
+        elif kind == "pin":
+            pin, direction, net = fields[1:4]
+            current["pins"][pin] = None if net == "-" else net
+            directions[(current["master"], pin)] = direction.lower()
+        elif kind == "port":
+            name, direction, net = fields[1:4]
+            netlist.ports[plain(name)] = (direction, None if net == "-" else net)
+        elif kind == "net":
+            netlist.net_type[fields[1]] = fields[2]
+    return netlist, directions
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Every combinational net is computed from the leaves (ports, register and
+# macro outputs), which take the same random words in both netlists.
+class Simulator:
+    def __init__(self, netlist, masters, directions, width):
+        self.netlist = netlist
+        self.masters = masters
+        self.directions = directions
+        self.mask = (1 << width) - 1
+        self.code = {}
+
+    def is_leaf_driver(self, driver):
+        cell, pin = driver
+        if cell == "port":
+            return True
+        master = self.netlist.cells[cell]["master"]
+        info = self.masters.get(master)
+        return info is None or info["sequential"]
+
+    def leaf_key(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return ("undriven", net)
+        cell, pin = driver
+        if cell == "port":
+            return ("port", pin)
+        return ("pin", cell, pin)
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.code:
+            text = self.masters[master]["pins"][pin]["function"]
+            if text is None:
+                raise ValueError(f"{master}/{pin} has no function")
+            self.code[key] = compile(compile_function(text), key[0], "eval")
+        return self.code[key]
+
+    def run(self, leaf_value, nets=None):
+        values = {"0": 0, "1": self.mask}
+        order = nets if nets is not None else list(self.netlist.driver)
+        for start in order:
+            if start in values:
+                continue
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in values:
+                    stack.pop()
+                    continue
+                driver = self.netlist.driver.get(net)
+                if driver is None or self.is_leaf_driver(driver):
+                    values[net] = leaf_value(self.leaf_key(net)) & self.mask
+                    stack.pop()
+                    continue
+                cell = self.netlist.cells[driver[0]]
+                missing = [n for p, n in cell["pins"].items()
+                           if n is not None and n not in values
+                           and self.directions.get((cell["master"], p)) != "output"]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                inputs = {p: values[n] if n is not None else 0 for p, n in cell["pins"].items()
+                          if self.directions.get((cell["master"], p)) != "output"}
+                values[net] = eval(self.function(cell["master"], driver[1]), {}, {"v": inputs}) & self.mask
+                stack.pop()
+        return values
+
+    def support(self, net, memo):
+        if net in memo:
+            return memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if current in ("0", "1"):
+                memo[current] = frozenset()
+                stack.pop()
+                continue
+            if driver is None or self.is_leaf_driver(driver):
+                memo[current] = frozenset([self.leaf_key(current)])
+                stack.pop()
+                continue
+            cell = self.netlist.cells[driver[0]]
+            inputs = [n for p, n in cell["pins"].items()
+                      if n is not None and self.directions.get((cell["master"], p)) != "output"]
+            missing = [n for n in inputs if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = frozenset().union(*[memo[n] for n in inputs]) if inputs else frozenset()
+            stack.pop()
+        return memo[net]
+
+    def cone_nets(self, net):
+        seen, stack = [], [net]
+        marked = set()
+        while stack:
+            current = stack.pop()
+            if current in marked or current in ("0", "1"):
+                continue
+            marked.add(current)
+            seen.append(current)
+            driver = self.netlist.driver.get(current)
+            if driver is None or self.is_leaf_driver(driver):
+                continue
+            cell = self.netlist.cells[driver[0]]
+            stack.extend(n for p, n in cell["pins"].items()
+                         if n is not None and self.directions.get((cell["master"], p)) != "output")
+        return seen
+
+
+def random_words(seed, width):
+    generator = random.Random(seed)
+    segments = [0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97]
+    size = width // len(segments)
+
+    def word(key):
+        rng = random.Random(f"{seed}:{key}")
+        value = 0
+        for index, probability in enumerate(segments):
+            for bit in range(size):
+                if rng.random() < probability:
+                    value |= 1 << (index * size + bit)
+        return value
+    return word
+
+
+# ----------------------------------------------------------------------------
+# find: changed sinks, their cut and the residual logic
+# ----------------------------------------------------------------------------
+SCAN_PORTS = re.compile(r"^(scan_en|scan_mode|scan_in.*)$")
+INSERTED_PORTS = re.compile(r"^scan_out.*$")
+WIDTH = 4096
+EXHAUSTIVE = 18
+
+
+def find(args):
+    masters = liberty_functions(args.liberty)
+    patched, patched_directions = read_patched(args.patched)
+    start, start_directions = read_dump(args.dump)
+    for netlist, directions in ((patched, patched_directions), (start, start_directions)):
+        netlist.index(masters, lambda master, pin, d=directions: d.get((master, pin), "input"))
+
+    prefix = args.spare_prefix
+    words = random_words(1, WIDTH)
+
+    def leaf_value(key):
+        if key[0] == "port" and SCAN_PORTS.match(key[1]):
+            return 0
+        return words(key)
+
+    patched_sim = Simulator(patched, masters, patched_directions, WIDTH)
+    start_sim = Simulator(start, masters, start_directions, WIDTH)
+    patched_values = patched_sim.run(leaf_value)
+    start_values = start_sim.run(leaf_value)
+
+    def is_register(netlist, name):
+        cell = netlist.cells[name]
+        info = masters.get(cell["master"])
+        return info is not None and info["sequential"]
+
+    def data_pins(netlist, name):
+        cell = netlist.cells[name]
+        info = masters.get(cell["master"])
+        pins = []
+        for pin, net in cell["pins"].items():
+            if info is not None:
+                entry = info["pins"].get(pin)
+                if entry is None or entry["direction"] != "input" or entry["clock"]:
+                    continue
+            elif patched_directions.get((cell["master"], pin), start_directions.get((cell["master"], pin))) != "input":
+                continue
+            pins.append(pin)
+        return pins
+
+    # Registers, clock gates and macros by name
+    patched_state = [name for name in patched.cells
+                     if is_register(patched, name) or patched.cells[name]["master"] not in masters]
+    new = [name for name in patched_state if name not in start.cells]
+    removed = [name for name in start.cells
+               if not name.startswith(prefix) and name not in patched.cells
+               and start.cells[name]["master"] in masters and masters[start.cells[name]["master"]]["sequential"]]
+    if removed:
+        print(f"eco1_cones: {len(removed)} registers of the released top are not in the patched netlist, "
+              f"for example {removed[:5]}")
+
+    # A sink is an input pin of a register, clock gate, macro or output
+    # port whose function differs between the two netlists.
+    def start_value(net):
+        return 0 if net is None else start_values.get(net, 0)
+
+    def patched_value(net):
+        return 0 if net is None else patched_values.get(net, 0)
+
+    sinks = []
+    for name in patched_state:
+        if name in new:
+            continue
+        for pin in data_pins(patched, name):
+            net = patched.cells[name]["pins"][pin]
+            if pin not in start.cells[name]["pins"]:
+                fail(f"{name}/{pin} has no pin in the released top")
+            if patched_value(net) != start_value(start.cells[name]["pins"][pin]):
+                sinks.append(("pin", name, pin))
+    for name, (direction, net) in patched.ports.items():
+        if direction == "output" and not INSERTED_PORTS.match(name) \
+                and patched_value(net) != start_value(start.ports[name][1]):
+            sinks.append(("port", name))
+    for name in new:
+        for pin in data_pins(patched, name):
+            sinks.append(("pin", name, pin))
+    for sink in sinks:
+        if sink[0] == "pin" and patched.cells[sink[1]]["master"] not in masters:
+            fail(f"the change reaches macro input {sink[1]}/{sink[2]}")
+        if sink[0] == "port":
+            fail(f"the change reaches output port {sink[1]}")
+
+    # Places of the logic each sink joins. A new register is placed at the
+    # mean of the released cells that it reads or that read it.
+    place = {}
+    for sink in sinks:
+        if sink[1] in start.cells:
+            cell = start.cells[sink[1]]
+            place[sink[1]] = (cell["x"], cell["y"])
+
+    # Released nets by function, for the cut. Clock nets, the spares' own
+    # nets and constants are left out.
+    candidates = {}
+    for net, driver in start.driver.items():
+        if start.net_type.get(net) in ("CLOCK", "POWER", "GROUND"):
+            continue
+        if driver[0] != "port" and driver[0].startswith(prefix):
+            continue
+        value = start_values[net]
+        if value in (0, start_sim.mask):
+            continue
+        candidates.setdefault(value, []).append(net)
+
+    patched_support, start_support = {}, {}
+
+    def driver_place(net):
+        driver = start.driver.get(net)
+        if driver is None or driver[0] == "port":
+            loads = start.loads.get(net, [])
+            cells = [start.cells[c] for c, _ in loads if c != "port"]
+            if not cells:
+                return None
+            return (sum(c["x"] for c in cells) / len(cells), sum(c["y"] for c in cells) / len(cells))
+        cell = start.cells[driver[0]]
+        return (cell["x"], cell["y"])
+
+    def exhaustive_equal(patched_net, start_net, support):
+        keys = sorted(support)
+        count = len(keys)
+        size = 1 << count
+        mask = (1 << size) - 1
+        patterns = {}
+        for index, key in enumerate(keys):
+            block = 1 << index
+            word = 0
+            unit = ((1 << block) - 1) << block
+            period = block * 2
+            repeat = unit
+            while period < size:
+                repeat |= repeat << period
+                period *= 2
+            patterns[key] = repeat & mask
+
+        def value(key):
+            if key[0] == "port" and SCAN_PORTS.match(key[1]):
+                return 0
+            return patterns.get(key, 0)
+        first = Simulator(patched, masters, patched_directions, size)
+        second = Simulator(start, masters, start_directions, size)
+        a = first.run(value, list(reversed(first.cone_nets(patched_net))))[patched_net]
+        b = second.run(value, list(reversed(second.cone_nets(start_net))))[start_net]
+        return a == b
+
+    def matches(net, anchor):
+        value = patched_values.get(net)
+        if value is None or value in (0, patched_sim.mask) or value not in candidates:
+            return None
+        own = patched_sim.support(net, patched_support)
+        ranked = []
+        for other in candidates[value]:
+            where = driver_place(other)
+            distance = math.hypot(where[0] - anchor[0], where[1] - anchor[1]) if where and anchor else 0.0
+            ranked.append((distance, other))
+        for distance, other in sorted(ranked)[:8]:
+            support = own | start_sim.support(other, start_support)
+            support = frozenset(k for k in support if not (k[0] == "port" and SCAN_PORTS.match(k[1])))
+            if len(support) <= EXHAUSTIVE:
+                if exhaustive_equal(net, other, support):
+                    return other, "proved"
+            else:
+                return other, "simulated"
+        return None
+
+    # ------------------------------------------------------------------------
+    # Cut: each sink's cone is walked from the sink, and stops at ports,
+    # released registers and macros, new registers, and nets that the
+    # released top already computes.
+    # ------------------------------------------------------------------------
+    def sink_net(sink):
+        return patched.cells[sink[1]]["pins"][sink[2]]
+
+    leaves = {}         # patched net -> description
+    residual = {}       # patched cell name -> True
+    sink_cells = {}     # sink -> cells of its residual cone
+    sink_leaves = {}
+
+    def anchor_of(sink):
+        return place.get(sink[1])
+
+    def walk(sink, anchor):
+        cells, used = [], set()
+        stack = [sink_net(sink)]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in ("0", "1"):
+                leaves[net] = {"kind": "constant", "value": int(net)}
+                used.add(net)
+                continue
+            driver = patched.driver.get(net)
+            if driver is None:
+                fail(f"patched net {net} is undriven")
+            if driver[0] == "port":
+                if driver[1] not in start.ports:
+                    fail(f"port {driver[1]} is not in the released top")
+                leaves[net] = {"kind": "port", "net": start.ports[driver[1]][1], "name": driver[1]}
+                used.add(net)
+                continue
+            cell_name, pin = driver
+            if patched_sim.is_leaf_driver(driver):
+                if cell_name in new:
+                    leaves[net] = {"kind": "new", "cell": cell_name, "pin": pin}
+                else:
+                    found = start.cells.get(cell_name)
+                    if found is None or found["pins"].get(pin) is None:
+                        fail(f"{cell_name}/{pin} has no net in the released top")
+                    leaves[net] = {"kind": "register", "net": found["pins"][pin], "cell": cell_name, "pin": pin}
+                used.add(net)
+                continue
+            if net in leaves and leaves[net]["kind"] == "match":
+                used.add(net)
+                continue
+            found = matches(net, anchor)
+            if found:
+                leaves[net] = {"kind": "match", "net": found[0], "how": found[1]}
+                used.add(net)
+                continue
+            cell = patched.cells[cell_name]
+            if cell_name not in cells:
+                cells.append(cell_name)
+            residual[cell_name] = True
+            stack.extend(n for p, n in cell["pins"].items()
+                         if n is not None and patched_directions.get((cell["master"], p)) != "output")
+        return cells, used
+
+    # Changed sinks first, whose places are known, then the new registers,
+    # placed from what they read and what reads them
+    ordered = [s for s in sinks if s[1] not in new] + [s for s in sinks if s[1] in new]
+    for sink in ordered:
+        if sink[1] in new and sink[1] not in place:
+            near = []
+            for net in patched_sim.cone_nets(sink_net(sink)):
+                driver = patched.driver.get(net)
+                if driver and driver[0] in start.cells and driver[0] not in new:
+                    cell = start.cells[driver[0]]
+                    near.append((cell["x"], cell["y"]))
+            for other in ordered:
+                if other[1] in place and other[1] not in new:
+                    cone = patched_sim.cone_nets(sink_net(other))
+                    q = [n for p, n in patched.cells[sink[1]]["pins"].items()
+                         if patched_directions.get((patched.cells[sink[1]]["master"], p)) == "output"]
+                    if any(n in cone for n in q):
+                        near.append(place[other[1]])
+            if near:
+                place[sink[1]] = (sum(p[0] for p in near) / len(near), sum(p[1] for p in near) / len(near))
+        cells, used = walk(sink, place.get(sink[1]))
+        sink_cells[sink] = cells
+        sink_leaves[sink] = sorted(used)
+
+    # New registers with no released neighbour take the mean of the new
+    # registers next to them
+    for _ in range(3):
+        for sink in ordered:
+            name = sink[1]
+            if name in place:
+                continue
+            near = []
+            for net in sink_leaves[sink]:
+                if leaves[net]["kind"] == "new" and leaves[net]["cell"] in place:
+                    near.append(place[leaves[net]["cell"]])
+            for other in ordered:
+                if other[1] in place:
+                    for net in sink_leaves[other]:
+                        if leaves[net]["kind"] == "new" and leaves[net]["cell"] == name:
+                            near.append(place[other[1]])
+            if near:
+                place[name] = (sum(p[0] for p in near) / len(near), sum(p[1] for p in near) / len(near))
+    for name in new:
+        if name not in place:
+            fail(f"no place for new register {name}")
+
+    # ------------------------------------------------------------------------
+    # Residual logic as plain expressions for Yosys and ABC
+    # ------------------------------------------------------------------------
+    symbols = {}
+
+    def symbol(net):
+        if net not in symbols:
+            symbols[net] = f"n{len(symbols)}"
+        return symbols[net]
+
+    inputs = sorted(n for n in leaves if leaves[n]["kind"] != "constant")
+    outputs = []
+    for sink in ordered:
+        outputs.append((f"out{len(outputs)}", sink_net(sink), sink))
+    lines = []
+    for cell_name in sorted(residual):
+        cell = patched.cells[cell_name]
+        for pin, net in cell["pins"].items():
+            if patched_directions.get((cell["master"], pin)) != "output" or net is None:
+                continue
+            expression = compile_function(masters[cell["master"]]["pins"][pin]["function"])
+            for other, other_net in cell["pins"].items():
+                if other == pin:
+                    continue
+                if other_net in ("0", "1"):
+                    value = "1'b0" if other_net == "0" else "1'b1"
+                else:
+                    value = symbol(other_net) if other_net is not None else "1'b0"
+                expression = expression.replace(f"v[{other!r}]", value)
+            expression = expression.replace("(-1)", "1'b1")
+            lines.append(f"    assign {symbol(net)} = {expression};")
+    names = [symbol(n) for n in inputs] + [o[0] for o in outputs]
+    with open(args.cone, "w") as handle:
+        handle.write(f"module eco1_cone ({', '.join(names)});\n")
+        for net in inputs:
+            handle.write(f"    input {symbol(net)};\n")
+        for name, _, _ in outputs:
+            handle.write(f"    output {name};\n")
+        for net, name in symbols.items():
+            if net not in inputs:
+                handle.write(f"    wire {name};\n")
+        handle.write("\n".join(lines) + "\n")
+        for name, net, _ in outputs:
+            value = {"0": "1'b0", "1": "1'b1"}.get(net, symbol(net) if net in symbols else None)
+            handle.write(f"    assign {name} = {value};\n")
+        handle.write("endmodule\n")
+
+    state = {
+        "sinks": [list(s) for s in ordered],
+        "new": {name: {"master": patched.cells[name]["master"],
+                       "clock": clock_port(patched, name, masters),
+                       "pins": patched.cells[name]["pins"]} for name in new},
+        "place": place,
+        "leaves": leaves,
+        "symbols": symbols,
+        "outputs": [[name, net, list(sink)] for name, net, sink in outputs],
+        "residual": {sink_key(s): sink_cells[s] for s in ordered},
+        "sink_leaves": {sink_key(s): sink_leaves[s] for s in ordered},
+        "raw": {name: start.cells[name]["raw"] for name in set(s[1] for s in ordered) if name in start.cells},
+    }
+    json.dump(state, open(args.state, "w"), indent=1)
+
+    print(f"eco1_cones: {len(new)} new registers, {len([s for s in ordered if s[1] not in new])} changed pins, "
+          f"{len(residual)} patched cells in the residual cones, {len(inputs)} cut nets")
+    for sink in ordered:
+        kinds = {}
+        for net in sink_leaves[sink]:
+            kinds[leaves[net]["kind"]] = kinds.get(leaves[net]["kind"], 0) + 1
+        print(f"  {sink_key(sink):36s} {len(sink_cells[sink]):3d} cells, cut {kinds}")
+
+
+def sink_key(sink):
+    return "/".join(sink[1:])
+
+
+def clock_port(netlist, name, masters):
+    cell = netlist.cells[name]
+    info = masters[cell["master"]]
+    for pin, entry in info["pins"].items():
+        if entry["clock"] and pin in cell["pins"]:
+            net = cell["pins"][pin]
+            driver = netlist.driver.get(net)
+            while driver is not None and driver[0] != "port":
+                upstream = netlist.cells[driver[0]]
+                inputs = [n for p, n in upstream["pins"].items() if masters[upstream["master"]]["pins"].get(p, {}).get("direction") == "input"]
+                if len(inputs) != 1:
+                    break
+                driver = netlist.driver.get(inputs[0])
+            return driver[1] if driver is not None and driver[0] == "port" else None
+    return None
+
+
+# ----------------------------------------------------------------------------
+# assign: mapped gates and new registers onto the nearest free spares
+# ----------------------------------------------------------------------------
+def genlib_forms(path):
+    forms = {}
+    for line in open(path):
+        match = re.match(r"GATE\s+(\S+)\s+\S+\s+(\w+)=([^;]+);", line)
+        if not match or match.group(1) in ("zero", "one"):
+            continue
+        name, output, expression = match.groups()
+        parts = name.split("__")
+        ties = dict(part.split("_") for part in parts[1:])
+        pins = sorted(set(re.findall(r"[A-Za-z]\w*", expression)) - {"CONST0", "CONST1"})
+        code = expression.replace("*", " & ").replace("+", " | ").replace("!", " ~")
+        table = 0
+        for row in range(1 << len(pins)):
+            values = {pin: -((row >> index) & 1) for index, pin in enumerate(pins)}
+            if eval(code, {}, values) & 1:
+                table |= 1 << row
+        forms[name] = {"master": f"sky130_fd_sc_hd__{parts[0]}", "ties": ties, "output": output,
+                       "pins": pins, "table": table}
+    return forms
+
+
+def permuted_table(table, count, order):
+    # Truth table of a form whose pin order[i] takes logical input i
+    result = 0
+    for row in range(1 << count):
+        form_row = 0
+        for index in range(count):
+            if (row >> index) & 1:
+                form_row |= 1 << order[index]
+        if (table >> form_row) & 1:
+            result |= 1 << row
+    return result
+
+
+def hungarian(cost):
+    # Least total cost of rows onto distinct columns, rows <= columns
+    import itertools  # noqa: F401
+    rows, columns = len(cost), len(cost[0])
+    infinity = float("inf")
+    u, v = [0.0] * (rows + 1), [0.0] * (columns + 1)
+    match, way = [0] * (columns + 1), [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        match[0] = row
+        column0 = 0
+        least = [infinity] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column0] = True
+            row0, delta, column1 = match[column0], infinity, 0
+            for column in range(1, columns + 1):
+                if used[column]:
+                    continue
+                current = cost[row0 - 1][column - 1] - u[row0] - v[column]
+                if current < least[column]:
+                    least[column], way[column] = current, column0
+                if least[column] < delta:
+                    delta, column1 = least[column], column
+            for column in range(columns + 1):
+                if used[column]:
+                    u[match[column]] += delta
+                    v[column] -= delta
+                else:
+                    least[column] -= delta
+            column0 = column1
+            if match[column0] == 0:
+                break
+        while column0:
+            column1 = way[column0]
+            match[column0] = match[column1]
+            column0 = column1
+    result = [None] * rows
+    for column in range(1, columns + 1):
+        if match[column]:
+            result[match[column] - 1] = column - 1
+    return result
+
+
+def assign(args):
+    state = json.load(open(args.state))
+    start, start_directions = read_dump(args.dump)
+    masters = liberty_functions(args.liberty)
+    start.index(masters, lambda master, pin: start_directions.get((master, pin), "input"))
+    prefix = args.spare_prefix
+    forms = genlib_forms(args.genlib)
+    module = json.load(open(args.mapped))["modules"]["eco1_cone"]
+    symbol_net = {symbol: net for net, symbol in state["symbols"].items()}
+    leaves = state["leaves"]
+
+    bit_input, outputs = {}, {}
+    for name, port in module["ports"].items():
+        if port["direction"] == "input":
+            bit_input[port["bits"][0]] = name
+        else:
+            outputs[name] = port["bits"][0]
+    output_sink = {name: sink for name, _, sink in state["outputs"]}
+
+    # Spares: free gates, free flops by clock and master, and each group's tie
+    spares, flops, ties, group_of = [], {}, {}, {}
+    for name, cell in start.cells.items():
+        group = re.match(rf"^({re.escape(prefix)}\d+)_", name)
+        if not group:
+            continue
+        group_of[name] = group.group(1)
+        if name.endswith("_tie"):
+            ties[group.group(1)] = cell
+            continue
+        if any(start_directions.get((cell["master"], p)) == "output" and n for p, n in cell["pins"].items()):
+            continue
+        clock = re.match(rf"^{re.escape(prefix)}\d+_([a-z]+)_", name)
+        if clock and masters[cell["master"]]["sequential"]:
+            flops.setdefault((clock.group(1), cell["master"]), []).append(name)
+        else:
+            spares.append(name)
+
+    # Mapped gates, each with every spare form that gives its function
+    gates = []
+    constants = {}
+    for name, cell in module["cells"].items():
+        kind = cell["type"].lstrip("\\")
+        if kind in ("zero", "one"):
+            for bit in cell["connections"]["Y"]:
+                constants[bit] = int(kind == "one")
+            continue
+        form = forms[kind]
+        logical = form["pins"]
+        ways = []
+        for other_name, other in forms.items():
+            if len(other["pins"]) != len(logical):
+                continue
+            for order in __import__("itertools").permutations(range(len(logical))):
+                if permuted_table(other["table"], len(logical), order) == form["table"]:
+                    ways.append((other_name, {logical[i]: other["pins"][order[i]] for i in range(len(logical))}))
+        gates.append({"name": name, "form": kind, "ways": ways,
+                      "inputs": {pin: cell["connections"][pin][0] for pin in logical},
+                      "output": cell["connections"][form["output"]][0]})
+    driven = {gate["output"]: gate for gate in gates}
+    readers = {}
+    for gate in gates:
+        for bit in gate["inputs"].values():
+            readers.setdefault(bit, []).append(gate)
+
+    def source(bit):
+        if isinstance(bit, str):
+            return ("constant", int(bit == "1"))
+        if bit in constants:
+            return ("constant", constants[bit])
+        if bit in bit_input:
+            leaf = leaves[symbol_net[bit_input[bit]]]
+            if leaf["kind"] == "new":
+                return ("new", leaf["cell"])
+            if leaf["kind"] == "constant":
+                return ("constant", leaf["value"])
+            return ("net", leaf["net"])
+        return ("gate", driven[bit]["name"])
+
+    def driver_place(net):
+        driver = start.driver.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return None
+        cell = start.cells[driver[0]]
+        return (cell["x"], cell["y"])
+
+    def distance(a, b):
+        return math.hypot(a[0] - b[0], a[1] - b[1])
+
+    # ------------------------------------------------------------------------
+    # Flops first: each new register on the nearest free spare flop of its
+    # master and clock, at the place of the logic that it joins
+    # ------------------------------------------------------------------------
+    flop_chosen = {}
+    for register, entry in sorted(state["new"].items(), key=lambda item: item[0]):
+        where = tuple(state["place"][register])
+        free = [s for s in flops.get((entry["clock"], entry["master"]), []) if s not in flop_chosen.values()]
+        if not free:
+            fail(f"no free spare {entry['master']} on {entry['clock']} for {register}")
+        best = min(free, key=lambda s: distance(where, (start.cells[s]["x"], start.cells[s]["y"])))
+        flop_chosen[register] = best
+
+    # The variant SDC bounds the path into the first stage of each new
+    # synchronizer, and names that spare by instance
+    sdc = open(args.sdc).read()
+    for register, spare in flop_chosen.items():
+        if register.endswith("meta_reg") and not re.search(rf"\b{re.escape(spare)}/D\b", sdc):
+            fail(f"{args.sdc} does not bound {spare}/D, the first stage chosen for {register}")
+
+    # ------------------------------------------------------------------------
+    # Gates: least total distance, by assignment over every spare that has
+    # a form of the gate's function; each gate's place is then the mean of
+    # what it is wired to, and the assignment is made again
+    # ------------------------------------------------------------------------
+    place = {}
+    for gate in gates:
+        points = []
+        for bit in gate["inputs"].values():
+            kind = source(bit)
+            if kind[0] == "net" and driver_place(kind[1]):
+                points.append(driver_place(kind[1]))
+            elif kind[0] == "new":
+                cell = start.cells[flop_chosen[kind[1]]]
+                points.append((cell["x"], cell["y"]))
+        for name, bit in outputs.items():
+            if bit == gate["output"]:
+                sink = output_sink[name]
+                target = flop_chosen.get(sink[1], sink[1])
+                cell = start.cells[target]
+                points.append((cell["x"], cell["y"]))
+        place[gate["name"]] = points
+
+    def centre(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    anchors = {}
+    for gate in gates:
+        if place[gate["name"]]:
+            anchors[gate["name"]] = centre(place[gate["name"]])
+    for _ in range(len(gates)):
+        for gate in gates:
+            if gate["name"] in anchors:
+                continue
+            near = [anchors[g["name"]] for g in readers.get(gate["output"], []) if g["name"] in anchors]
+            near += [anchors[driven[b]["name"]] for b in gate["inputs"].values()
+                     if b in driven and driven[b]["name"] in anchors]
+            if near:
+                anchors[gate["name"]] = centre(near)
+
+    masters_of_way = {}
+    for gate in gates:
+        masters_of_way[gate["name"]] = {forms[w[0]]["master"] for w in gate["ways"]}
+    candidates = [s for s in spares if any(start.cells[s]["master"] in m for m in masters_of_way.values())]
+    chosen = {}
+    for round_ in range(4):
+        cost = []
+        for gate in gates:
+            row = []
+            for spare in candidates:
+                cell = start.cells[spare]
+                if cell["master"] in masters_of_way[gate["name"]]:
+                    row.append(distance(anchors[gate["name"]], (cell["x"], cell["y"])))
+                else:
+                    row.append(1e9)
+            cost.append(row)
+        picked = hungarian(cost)
+        chosen = {gate["name"]: candidates[column] for gate, column in zip(gates, picked)}
+        for gate in gates:
+            points = list(place[gate["name"]])
+            for bit in gate["inputs"].values():
+                if bit in driven:
+                    cell = start.cells[chosen[driven[bit]["name"]]]
+                    points.append((cell["x"], cell["y"]))
+            for reader in readers.get(gate["output"], []):
+                cell = start.cells[chosen[reader["name"]]]
+                points.append((cell["x"], cell["y"]))
+            anchors[gate["name"]] = centre(points)
+    for gate in gates:
+        if cost[gates.index(gate)][candidates.index(chosen[gate["name"]])] >= 1e9:
+            fail(f"no spare serves {gate['name']} ({gate['form']})")
+
+    # ------------------------------------------------------------------------
+    # Edits
+    # ------------------------------------------------------------------------
+    raw = {name: cell["raw"] for name, cell in start.cells.items()}
+    new_nets = []
+
+    def new_net(label):
+        name = "eco1_" + re.sub(r"[^A-Za-z0-9_.]", "_", label)
+        new_nets.append(name)
+        return name
+
+    register_nets = {register: new_net(register.removesuffix("_reg")) for register in flop_chosen}
+    gate_nets = {}
+    for index, gate in enumerate(gates):
+        gate_nets[gate["name"]] = new_net(f"n{index}")
+
+    def tie(spare, value):
+        return ties[group_of[spare]]["pins"]["HI" if value else "LO"]
+
+    def net_of(bit, spare):
+        kind = source(bit)
+        if kind[0] == "constant":
+            return tie(spare, kind[1])
+        if kind[0] == "new":
+            return register_nets[kind[1]]
+        if kind[0] == "gate":
+            return gate_nets[kind[1]]
+        return kind[1]
+
+    edits, rows = [], []
+    for gate in gates:
+        spare = chosen[gate["name"]]
+        cell = start.cells[spare]
+        way = next(w for w in gate["ways"] if forms[w[0]]["master"] == cell["master"])
+        form = forms[way[0]]
+        for logical, pin in way[1].items():
+            edits.append(("connect", raw[spare], pin, net_of(gate["inputs"][logical], spare)))
+        for pin, value in form["ties"].items():
+            if cell["pins"][pin] != tie(spare, value == "hi"):
+                edits.append(("connect", raw[spare], pin, tie(spare, value == "hi")))
+        edits.append(("connect", raw[spare], form["output"], gate_nets[gate["name"]]))
+        rows.append([spare, cell["master"], way[0].split("__", 1)[-1] if "__" in way[0] else "",
+                     gate["name"], distance(anchors[gate["name"]], (cell["x"], cell["y"])), gate])
+    for register, spare in flop_chosen.items():
+        cell = start.cells[spare]
+        edits.append(("connect", raw[spare], "Q", register_nets[register]))
+        rows.append([spare, cell["master"], "", register,
+                     distance(tuple(state["place"][register]), (cell["x"], cell["y"])), None])
+
+    # Sinks onto the cone outputs. A sink whose output is a leaf or a
+    # constant takes that net straight.
+    for name, net, sink in state["outputs"]:
+        register = sink[1]
+        instance = flop_chosen.get(register, register)
+        edits.append(("connect", raw[instance], sink[2], net_of(outputs[name], instance)))
+
+    with open(args.edits, "w") as handle:
+        for net in new_nets:
+            handle.write("{net} {%s}\n" % net)
+        for kind, instance, pin, net in edits:
+            handle.write("{%s} {%s} {%s} {%s}\n" % (kind, instance, pin, net))
+
+    # ------------------------------------------------------------------------
+    # Mapping report
+    # ------------------------------------------------------------------------
+    def served(gate):
+        found, stack, seen = [], [gate], set()
+        while stack:
+            current = stack.pop()
+            if current["name"] in seen:
+                continue
+            seen.add(current["name"])
+            for name, bit in outputs.items():
+                if bit == current["output"]:
+                    found.append("/".join(output_sink[name][1:]))
+            stack.extend(readers.get(current["output"], []))
+        return sorted(set(found))
+
+    def operands(gate):
+        words = []
+        for logical, bit in gate["inputs"].items():
+            kind = source(bit)
+            words.append(plain(kind[1]) if kind[0] in ("net", "new") else
+                         f"tie {kind[1]}" if kind[0] == "constant" else f"n{gates.index(driven[bit])}")
+        return ", ".join(words)
+
+    rows.sort(key=lambda row: row[0])
+    kinds = {}
+    for row in rows:
+        short = row[1].replace("sky130_fd_sc_hd__", "")
+        kinds[short] = kinds.get(short, 0) + 1
+    with open(args.report, "w") as handle:
+        handle.write(f"{'spare':24s} {'cell':9s} {'tied':10s} {'distance':>9s}  function\n")
+        for spare, master, tied, what, gap, gate in rows:
+            short = master.replace("sky130_fd_sc_hd__", "")
+            if gate is None:
+                function = f"register {what} on {state['new'][what]['clock']}"
+            else:
+                function = (f"n{gates.index(gate)} = {forms[gate['form']]['output']}({operands(gate)}) "
+                            f"as {gate['form'].split('__')[0]}, for {', '.join(served(gate))}")
+            handle.write(f"{spare:24s} {short:9s} {tied:10s} {gap:6.1f} um  {function}\n")
+        handle.write("\n")
+        handle.write("Spares used by kind: " + ", ".join(f"{k} {v}" for k, v in sorted(kinds.items())) + "\n")
+        handle.write(f"Spares used: {len(rows)} ({len(gates)} gates, {len(flop_chosen)} flops) "
+                     f"in {len(set(group_of[r[0]] for r in rows))} groups\n")
+        handle.write(f"Largest distance: {max(r[4] for r in rows):.1f} um ({max(rows, key=lambda r: r[4])[0]})\n")
+        handle.write(f"New nets: {len(new_nets)}\n\nSinks and their cuts\n")
+        for name, net, sink in state["outputs"]:
+            key = "/".join(sink[1:])
+            cut = state["sink_leaves"][key]
+            handle.write(f"  {key:36s} {len(state['residual'][key]):3d} patched cells, {len(cut)} cut nets\n")
+            for net in cut:
+                leaf = leaves[net]
+                target = leaf.get("net", leaf.get("cell", leaf.get("value")))
+                handle.write(f"      {net:32s} {leaf['kind']:9s} {plain(str(target))} {leaf.get('how', '')}\n")
+    print(open(args.report).read().split("\nSinks and")[0])
+
+
+# ----------------------------------------------------------------------------
+# map: the residual logic onto the spare gates with ABC
+# ----------------------------------------------------------------------------
+# Each spare gate serves in its own function and, with inputs on its
+# group's tie nets, in the reduced forms below (pin=tie). ABC sees each
+# form as a gate of its own, named master__pin_tie.
+SPARE_FORMS = {
+    "nand2_1": [("Y=!(A*B);", {}), ("Y=!A;", {"B": "hi"})],
+    "nor2_1":  [("Y=!(A+B);", {}), ("Y=!A;", {"B": "lo"})],
+    "and2_1":  [("X=A*B;", {})],
+    "or2_1":   [("X=A+B;", {})],
+    "inv_1":   [("Y=!A;", {})],
+    "mux2_1":  [("X=(A0*!S)+(A1*S);", {}), ("X=A1*S;", {"A0": "lo"}), ("X=A0*!S;", {"A1": "lo"}),
+                ("X=!S+A1;", {"A0": "hi"}), ("X=A0+S;", {"A1": "hi"})],
+    "a21o_1":  [("X=(A1*A2)+B1;", {}), ("X=A1*A2;", {"B1": "lo"}), ("X=A1+B1;", {"A2": "hi"})],
+    "buf_2":   [("X=A;", {})],
+}
+
+
+def form_name(master, ties):
+    return master + "".join(f"__{pin}_{tie}" for pin, tie in sorted(ties.items()))
+
+
+def write_genlib(path, weights, masters):
+    with open(path, "w") as handle:
+        handle.write("GATE zero 0 Y=CONST0;\nGATE one 0 Y=CONST1;\n")
+        for master in masters:
+            short = master.replace("sky130_fd_sc_hd__", "")
+            for expression, ties in SPARE_FORMS[short]:
+                area = weights[short]
+                handle.write(f"GATE {form_name(short, ties)} {area:.4f} {expression} PIN * UNKNOWN 1 999 1 0 1 0\n")
+
+
+def map_cone(args):
+    import subprocess
+    masters = args.masters
+    shorts = [m.replace("sky130_fd_sc_hd__", "") for m in masters]
+    per_group = {short: shorts.count(short) for short in shorts}
+    weights = {short: 1.0 for short in per_group}
+    best = None
+    history = []
+    for iteration in range(args.iterations):
+        write_genlib(args.genlib, weights, sorted(set(masters), key=masters.index))
+        script = "\n".join([
+            f"read_verilog {args.cone}",
+            "synth -top eco1_cone -flatten",
+            f"abc -genlib {args.genlib}",
+            "opt_clean -purge",
+            f"write_json {args.mapped}.try",
+        ])
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+        if result.returncode:
+            fail("yosys: " + result.stderr[-2000:])
+        module = json.load(open(f"{args.mapped}.try"))["modules"]["eco1_cone"]
+        counts = {short: 0 for short in per_group}
+        for cell in module["cells"].values():
+            kind = cell["type"].lstrip("\\").split("__")[0]
+            if kind in ("zero", "one"):
+                continue
+            counts[kind] += 1
+        # Groups that the mapping needs: the most used master over its
+        # count in a group
+        pressure = {short: counts[short] / per_group[short] for short in per_group}
+        groups = max(pressure.values())
+        total = sum(counts.values())
+        history.append((iteration, groups, total, dict(counts)))
+        if best is None or (total, groups) < (best[1], best[0]):
+            best = (groups, total, open(f"{args.mapped}.try").read(), dict(counts), dict(weights))
+        # The next try draws its weights at random around the best so far,
+        # because ABC's choice moves in steps and a steered update swings
+        rng = random.Random(iteration)
+        base = best[4]
+        weights = {short: base[short] * math.exp(rng.uniform(-0.7, 0.7)) for short in base}
+    open(args.mapped, "w").write(best[2])
+    import os
+    os.remove(f"{args.mapped}.try")
+    for iteration, groups, total, counts in history:
+        print(f"eco1_cones: map {iteration:2d}: {total:3d} gates, {groups:4.1f} groups, "
+              + " ".join(f"{k} {v}" for k, v in counts.items()))
+    print(f"eco1_cones: mapped onto {best[1]} spare gates, at least {math.ceil(best[0])} groups: "
+          + " ".join(f"{k} {v}" for k, v in best[3].items()))
+
+
+def restrict(args):
+    text, spans = liberty_cells(args.liberty)
+    first = min(start for start, _ in spans.values())
+    body = [text[:first]]
+    for name in args.cells:
+        if name not in spans:
+            fail(f"no cell {name} in {args.liberty}")
+        start, end = spans[name]
+        body.append(text[start:end] + "\n")
+    body.append("}\n")
+    open(args.output, "w").write("".join(body))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("find")
+    command.add_argument("--liberty", required=True)
+    command.add_argument("--patched", required=True)
+    command.add_argument("--dump", required=True)
+    command.add_argument("--spare-prefix", default="spare_")
+    command.add_argument("--cone", required=True)
+    command.add_argument("--state", required=True)
+    command = commands.add_parser("assign")
+    command.add_argument("--liberty", required=True)
+    command.add_argument("--dump", required=True)
+    command.add_argument("--state", required=True)
+    command.add_argument("--mapped", required=True)
+    command.add_argument("--genlib", required=True)
+    command.add_argument("--spare-prefix", default="spare_")
+    command.add_argument("--sdc", required=True)
+    command.add_argument("--edits", required=True)
+    command.add_argument("--report", required=True)
+    command = commands.add_parser("map")
+    command.add_argument("--cone", required=True)
+    command.add_argument("--genlib", required=True)
+    command.add_argument("--mapped", required=True)
+    command.add_argument("--iterations", type=int, default=16)
+    command.add_argument("masters", nargs="+")
+    command = commands.add_parser("restrict")
+    command.add_argument("--liberty", required=True)
+    command.add_argument("--output", required=True)
+    command.add_argument("cells", nargs="+")
+    args = parser.parse_args()
+    {"find": find, "map": map_cone, "assign": assign, "restrict": restrict}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,234 @@
+# ----------------------------------------------------------------------------
+# eco1_route.tcl  Spare rewiring of ECO 1 and incremental routing
+# ----------------------------------------------------------------------------
+source flow/scripts/common.tcl
+load_design $::env(ECO1_START).odb
+
+set eco1    $::env(ECO1_DIR)
+set reports $eco1/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO1_START)_$corner.spef
+}
+report_summary $reports/start_summary.txt
+set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+set wires_before [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        dict set wires_before [$net getName] [list [$wire count] [$wire length]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+# The spares and their tie nets are dont_touch: each is freed for its own
+# edit and set again after it.
+global_route -start_incremental
+
+set touched [dict create]
+set endpoints {}
+set created 0
+set moved   0
+set channel [open $eco1/edits.txt]
+while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set fields [lmap field $line {string trim $field}]
+    switch [lindex $fields 0] {
+        net {
+            if {[$block findNet [lindex $fields 1]] ne "NULL"} {
+                error "eco1: net [lindex $fields 1] exists already"
+            }
+            odb::dbNet_create $block [lindex $fields 1]
+            incr created
+        }
+        connect {
+            lassign $fields kind name pin net_name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco1: no instance $name"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$block findNet $net_name]
+            if {$iterm eq "NULL" || $net eq "NULL"} {
+                error "eco1: no pin $name/$pin or net $net_name"
+            }
+            set old [$iterm getNet]
+            if {$old eq $net} continue
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            if {$old ne "NULL"} {
+                set old_held [$old isDoNotTouch]
+                $old setDoNotTouch 0
+                $iterm disconnect
+                $old setDoNotTouch $old_held
+                dict set touched [$old getName] 1
+            }
+            set net_held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $iterm connect $net
+            $net setDoNotTouch $net_held
+            $inst setDoNotTouch $held
+            dict set touched $net_name 1
+            if {[$iterm isInputSignal] &&
+                (![string match $::env(SPARE_PREFIX)* $name] || [[$inst getMaster] isSequential])} {
+                lappend endpoints "$name/$pin"
+            }
+            incr moved
+        }
+        default {
+            error "eco1: unread edit line: $line"
+        }
+    }
+}
+close $channel
+puts "eco1: $created nets created, $moved pins moved, [dict size $touched] nets touched"
+
+# Each touched net loses its wires and is routed again
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing and antennas
+# ----------------------------------------------------------------------------
+# Diodes would add cells, so antennas are repaired with jumpers alone, a
+# hop to a higher layer near the gate, on the global routes and then on
+# what the routed wires still break. A net left breaking the rules fails
+# the stage.
+set cells_before [llength [$block getInsts]]
+set drc_report $reports/eco1_drc.rpt
+repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
+detailed_route -output_drc $drc_report -verbose 1
+
+set antenna_rounds {}
+for {set round 1} {$round <= 3} {incr round} {
+    set found [check_antennas]
+    lappend antenna_rounds $found
+    if {!$found} break
+    repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
+    detailed_route -output_drc $drc_report -verbose 1
+}
+puts "eco1: antenna nets after each detailed route: $antenna_rounds"
+if {[llength [$block getInsts]] != $cells_before} {
+    error "eco1: antenna repair changed the cell count from $cells_before to [llength [$block getInsts]]"
+}
+
+set antennas [check_antennas -report_file $reports/eco1_antennas.txt]
+set markers 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+check_placement -verbose
+check_supplies
+
+# Nets whose wires differ from the start
+set rerouted {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    set now none
+    if {$wire ne "NULL"} {
+        set now [list [$wire count] [$wire length]]
+    }
+    set was none
+    if {[dict exists $wires_before $name]} {
+        set was [dict get $wires_before $name]
+    }
+    if {$now ne $was || [dict exists $touched $name]} {
+        lappend rerouted $name
+    }
+}
+set channel [open $reports/eco1_nets.txt w]
+puts $channel "touched [dict size $touched]"
+puts $channel "rerouted [llength $rerouted]"
+foreach name [lsort $rerouted] {
+    puts $channel "  $name[expr {[dict exists $touched $name] ? " (touched)" : ""}]"
+}
+close $channel
+puts "eco1: [dict size $touched] nets touched, [llength $rerouted] with changed wires, $markers routing markers, $antennas antenna nets"
+
+set faults {}
+if {![design_is_routed]} {
+    lappend faults "nets are left unrouted"
+}
+if {$markers} {
+    lappend faults "$markers routing rule markers, see $drc_report"
+}
+if {$antennas} {
+    lappend faults "$antennas nets break the antenna rules, see $reports/eco1_antennas.txt"
+}
+if {[llength $faults]} {
+    write_db $eco1/7_final.failed.odb
+    error "eco1: [join $faults {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Layout and netlist
+# ----------------------------------------------------------------------------
+# As in the final stage: written ahead of extraction, without fill and taps
+write_db $eco1/7_final.odb
+write_def $eco1/7_final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) sky130_fd_sc_hd__tapvpwrvgnd_1] $eco1/7_final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing
+# ----------------------------------------------------------------------------
+set rules [dict create \
+    ss_100C_1v60  $::env(RCX_SLOW) \
+    ff_n40C_1v95  $::env(RCX_FAST) \
+    tt_025C_1v80  $::env(RCX_TYP)]
+dict for {corner file} $rules {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $file
+    write_spef $eco1/7_final_$corner.spef
+}
+foreach corner $corners {
+    read_spef -corner $corner $eco1/7_final_$corner.spef
+}
+
+unset_case_analysis [all_inputs]
+read_constraints [concat $::env(SDC_FUNC) $::env(ECO1_SDC)]
+report_summary $reports/final_summary.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+    > $reports/final_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/final_hold.txt
+set channel [open $reports/final_drv.txt w]
+puts $channel [drv_violators -max_fanout]
+close $channel
+
+# Paths through each changed pin and new register
+set channel [open $reports/final_eco1_paths.txt w]
+close $channel
+foreach pin [lsort -unique $endpoints] {
+    report_checks -path_delay max -to [get_pins $pin] -digits 3 -fields {slew cap} >> $reports/final_eco1_paths.txt
+    report_checks -path_delay min -to [get_pins $pin] -digits 3 >> $reports/final_eco1_paths.txt
+}
+set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+set channel [open $reports/eco1_summary.txt w]
+puts $channel [format "%-22s %10s %10s" state setup hold]
+puts $channel [format "%-22s %+7.3f ns %+7.3f ns" "released top" {*}$before]
+puts $channel [format "%-22s %+7.3f ns %+7.3f ns" "after eco1" {*}$after]
+puts $channel "\nnets touched [dict size $touched], nets with changed wires [llength $rerouted]"
+puts $channel "routing markers $markers, antenna nets $antennas (after each detailed route: $antenna_rounds)"
+close $channel
