@@ -10,6 +10,6 @@
 # spare flop, which the base pattern *.meta_reg does not match. It takes
 # the same bound as the other first stages, one clk period, which the
 # two-cycle wait of the pclk decision relies on.
-set landed_first [get_pins spare_11_pclk_dfrtp_1/D]
+set landed_first [get_pins spare_10_pclk_dfrtp_1/D]
 set_max_delay 12.0 -ignore_clock_latency -to $landed_first
 set_false_path -hold -to $landed_first

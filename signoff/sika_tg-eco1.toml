@@ -134,24 +134,25 @@ reason = "rst_n asserts without a clock and is released through the two-flop res
 # Crossing added by ECO 1
 # ----------------------------------------------------------------------------
 # The record and both stages of its synchronizer stand on spare flops,
-# which keep their spare names: spare_14_clk_dfxtp_1 is landed, and
-# spare_11_pclk_dfrtp_1 the first stage u_sync_landed.meta.
+# which keep their spare names: spare_13_clk_dfxtp_1 is landed, and
+# spare_10_pclk_dfrtp_1 the first stage u_sync_landed.meta.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["spare_14_clk_dfxtp_1"]
-to     = ["spare_11_pclk_dfrtp_1"]
+from   = ["spare_13_clk_dfxtp_1"]
+to     = ["spare_10_pclk_dfrtp_1"]
 reason = "the record of a performed write is a clk level that enters a two-flop synchronizer on pclk, and the pclk side reads it only with the request high, after two cycles of the loss"
 
 # ----------------------------------------------------------------------------
 # Metal-only change
 # ----------------------------------------------------------------------------
 # The ECO starts from the released final layout of 1.0.1. No cell is added,
-# removed, moved or resized: the change rewires spare cells, and only the
-# routing and cut layers may differ.
+# removed, moved or resized: the change rewires spare cells. Its nets are
+# routed again on mcon to met5, so only li1, which the router does not use,
+# is kept as a layer.
 [frozen]
 start  = "build/sika_tg/7_final.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+layers = ["li1"]
 reason = "release 1.1 is a functional change made in the metal and via layers of the released top, on its spare cells"
 
 [[goal]]
@@ -170,7 +171,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# NETS_BOUND
+# The edits touch 110 nets: the 53 new nets of the 46 mapped gates and 7
+# new registers, 30 released nets that gain a spare's input, 21 tie nets of
+# the 13 groups used and the 6 nets that the changed pins leave. The bound
+# adds 15 for neighbours that the detailed router moves on its own (9 on
+# the first route of the change).
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 125

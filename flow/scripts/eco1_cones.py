@@ -750,7 +750,7 @@ def genlib_forms(path):
             if eval(code, {}, values) & 1:
                 table |= 1 << row
         forms[name] = {"master": f"sky130_fd_sc_hd__{parts[0]}", "ties": ties, "output": output,
-                       "pins": pins, "table": table}
+                       "pins": pins, "table": table, "expression": expression}
     return forms
 
 
@@ -913,13 +913,6 @@ def assign(args):
         best = min(free, key=lambda s: distance(where, (start.cells[s]["x"], start.cells[s]["y"])))
         flop_chosen[register] = best
 
-    # The variant SDC bounds the path into the first stage of each new
-    # synchronizer, and names that spare by instance
-    sdc = open(args.sdc).read()
-    for register, spare in flop_chosen.items():
-        if register.endswith("meta_reg") and not re.search(rf"\b{re.escape(spare)}/D\b", sdc):
-            fail(f"{args.sdc} does not bound {spare}/D, the first stage chosen for {register}")
-
     # ------------------------------------------------------------------------
     # Gates: least total distance, by assignment over every spare that has
     # a form of the gate's function; each gate's place is then the mean of
@@ -993,6 +986,169 @@ def assign(args):
             fail(f"no spare serves {gate['name']} ({gate['form']})")
 
     # ------------------------------------------------------------------------
+    # Wire length: the assignment above counts each gate against a mean
+    # place, which let a nor2_1 on spare_15 drive 86 fF towards spare_09
+    # (2.47 ns of slew at ss). The gates and new registers are therefore
+    # moved and swapped among the spares that serve them while the wire
+    # of the change, with a square term on each long net, falls.
+    # ------------------------------------------------------------------------
+    def position(spare):
+        cell = start.cells[spare]
+        return (cell["x"], cell["y"])
+
+    def pin_places(net):
+        places = []
+        driver = start.driver.get(net)
+        if driver is not None and driver[0] != "port":
+            places.append(position(driver[0]))
+        for load, _ in start.loads.get(net, []):
+            if load != "port":
+                places.append(position(load))
+        return places
+
+    item_of = {}
+    for gate in gates:
+        item_of[("gate", gate["name"])] = chosen[gate["name"]]
+    for register, spare in flop_chosen.items():
+        item_of[("flop", register)] = spare
+
+    released = {}     # released net -> items that it now also feeds
+    wires = []        # new nets: [driver item, load items, fixed places]
+    output_loads = {}
+    for name, bit in outputs.items():
+        sink = output_sink[name]
+        load = ("flop", sink[1]) if sink[1] in flop_chosen else position(sink[1])
+        output_loads.setdefault(bit, []).append(load)
+
+    def source_item(bit):
+        kind = source(bit)
+        if kind[0] == "gate":
+            return ("gate", kind[1])
+        if kind[0] == "new":
+            return ("flop", kind[1])
+        return kind
+
+    drivers = {}
+    for gate in gates:
+        for bit in gate["inputs"].values():
+            drivers.setdefault(bit, []).append(("gate", gate["name"]))
+    for bit, loads in output_loads.items():
+        drivers.setdefault(bit, []).extend(loads)
+    for bit, loads in drivers.items():
+        origin = source_item(bit)
+        if origin[0] == "net":
+            released.setdefault(origin[1], []).extend(l for l in loads if isinstance(l[0], str))
+            continue
+        if origin[0] == "constant":
+            continue
+        wires.append((origin, [l for l in loads if isinstance(l[0], str)],
+                      [l for l in loads if not isinstance(l[0], str)]))
+    for register, entry in state["new"].items():
+        for pin, net in entry["pins"].items():
+            if pin in ("CLK", "Q"):
+                continue
+    released_places = {net: pin_places(net) for net in released}
+
+    def length(points):
+        xs, ys = [p[0] for p in points], [p[1] for p in points]
+        return (max(xs) - min(xs)) + (max(ys) - min(ys))
+
+    def wire_cost(wire):
+        points = [position(item_of[wire[0]])] + [position(item_of[l]) for l in wire[1]] + wire[2]
+        value = length(points)
+        return value + value * value / 300.0
+
+    def released_cost(net):
+        value = 0.0
+        for load in released[net]:
+            here = position(item_of[load])
+            gap = min(abs(here[0] - p[0]) + abs(here[1] - p[1]) for p in released_places[net]) \
+                if released_places[net] else 0.0
+            value += gap + gap * gap / 300.0
+        return value
+
+    touching = {}
+    for index, wire in enumerate(wires):
+        for item in [wire[0]] + wire[1]:
+            touching.setdefault(item, set()).add(("wire", index))
+    for net, loads in released.items():
+        for item in loads:
+            touching.setdefault(item, set()).add(("released", net))
+
+    def cost_of(keys):
+        return sum(wire_cost(wires[k[1]]) if k[0] == "wire" else released_cost(k[1]) for k in keys)
+
+    def total():
+        return cost_of(set().union(*touching.values()) if touching else set())
+
+    serves = {}
+    for gate in gates:
+        serves[("gate", gate["name"])] = [s for s in candidates
+                                          if start.cells[s]["master"] in masters_of_way[gate["name"]]]
+    for register, entry in state["new"].items():
+        serves[("flop", register)] = list(flops.get((entry["clock"], entry["master"]), []))
+
+    before_search = total()
+    for sweep in range(30):
+        improved = False
+        holder = {spare: item for item, spare in item_of.items()}
+        for item in list(item_of):
+            for spare in serves[item]:
+                current = item_of[item]
+                if spare == current:
+                    continue
+                other = holder.get(spare)
+                if other is not None and current not in serves[other]:
+                    continue
+                keys = set(touching.get(item, set())) | (set(touching.get(other, set())) if other else set())
+                was = cost_of(keys)
+                item_of[item] = spare
+                if other is not None:
+                    item_of[other] = current
+                if cost_of(keys) < was - 1e-6:
+                    holder[spare] = item
+                    if other is not None:
+                        holder[current] = other
+                    else:
+                        holder.pop(current, None)
+                    improved = True
+                else:
+                    item_of[item] = current
+                    if other is not None:
+                        item_of[other] = spare
+        if not improved:
+            break
+    print(f"eco1_cones: wire cost {before_search:.0f} by mean places, {total():.0f} after {sweep + 1} sweeps")
+    for item, spare in item_of.items():
+        if item[0] == "gate":
+            chosen[item[1]] = spare
+        else:
+            flop_chosen[item[1]] = spare
+    # Each spare's distance from the logic it joins: from the mean of the
+    # other pins of its new nets and the nearest pin of each released net
+    # that it reads
+    joined = {}
+    for wire in wires:
+        points = {item: position(item_of[item]) for item in [wire[0]] + wire[1]}
+        for item in points:
+            joined.setdefault(item, []).extend([p for other, p in points.items() if other != item] + wire[2])
+    for net, loads in released.items():
+        for item in loads:
+            here = position(item_of[item])
+            if released_places[net]:
+                joined.setdefault(item, []).append(
+                    min(released_places[net], key=lambda p: abs(here[0] - p[0]) + abs(here[1] - p[1])))
+    gap_of = {}
+    for item, points in joined.items():
+        gap_of[item] = distance(position(item_of[item]), centre(points))
+    # The variant SDC bounds the path into the first stage of each new
+    # synchronizer, and names that spare by instance
+    sdc = open(args.sdc).read()
+    for register, spare in flop_chosen.items():
+        if register.endswith("meta_reg") and not re.search(rf"\b{re.escape(spare)}/D\b", sdc):
+            fail(f"{args.sdc} does not bound {spare}/D, the first stage chosen for {register}")
+
+    # ------------------------------------------------------------------------
     # Edits
     # ------------------------------------------------------------------------
     raw = {name: cell["raw"] for name, cell in start.cells.items()}
@@ -1034,12 +1190,11 @@ def assign(args):
                 edits.append(("connect", raw[spare], pin, tie(spare, value == "hi")))
         edits.append(("connect", raw[spare], form["output"], gate_nets[gate["name"]]))
         rows.append([spare, cell["master"], way[0].split("__", 1)[-1] if "__" in way[0] else "",
-                     gate["name"], distance(anchors[gate["name"]], (cell["x"], cell["y"])), gate])
+                     gate["name"], gap_of.get(("gate", gate["name"]), 0.0), gate, way[0]])
     for register, spare in flop_chosen.items():
         cell = start.cells[spare]
         edits.append(("connect", raw[spare], "Q", register_nets[register]))
-        rows.append([spare, cell["master"], "", register,
-                     distance(tuple(state["place"][register]), (cell["x"], cell["y"])), None])
+        rows.append([spare, cell["master"], "", register, gap_of.get(("flop", register), 0.0), None, None])
 
     # Sinks onto the cone outputs. A sink whose output is a leaf or a
     # constant takes that net straight.
@@ -1078,6 +1233,15 @@ def assign(args):
                          f"tie {kind[1]}" if kind[0] == "constant" else f"n{gates.index(driven[bit])}")
         return ", ".join(words)
 
+    def function_text(gate):
+        text = forms[gate["form"]]["expression"]
+        for logical, bit in gate["inputs"].items():
+            kind = source(bit)
+            word = plain(kind[1]) if kind[0] in ("net", "new") else \
+                f"tie {kind[1]}" if kind[0] == "constant" else f"n{gates.index(driven[bit])}"
+            text = re.sub(rf"\b{logical}\b", word, text)
+        return text.replace("*", " & ").replace("+", " | ")
+
     rows.sort(key=lambda row: row[0])
     kinds = {}
     for row in rows:
@@ -1085,13 +1249,12 @@ def assign(args):
         kinds[short] = kinds.get(short, 0) + 1
     with open(args.report, "w") as handle:
         handle.write(f"{'spare':24s} {'cell':9s} {'tied':10s} {'distance':>9s}  function\n")
-        for spare, master, tied, what, gap, gate in rows:
+        for spare, master, tied, what, gap, gate, form in rows:
             short = master.replace("sky130_fd_sc_hd__", "")
             if gate is None:
                 function = f"register {what} on {state['new'][what]['clock']}"
             else:
-                function = (f"n{gates.index(gate)} = {forms[gate['form']]['output']}({operands(gate)}) "
-                            f"as {gate['form'].split('__')[0]}, for {', '.join(served(gate))}")
+                function = (f"n{gates.index(gate)} = {function_text(gate)}, for {', '.join(served(gate))}")
             handle.write(f"{spare:24s} {short:9s} {tied:10s} {gap:6.1f} um  {function}\n")
         handle.write("\n")
         handle.write("Spares used by kind: " + ", ".join(f"{k} {v}" for k, v in sorted(kinds.items())) + "\n")

@@ -9,6 +9,8 @@ set reports $eco1/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
+# The released layers stand. A lower top layer for the rerouted nets
+# stopped detailed routing on the released guides (DRT-0155 on met5).
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 
