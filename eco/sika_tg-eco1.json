@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["build/sika_tg-eco1/src/tests/cases"],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=latency", "+test=timebase", "+test=reorder", "+test=profile", "+test=longper", "+test=tsetwr", "+test=slots", "+test=apb", "+test=resets", "+test=random", "+test=scan"]
+    "plusargs": ["+test=workload +cases=build/sika_tg-eco1/src/tests/cases", "+test=latency +cases=build/sika_tg-eco1/src/tests/cases", "+test=timebase +cases=build/sika_tg-eco1/src/tests/cases", "+test=reorder +cases=build/sika_tg-eco1/src/tests/cases", "+test=profile +cases=build/sika_tg-eco1/src/tests/cases", "+test=longper +cases=build/sika_tg-eco1/src/tests/cases", "+test=tsetwr +cases=build/sika_tg-eco1/src/tests/cases", "+test=slots +cases=build/sika_tg-eco1/src/tests/cases", "+test=apb +cases=build/sika_tg-eco1/src/tests/cases", "+test=resets +cases=build/sika_tg-eco1/src/tests/cases", "+test=random +cases=build/sika_tg-eco1/src/tests/cases", "+test=scan +cases=build/sika_tg-eco1/src/tests/cases"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tg_model.py",

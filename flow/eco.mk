@@ -20,7 +20,7 @@ ifndef LEVEL
 eco1-source:
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl tb $(ECO1_SRC)/
+	cp -r rtl tb model $(ECO1_SRC)/
 	cp -r tests/cases $(ECO1_SRC)/tests/
 	patch -d $(ECO1_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch \
 	    < $(ECO1_PATCH) > $(ECO1_DIR)/patch.log 2>&1 \
@@ -45,6 +45,9 @@ else
 .PHONY: eco1-stage
 
 ECO1_CONES  := flow/scripts/eco1_cones.py
+
+# Spares that the variant's SDC and sign-off crossings name
+ECO1_NAMED_SPARES := spare_10_pclk_dfrtp_1=u_cdc.u_sync_landed.meta_reg spare_13_clk_dfxtp_1=u_cdc.landed_reg
 ECO1_SPARES := $(SPARE_GATES)
 
 # A step into its own log, whose end is shown when it fails
@@ -93,10 +96,28 @@ $(ECO1_DIR)/edits.txt: $(ECO1_DIR)/mapped.json $(ECO1_DIR)/start.dump $(ECO1_CON
 	    --state $(ECO1_DIR)/cone.json --mapped $< --genlib $(ECO1_DIR)/spare_gates.genlib \
 	    --spare-prefix $(SPARE_PREFIX) --sdc $(ECO1_SDC) --edits $@ --report $(ECO1_DIR)/reports/mapping.txt,5_assign)
 	@sed -n '/^Spares used/,/^New nets/p' $(ECO1_DIR)/reports/mapping.txt > $(ECO1_DIR)/reports/mapping_summary.txt
+	@for pair in $(ECO1_NAMED_SPARES); do \
+	  spare=$${pair%%=*}; register=$${pair#*=}; \
+	  grep -Eq "^$$spare +.* register $$register on " $(ECO1_DIR)/reports/mapping.txt \
+	    || { echo "eco1: $$spare no longer holds $$register, which the variant's SDC and crossings name"; exit 1; }; \
+	done
 
-# Rewiring, incremental routing, extraction and the final views
-$(ECO1_DIR)/7_final.odb: $(ECO1_DIR)/edits.txt $(ECO1_DIR)/stamps/start.sha flow/scripts/eco1_route.tcl $(COMMON) \
-                         $(SDC_FUNC) $(ECO1_SDC) $(MACRO_TIMING)
+# Rewiring, repeaters, incremental routing, antennas, extraction and the
+# final views. The spares alone missed the slew limit (section 11 of the
+# integration notes), so repeaters and diodes are added in free sites with
+# no released cell moved, as ECO1_REPEATERS and ECO1_DIODES say.
+ECO1_REPEATERS := 1
+ECO1_DIODES    := 1
+ECO1_BUFFERS   := sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+ECO1_SLEW_TARGET := 0.4
+ECO1_ROUTE_SETTINGS := ECO1_REPEATERS ECO1_DIODES ECO1_BUFFERS ECO1_SLEW_TARGET TOP_LAYER ANTENNA_DIODE FILL_CELLS DONT_USE
+export ECO1_REPEATERS ECO1_DIODES ECO1_BUFFERS ECO1_SLEW_TARGET
+
+$(ECO1_DIR)/stamps/route.sha: FORCE $(ECO1_DIR)/edits.txt $(ECO1_DIR)/stamps/start.sha
+	@flow/scripts/stamp.sh $@ $(ECO1_DIR)/edits.txt $(ECO1_DIR)/stamps/start.sha flow/scripts/eco1_route.tcl $(COMMON) \
+	    $(SDC_FUNC) $(ECO1_SDC) $(MACRO_TIMING) $(RCX_SLOW) $(RCX_FAST) $(RCX_TYP) -- $(call settings,$(ECO1_ROUTE_SETTINGS))
+
+$(ECO1_DIR)/7_final.odb: $(ECO1_DIR)/stamps/route.sha
 	$(call eco1_run,$(OPENROAD) flow/scripts/eco1_route.tcl,6_route)
 	@cat $(ECO1_DIR)/reports/eco1_summary.txt
 

@@ -535,6 +535,21 @@ def find(args):
     def sink_net(sink):
         return patched.cells[sink[1]]["pins"][sink[2]]
 
+    # An input port is read after its port buffer, as the released logic
+    # reads it, so that no spare meets the port's own net
+    def port_net(name):
+        net = start.ports[name][1]
+        for cell_name, pin in start.loads.get(net, []):
+            if cell_name == "port":
+                continue
+            cell = start.cells[cell_name]
+            if re.search(r"__(buf|clkbuf)_\d+$", cell["master"]):
+                outputs = [n for p, n in cell["pins"].items()
+                           if start_directions.get((cell["master"], p)) == "output" and n is not None]
+                if len(outputs) == 1:
+                    return outputs[0]
+        return net
+
     leaves = {}         # patched net -> description
     residual = {}       # patched cell name -> True
     sink_cells = {}     # sink -> cells of its residual cone
@@ -562,7 +577,7 @@ def find(args):
             if driver[0] == "port":
                 if driver[1] not in start.ports:
                     fail(f"port {driver[1]} is not in the released top")
-                leaves[net] = {"kind": "port", "net": start.ports[driver[1]][1], "name": driver[1]}
+                leaves[net] = {"kind": "port", "net": port_net(driver[1]), "name": driver[1]}
                 used.add(net)
                 continue
             cell_name, pin = driver

@@ -33,11 +33,23 @@ foreach net [$block getNets] {
     }
 }
 
+# Cells, masters and places of the released top, which no step may change
+set released_nets [dict create]
+foreach net [$block getNets] {
+    dict set released_nets [$net getName] 1
+}
+set released [dict create]
+foreach inst [$block getInsts] {
+    dict set released [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 # The spares and their tie nets are dont_touch: each is freed for its own
-# edit and set again after it.
+# edit and set again after it. Fill is taken out here and set again at the
+# end, so that repeaters and diodes find free sites.
+remove_fillers
 global_route -start_incremental
 
 set touched [dict create]
@@ -98,6 +110,122 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "eco1: $created nets created, $moved pins moved, [dict size $touched] nets touched"
 
+# ----------------------------------------------------------------------------
+# Repeaters on the change's nets
+# ----------------------------------------------------------------------------
+# The spares are _1 cells: at ss one reaches the 0.5 ns slew limit at 16 to
+# 37 fF, which is 60 to 180 um of routed wire, and the spare groups stand
+# 200 um apart. Each touched net that misses its slew or load limit on the
+# placement estimate takes one buffer beside its driver: a new net for all
+# its loads, a released net for its spare loads alone, so that the released
+# loads keep their wires. A buffer that still misses takes the next size.
+# repair_design put 203 buffers on 66 nets and resized released cells.
+# The spares are freed while the buffers go in, because a dont_touch load
+# stops them (ODB-1211).
+proc eco1_missed_nets {touched} {
+    estimate_parasitics -placement
+    set missed {}
+    foreach line [split [drv_violators] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+            error "eco1: unread line in the slew and load report: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [dict exists $touched [$net getName]] && [lsearch -exact $missed $net] < 0} {
+            lappend missed $net
+        }
+    }
+    return $missed
+}
+
+if {$::env(ECO1_REPEATERS)} {
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend spares $inst
+        }
+    }
+
+    # The placement estimate read 0.1 to 0.2 ns low against extraction
+    set_max_transition $::env(ECO1_SLEW_TARGET) [current_design]
+
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [eco1_missed_nets $touched] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco1: [$net getName] misses its limits and has no driver"
+        }
+        set box [[$driver getInst] getBBox]
+        set where [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set loads {}
+        if {[dict exists $released_nets [$net getName]]} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match $::env(SPARE_PREFIX)* [[$iterm getInst] getName]]} {
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        incr count
+        set name eco1_repeater_$count
+        set options [list -net [$net getName] -buffer_cell [lindex [get_lib_cells */[lindex $::env(ECO1_BUFFERS) 0]] 0] \
+                         -location $where -buffer_name $name -net_name ${name}_net]
+        if {[llength $loads]} {
+            lappend options -load_pins $loads
+        }
+        insert_buffer {*}$options
+    }
+    foreach inst [$block getInsts] {
+        if {[string match eco1_repeater_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    dict set touched [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+    foreach size [lrange $::env(ECO1_BUFFERS) 1 end] {
+        foreach net [eco1_missed_nets $touched] {
+            set inst [[$net getFirstOutput] getInst]
+            if {[string match eco1_repeater_* [$inst getName]]} {
+                replace_cell [$inst getName] $size
+            }
+        }
+    }
+    foreach net [eco1_missed_nets $touched] {
+        puts "eco1: [$net getName] still misses its slew or load limit on the estimate"
+    }
+    puts [drv_violators]
+    foreach inst $spares {
+        $inst setDoNotTouch 1
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    global_connect
+}
+
 # Each touched net loses its wires and is routed again
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -111,11 +239,8 @@ global_route -end_incremental -congestion_report_file $reports/eco1_congestion.r
 # ----------------------------------------------------------------------------
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
-# Diodes would add cells, so what the routed wires break is repaired with
-# jumpers alone, a hop to a higher layer near the gate. Jumpers set on the
-# incremental global routes, ahead of the first detailed route, left
-# spare_19_06_mux2_1/S without an access point (DRT-1231).
-set cells_before [llength [$block getInsts]]
+# What the routed wires break is repaired with jumpers and diodes, the
+# released cells locked while the diodes are placed
 set drc_report $reports/eco1_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
@@ -124,12 +249,61 @@ for {set round 1} {$round <= 3} {incr round} {
     set found [check_antennas]
     lappend antenna_rounds $found
     if {!$found} break
-    repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {$::env(ECO1_DIODES)} {
+        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+    } else {
+        repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
     detailed_route -output_drc $drc_report -verbose 1
 }
 puts "eco1: antenna nets after each detailed route: $antenna_rounds"
-if {[llength [$block getInsts]] != $cells_before} {
-    error "eco1: antenna repair changed the cell count from $cells_before to [llength [$block getInsts]]"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# No released cell is moved, removed or resized; each new cell is listed
+set faults {}
+set added {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::env(FILL_CELLS) $master] >= 0} continue
+    if {![dict exists $released $name]} {
+        lappend added [list $name $master {*}[$inst getLocation]]
+        continue
+    }
+    set now [list $master {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $released $name] ne $now} {
+        lappend faults "$name changed from [dict get $released $name] to $now"
+    }
+    dict unset released $name
+}
+foreach name [dict keys $released] {
+    set master [lindex [dict get $released $name] 0]
+    if {[lsearch -exact $::env(FILL_CELLS) $master] < 0} {
+        lappend faults "$name was removed"
+    }
+}
+set channel [open $reports/eco1_added.txt w]
+puts $channel "added [llength $added]"
+foreach cell [lsort -index 0 $added] {
+    puts $channel [format "  %-28s %-28s %10.2f %10.2f" [lindex $cell 0] [lindex $cell 1] \
+        [expr {[lindex $cell 2] / 1000.0}] [expr {[lindex $cell 3] / 1000.0}]]
+}
+close $channel
+if {[llength $faults]} {
+    error "eco1: released cells changed: [join [lrange $faults 0 9] {; }]"
 }
 
 set antennas [check_antennas -report_file $reports/eco1_antennas.txt]
@@ -168,7 +342,6 @@ foreach name [lsort $rerouted] {
 close $channel
 puts "eco1: [dict size $touched] nets touched, [llength $rerouted] with changed wires, $markers routing markers, $antennas antenna nets"
 
-set faults {}
 if {![design_is_routed]} {
     lappend faults "nets are left unrouted"
 }
@@ -232,4 +405,5 @@ puts $channel [format "%-22s %+7.3f ns %+7.3f ns" "released top" {*}$before]
 puts $channel [format "%-22s %+7.3f ns %+7.3f ns" "after eco1" {*}$after]
 puts $channel "\nnets touched [dict size $touched], nets with changed wires [llength $rerouted]"
 puts $channel "routing markers $markers, antenna nets $antennas (after each detailed route: $antenna_rounds)"
+puts $channel "cells added [llength $added] (repeaters and diodes, see eco1_added.txt)"
 close $channel

@@ -83,7 +83,8 @@ finish() {
 }
 
 checks="signoff_tg_channel signoff_sika_tg flat_timing ir_sum floorplan_tg_channel floorplan_sika_tg
-        channel_width scan_tg_channel scan_sika_tg fourstate view_clock"
+        channel_width scan_tg_channel scan_sika_tg fourstate view_clock
+        eco1_build signoff_sika_tg_eco1 eco1_flat_timing eco1_scan eco1_fourstate"
 
 # ----------------------------------------------------------------------------
 # Build
@@ -143,5 +144,20 @@ step view_clock ${MAKE:-make} --no-print-directory view-clock
 status=PASS
 wait $flat_job || status=FAIL
 verdict flat_timing $status "$(last_line $out/flat_timing.log)"
+
+# ----------------------------------------------------------------------------
+# ECO 1 on the released top
+# ----------------------------------------------------------------------------
+# Release 1.1 rebuilds from the base above, so it is judged after it
+step eco1_build ${MAKE:-make} --no-print-directory eco1 THREADS=8
+if grep -qE "^FAIL +eco1_build " $out/verdicts.txt; then
+    for name in signoff_sika_tg_eco1 eco1_flat_timing eco1_scan eco1_fourstate; do
+        printf '%-4s  %-20s  %s\n' FAIL "$name" "not run, the ECO build failed" | tee -a $out/verdicts.txt
+    done
+    failed=1
+    finish
+fi
+signoff_step signoff_sika_tg_eco1 signoff/sika_tg-eco1.toml build/signoff/sika_tg-eco1
+ECO1_OWN_CHECKS
 
 finish

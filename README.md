@@ -55,7 +55,7 @@ timing and power figure.
 | Hold, top level | slack >= 0, every corner | +0.064 ns (ff, estimate) | run 45, signoff |
 | Clock slew, top level | <= 150 ps at tt | met, 130 ps | run 45, signoff |
 | Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over | run 45, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.052 ns (ss), hold +0.064 ns (ff), boundary skew 0.460 ns (limit 0.5), every budget met (run 45)FIG | run 45, make flat-timing |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.052 ns (ss), hold +0.064 ns (ff), boundary skew 0.460 ns (limit 0.5), every budget met (run 45) | run 45, make flat-timing |
 | Partition budgets, four placements | one set holds in all four | all 1392 port sides met, least margin +0.161 ns (edge output minimum, ff) | run 45, make flat-timing |
 | Partition utilization | 50%, fixing the outline at RTL freeze | outline fixed at 50%; the cells fill 50.8% of the rows (cell area 263,959 um2) with repair, hold buffers and spares | run 45, signoff and check_floorplan.tcl |
 | Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 45, check_floorplan.tcl |
