@@ -58,7 +58,7 @@ define eco1_run
   echo "eco1: $(2) done in $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_LOGS)/$(2).log
 endef
 
-eco1-stage: $(ECO1_DIR)/7_final.gds
+eco1-stage: $(ECO1_DIR)/7_final.gds $(ECO1_DIR)/reports/eco1_region.png
 	@cat $(ECO1_DIR)/reports/mapping_summary.txt
 
 # The released top is read through a stamp of its content, so that this
@@ -120,6 +120,9 @@ $(ECO1_DIR)/stamps/route.sha: FORCE $(ECO1_DIR)/edits.txt $(ECO1_DIR)/stamps/sta
 $(ECO1_DIR)/7_final.odb: $(ECO1_DIR)/stamps/route.sha
 	$(call eco1_run,$(OPENROAD) flow/scripts/eco1_route.tcl,6_route)
 	@cat $(ECO1_DIR)/reports/eco1_summary.txt
+
+$(ECO1_DIR)/reports/eco1_region.png: $(ECO1_DIR)/7_final.odb flow/scripts/eco1_image.tcl
+	$(call eco1_run,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/scripts/eco1_image.tcl,8_image)
 
 $(ECO1_DIR)/7_final.gds: $(ECO1_DIR)/7_final.odb flow/scripts/stream.py
 	$(call eco1_run,BUILD=$(ECO1_DIR) klayout -b -r flow/scripts/stream.py,7_stream)
