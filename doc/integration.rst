@@ -15,10 +15,10 @@ specification and the Sika-TG interface document.
 
 The die of 1741 x 2826 um is frozen. Both levels were taken to GDS once in
 the first full pass (runs 9 to 14 of the Sika-TG run table) on an earlier
-die of 1690 x 2700 um. Both have since been built on the frozen outline:
-the partition in runs 13, 15 and 19 (SIGNOFF PASS), and the top in runs
-18, 22 and 23, which is not signed off (section 10). Each figure below names the run
-that produced it.
+die of 1690 x 2700 um, and have since been built on the frozen outline.
+Both levels were signed off in release 1.0 (run 40) and again in release
+1.0.1 (run 45). Release 1.1 changes the top of 1.0.1 on its layout
+(section 10). Each figure below names the run that produced it.
 
 2 Outline and pins
 ==================
@@ -516,7 +516,129 @@ rest on that view and are estimates:
 The partition contains no SRAM, so its timing, power and IR-drop figures
 are not estimates.
 
-10 Open items
+10 Release 1.1 change on the layout
+===================================
+
+Release 1.1 changes the outcome of an APB write at a clk-domain reset
+(Sika-TG specification, section 8.1). The change is made on the released
+top of 1.0.1 by ``make eco1``, which reads the final database and never
+writes it. The partitions and the SRAMs are not changed, and the ports,
+pins and outline of the block stay as released.
+
+10.1 Mapping onto spare cells
+-----------------------------
+
+The stage applies the patch in eco/ to a copy of the RTL and bench,
+synthesizes the copy with the top's settings, and finds the changed logic
+by simulating both netlists from the same register and port values. The
+changed pins and new registers are listed in the following table, with
+the stage's figures from run 50 (record r14).
+
+==========================  ===============================================
+Quantity                    Run 50
+==========================  ===============================================
+Changed register inputs     6 (apb_pready, apb_pslverr, hs_start,
+                            u_apb.state[1], u_cdc.request and the enable of
+                            u_cdc.u_cg_hold)
+New registers               7 (landed, u_sync_landed.meta, landed_seen,
+                            lost_1, lost_2, cycle_reading_1, cycle_reading_2)
+Cut nets                    37, each proved equal over its support
+Residual logic              33 cells of the patched netlist
+Spare gates used            46, remapped by ABC onto the spare cells and
+                            their tied forms
+Spare flops used            7, each on its own clock
+Groups used                 14 of 38
+Largest gate distance       335.6 um (spare_19_06_mux2_1)
+Nets edited                 111
+==========================  ===============================================
+
+Each cone is cut at nets that the released top already computes, so
+only the residual logic is mapped. Gates go to spares by least total
+wire, and each new register to the nearest spare flop on its clock. The
+spares that the variant's constraints and crossings name
+(spare_10_pclk_dfrtp_1 for ``u_sync_landed.meta`` and
+spare_13_clk_dfxtp_1 for ``landed``) are checked after the assignment, so
+that a changed base cannot move them without a failure.
+
+10.2 Slew on the spares alone
+-----------------------------
+
+A change carried by the spares alone misses the block's 0.5 ns slew
+limit. The spares are _1 cells, which reach 0.5 ns at ss with 16 to
+37 fF of load (the kit's Liberty at 0.22 ns input slew), and the top's
+wires take about 0.19 fF/um, so a spare can drive 60 to 180 um of wire.
+The groups stand 200 um apart, and only groups 10 and 11, which hold 18
+gates and 4 flops, lie within 150 um of the APB registers, against the
+46 gates and 7 flops that the change needs. The results of the stage with
+the spares alone (run 46) are given in the following table.
+
+================================  =========================================
+Check on the extracted layout     Run 46, spares alone, jumpers only
+================================  =========================================
+Slew and load misses at ss        210 pins, worst 2.25 ns at
+                                  spare_15_02_and2_1/A
+Antenna nets                      11 after three rounds of jumpers
+Setup and hold                    +0.040 and +0.064 ns (flow)
+================================  =========================================
+
+10.3 Buffers and diodes in free sites
+-------------------------------------
+
+The least change that meets the limits adds cells in free sites and moves
+none. Each touched net that misses its slew or load limit on the
+placement estimate, against 0.4 ns, takes one buffer beside its driver:
+a new net for all its loads, and a released net for its spare loads
+alone, so that the released loads keep their wires. A buffer that still
+misses is set to the next size. The antenna repair may then add diodes.
+Fill is taken out before the edits and set again after them, and the
+stage stops if any released cell has moved, been removed or changed its
+master. This is a listed decision: the change is no longer in the metal
+and via layers alone, and the sign-off variant keeps placement (no
+released cell moved or removed) in place of the base layers.
+
+repair_design on the same nets was tried first (run 47). It put 203
+buffers on 66 nets and resized released cells, so it is not used. The
+figures of run 50 are given in the following table.
+
+================================  =========================================
+Quantity                          Run 50
+================================  =========================================
+Buffers                           67 (59 buf_4, 8 buf_8)
+Antenna diodes                    60 diode_2
+Nets touched                      178 (111 edits, 67 buffer outputs)
+Nets with changed wires (flow)    278
+Slew and load misses              none at ss or ff
+Antenna nets, routing markers     0, 0
+================================  =========================================
+
+10.4 Constraints and sign-off
+-----------------------------
+
+The variant reads the top's SDC and then eco/sika_tg-eco1.func.sdc or
+eco/sika_tg-eco1.shift.sdc, which bound the path from ``landed`` into the
+first stage of its synchronizer as the other first stages are bound
+(12.0 ns with clock latency ignored, no hold check). The sign-off
+configuration signoff/sika_tg-eco1.toml includes the top's locked limits,
+lists the new crossing, and holds the frozen table and goals of the
+following table.
+
+==========================  =======  =======================================
+Item                        Bound    Run 50
+==========================  =======  =======================================
+cells_added                 83       67 (diodes are not counted)
+cells_removed               0        0
+cells_moved                 0        0
+cells_resized               0        0
+nets_rerouted               388      289
+Kept                        placement, pins, pin order, outline, clock tree
+==========================  =======  =======================================
+
+The bound on added cells allows one buffer for each of the 53 new nets
+and the 30 released signal nets that gain a spare's input. The bound on
+rerouted nets doubles the 194 nets that the change can own (111 edited,
+83 buffer outputs), for neighbours that the detailed router moves.
+
+11 Open items
 =============
 
 The sign-off pending list is empty. In run 45, the closing ``make

@@ -498,8 +498,10 @@ release 1.1 with its reason: an assertion in a window just before the
 commit edge (section 8.1.4), a transfer held through ``presetn`` and
 functional use in scan mode (section 8.1.5). In each of them a performed
 write can end with PSLVERR. Every other outcome of the crossing stays as in
-release 1.0. The change is made in the top level only, as a metal-only
-change on spare cells, and the partitions and the SRAMs are not changed.
+release 1.0. The change is made in the top level only, on its spare
+cells, with buffers and antenna diodes in free sites where the spares
+alone would miss the slew limit, and no released cell is moved. The
+partitions and the SRAMs are not changed.
 
 8.1.1 Access timing
 ~~~~~~~~~~~~~~~~~~~
@@ -893,7 +895,7 @@ Every register of both levels is on a scan chain except the spare
 flip-flops (section 11.1). Every clock gate is a
 ``sky130_fd_sc_hd__sdlclkp`` whose test enable is ``scan_en``. In release
 1.1 the registers of the write-outcome change (section 8.1.6) are spare
-flip-flops connected in the metal layers, so they stay off the chains and
+flip-flops connected on the released layout, so they stay off the chains and
 their logic is tested in func mode only. Chains are kept by clock domain,
 so no lockup latch is needed, and no chain ends on a synchronizer's first
 stage. The chain plan is given in the following table.
@@ -1014,7 +1016,10 @@ scan checks know them by the name prefix ``spare_`` alone.
 Every register must have a whole group within 150 um, measured to the
 group's farthest cell, with flops on the register's clock. A fix then adds
 at most 300 um of wire out to the spare and back, about 57 fF and 0.5 kohm
-on met2 at ss.
+on met2 at ss. A _1 spare reaches the 0.5 ns slew limit at 16 to 37 fF at
+ss, so that reach serves a fix of a few gates in one or two groups. A
+change that spans several groups, as release 1.1's does (14 groups), also
+needs buffers beside its drivers (Sika-TG integration notes, section 10).
 
 The groups are added after global placement and legalized with the rest
 of the cells. Each row region is cut into equal rectangles no larger than

@@ -103,8 +103,8 @@ $(ECO1_DIR)/edits.txt: $(ECO1_DIR)/mapped.json $(ECO1_DIR)/start.dump $(ECO1_CON
 	done
 
 # Rewiring, repeaters, incremental routing, antennas, extraction and the
-# final views. The spares alone missed the slew limit (section 11 of the
-# integration notes), so repeaters and diodes are added in free sites with
+# final views. The spares alone missed the slew limit (Sika-TG integration
+# notes, section 10), so repeaters and diodes are added in free sites with
 # no released cell moved, as ECO1_REPEATERS and ECO1_DIODES say.
 ECO1_REPEATERS := 1
 ECO1_DIODES    := 1

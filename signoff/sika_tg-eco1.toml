@@ -148,13 +148,16 @@ reason = "the record of a performed write is a clk level that enters a two-flop 
 # The ECO starts from the released final layout of 1.0.1 and rewires its
 # spare cells. The spares alone missed the 0.5 ns slew limit on 193 pins
 # at ss, so the change also places buffers and antenna diodes in free sites
-# (Sika-TG integration notes, section 11). No released cell is moved,
+# (Sika-TG integration notes, section 10). No released cell is moved,
 # removed or resized, and fill is set again around the new cells.
 [frozen]
 start  = "build/sika_tg/7_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.1 is a functional change on the released top's spare cells, with buffers and diodes added in free sites and no released cell moved"
 
+# At most one buffer for each net that the change drives or extends: its
+# 53 new nets and the 30 released signal nets that gain a spare's input.
+# Antenna diodes are not counted as cells.
 [[goal]]
 figure = "cells_added"
 max = 83
@@ -171,7 +174,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# NETS_REROUTED_REASON
+# The edits touch 111 nets (53 new, 34 released nets that gain a spare's
+# input, 24 that the moved pins leave) and the buffers add at most 83, so
+# the change owns at most 194 nets. The bound allows as many again for
+# neighbours that the detailed router moves while it clears the markers of
+# the new wires and diodes.
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 388

@@ -25,6 +25,18 @@ foreach corner $corners {
 report_summary $reports/start_summary.txt
 set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# Slack of the released pins that the edits move, before them
+set changed [dict create]
+set channel [open $eco1/edits.txt]
+while {[gets $channel line] >= 0} {
+    set fields [lmap field $line {string trim $field}]
+    if {[lindex $fields 0] eq "connect" && ![string match $::env(SPARE_PREFIX)* [lindex $fields 1]]} {
+        set pin [lindex $fields 1]/[lindex $fields 2]
+        dict set changed $pin [list [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
+    }
+}
+close $channel
+
 set wires_before [dict create]
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -398,6 +410,20 @@ foreach pin [lsort -unique $endpoints] {
     report_checks -path_delay min -to [get_pins $pin] -digits 3 >> $reports/final_eco1_paths.txt
 }
 set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Each changed pin and new register input, before and after
+set channel [open $reports/eco1_slack.txt w]
+puts $channel [format "%-36s %12s %12s %12s %12s" pin "setup before" "setup after" "hold before" "hold after"]
+foreach pin [lsort -unique $endpoints] {
+    set was [list - -]
+    if {[dict exists $changed $pin]} {
+        set was [lmap value [dict get $changed $pin] {format %+.3f $value}]
+    }
+    puts $channel [format "%-36s %12s %12s %12s %12s" $pin [lindex $was 0] \
+        [format %+.3f [get_property [get_pins $pin] slack_max]] [lindex $was 1] \
+        [format %+.3f [get_property [get_pins $pin] slack_min]]]
+}
+close $channel
 
 set channel [open $reports/eco1_summary.txt w]
 puts $channel [format "%-22s %10s %10s" state setup hold]
