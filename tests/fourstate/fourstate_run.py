@@ -7,6 +7,26 @@
 #   tests/fourstate/fourstate_run.py --fault
 #   FAIL fourstate: 1 control output unknown (apb_pslverr at 360 of 360
 #   samples, first at 60.0 ns), 0 data misses
+# and on the same fault in the ECO 1 copy of the RTL:
+#   tests/fourstate/fourstate_run.py --design eco/sika_tg-eco1.json --fault
+#   FAIL fourstate: 1 control output unknown (apb_pslverr at 360 of 360
+#   samples, first at 60.0 ns), 0 data misses
+#
+# A netlist fails on scan_out without any fault. The RTL ties scan_out low,
+# but in a netlist each scan_out is the last flop of its chain, and 18 of
+# the 20 chains end at a data register that has no reset in the RTL either
+# (cfg_rdata[5], in_time[4] and partial_sum[7] of each partition, for
+# example). These bits stay unknown until the register is first loaded,
+# in the 1.0.1 and the ECO 1 netlists alike:
+#   tests/fourstate/fourstate_run.py --netlist build/sika_tg-eco1/7_final.v
+#   FAIL fourstate: 1 control output unknown (scan_out at 360 of 360
+#   samples, first at 60.0 ns), 0 data misses
+# The fault in a netlist copy, the RESET_B of apb_pslverr_reg tied high,
+# adds apb_pslverr:
+#   tests/fourstate/fourstate_run.py --netlist build/sika_tg-eco1/7_final.v --fault
+#   FAIL fourstate: 2 control outputs unknown (apb_pslverr at 360 of 360
+#   samples, first at 60.0 ns; scan_out at 360 of 360 samples, first at
+#   60.0 ns), 0 data misses
 import argparse
 import json
 import os
@@ -25,6 +45,7 @@ import kit_models  # noqa: E402
 FAULT_FILE = "rtl/tg_apb.v"
 FAULT_FROM = "            apb_pready  <= 1'b0;\n            apb_pslverr <= 1'b0;\n            apb_prdata  <= 32'd0;\n"
 FAULT_TO   = "            apb_pready  <= 1'b0;\n            apb_prdata  <= 32'd0;\n"
+FAULT_FLOP = "apb_pslverr_reg"
 
 PORTS = ["vec_ready", "apb_pready", "apb_pslverr", "edge_fire", "scan_out", "fail_out"]
 
@@ -50,8 +71,10 @@ def write(path, text):
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-def rtl_files(out, fault):
-    design = json.loads(read(os.path.join(ROOT, "design.json")))
+def rtl_files(out, fault, design_path):
+    design = json.loads(read(design_path))
+    if design.get("top") != "sika_tg":
+        fail(f"{design_path} does not describe sika_tg")
     files  = [os.path.join(ROOT, name) for name in design["files"]]
     for path in files:
         if not os.path.isfile(path):
@@ -60,12 +83,37 @@ def rtl_files(out, fault):
         return files
 
     # The planted fault leaves apb_pslverr out of the reset of the APB slave
-    text = read(os.path.join(ROOT, FAULT_FILE))
+    original = [name for name in files if name.endswith(FAULT_FILE)]
+    if len(original) != 1:
+        fail(f"{design_path} lists no single {FAULT_FILE}")
+    text = read(original[0])
     if text.count(FAULT_FROM) != 1:
-        fail(f"the fault could not be planted in {FAULT_FILE}")
+        fail(f"the fault could not be planted in {original[0]}")
     path = os.path.join(out, "rtl", os.path.basename(FAULT_FILE))
     write(path, text.replace(FAULT_FROM, FAULT_TO))
-    return [path if name.endswith(FAULT_FILE) else name for name in files]
+    return [path if name == original[0] else name for name in files]
+
+
+# The planted fault ties the reset pin of the apb_pslverr flop high, in a
+# copy of the netlist
+def netlist_files(out, fault, netlist, blocks):
+    for path in [netlist] + blocks:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    if not fault:
+        return [netlist] + blocks
+
+    text = read(netlist)
+    found = list(re.finditer(rf"^ sky130_fd_sc_hd__\w+ {FAULT_FLOP} \(.*?\);$", text, re.M | re.S))
+    if len(found) != 1:
+        fail(f"{netlist} holds no single flop {FAULT_FLOP}")
+    statement = found[0].group(0)
+    changed, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", statement)
+    if count != 1:
+        fail(f"{FAULT_FLOP} in {netlist} has no reset pin")
+    path = os.path.join(out, "netlist", os.path.basename(netlist))
+    write(path, text[:found[0].start()] + changed + text[found[0].end():])
+    return [path] + blocks
 
 
 # ----------------------------------------------------------------------------
@@ -80,9 +128,18 @@ def run(command, log):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of sika_tg")
     parser.add_argument("--fault", action="store_true",
-                        help="leave apb_pslverr without reset in a copy of the APB slave")
+                        help="leave apb_pslverr without reset in a copy of the APB slave or of the netlist")
+    parser.add_argument("--design", help="design description whose RTL files are read, design.json by default")
+    parser.add_argument("--netlist", help="gate-level netlist of the top, simulated instead of the RTL")
+    parser.add_argument("--block", action="append", metavar="NETLIST",
+                        help="netlist of a hardened block of the top, build/tg_channel/7_final.v by default")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "own", "fourstate"))
     args = parser.parse_args()
+    if args.block and not args.netlist:
+        fail("--block is read only with --netlist")
+    if args.design and args.netlist:
+        fail("--design and --netlist exclude each other")
+    blocks = args.block or [os.path.join(ROOT, "build", "tg_channel", "7_final.v")]
 
     start = time.time()
     for tool in ("iverilog", "vvp"):
@@ -93,7 +150,10 @@ def main():
 
     out = os.path.join(args.out, "fault" if args.fault else "clean")
     os.makedirs(out, exist_ok=True)
-    files = rtl_files(out, args.fault)
+    if args.netlist:
+        files = netlist_files(out, args.fault, args.netlist, blocks)
+    else:
+        files = rtl_files(out, args.fault, args.design or os.path.join(ROOT, "design.json"))
     try:
         cells = kit_models.cell_files()
         sram  = kit_models.sram_model(os.path.join(out, "kit"))
@@ -128,8 +188,13 @@ def main():
         fail(f"{len(missed)} control output{'s' if len(missed) != 1 else ''} unknown "
              f"({'; '.join(missed)}), {data} data misses")
 
+    source = ""
+    if args.netlist:
+        source = f", netlist {os.path.relpath(args.netlist, ROOT)}"
+    elif args.design:
+        source = f", RTL of {os.path.relpath(args.design, ROOT)}"
     print(f"PASS fourstate: {len(PORTS)} control outputs known at all {samples} samples "
-          f"through both resets, {data} data misses, {seconds:.0f} s")
+          f"through both resets, {data} data misses{source}, {seconds:.0f} s")
 
 
 if __name__ == "__main__":
