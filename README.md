@@ -194,10 +194,10 @@ and calls it.
 | `make sika_tg.place` | top level placed with the partition views, with its spare groups |
 | `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split and clock gates levelled on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
 | `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in three passes (the nets that miss slew or load on the extracted layout resized or buffered; the first pass also repairs setup and hold on the global routes' estimate, the second and third size on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded), fill, netlist, parasitics and GDS |
-| `make fourstate` | four-state reset simulation of the RTL |
+| `make fourstate` | four-state reset simulation of the RTL (`FOURSTATE_DESIGN` for another design description, `FOURSTATE_NETLIST` for a final netlist of the top) |
 | `make mutant-proofs` | proofs that the two surviving mutants cannot change a port |
 | `make scan-tg_channel`, `make scan-sika_tg` | scan shift simulation through every chain (`SCAN_SOURCE=7_final` for the final netlists) |
-| `make flat-timing` | flat timing across both levels, func and shift at ss and ff |
+| `make flat-timing` | flat timing across both levels, func and shift at ss and ff (`FLAT_TOP` for another build folder of the top, `FLAT_ADDED_SDC` for SDC read after each mode's own) |
 | `make view-clock` | the transition at the four partition clock pins of the top's final extracted timing at ss, tt and ff against the partition views' VIEW_CLOCK_TRANSITION |
 | `make ir-sum` | IR drop summed over both levels from their `signoff` reports |
 | `make signoff` | both levels to GDS, `signoff run` on each, and every check above, one verdict line each |
