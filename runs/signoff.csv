@@ -17,6 +17,24 @@ sika_tg,setup_slack_ns,0.001375
 sika_tg,synth_cells,8637
 sika_tg,timed_endpoints,11995
 sika_tg,wire_length_um,1.78557e+06
+sika_tg-eco1,bench_clocks_per_kvector,3986
+sika_tg-eco1,bench_fail_bus_clocks,2
+sika_tg-eco1,bench_kvector_from_ns,67134
+sika_tg-eco1,bench_kvector_to_ns,114966
+sika_tg-eco1,bench_vector_to_edge_clocks,15
+sika_tg-eco1,cell_area_um2,223911
+sika_tg-eco1,core_area_um2,4.87176e+06
+sika_tg-eco1,die_area_um2,4.92007e+06
+sika_tg-eco1,excepted_endpoints,712
+sika_tg-eco1,exceptions,26
+sika_tg-eco1,hold_slack_ns,0.063256
+sika_tg-eco1,max_delays_ns,82
+sika_tg-eco1,period_ns,12
+sika_tg-eco1,power_mw,93.8805
+sika_tg-eco1,setup_slack_ns,0.029733
+sika_tg-eco1,synth_cells,8605
+sika_tg-eco1,timed_endpoints,12013
+sika_tg-eco1,wire_length_um,1.80774e+06
 tg_channel,bench_clocks_per_kvector,3986
 tg_channel,bench_fail_bus_clocks,2
 tg_channel,bench_kvector_from_ns,67134

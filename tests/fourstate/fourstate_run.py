@@ -12,21 +12,20 @@
 #   FAIL fourstate: 1 control output unknown (apb_pslverr at 360 of 360
 #   samples, first at 60.0 ns), 0 data misses
 #
-# A netlist fails on scan_out without any fault. The RTL ties scan_out low,
-# but in a netlist each scan_out is the last flop of its chain, and 18 of
-# the 20 chains end at a data register that has no reset in the RTL either
-# (cfg_rdata[5], in_time[4] and partial_sum[7] of each partition, for
-# example). These bits stay unknown until the register is first loaded,
-# in the 1.0.1 and the ECO 1 netlists alike:
+# The RTL ties scan_out low, but in a netlist each scan_out is the last
+# flop of its chain, and 18 of the 20 chains end at a data register that
+# has no reset in the RTL either (cfg_rdata[5], in_time[4] and
+# partial_sum[7] of each partition, for example). Those bits stay unknown
+# until the register is first loaded, in the 1.0.1 and the ECO 1 netlists
+# alike, so a netlist run counts scan_out among the data outputs:
 #   tests/fourstate/fourstate_run.py --netlist build/sika_tg-eco1/7_final.v
 #   FAIL fourstate: 1 control output unknown (scan_out at 360 of 360
 #   samples, first at 60.0 ns), 0 data misses
-# The fault in a netlist copy, the RESET_B of apb_pslverr_reg tied high,
-# adds apb_pslverr:
+# That was the result with scan_out among the control outputs. The fault
+# in a netlist copy, the RESET_B of apb_pslverr_reg tied high, fails:
 #   tests/fourstate/fourstate_run.py --netlist build/sika_tg-eco1/7_final.v --fault
-#   FAIL fourstate: 2 control outputs unknown (apb_pslverr at 360 of 360
-#   samples, first at 60.0 ns; scan_out at 360 of 360 samples, first at
-#   60.0 ns), 0 data misses
+#   FAIL fourstate: 1 control output unknown (apb_pslverr at 360 of 360
+#   samples, first at 60.0 ns), 360 data misses
 import argparse
 import json
 import os
@@ -180,20 +179,29 @@ def main():
     seconds = time.time() - start
 
     misses = re.findall(r"^fourstate: (\w+) unknown at (\d+) samples, first at ([\d.]+) ns$", text, re.M)
+    if sum(int(count) for name, count, at in misses if name in PORTS) != control:
+        fail(f"the port lines of {simulate_log} do not add up to its {control} control misses")
+
+    # In a netlist scan_out is the last flop of each chain, a data register
+    # in 18 of the 20 chains, and it is read in shift mode alone, so it is
+    # judged as a data output there
+    controls = [name for name in PORTS if not (args.netlist and name == "scan_out")]
     missed = [f"{name} at {count} of {samples} samples, first at {at} ns"
-              for name, count, at in misses if name in PORTS]
+              for name, count, at in misses if name in controls]
+    test_misses = sum(int(count) for name, count, at in misses if name in PORTS and name not in controls)
     if samples == 0:
         fail("no samples were taken")
-    if control != 0:
+    if missed:
         fail(f"{len(missed)} control output{'s' if len(missed) != 1 else ''} unknown "
-             f"({'; '.join(missed)}), {data} data misses")
+             f"({'; '.join(missed)}), {data + test_misses} data misses")
+    data += test_misses
 
     source = ""
     if args.netlist:
         source = f", netlist {os.path.relpath(args.netlist, ROOT)}"
     elif args.design:
         source = f", RTL of {os.path.relpath(args.design, ROOT)}"
-    print(f"PASS fourstate: {len(PORTS)} control outputs known at all {samples} samples "
+    print(f"PASS fourstate: {len(controls)} control outputs known at all {samples} samples "
           f"through both resets, {data} data misses{source}, {seconds:.0f} s")
 
 

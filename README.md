@@ -178,8 +178,12 @@ partition's four chains, `signoff run --early` on both levels, and the
 floorplan check with its bad cases (a misplaced pin, spare groups moved
 out of reach), the scan check's bad case (a plain flop beside the
 spares) and the test of the slew and load miss lists on a case with two
-pins less than 1 fF over their limits. `.ci/run` installs what it needs
-and calls it.
+pins less than 1 fF over their limits. For release 1.1 it also applies
+the ECO patch to a copy (`make eco1-source`), runs the design, bench,
+mutant and coverage checks of the variant on that copy, and shows the
+patched bench failing on its two bad cases: the resets run on the release
+1.0.1 RTL, and a sweep with a wrong commit edge on the patched RTL.
+`.ci/run` installs what it needs and calls it.
 
 ## Build
 
@@ -200,7 +204,9 @@ and calls it.
 | `make flat-timing` | flat timing across both levels, func and shift at ss and ff (`FLAT_TOP` for another build folder of the top, `FLAT_ADDED_SDC` for SDC read after each mode's own) |
 | `make view-clock` | the transition at the four partition clock pins of the top's final extracted timing at ss, tt and ff against the partition views' VIEW_CLOCK_TRANSITION |
 | `make ir-sum` | IR drop summed over both levels from their `signoff` reports |
-| `make signoff` | both levels to GDS, `signoff run` on each, and every check above, one verdict line each |
+| `make eco1-source` | a copy of rtl/, tb/, model/ and tests/cases/ with eco/sika_tg-eco1.patch applied, in build/sika_tg-eco1/src (a hunk that needs fuzz or an offset fails) |
+| `make eco1` | release 1.1 on the released top: the patched copy synthesized, its changed cones found and mapped onto spare cells, buffers and diodes where the spares miss slew, incremental routing, extraction, netlist, GDS and a picture of the changed region, in build/sika_tg-eco1 |
+| `make signoff` | both levels to GDS, `signoff run` on each, and every check above, then `make eco1`, `signoff run signoff/sika_tg-eco1.toml` and the own checks on the ECO top (flat timing, IR sum, scan shift, four-state on its netlist and on the patched RTL), one verdict line each |
 | `make handoff` | GDS (the top merged with the partitions' own layout, checked for it), LEF, Liberty at ss, tt and ff, netlist, SPEF at each extraction corner and plain SDC of each mode and corner, of both levels, in build/handoff/, each SDC timed in a plain `sta` session against the final database (5 ps) |
 | `make pin-orders` | the top's pin order on each edge for its neighbours, checked against each edge's rule, in doc/pins/ |
 
