@@ -46,10 +46,11 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of both levels summed per rail")
     parser.add_argument("partition", help="report.json of the partition's full sign-off run")
     parser.add_argument("top", help="report.json of the top's full sign-off run")
+    parser.add_argument("--top-name", default="sika_tg", help="the top's configuration, sika_tg-eco1 for release 1.1")
     args = parser.parse_args()
 
     partition, partition_note = drops(args.partition, "tg_channel")
-    top, top_note = drops(args.top, "sika_tg")
+    top, top_note = drops(args.top, args.top_name)
     if partition is None or top is None:
         problems = [note for figures, note in ((partition, partition_note), (top, top_note)) if figures is None]
         print(f"FAIL ir_sum: {'; '.join(problems)}")

@@ -161,7 +161,8 @@ signoff_step signoff_sika_tg_eco1 signoff/sika_tg-eco1.toml build/signoff/sika_t
 tests/flat/flat_run.py --top build/sika_tg-eco1 --sdc 'eco/sika_tg-eco1.{mode}.sdc' --out $out/flat_eco1 \
     > $out/eco1_flat_timing.log 2>&1 &
 flat_job=$!
-step eco1_ir_sum flow/scripts/ir_sum.py build/signoff/tg_channel/report.json build/signoff/sika_tg-eco1/report.json
+step eco1_ir_sum flow/scripts/ir_sum.py build/signoff/tg_channel/report.json build/signoff/sika_tg-eco1/report.json \
+    --top-name sika_tg-eco1
 step eco1_scan tests/scan/scan_run.py sika_tg 20 --netlist build/sika_tg-eco1/7_final.v \
     --block build/tg_channel/7_final.v --out build/own/scan/sika_tg-eco1
 step eco1_fourstate tests/fourstate/fourstate_run.py --netlist build/sika_tg-eco1/7_final.v \
