@@ -630,8 +630,10 @@ cells_removed               0        0
 cells_moved                 0        0
 cells_resized               0        0
 nets_rerouted               388      289
-Kept                        placement, pins, pin order, outline, clock tree
 ==========================  =======  =======================================
+
+The frozen table keeps the placement, the pins, their order, the outline
+and the clock tree of the released top.
 
 The bound on added cells allows one buffer for each of the 53 new nets
 and the 30 released signal nets that gain a spare's input. The bound on

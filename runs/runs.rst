@@ -544,6 +544,61 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 223,198
      - r13_spare_cells
+   * - 46
+     - sika_tg-eco1
+     - release 1.1 on the spares alone
+     - final
+     - +0.040
+     - -
+     - +0.064
+     - 0
+     - 0
+     - -
+     - r14_eco1
+   * - 47
+     - sika_tg-eco1
+     - repair_design on the touched nets
+     - eco1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r14_eco1
+   * - 48
+     - sika_tg-eco1
+     - one buf_4 beside each missing driver, diodes
+     - final
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - r14_eco1
+   * - 49
+     - sika_tg-eco1
+     - 0.4 ns on the estimate, buf_8 step
+     - final
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - r14_eco1
+   * - 50
+     - sika_tg-eco1
+     - the buffers' own nets judged again
+     - final
+     - +0.030
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 223,911
+     - r14_eco1
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -609,6 +664,15 @@ the tops of runs 42 to 44 on the partition of run 41. Slack of runs 41 to
 44 is the flow's own on the extracted layout; run 45's is ``signoff``'s.
 Run 45 is ``make signoff`` in a clone whose build folder began empty, at
 commit 3566c78.
+
+Runs 46 to 50 are recorded in r14. They ran ``make eco1`` in a second
+work tree on a copy of run 44's build, whose top is byte-identical to run
+45's. Runs 46 to 49 ran uncommitted states of the stage, whose changes
+the table gives, and run 50 ran the stage of commit 6108fc9; a repeat of
+run 50 at commit b872c92 gave the same netlist and SPEF. Their slack is the flow's own on the extracted
+layout but for run 50's, which is ``signoff``'s; run 46's has no cell
+added, and runs 48 and 49 missed the slew limit. Run 47 stopped before
+routing.
 
 Each run's pictures and reports lie in build/LEVEL/reports of its own run
 and are not kept, but for the layouts in runs/images. Those pictures are

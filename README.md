@@ -16,21 +16,34 @@ in doc/interface.rst, and the review table is doc/design_review.rst.
 
 ## Status
 
-Release 1.0.1 adds spare cell groups to both levels, hand-off
+Release 1.1 changes the outcome of an APB write that is in flight when
+rst_n asserts: the write now ends with PSLVERR exactly when it had no
+effect (Sika-TG specification, section 8.1; Sika-TG interface, section
+6). The change is made by `make eco1` on the released top of 1.0.1, on
+its spare cells, with 67 buffers and 60 antenna diodes in free sites,
+because the spares alone missed the 0.5 ns slew limit (Sika-TG
+integration notes, section 10). No released cell is moved, removed or
+resized, and the partitions, the SRAMs, the pins and the outline are
+unchanged. The sign-off variant sika_tg-eco1 gives SIGNOFF PASS (31
+checks, run 50). RELEASE_RUN_SENTENCE
+
+Release 1.0.1 added spare cell groups to both levels, hand-off
 constraints in plain SDC with a timing check of their own, a check of
 the partition views' clock transition against the top's trunk, and slew
-and load miss lists that hold every pin over its limit. Both levels were
-closed again on the frozen outline (partition 780.16 x 685.44 um, top
-1741 x 2826 um) and the RTL is unchanged. `make signoff` was run in a
-clone at commit 3566c78 whose build folder began empty, with the lock
-copied in (run 45, record r13). It gives SIGNOFF PASS for the partition (29 checks; setup +0.326 ns, hold +0.074 ns) and for the top (31 checks; setup +0.047 ns, hold +0.064 ns, estimates), and every own check passes, the new view clock check among them. signoff/pending is empty. The figures below come from
-run 45 unless another run is named.
+and load miss lists that hold every pin over its limit. Its `make
+signoff` was run in a clone at commit 3566c78 whose build folder began
+empty, with the lock copied in (run 45, record r13), and gave SIGNOFF
+PASS for the partition (29 checks; setup +0.326 ns, hold +0.074 ns) and
+for the top (31 checks; setup +0.047 ns, hold +0.064 ns, estimates).
+signoff/pending is empty. The figures below come from run 45 unless
+another run is named.
 
 The state of each item is given in the following table.
 
 | Item | State |
 |---|---|
-| RTL, both levels (TIME_SETS = 4) | frozen since release 1.0 |
+| RTL, both levels (TIME_SETS = 4) | frozen since release 1.0; release 1.1 changes the top by the patch eco/sika_tg-eco1.patch, applied to a copy |
+| Release 1.1 (`make eco1`) | SIGNOFF PASS of sika_tg-eco1, 31 checks (run 50): 46 spare gates and 7 spare flops in 14 groups, 67 buffers and 60 diodes added, no released cell moved, removed or resized, 289 nets rerouted, setup +0.030 ns, hold +0.063 ns (estimates) |
 | Testbench (12 runs) and reference model | pass on the RTL and on both levels' netlists |
 | Spare cells | partition 30 groups, 360 cells (1.4% of its synthesized cells), every register within 100.8 um of a group; top 38 groups, 462 cells (5.3% of its synthesized cells), every register within 150 um (run 41, Sika-TG specification, section 11.1) |
 | `signoff run signoff/tg_channel.toml` | SIGNOFF PASS, 29 checks, the lock check among them (run 45) |
@@ -66,6 +79,36 @@ timing and power figure.
 | Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 45, signoff |
 | Top-level own size | plan 10,000 cells, limit 20,000 | 8,637 synthesized | run 45, signoff |
 | Power | - | partition 11.93 mW, top with partitions 93.83 mW (estimate), tt | run 45, signoff |
+
+## Release 1.1
+
+Release 1.1 is the released top of 1.0.1 with the change of `make eco1`.
+RELEASE_RUN_PARAGRAPH The verdict and figures of the variant are given in
+the following table, against the released top (estimates).
+
+| Figure | Release 1.0.1 (run 45) | Release 1.1 (run 50) |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (sika_tg-eco1) |
+| Setup, hold | +0.047 ns, +0.064 ns | +0.030 ns, +0.063 ns |
+| Power (tt) | 93.83 mW | 93.88 mW |
+| Cell area | 223,198 um2 | 223,911 um2 |
+| Cells added, removed, moved, resized | - | 67 (bound 83), 0, 0, 0; 60 antenna diodes besides |
+| Nets rerouted | - | 289 (bound 388) |
+| Flat timing across both levels | setup +0.052 ns, hold +0.064 ns, skew 0.460 ns | setup +0.030 ns, hold +0.063 ns, skew 0.468 ns |
+
+At the ports, only the response to an APB write changes. A write that is
+in flight when rst_n asserts completes with OKAY when it was performed
+and ends with PSLVERR when it was not. Release 1.0.1 ended such a write
+with PSLVERR unless the pclk side had already seen its acknowledge, also
+when the write had been performed. Three limits of the new outcome are
+stated in the specification (section 8.1): a window of 6.2 to 7.9 ns at
+ss before a time set's commit edge, a transfer held through presetn and
+functional use in scan mode, in each of which a performed write can
+still end with PSLVERR. Pins, timing views' arcs, registers and every
+other outcome stay as in release 1.0.1. The record of the change is
+r14, with the spares and cells mapped, the nets rerouted, the slack of
+each changed pin before and after, and the picture
+runs/images/sika_tg-eco1_region.png.
 
 ## Release 1.0.1
 
@@ -139,9 +182,17 @@ table.
   escape by geometry alone, and leave nets whose far end is spread over
   more than 300 um, or whose pin's net holds several loads without a
   repeater chain, as placed.
-- An APB write that is in flight when rst_n asserts can take effect and
-  still end with PSLVERR (the specification's verification section lists
-  it); release 1.0.1's RTL is unchanged.
+- Release 1.1 is not in the metal layers alone: the spares are _1 cells
+  at a 200 um pitch, which cannot carry a change across 14 groups within
+  the 0.5 ns slew limit, so 67 buffers and 60 diodes were added in free
+  sites (the base layers change there, no released cell moves).
+- Release 1.1's new registers are spare flops outside the scan chains,
+  so their logic is tested in func mode alone, and the four-state check
+  of a netlist judges scan_out as a data output, because 18 of the 20
+  chains end on data registers without reset.
+- The patched bench reaches each landing edge on the RTL; the window
+  before a time set's commit edge rests on flat timing, not on a
+  simulation with delays.
 - The ECO stage repairs functional timing; shift-mode hold is repaired in
   the route stage and only measured there.
 
