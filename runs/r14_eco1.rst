@@ -136,16 +136,7 @@ The picture runs/images/sika_tg-eco1_region.png shows the changed region
 (950 x 589 um) with the spares used, the new cells and the touched nets
 highlighted. It comes from run 50.
 
-6 Not checked
-=============
-
-The patched bench's sweeps reach the landing edge of each storage one
-clock at a time on the RTL. The partitions' reset lag that sets the
-window of section 8.1.4 of the specification rests on flat timing, not
-on a simulation with delays. The new registers are spare flops outside
-the scan chains, so their logic is tested in func mode alone.
-
-7 Cells mapped
+6 Cells mapped
 ==============
 
 The spares of run 50 with their ties, their distance from the logic they
@@ -213,7 +204,7 @@ The 67 buffers are eco1_repeater_1 to eco1_repeater_67 with a serial
 number from the resizer after each, and the 60 diodes ANTENNA_1051 to
 ANTENNA_1110; ``eco1_added.txt`` gives their places.
 
-8 Nets rerouted
+7 Nets rerouted
 ===============
 
 The stage touched 178 nets of run 50 (the 111 nets of the edits and the
@@ -304,3 +295,12 @@ comparison with the released database.
     u_fifo.entry_0\[23\] u_fifo.entry_1\[44\] u_fifo.entry_3\[44\]
     u_issue.u_cg_pins_1.enable u_ram_a_odd.access_done u_regs.chan_busy
     u_sequencer.row_0\[15\]
+
+8 Not checked
+=============
+
+The patched bench's sweeps reach the landing edge of each storage one
+clock at a time on the RTL. The partitions' reset lag that sets the
+window of section 8.1.4 of the specification rests on flat timing, not
+on a simulation with delays. The new registers are spare flops outside
+the scan chains, so their logic is tested in func mode alone.
