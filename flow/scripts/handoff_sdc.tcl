@@ -8,57 +8,67 @@ source flow/scripts/common.tcl
 if {[llength $corners] != 1} {
     error "handoff_sdc: give exactly one corner in CORNERS"
 }
-set corner [lindex $corners 0]
-set mode   $::env(HANDOFF_MODE)
-set source $::env(SDC_[string toupper $mode])
-set output $::env(HANDOFF_DIR)/${level}_$corner.$mode.sdc
+set corner  [lindex $corners 0]
+set mode    $::env(HANDOFF_MODE)
+set sources $::env(SDC_[string toupper $mode])
+set output  $::env(HANDOFF_DIR)/${level}_$corner.$mode.sdc
 
 load_design $build/7_final.odb
 
 # ----------------------------------------------------------------------------
 # Source commands
 # ----------------------------------------------------------------------------
-# The flow's SDC as a list of items {kind text}: comment, blank or command,
-# a command being one complete Tcl command over one or more lines
-set items   {}
-set pending ""
-set handle  [open $source]
-while {[gets $handle line] >= 0} {
-    if {$pending eq ""} {
-        if {[string trim $line] eq ""} {
-            lappend items [list blank ""]
-            continue
+# The flow's SDC files as one list of items {kind text}: file, comment,
+# blank or command, a command being one complete Tcl command over one or
+# more lines
+set items {}
+foreach source $sources {
+    lappend items [list file $source]
+    set pending ""
+    set handle  [open $source]
+    while {[gets $handle line] >= 0} {
+        if {$pending eq ""} {
+            if {[string trim $line] eq ""} {
+                lappend items [list blank ""]
+                continue
+            }
+            if {[string index [string trimleft $line] 0] eq "#"} {
+                lappend items [list comment $line]
+                continue
+            }
         }
-        if {[string index [string trimleft $line] 0] eq "#"} {
-            lappend items [list comment $line]
-            continue
+        append pending $line \n
+        if {[info complete $pending] && [string index $line end] ne "\\"} {
+            lappend items [list command $pending]
+            set pending ""
         }
     }
-    append pending $line \n
-    if {[info complete $pending] && [string index $line end] ne "\\"} {
-        lappend items [list command $pending]
-        set pending ""
+    close $handle
+    if {$pending ne ""} {
+        error "handoff_sdc: $source ends inside a command"
     }
-}
-close $handle
-if {$pending ne ""} {
-    error "handoff_sdc: $source ends inside a command"
 }
 
-# A copy with a marker ahead of each command, so that every constraint the
-# timer receives is known by the command of the source that set it
-set marked $build/handoff_${corner}.$mode.marked.sdc
-set handle [open $marked w]
+# A copy of each file with a marker ahead of each command, so that every
+# constraint the timer receives is known by the command of the source that
+# set it. The copies are read one by one, as the flow reads its files.
+set copies {}
 set index 0
 foreach item $items {
     lassign $item kind text
-    if {$kind eq "command"} {
-        puts $handle "::handoff_sdc::at $index"
-        puts -nonewline $handle $text
+    if {$kind eq "file"} {
+        set marked $build/handoff_${corner}.$mode.marked[dict size $copies].sdc
+        dict set copies $marked ""
+    } elseif {$kind eq "command"} {
+        dict append copies $marked "::handoff_sdc::at $index\n" $text
     }
     incr index
 }
-close $handle
+dict for {marked text} $copies {
+    set handle [open $marked w]
+    puts -nonewline $handle $text
+    close $handle
+}
 
 # ----------------------------------------------------------------------------
 # Constraints as the timer receives them
@@ -117,8 +127,8 @@ foreach command [info commands ::sta::*] {
 }
 
 set ::clock_tree_built 1
-read_constraints $marked
-file delete $marked
+read_constraints [dict keys $copies]
+file delete {*}[dict keys $copies]
 
 foreach command $traced {
     foreach operation {record refuse} {
@@ -198,9 +208,9 @@ proc plain_command {command} {
 # ----------------------------------------------------------------------------
 # Plain file
 # ----------------------------------------------------------------------------
-# The source's comments stay in place, its own banner and Tcl helpers go, and
-# every exception keeps the comment block above it as its written reason. A
-# section title is no reason.
+# The sources' comments stay in place, each file's banner and Tcl helpers go,
+# and every exception keeps the comment block above it as its written reason.
+# A section title is no reason.
 set titles [dict create func "functional mode" shift "scan shift mode"]
 set body  {}
 set block {}
@@ -210,6 +220,13 @@ set title  0
 foreach item $items {
     lassign $item kind text
     switch $kind {
+        file {
+            set source $text
+            set banner 1
+            set title  0
+            set block  {}
+            lappend body ""
+        }
         blank {
             set banner 0
             set block {}
@@ -260,7 +277,10 @@ set handle [open $output w]
 puts $handle "# $rule"
 puts $handle "# [file tail $output]  Hand-off constraints, [dict get $titles $mode]"
 puts $handle "# $rule"
-puts $handle "# Generated by flow/scripts/handoff_sdc.tcl from $source,"
+puts $handle "# Generated by flow/scripts/handoff_sdc.tcl from [lindex $sources 0],"
+foreach addition [lrange $sources 1 end] {
+    puts $handle "# then $addition,"
+}
 puts $handle "# read on $build/7_final.odb at $corner as the final stage reads it."
 puts $handle "# Port delays count from the register that at_mean_arrival chose at this"
 puts $handle "# corner."
