@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # handoff.mk  Hand-off views and the top's pin orders
 # ----------------------------------------------------------------------------
-HANDOFF         := build/handoff
+HANDOFF_VARIANT ?=
+HANDOFF         := build/handoff$(if $(HANDOFF_VARIANT),-$(HANDOFF_VARIANT))
 HANDOFF_TOP     := sika_tg
 HANDOFF_BLOCK   := tg_channel
 HANDOFF_LEVELS  := $(HANDOFF_BLOCK) $(HANDOFF_TOP)
@@ -9,18 +10,35 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 HANDOFF_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
+# ----------------------------------------------------------------------------
+# Builds and constraints by level
+# ----------------------------------------------------------------------------
+# A variant such as HANDOFF_VARIANT=eco1 hands off the top from
+# build/sika_tg-eco1 into build/handoff-eco1, with eco/sika_tg-eco1.MODE.sdc
+# read after the top's SDC of each mode. The partition always comes from
+# build/tg_channel.
+HANDOFF_BUILD_$(HANDOFF_BLOCK) := build/$(HANDOFF_BLOCK)
+HANDOFF_BUILD_$(HANDOFF_TOP)   := build/$(HANDOFF_TOP)$(if $(HANDOFF_VARIANT),-$(HANDOFF_VARIANT))
+HANDOFF_ECO_$(HANDOFF_BLOCK)   :=
+HANDOFF_ECO_$(HANDOFF_TOP)     := $(if $(HANDOFF_VARIANT),eco/$(HANDOFF_TOP)-$(HANDOFF_VARIANT))
+
+# The SDC files of a level and mode, in the order they are read
+handoff_sdc = $(strip flow/$(1).$(2).sdc $(addsuffix .$(2).sdc,$(HANDOFF_ECO_$(1))))
+
 .PHONY: handoff pin-orders
 
 # ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
 # An OpenROAD session on a level's final database, with the level's own
-# settings, into a log: level, script, corner, log name, mode
+# settings, build and SDC files, into a log: level, script, corner, log
+# name, mode
 define handoff_session
 @mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 @echo "handoff: $(1) $(4)"
 @start=$$(date +%s); \
   CORNERS=$(3) HANDOFF_MODE=$(5) HANDOFF_DIR=$(HANDOFF)/$(1) $(MAKE) --no-print-directory LEVEL=$(1) session \
+      BUILD=$(HANDOFF_BUILD_$(1)) SDC_FUNC='$(call handoff_sdc,$(1),func)' SDC_SHIFT='$(call handoff_sdc,$(1),shift)' \
       SCRIPT=flow/scripts/$(2) > $(HANDOFF)/logs/$(1)_$(4).log 2>&1 || \
   { tail -n 20 $(HANDOFF)/logs/$(1)_$(4).log; echo "handoff: $(1) $(4) failed, see $(HANDOFF)/logs/$(1)_$(4).log"; exit 1; }; \
   echo "handoff: $(1) $(4) done in $$(( $$(date +%s) - start )) s"
@@ -41,24 +59,24 @@ HANDOFF_CHECK_LIBS_$(HANDOFF_TOP)   := $(HANDOFF)/$(HANDOFF_BLOCK)/$(HANDOFF_BLO
 # Views of one level
 # ----------------------------------------------------------------------------
 define handoff_level
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/7_final.odb flow/scripts/common.tcl flow/scripts/handoff_lef.tcl
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_BUILD_$(1))/7_final.odb flow/scripts/common.tcl flow/scripts/handoff_lef.tcl
 	$$(call handoff_session,$(1),handoff_lef.tcl,ss_100C_1v60,lef)
 
-$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/7_final.odb build/$(1)/7_final_%.spef flow/$(1).func.sdc \
-        flow/scripts/common.tcl flow/scripts/handoff_liberty.tcl $(HANDOFF_LIB_INPUTS_$(1))
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_BUILD_$(1))/7_final.odb $(HANDOFF_BUILD_$(1))/7_final_%.spef \
+        $(call handoff_sdc,$(1),func) flow/scripts/common.tcl flow/scripts/handoff_liberty.tcl $(HANDOFF_LIB_INPUTS_$(1))
 	$$(call handoff_session,$(1),handoff_liberty.tcl,$$*,liberty_$$*)
 
 # The views against the level's pins and outline, and the corners against
 # each other
-$(HANDOFF)/logs/$(1)_views.log: build/$(1)/7_final.def $(HANDOFF)/$(1)/$(1).lef \
+$(HANDOFF)/logs/$(1)_views.log: $(HANDOFF_BUILD_$(1))/7_final.def $(HANDOFF)/$(1)/$(1).lef \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) flow/scripts/handoff_views.py
 	flow/scripts/handoff_views.py $$(filter-out %.py,$$^) | tee $$@
 
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/7_final.v
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_BUILD_$(1))/7_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: build/$(1)/7_final_%.spef
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_BUILD_$(1))/7_final_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -75,16 +93,16 @@ endef
 # mode. Both sides load one corner a session, because with several corners
 # loaded the mean arrival mixes them.
 define handoff_mode
-$(HANDOFF)/$(1)/$(1)_%.$(2).sdc: build/$(1)/7_final.odb flow/$(1).$(2).sdc flow/scripts/common.tcl \
+$(HANDOFF)/$(1)/$(1)_%.$(2).sdc: $(HANDOFF_BUILD_$(1))/7_final.odb $(call handoff_sdc,$(1),$(2)) flow/scripts/common.tcl \
         flow/scripts/handoff_sdc.tcl $(HANDOFF_LIB_INPUTS_$(1))
 	$$(call handoff_session,$(1),handoff_sdc.tcl,$$*,sdc_$(2)_$$*,$(2))
 
-build/$(1)/reports/final_ports_$(2)_%.txt: build/$(1)/7_final.odb build/$(1)/7_final_%.spef flow/$(1).$(2).sdc \
-        flow/scripts/common.tcl flow/scripts/handoff_timing.tcl $(HANDOFF_LIB_INPUTS_$(1))
+$(HANDOFF_BUILD_$(1))/reports/final_ports_$(2)_%.txt: $(HANDOFF_BUILD_$(1))/7_final.odb $(HANDOFF_BUILD_$(1))/7_final_%.spef \
+        $(call handoff_sdc,$(1),$(2)) flow/scripts/common.tcl flow/scripts/handoff_timing.tcl $(HANDOFF_LIB_INPUTS_$(1))
 	$$(call handoff_session,$(1),handoff_timing.tcl,$$*,ports_$(2)_$$*,$(2))
 
 $(HANDOFF)/logs/$(1)_timing_$(2)_%.log: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%.spef $(HANDOFF)/$(1)/$(1)_%.$(2).sdc \
-        build/$(1)/reports/final_ports_$(2)_%.txt flow/scripts/handoff_timing.tcl $(HANDOFF_CHECK_LIBS_$(1))
+        $(HANDOFF_BUILD_$(1))/reports/final_ports_$(2)_%.txt flow/scripts/handoff_timing.tcl $(HANDOFF_CHECK_LIBS_$(1))
 	@LEVEL=$(1) CORNERS=$$* HANDOFF_MODE=$(2) HANDOFF_NETLIST=$$(word 1,$$^) HANDOFF_SPEF=$$(word 2,$$^) \
 	    HANDOFF_SDC=$$(word 3,$$^) HANDOFF_FLOW_REPORT=$$(word 4,$$^) HANDOFF_RESULT=$$@ \
 	    HANDOFF_LIBS="$(HANDOFF_KIT)/sky130_fd_sc_hd__$$*.lib $$(filter %.lib,$$^)" \
@@ -93,7 +111,7 @@ $(HANDOFF)/logs/$(1)_timing_$(2)_%.log: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$
 	@tail -n 1 $$@
 
 HANDOFF_FILES   += $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).$(2).sdc $(HANDOFF)/logs/$(1)_timing_$(2)_$(corner).log)
-HANDOFF_REPORTS += $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/reports/final_ports_$(2)_$(corner).txt)
+HANDOFF_REPORTS += $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(1))/reports/final_ports_$(2)_$(corner).txt)
 endef
 
 HANDOFF_FILES   :=
@@ -106,14 +124,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # ----------------------------------------------------------------------------
 # Layouts
 # ----------------------------------------------------------------------------
-$(HANDOFF)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).gds: build/$(HANDOFF_BLOCK)/7_final.gds
+$(HANDOFF)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).gds: $(HANDOFF_BUILD_$(HANDOFF_BLOCK))/7_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The top is handed off only when its GDS holds the partition's own layout
 # under every partition instance
-$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: build/$(HANDOFF_TOP)/7_final.gds build/$(HANDOFF_TOP)/7_final.def \
-        build/$(HANDOFF_BLOCK)/7_final.gds build/$(HANDOFF_BLOCK)/7_final.def flow/scripts/handoff_gds.py
+$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: $(HANDOFF_BUILD_$(HANDOFF_TOP))/7_final.gds $(HANDOFF_BUILD_$(HANDOFF_TOP))/7_final.def \
+        $(HANDOFF_BUILD_$(HANDOFF_BLOCK))/7_final.gds $(HANDOFF_BUILD_$(HANDOFF_BLOCK))/7_final.def flow/scripts/handoff_gds.py
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	@echo "handoff: $(HANDOFF_TOP) gds check"
 	@klayout -b -r flow/scripts/handoff_gds.py -rd top_gds=$(word 1,$^) -rd top_def=$(word 2,$^) \
