@@ -5,6 +5,25 @@
 # tests/cases/handoff_sourced.sdc ("'source' is not a plain SDC command")
 # and with tests/cases/handoff_moved_reference.sdc (out:cfg setup +106.4 ps,
 # hold -96.3 ps).
+#
+# Seen to fail once on the ECO 1 top at ss in functional mode, with its
+# plain SDC written from flow/sika_tg.func.sdc alone, against the final
+# stage's report that make handoff HANDOFF_VARIANT=eco1 writes from both
+# SDC files:
+#   CORNERS=ss_100C_1v60 HANDOFF_MODE=func HANDOFF_DIR=build/scratch make LEVEL=sika_tg session \
+#       BUILD=build/sika_tg-eco1 SDC_FUNC=flow/sika_tg.func.sdc SCRIPT=flow/scripts/handoff_sdc.tcl
+#   LEVEL=sika_tg CORNERS=ss_100C_1v60 HANDOFF_MODE=func HANDOFF_NETLIST=build/handoff-eco1/sika_tg/sika_tg.v \
+#       HANDOFF_SPEF=build/handoff-eco1/sika_tg/sika_tg_ss_100C_1v60.spef \
+#       HANDOFF_SDC=build/scratch/sika_tg_ss_100C_1v60.func.sdc \
+#       HANDOFF_FLOW_REPORT=build/sika_tg-eco1/reports/final_ports_func_ss_100C_1v60.txt \
+#       HANDOFF_RESULT=build/scratch/sika_tg_timing_func_ss_100C_1v60.log \
+#       HANDOFF_LIBS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+#       build/handoff-eco1/tg_channel/tg_channel_ss_100C_1v60.lib build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+#       sta -no_init -no_splash -exit flow/scripts/handoff_timing.tcl
+#   setup all: final stage 0.0297 ns, hand-off -1.4795 ns (-1509.2 ps), spare_13_clk_dfxtp_1/Q to spare_10_pclk_dfrtp_1/D
+#   handoff_timing: sika_tg func ss_100C_1v60 FAIL: 1 of 24 figures apart by more than 5 ps
+# The same case in shift mode passed at ss and ff with 0.0 ps, because the
+# crossing into spare_10_pclk_dfrtp_1 sets none of the figures there.
 set mode   $::env(HANDOFF_MODE)
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
