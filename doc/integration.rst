@@ -499,6 +499,39 @@ The final stage's own summary, timed with ss and ff loaded together,
 counts the partition's port delays at ff from the ss register as well, and
 reads a hold slack of +0.094 ns at ff.
 
+Release 1.1 hands off the top of ECO 1 with ``make handoff
+HANDOFF_VARIANT=eco1``, which writes the same 44 files into
+build/handoff-eco1/. The top's views come from build/sika_tg-eco1, and its
+plain SDCs and timing checks read eco/sika_tg-eco1.func.sdc or
+eco/sika_tg-eco1.shift.sdc after the top's constraints of that mode, so
+every plain SDC carries the bound on the new synchronizer's first stage
+(``spare_10_pclk_dfrtp_1/D``). The partition's views come from
+build/tg_channel and are identical to those of ``make handoff``. The
+checks are those of the base. On the release-1.1 build the variant wrote
+44 files (285 MB), the merged GDS held the partition's 78,410 standard
+cells under all four instances, the top's LEF was identical to that of
+release 1.0.1, and every SDC gave the ECO layout's figures within 0.0 ps.
+The top's worst slack of each mode and corner is given in the following
+table.
+
+=====  ============  ==========  =========  ==================
+Mode   Corner        Setup       Hold       Largest difference
+=====  ============  ==========  =========  ==================
+func   ss_100C_1v60  +0.030 ns   +0.352 ns  0.0 ps
+func   tt_025C_1v80  +2.350 ns   +0.136 ns  0.0 ps
+func   ff_n40C_1v95  +3.288 ns   +0.063 ns  0.0 ps
+shift  ss_100C_1v60  +6.352 ns   +0.379 ns  0.0 ps
+shift  tt_025C_1v80  +9.285 ns   +0.136 ns  0.0 ps
+shift  ff_n40C_1v95  +10.393 ns  +0.063 ns  0.0 ps
+=====  ============  ==========  =========  ==================
+
+A functional plain SDC written without the ECO additions fails the check
+at ss by 1509.2 ps of setup, on the crossing into
+``spare_10_pclk_dfrtp_1``. In shift mode that crossing sets none of the
+compared figures, so the check cannot tell whether the additions were
+read there. Their presence in the plain shift SDCs was confirmed only by
+reading the files.
+
 9 Estimates
 ===========
 

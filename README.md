@@ -202,6 +202,7 @@ and calls it.
 | `make ir-sum` | IR drop summed over both levels from their `signoff` reports |
 | `make signoff` | both levels to GDS, `signoff run` on each, and every check above, one verdict line each |
 | `make handoff` | GDS (the top merged with the partitions' own layout, checked for it), LEF, Liberty at ss, tt and ff, netlist, SPEF at each extraction corner and plain SDC of each mode and corner, of both levels, in build/handoff/, each SDC timed in a plain `sta` session against the final database (5 ps) |
+| `make handoff HANDOFF_VARIANT=eco1` | the same views and checks in build/handoff-eco1/, the top's from the ECO 1 build with its SDC additions read after the top's SDC of each mode |
 | `make pin-orders` | the top's pin order on each edge for its neighbours, checked against each edge's rule, in doc/pins/ |
 
 The clock latency by partition, bank and block of a level's database is
