@@ -259,6 +259,7 @@ patched bench failing on its two bad cases: the resets run on the release
 | `make eco1` | release 1.1 on the released top: the patched copy synthesized, its changed cones found and mapped onto spare cells, buffers and diodes where the spares miss slew, incremental routing, extraction, netlist, GDS and a picture of the changed region, in build/sika_tg-eco1 |
 | `make signoff` | both levels to GDS, `signoff run` on each, and every check above, then `make eco1`, `signoff run signoff/sika_tg-eco1.toml` and the own checks on the ECO top (flat timing, IR sum, scan shift, four-state on its netlist and on the patched RTL), one verdict line each |
 | `make handoff` | GDS (the top merged with the partitions' own layout, checked for it), LEF, Liberty at ss, tt and ff, netlist, SPEF at each extraction corner and plain SDC of each mode and corner, of both levels, in build/handoff/, each SDC timed in a plain `sta` session against the final database (5 ps) |
+| `make handoff HANDOFF_VARIANT=eco1` | the same views and checks in build/handoff-eco1/, the top's from the ECO 1 build with its SDC additions read after the top's SDC of each mode |
 | `make pin-orders` | the top's pin order on each edge for its neighbours, checked against each edge's rule, in doc/pins/ |
 
 The clock latency by partition, bank and block of a level's database is
