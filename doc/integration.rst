@@ -507,7 +507,7 @@ eco/sika_tg-eco1.shift.sdc after the top's constraints of that mode, so
 every plain SDC carries the bound on the new synchronizer's first stage
 (``spare_10_pclk_dfrtp_1/D``). The partition's views come from
 build/tg_channel and are identical to those of ``make handoff``. The
-checks are those of the base. On the release-1.1 build the variant wrote
+checks are those of the base. On the build of run 50 the variant wrote
 44 files (285 MB), the merged GDS held the partition's 78,410 standard
 cells under all four instances, the top's LEF was identical to that of
 release 1.0.1, and every SDC gave the ECO layout's figures within 0.0 ps.
