@@ -29,10 +29,12 @@ eco1-source:
 	  cat $(ECO1_DIR)/patch.log; echo "eco1-source: $(ECO1_PATCH) applies only with offsets"; exit 1; fi
 	@echo "eco1-source: $(ECO1_PATCH) applied in $(ECO1_SRC)"
 
-# The patched copy is synthesized with the top's own settings, then the
-# stage runs with the top's settings on the released final database,
-# which it reads and never writes.
+# The released top is built as it stands (its stages are kept when their
+# inputs are unchanged), the patched copy is synthesized with the top's own
+# settings, and the stage runs with the top's settings on the released
+# final database, which it reads and never writes.
 eco1: eco1-source
+	@$(MAKE) --no-print-directory tg_channel.final tg_channel.abstract sika_tg.final
 	@test -f $(ECO1_START).odb || { echo "eco1: no released top $(ECO1_START).odb"; exit 1; }
 	@$(MAKE) --no-print-directory LEVEL=sika_tg DESIGN_JSON=eco/sika_tg-eco1.json BUILD=$(ECO1_DIR) synth
 	@$(MAKE) --no-print-directory -f Makefile -f flow/eco.mk LEVEL=sika_tg eco1-stage
