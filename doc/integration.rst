@@ -684,3 +684,9 @@ flat timing across both levels among them (setup +0.052 ns, hold
 met in all four placements), and the view clock check (least margin
 13.8 ps). Both levels carry spare cell groups (Sika-TG specification,
 section 11.1).
+
+Release 1.1 (section 10) gives SIGNOFF PASS for the variant sika_tg-eco1
+in run 50 (31 checks, and 32 with ``--release``), with flat timing, the
+IR sum, scan shift and four-state on its netlist passing. RUN51_SENTENCE
+The change adds 67 buffers and 60 diodes in free sites, so it is not a
+metal-only change (section 10.3).

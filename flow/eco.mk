@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.mk  Patched source copies and the metal-only ECO stage
+# eco.mk  Patched source copies and the ECO 1 stage
 # ----------------------------------------------------------------------------
 ECO1_PATCH ?= eco/sika_tg-eco1.patch
 ECO1_DIR   := build/sika_tg-eco1
