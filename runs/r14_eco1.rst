@@ -136,7 +136,51 @@ The picture runs/images/sika_tg-eco1_region.png shows the changed region
 (950 x 589 um) with the spares used, the new cells and the touched nets
 highlighted. It comes from run 50.
 
-6 Cells mapped
+6 Run 51, a clean checkout
+==========================
+
+Run 51 is ``make signoff`` in a clone at commit 5cdabfa whose build
+folder began empty, with the lock copied in. The partition came out
+byte-identical to run 45's, and the top's synthesis, floorplan and grid
+too, but its detailed placement mirrored one cell more:
+
+::
+
+    run 45  [INFO DPL-0020] Mirrored 4796 instances   HPWL after 1365440.1 u
+    run 51  [INFO DPL-0020] Mirrored 4797 instances   HPWL after 1365441.9 u
+
+From there the top differs. Its ECO passes ended at -0.074 ns on the
+period path (run 45: +0.046 ns), which sign-off and flat timing read as
+well:
+
+::
+
+    run 45  pass 1 routed -0.057 ns, after -0.020 ns; pass 2 +0.046 ns; pass 3 +0.046 ns
+    run 51  pass 1 routed -0.114 ns, after -0.159 ns; pass 2 -0.073 ns; pass 3 -0.074 ns
+    FAIL  signoff_sika_tg       SIGNOFF FAIL sika_tg (not signed off): 30 passed; failed: slack
+    FAIL  signoff_sika_tg_eco1  SIGNOFF FAIL sika_tg-eco1 (not signed off): 30 passed; failed: slack, electrical
+
+The ECO stage mapped the same 53 spares on that top and added 68
+buffers and 46 diodes. Besides the inherited setup miss, the variant
+missed the slew limit on one released net that the change does not
+touch, where the new wires beside it add coupling:
+
+::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst _07213_/B1 0.5005 ns (at most 0.5), _07211_/X 0.5001 ns (at most 0.5)
+
+The top's placement stage was then run four more times from run 45's
+grid database, two at a time at THREADS=8, twice with address-space
+randomization off (``setarch -R``). At the released commit 3566c78 both
+trials gave 4797 mirrored instances, and at the release 1.1 commit one
+gave 4797 and one 4796. The stage does not repeat exactly, also without
+the change of release 1.1, and runs 44 and 45 agreed by chance. From
+the same placement, runs 44 and 45 went on to byte-identical final DEFs,
+and the partition repeated in every clean run. Every other check of run 51 passed, the partition's
+sign-off, scan shift and four-state on both tops, and the IR sums among
+them.
+
+7 Cells mapped
 ==============
 
 The spares of run 50 with their ties, their distance from the logic they
@@ -204,7 +248,7 @@ The 67 buffers are eco1_repeater_1 to eco1_repeater_67 with a serial
 number from the resizer after each, and the 60 diodes ANTENNA_1051 to
 ANTENNA_1110; ``eco1_added.txt`` gives their places.
 
-7 Nets rerouted
+8 Nets rerouted
 ===============
 
 The stage touched 178 nets of run 50 (the 111 nets of the edits and the
@@ -296,7 +340,7 @@ comparison with the released database.
     u_issue.u_cg_pins_1.enable u_ram_a_odd.access_done u_regs.chan_busy
     u_sequencer.row_0\[15\]
 
-8 Not checked
+9 Not checked
 =============
 
 The patched bench's sweeps reach the landing edge of each storage one
