@@ -687,6 +687,10 @@ section 11.1).
 
 Release 1.1 (section 10) gives SIGNOFF PASS for the variant sika_tg-eco1
 in run 50 (31 checks, and 32 with ``--release``), with flat timing, the
-IR sum, scan shift and four-state on its netlist passing. RUN51_SENTENCE
+IR sum, scan shift and four-state on its netlist passing, and ``make
+signoff`` from a clean checkout (run 52) repeats both releases byte for
+byte. The top's placement stage does not repeat exactly, however: run 51
+took another outcome of detailed placement and missed the top's setup by
+0.074 ns (record r14).
 The change adds 67 buffers and 60 diodes in free sites, so it is not a
 metal-only change (section 10.3).

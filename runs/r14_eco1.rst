@@ -180,7 +180,39 @@ and the partition repeated in every clean run. Every other check of run 51 passe
 sign-off, scan shift and four-state on both tops, and the IR sums among
 them.
 
-7 Cells mapped
+7 Run 52, the release build
+===========================
+
+Run 52 is ``make signoff`` in a clone at commit 082b0e1 whose build
+folder began empty, with the lock copied in. Its placement took the
+released outcome (4796 mirrored instances), its placed database and both
+levels' final DEFs are byte-identical to run 45's, and its ECO database
+and netlist to run 50's. Its verdicts, as signoff.sh wrote them (lines
+shortened):
+
+::
+
+    PASS  signoff_tg_channel    SIGNOFF PASS tg_channel: 29 passed
+    PASS  signoff_sika_tg       SIGNOFF PASS sika_tg: 31 passed
+    PASS  ir_sum                VPWR 0.015 + 0.090 = 0.105%, VGND 0.016 + 0.090 = 0.106%
+    PASS  floorplan_tg_channel, floorplan_sika_tg, channel_width, scan_tg_channel, scan_sika_tg
+    PASS  fourstate, view_clock (least margin 13.8 ps), flat_timing (4 sessions)
+    PASS  eco1_build            New nets: 53
+    PASS  signoff_sika_tg_eco1  SIGNOFF PASS sika_tg-eco1: 32 passed; not applicable: rebuilt, faults
+    PASS  eco1_ir_sum           VPWR 0.015 + 0.090 = 0.105%, VGND 0.016 + 0.090 = 0.106%
+    PASS  eco1_scan             20 chains, 16657 of 16657 scan flops chained, 322 spare flops
+    PASS  eco1_fourstate        5 control outputs known at all 360 samples, netlist build/sika_tg-eco1/7_final.v
+    PASS  eco1_fourstate_rtl    6 control outputs known at all 360 samples, RTL of eco/sika_tg-eco1.json
+    PASS  eco1_flat_timing      4 sessions
+    signoff: PASS
+
+``signoff run signoff/sika_tg-eco1.toml --release`` and ``make handoff
+HANDOFF_VARIANT=eco1`` were run on run 50's build, whose ECO database is
+the same: SIGNOFF PASS with 32 checks, and 44 hand-off files whose plain
+SDCs gave the ECO layout's figures within 0.0 ps. They were not repeated
+on run 52's build.
+
+8 Cells mapped
 ==============
 
 The spares of run 50 with their ties, their distance from the logic they
@@ -248,7 +280,7 @@ The 67 buffers are eco1_repeater_1 to eco1_repeater_67 with a serial
 number from the resizer after each, and the 60 diodes ANTENNA_1051 to
 ANTENNA_1110; ``eco1_added.txt`` gives their places.
 
-8 Nets rerouted
+9 Nets rerouted
 ===============
 
 The stage touched 178 nets of run 50 (the 111 nets of the edits and the
@@ -340,8 +372,8 @@ comparison with the released database.
     u_issue.u_cg_pins_1.enable u_ram_a_odd.access_done u_regs.chan_busy
     u_sequencer.row_0\[15\]
 
-9 Not checked
-=============
+10 Not checked
+==============
 
 The patched bench's sweeps reach the landing edge of each storage one
 clock at a time on the RTL. The partitions' reset lag that sets the

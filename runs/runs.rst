@@ -599,6 +599,28 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 223,911
      - r14_eco1
+   * - 51
+     - both
+     - make signoff from a clean clone, commit 5cdabfa
+     - final
+     - -0.074
+     - -0.430
+     - +0.053
+     - 0
+     - 0
+     - -
+     - r14_eco1
+   * - 52
+     - both
+     - make signoff from a clean clone, commit 082b0e1
+     - final
+     - +0.030
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 223,911
+     - r14_eco1
 
 Runs 4 to 6 are at commit 935f976 of the flow, run 6 with the RTL and
 settings of that commit. Runs 7 and 8 add the clock-tree and routing stages of
@@ -672,7 +694,8 @@ the table gives, and run 50 ran the stage of commit 6108fc9; a repeat of
 run 50 at commit b872c92 gave the same netlist and SPEF. Their slack is the flow's own on the extracted
 layout but for run 50's, which is ``signoff``'s; run 46's has no cell
 added, and runs 48 and 49 missed the slew limit. Run 47 stopped before
-routing.
+routing. Runs 51 and 52 are ``make signoff`` in clones whose build
+folders began empty; their slack is ``signoff``'s for sika_tg-eco1.
 
 Each run's pictures and reports lie in build/LEVEL/reports of its own run
 and are not kept, but for the layouts in runs/images. Those pictures are

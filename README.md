@@ -25,7 +25,14 @@ because the spares alone missed the 0.5 ns slew limit (Sika-TG
 integration notes, section 10). No released cell is moved, removed or
 resized, and the partitions, the SRAMs, the pins and the outline are
 unchanged. The sign-off variant sika_tg-eco1 gives SIGNOFF PASS (31
-checks, run 50). RELEASE_RUN_SENTENCE
+checks, run 50). `make signoff` in a clone at commit 082b0e1 whose build
+folder began empty, with the lock copied in (run 52, record r14), rebuilt
+both levels byte-identical to release 1.0.1 and the ECO top identical to
+run 50, and gave SIGNOFF PASS for the partition (29 checks), the top (31)
+and sika_tg-eco1 (32, the record check among them), with every own check
+passing. An earlier clean run at 5cdabfa (run 51) failed the top's setup
+by 0.074 ns, because the top's placement stage does not repeat exactly
+(see Known weaknesses).
 
 Release 1.0.1 added spare cell groups to both levels, hand-off
 constraints in plain SDC with a timing check of their own, a check of
@@ -83,12 +90,16 @@ timing and power figure.
 ## Release 1.1
 
 Release 1.1 is the released top of 1.0.1 with the change of `make eco1`.
-RELEASE_RUN_PARAGRAPH The verdict and figures of the variant are given in
-the following table, against the released top (estimates).
+It is the build of run 52, `make signoff` in a clone at commit 082b0e1
+whose build folder began empty, with the lock copied in; the commit that
+adds this section differs from 082b0e1 only in records and documents.
+Run 52's ECO database and netlist are byte-identical to run 50's. The
+verdict and figures of the variant are given in the following table,
+against the released top (estimates).
 
-| Figure | Release 1.0.1 (run 45) | Release 1.1 (run 50) |
+| Figure | Release 1.0.1 (run 45) | Release 1.1 (runs 50 and 52) |
 |---|---|---|
-| Verdict | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (sika_tg-eco1) |
+| Verdict | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks with the record (sika_tg-eco1, run 52) |
 | Setup, hold | +0.047 ns, +0.064 ns | +0.030 ns, +0.063 ns |
 | Power (tt) | 93.83 mW | 93.88 mW |
 | Cell area | 223,198 um2 | 223,911 um2 |
@@ -109,6 +120,13 @@ other outcome stay as in release 1.0.1. The record of the change is
 r14, with the spares and cells mapped, the nets rerouted, the slack of
 each changed pin before and after, and the picture
 runs/images/sika_tg-eco1_region.png.
+
+On run 50's build, whose ECO database is the same as run 52's,
+`signoff run signoff/sika_tg-eco1.toml --release` gave SIGNOFF PASS
+(32 checks), and `make handoff HANDOFF_VARIANT=eco1` wrote the 44 hand-off
+files of release 1.1 (285 MB) with the top's LEF identical to 1.0.1's and
+every plain SDC within 0.0 ps of the ECO layout's timing. The tag v1.1 is
+on the commit that adds this section.
 
 ## Release 1.0.1
 
@@ -144,6 +162,18 @@ table.
 | sika_tg | SIGNOFF PASS, 31 checks | +0.018 ns (estimate) | +0.052 ns (estimate) | 90.39 mW (estimate) | 218,939 um2 |
 
 ## Known weaknesses
+
+- The top's placement stage does not repeat exactly at THREADS=8: the
+  clean runs 51 and 52 and four trials from the same grid database gave
+  4796 or 4797 mirrored cells in detailed placement, at the 1.0.1 commit
+  as well. The 4797 outcome
+  (run 51) ends with the period path at -0.074 ns after the ECO passes,
+  so `make signoff` from a clean checkout reproduces the releases only
+  when placement takes the released outcome, as runs 44, 45 and 52 did.
+- Release 1.1's ECO meets the slew limit with little margin on released
+  nets beside its new wires: on run 51's top one such net reached
+  0.5005 ns by coupling, which the stage, judging the touched nets alone,
+  does not repair.
 
 - Flat timing counts the top's port budgets from the mean clock arrival
   over every register, the partitions' included, which `signoff` does
