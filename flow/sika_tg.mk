@@ -208,6 +208,14 @@ CTS_LEAF_REACH := 200
 # and 16 leaf buffers over 1.1 and 1.5 mm (0.65 ns of slew at ss).
 CTS_SPLIT_SPAN := 600
 
+# A part of a split level whose sinks' centre lies more than 500 um from
+# the level's driver gets repeaters on the way, every part of the level
+# the same count. In run 63 a level-3 net drove a split buffer 1,586 um
+# away (0.830 ns at ss on its input); placed halfway in run 65, the buffer
+# passed on about 800 um of that wire, and the leaf buffers behind it read
+# 0.71 to 0.76 ns.
+CTS_SPLIT_REACH := 500
+
 # Useful skew by gate and by register, empty. Release 1.1 set the
 # interpolation subtract's capture gate 0.25 ns late and clocked the SRAMs'
 # read_n registers two delay cells late. With the delay mapping of
@@ -234,7 +242,7 @@ CTS_MAX_WIRE       := 250
 
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
                 CTS_DETACH_BUFFER CTS_DRV_MARGIN CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
-                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_LEAF_REACH CTS_SPLIT_SPAN CTS_GATE_SKEW CTS_REG_SKEW CTS_REG_SKEW_CELLS CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
+                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_LEAF_REACH CTS_SPLIT_SPAN CTS_SPLIT_REACH CTS_GATE_SKEW CTS_REG_SKEW CTS_REG_SKEW_CELLS CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
                 CTS_PRE_DRV_MARGIN CTS_MAX_WIRE MACRO_HALO
 
 # ----------------------------------------------------------------------------

@@ -404,13 +404,98 @@ proc split_halves {sorted} {
     return $parts
 }
 
-proc split_net {net sinks} {
+# A net's parts, each a list of its sinks
+proc split_parts {sinks} {
     set sorted [lsort -command {apply {{a b} {
         expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} $sinks]
-    set parts [split_halves $sorted]
+    return [split_halves $sorted]
+}
+
+# Blocks and SRAMs, each as its box in um, which no repeater may stand on
+set split_blocks {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    lappend split_blocks [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc on_block {x y} {
+    foreach box $::split_blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 5.0 && $x < $x1 + 5.0 && $y > $y0 - 5.0 && $y < $y1 + 5.0} { return 1 }
+    }
+    return 0
+}
+
+# Points at equal steps along a right-angled path from a driver to a
+# part's centre, upright first or level first, whichever stands on fewer
+# blocks: count points, the last short of the centre
+proc split_path {x0 y0 x1 y1 count} {
+    set dx [expr {abs($x1 - $x0)}]
+    set dy [expr {abs($y1 - $y0)}]
+    set run [expr {$dx + $dy}]
+    set best {}
+    foreach order {upright level} {
+        set points {}
+        set blocked 0
+        for {set step 1} {$step <= $count} {incr step} {
+            set along [expr {$run * $step / double($count + 1)}]
+            if {$order eq "upright"} {
+                if {$along <= $dy} {
+                    set x $x0
+                    set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+                } else {
+                    set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $dy)}]
+                    set y $y1
+                }
+            } else {
+                if {$along <= $dx} {
+                    set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+                    set y $y0
+                } else {
+                    set x $x1
+                    set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+                }
+            }
+            incr blocked [on_block $x $y]
+            lappend points [list $x $y]
+        }
+        if {$best eq "" || $blocked < [lindex $best 0]} {
+            set best [list $blocked $points]
+        }
+    }
+    return [lindex $best 1]
+}
+
+# Each part goes behind a buffer at its sinks' centre. Where that centre
+# lies more than CTS_SPLIT_REACH from the net's driver, the wire between
+# them gets repeaters. Every part of the level gets the same count, the
+# largest that any part needs, so that every path through the level keeps
+# the same number of buffers; a near part's repeaters stand close together.
+proc split_repeaters {net parts} {
+    lassign [centre [$net getFirstOutput]] x0 y0
+    set most 0
     foreach part $parts {
-        lassign [trunk_buffer clk_split_$::split_cells $::split_master $net \
-            {*}[sinks_centre $part]] inst part_net
+        lassign [sinks_centre $part] x1 y1
+        set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set most [expr {max($most, int(ceil($run / $::env(CTS_SPLIT_REACH))) - 1)}]
+    }
+    return $most
+}
+
+proc split_net {net parts repeaters} {
+    lassign [centre [$net getFirstOutput]] x0 y0
+    foreach part $parts {
+        lassign [sinks_centre $part] x1 y1
+        set from $net
+        set stage 0
+        foreach point [split_path $x0 $y0 $x1 $y1 $repeaters] {
+            lassign [trunk_buffer clk_split_${::split_cells}_r$stage $::split_master $from {*}$point] inst from
+            incr stage
+            incr ::split_repeaters
+        }
+        lassign [trunk_buffer clk_split_$::split_cells $::split_master $from $x1 $y1] inst part_net
         foreach sink $part {
             $sink disconnect
             $sink connect $part_net
@@ -420,6 +505,7 @@ proc split_net {net sinks} {
     return [llength $parts]
 }
 
+set split_repeaters 0
 dict for {key nets} $split_groups {
     set widest 0
     foreach entry $nets {
@@ -429,22 +515,32 @@ dict for {key nets} $split_groups {
         if {$span > $widest} { set widest $span }
     }
     if {$widest <= $split_span} continue
-    set parts 0
+    set cut {}
+    set repeaters 0
     foreach entry $nets {
         lassign $entry net sinks
-        incr parts [split_net $net $sinks]
+        set parts [split_parts $sinks]
+        set repeaters [expr {max($repeaters, [split_repeaters $net $parts])}]
+        lappend cut [list $net $parts]
     }
-    lappend split_lines [format "%-10s level %2d  %2d nets in %2d parts, widest sinks %5.0f um apart in height" \
-        [lindex $key 0] [lindex $key 1] [llength $nets] $parts [expr {$widest / double($dbu)}]]
+    set parts 0
+    foreach entry $cut {
+        lassign $entry net net_parts
+        incr parts [split_net $net $net_parts $repeaters]
+    }
+    lappend split_lines [format "%-10s level %2d  %2d nets in %2d parts, widest sinks %5.0f um apart in height, %d repeaters a part" \
+        [lindex $key 0] [lindex $key 1] [llength $nets] $parts [expr {$widest / double($dbu)}] $repeaters]
 }
 foreach entry $split_leaves {
     lassign $entry net sinks
     set span [sinks_span $sinks]
-    set parts [split_net $net $sinks]
-    lappend split_lines [format "%-24s leaf in %2d parts, sinks %5.0f um apart in height" \
-        [$net getName] $parts [expr {$span / double($dbu)}]]
+    set net_parts [split_parts $sinks]
+    set repeaters [split_repeaters $net $net_parts]
+    set parts [split_net $net $net_parts $repeaters]
+    lappend split_lines [format "%-24s leaf in %2d parts, sinks %5.0f um apart in height, %d repeaters a part" \
+        [$net getName] $parts [expr {$span / double($dbu)}] $repeaters]
 }
-puts "clock plan: $split_cells buffers split the tree's long nets\n[join $split_lines \n]"
+puts "clock plan: $split_cells buffers and $split_repeaters repeaters split the tree's long nets\n[join $split_lines \n]"
 
 # ----------------------------------------------------------------------------
 # Clock gate levels
@@ -796,7 +892,7 @@ set channel [open $reports/cts_plan.txt w]
 puts $channel "Trunk of $stages stages, hub at ([format %.1f $hub_x], [format %.1f $hub_y]) um,\
     delay line of [llength $line] $::env(CTS_DELAY_CELL), placement estimate"
 puts $channel [join [lindex $best 1] \n]
-puts $channel "\nLevels of the tree split, $split_cells buffers"
+puts $channel "\nLevels of the tree split, $split_cells buffers and $split_repeaters repeaters"
 puts $channel [join $split_lines \n]
 puts $channel "\nRegisters more than $::env(CTS_LEAF_REACH) um from their leaf's buffer"
 puts $channel [join $far_lines \n]

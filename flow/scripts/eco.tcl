@@ -185,8 +185,12 @@ proc extracted_drv_plan {file} {
                 lappend far [lindex $entry 1]
             }
         }
+        # A repeater at its strongest whose single load misses gets its
+        # buffer halfway to that load: a buffer beside such a driver
+        # leaves the long wire as it was.
+        set lone [expr {$repeater && [llength $loads] == 1 && [llength $far] == 1}]
         if {![llength $action]} {
-            if {[llength $far] && [llength $far] < [llength $loads]} {
+            if {[llength $far] && ([llength $far] < [llength $loads] || $lone)} {
                 set x 0
                 set y 0
                 foreach iterm $far {
