@@ -177,23 +177,48 @@ proc register_pin {iterm} {
                   ![string match *clkp* [$master getName]]}]
 }
 
-set leaf_nets {}
-set macro_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
-    set registers {}
-    set buffers 0
-    foreach sink [$net getITerms] {
-        if {![$sink isInputSignal]} continue
-        if {[string match *clkbuf* [[[$sink getInst] getMaster] getName]]} {
-            incr buffers
-        } elseif {[register_pin $sink]} {
-            lappend registers $sink
+# A clock buffer that drives a net, which the tree builder's dummy loads
+# (clkload*, with no output net) do not: counted as buffers, they kept
+# clkbuf_leaf_11_clk_regs of run 67, which drives one, out of the leaves,
+# and its spare flip-flops 490 um away out of the far registers' move.
+proc tree_buffer {iterm} {
+    set inst [$iterm getInst]
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} { return 0 }
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+# Clock nets driven by a clock buffer that clock registers, each with its
+# driver, the count of clock buffers that it drives and its registers' pins
+proc register_nets {} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+        set registers {}
+        set buffers 0
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            if {[tree_buffer $sink]} {
+                incr buffers
+            } elseif {[register_pin $sink]} {
+                lappend registers $sink
+            }
+        }
+        if {[llength $registers]} {
+            lappend found [list $net $driver $buffers $registers]
         }
     }
-    if {![llength $registers]} continue
+    return $found
+}
+
+set leaf_nets {}
+set macro_nets {}
+foreach entry [register_nets] {
+    lassign $entry net driver buffers registers
     if {[block_net $net]} {
         lappend macro_nets [list $net $registers]
     } elseif {!$buffers} {
@@ -404,11 +429,45 @@ proc split_halves {sorted} {
     return $parts
 }
 
-# A net's parts, each a list of its sinks
+# A net's parts, each a list of its sinks. A part whose sinks lie on both
+# sides of a block is cut by side, each sink joining the first side whose
+# first sink it reaches by a route clear of blocks: in run 69 one part
+# held the leaf buffers above u_ram_b_odd and a far register's buffer
+# below it, and its split buffer, legalised above the SRAM, reached the
+# buffer below across about 1,070 um of wire round it.
+proc split_sides {part} {
+    set sides {}
+    foreach sink $part {
+        lassign [inst_centre [$sink getInst]] x y
+        set placed 0
+        for {set index 0} {$index < [llength $sides]} {incr index} {
+            lassign [lindex $sides $index] sx sy members
+            if {[route_clear $sx $sy $x $y]} {
+                lappend members $sink
+                lset sides $index [list $sx $sy $members]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend sides [list $x $y [list $sink]]
+        }
+    }
+    set parts {}
+    foreach side $sides {
+        lappend parts [lindex $side 2]
+    }
+    return $parts
+}
+
 proc split_parts {sinks} {
     set sorted [lsort -command {apply {{a b} {
         expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} $sinks]
-    return [split_halves $sorted]
+    set parts {}
+    foreach part [split_halves $sorted] {
+        lappend parts {*}[split_sides $part]
+    }
+    return $parts
 }
 
 # Blocks and SRAMs, each as its box in um, which no repeater may stand on
@@ -420,6 +479,21 @@ foreach inst [$block getInsts] {
                                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
+# Whether a wire between two points can take a right-angled route that
+# crosses no SRAM, by the macro routes' test (CTS_MACRO_ROUTES)
+if {![llength [info procs mr_l_free]]} {
+    error "clock plan: the macro routes' mr_l_free is not defined; set CTS_MACRO_ROUTES"
+}
+proc route_clear {x0 y0 x1 y1} {
+    return [mr_l_free $x0 $y0 $x1 $y1]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
 proc on_block {x y} {
     foreach box $::split_blocks {
         lassign $box x0 y0 x1 y1
@@ -428,57 +502,91 @@ proc on_block {x y} {
     return 0
 }
 
-# Points at equal steps along a right-angled path from a driver to a
-# part's centre, upright first or level first, whichever stands on fewer
-# blocks: count points, the last short of the centre
-proc split_path {x0 y0 x1 y1 count} {
-    set dx [expr {abs($x1 - $x0)}]
-    set dy [expr {abs($y1 - $y0)}]
-    set run [expr {$dx + $dy}]
+# A part's buffer stands at its sinks' centre, or where that lies on a
+# block, at the sink nearest to it. Legalised off an SRAM, a buffer set at
+# the centre went to either side of it: in run 70 clk_split_23 stood above
+# u_ram_b_odd at (365, 2728) um and its last repeater below it at
+# (350, 2282) um. The repeaters follow a route that crosses no SRAM.
+proc split_site {part} {
+    lassign [sinks_centre $part] cx cy
+    if {![on_block $cx $cy]} {
+        return [list $cx $cy]
+    }
     set best {}
-    foreach order {upright level} {
-        set points {}
-        set blocked 0
-        for {set step 1} {$step <= $count} {incr step} {
-            set along [expr {$run * $step / double($count + 1)}]
-            if {$order eq "upright"} {
-                if {$along <= $dy} {
-                    set x $x0
-                    set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
-                } else {
-                    set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $dy)}]
-                    set y $y1
-                }
-            } else {
-                if {$along <= $dx} {
-                    set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
-                    set y $y0
-                } else {
-                    set x $x1
-                    set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
-                }
-            }
-            incr blocked [on_block $x $y]
-            lappend points [list $x $y]
+    foreach sink $part {
+        lassign [inst_centre [$sink getInst]] x y
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $x $y] }
+    }
+    return [lrange $best 1 2]
+}
+
+# The corners of the shortest route from a driver to a part's buffer that
+# crosses no SRAM: upright first, level first, or through the column east
+# of the SRAMs or the strip west of them; the upright one where none is clear
+proc split_route {x0 y0 x1 y1} {
+    set best {}
+    foreach route [list [list $x0 $y0 $x0 $y1 $x1 $y1] [list $x0 $y0 $x1 $y0 $x1 $y1] \
+                        [list $x0 $y0 $::mr_xe $y0 $::mr_xe $y1 $x1 $y1] \
+                        [list $x0 $y0 $::mr_xw $y0 $::mr_xw $y1 $x1 $y1]] {
+        set clear 1
+        set length 0.0
+        foreach {ax ay} [lrange $route 0 end-2] {bx by} [lrange $route 2 end] {
+            if {$bx eq ""} break
+            if {[mr_blocked $ax $ay $bx $by]} { set clear 0 }
+            set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
         }
-        if {$best eq "" || $blocked < [lindex $best 0]} {
-            set best [list $blocked $points]
+        if {$clear && ($best eq "" || $length < [lindex $best 0])} {
+            set best [list $length $route]
         }
+    }
+    if {$best eq ""} {
+        return [list $x0 $y0 $x0 $y1 $x1 $y1]
     }
     return [lindex $best 1]
 }
 
-# Each part goes behind a buffer at its sinks' centre. Where that centre
-# lies more than CTS_SPLIT_REACH from the net's driver, the wire between
-# them gets repeaters. Every part of the level gets the same count, the
-# largest that any part needs, so that every path through the level keeps
-# the same number of buffers; a near part's repeaters stand close together.
+proc route_length {route} {
+    set length 0.0
+    foreach {ax ay} [lrange $route 0 end-2] {bx by} [lrange $route 2 end] {
+        if {$bx eq ""} break
+        set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    return $length
+}
+
+# Points at equal steps along a route: count points, the last short of
+# its end
+proc split_path {route count} {
+    set run [route_length $route]
+    set points {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$run * $step / double($count + 1)}]
+        foreach {ax ay} [lrange $route 0 end-2] {bx by} [lrange $route 2 end] {
+            if {$bx eq ""} break
+            set stretch [expr {abs($bx - $ax) + abs($by - $ay)}]
+            if {$along <= $stretch || ($bx == [lindex $route end-1] && $by == [lindex $route end])} {
+                set f [expr {$stretch > 0 ? min(1.0, $along / $stretch) : 0.0}]
+                lappend points [list [expr {$ax + ($bx - $ax) * $f}] [expr {$ay + ($by - $ay) * $f}]]
+                break
+            }
+            set along [expr {$along - $stretch}]
+        }
+    }
+    return $points
+}
+
+# Each part goes behind a buffer at its site. Where the route from the
+# net's driver to that site is longer than CTS_SPLIT_REACH, it gets
+# repeaters. Every part of the level gets the same count, the largest that
+# any part needs, so that every path through the level keeps the same
+# number of buffers; a near part's repeaters stand close together.
 proc split_repeaters {net parts} {
     lassign [centre [$net getFirstOutput]] x0 y0
     set most 0
     foreach part $parts {
-        lassign [sinks_centre $part] x1 y1
-        set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        lassign [split_site $part] x1 y1
+        set run [route_length [split_route $x0 $y0 $x1 $y1]]
         set most [expr {max($most, int(ceil($run / $::env(CTS_SPLIT_REACH))) - 1)}]
     }
     return $most
@@ -487,10 +595,10 @@ proc split_repeaters {net parts} {
 proc split_net {net parts repeaters} {
     lassign [centre [$net getFirstOutput]] x0 y0
     foreach part $parts {
-        lassign [sinks_centre $part] x1 y1
+        lassign [split_site $part] x1 y1
         set from $net
         set stage 0
-        foreach point [split_path $x0 $y0 $x1 $y1 $repeaters] {
+        foreach point [split_path [split_route $x0 $y0 $x1 $y1] $repeaters] {
             lassign [trunk_buffer clk_split_${::split_cells}_r$stage $::split_master $from {*}$point] inst from
             incr stage
             incr ::split_repeaters
@@ -541,6 +649,72 @@ foreach entry $split_leaves {
         [$net getName] $parts [expr {$span / double($dbu)}] $repeaters]
 }
 puts "clock plan: $split_cells buffers and $split_repeaters repeaters split the tree's long nets\n[join $split_lines \n]"
+
+# ----------------------------------------------------------------------------
+# Registers behind a block from their leaf
+# ----------------------------------------------------------------------------
+# The tree builder clusters registers by distance alone, so a leaf can hold
+# registers on both sides of an SRAM, with its buffer on one side: in
+# run 67 clkbuf_leaf_11_clk_regs stood at (451, 2722) um above
+# u_ram_b_odd, and two of its spare flip-flops below the SRAM at
+# (448, 2235) um, about 1,000 um of wire round it (261 ps at tt). With the buffers legal, each register whose two right-angled routes
+# to its leaf's buffer both cross a block moves to the nearest leaf of the
+# same root that it reaches without crossing one, within CTS_LEAF_REACH.
+# The rest get a buffer of their own at their centre, one for each leaf
+# they leave, driven from the nearest such leaf at any distance.
+detailed_placement
+set behind_leaves {}
+foreach entry [register_nets] {
+    lassign $entry net driver buffers registers
+    if {$buffers || [block_net $net]} continue
+    lappend behind_leaves [list $net [clock_root $net] {*}[inst_centre [$driver getInst]] $registers]
+}
+
+set behind_moved 0
+set behind_own   0
+set behind_lines {}
+foreach entry $behind_leaves {
+    lassign $entry net root nx ny registers
+    set groups [dict create]
+    foreach sink $registers {
+        lassign [inst_centre [$sink getInst]] x y
+        if {[route_clear $nx $ny $x $y]} continue
+        set best {}
+        set near {}
+        foreach leaf $behind_leaves {
+            lassign $leaf leaf_net leaf_root lx ly
+            if {$leaf_net eq $net || $leaf_root ne $root || ![route_clear $lx $ly $x $y]} continue
+            set d [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$near eq "" || $d < [lindex $near 1]} { set near [list $leaf_net $d] }
+        }
+        set name [[$sink getInst] getName]
+        if {$near eq ""} {
+            lappend behind_lines [format "%-40s behind a block from its leaf, no leaf reaches it clear" $name]
+            continue
+        }
+        if {[lindex $near 1] <= $::env(CTS_LEAF_REACH)} {
+            $sink disconnect
+            $sink connect [lindex $near 0]
+            incr behind_moved
+            lappend behind_lines [format "%-40s behind a block from its leaf, to a leaf %4.0f um away" $name [lindex $near 1]]
+        } else {
+            dict lappend groups [lindex $near 0] $sink
+        }
+    }
+    dict for {from sinks} $groups {
+        lassign [sinks_centre $sinks] x y
+        lassign [trunk_buffer clk_behind_$behind_own [[ord::get_db] findMaster $::env(CTS_DETACH_BUFFER)] \
+            $from $x $y] inst own_net
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $own_net
+            lappend behind_lines [format "%-40s behind a block from its leaf, to clk_behind_%d driven from %s" \
+                [[$sink getInst] getName] $behind_own [$from getName]]
+        }
+        incr behind_own
+    }
+}
+puts "clock plan: $behind_moved registers behind a block from their leaf moved to a leaf, $behind_own buffers for the rest\n[join $behind_lines \n]"
 
 # ----------------------------------------------------------------------------
 # Clock gate levels
@@ -896,6 +1070,8 @@ puts $channel "\nLevels of the tree split, $split_cells buffers and $split_repea
 puts $channel [join $split_lines \n]
 puts $channel "\nRegisters more than $::env(CTS_LEAF_REACH) um from their leaf's buffer"
 puts $channel [join $far_lines \n]
+puts $channel "\nRegisters behind a block from their leaf's buffer"
+puts $channel [join $behind_lines \n]
 puts $channel "\nRegisters that take the clock late (useful skew)"
 puts $channel [join $skew_lines \n]
 puts $channel "\nClock gates of clk brought towards the free tree's median"

@@ -157,5 +157,9 @@ if labels < pins:
 if faults:
     fail("stream: " + "; ".join(faults))
 
-result.write(gds_file)
+# No write time in the library and structure headers, so that a rebuild
+# from the same database gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(gds_file, save)
 print(f"stream: wrote {gds_file}")
