@@ -314,5 +314,9 @@ ECO_DRV_BUFFER   := sky130_fd_sc_hd__buf_8
 # -0.008 to -0.208 ns to repair two load pins.
 ECO_EXTRACTED_PASSES := 2 3
 
+# A split of a net whose far pins lie more than 700 um of route from its
+# driver takes its repeater halfway along that route, round the SRAMs.
+ECO_SPLIT_REACH := 700
+
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER ECO_ROUNDS ECO_PASSES ECO_DONT_USE \
-                ECO_EXTRACTED_PASSES
+                ECO_EXTRACTED_PASSES ECO_SPLIT_REACH

@@ -97,6 +97,92 @@ proc eco_strongest {kind} {
     return ""
 }
 
+# Routes round the blocks, in database units. A split whose far pins lie
+# beyond ECO_SPLIT_REACH of the driver takes its buffer halfway along the
+# shortest route that crosses no block: at the top, with the far pins'
+# centre as the buffer's place, the scan enable nets from the middle band
+# to the SRAMs' outer strips kept their long wire round the SRAMs in front
+# of the new buffer, and in run 71 the fifth pass left 0.98 ns at ss on
+# eco_5_drv_119922/A, 1,800 um of route from its driver. Without
+# ECO_SPLIT_REACH, or with no block, the far pins' centre stands.
+set eco_block [ord::get_db_block]
+set eco_dbu   [$eco_block getDbUnitsPerMicron]
+set eco_split_reach inf
+if {[info exists ::env(ECO_SPLIT_REACH)] && $::env(ECO_SPLIT_REACH) ne ""} {
+    set eco_split_reach [expr {$::env(ECO_SPLIT_REACH) * $eco_dbu}]
+}
+set eco_boxes {}
+set eco_lanes_x {}
+set eco_lanes_y {}
+set eco_core [$eco_block getCoreArea]
+foreach inst [$eco_block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    set margin [expr {10 * $eco_dbu}]
+    lappend eco_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach x [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]] {
+        if {$x > [$eco_core xMin] && $x < [$eco_core xMax]} { lappend eco_lanes_x $x }
+    }
+    foreach y [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]] {
+        if {$y > [$eco_core yMin] && $y < [$eco_core yMax]} { lappend eco_lanes_y $y }
+    }
+}
+
+proc eco_blocked {x0 y0 x1 y1} {
+    set lx [expr {min($x0, $x1)}]
+    set hx [expr {max($x0, $x1)}]
+    set ly [expr {min($y0, $y1)}]
+    set hy [expr {max($y0, $y1)}]
+    foreach box $::eco_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$lx < $bx1 && $hx > $bx0 && $ly < $by1 && $hy > $by0} { return 1 }
+    }
+    return 0
+}
+
+proc eco_route_length {route} {
+    set length 0
+    foreach {ax ay} [lrange $route 0 end-2] {bx by} [lrange $route 2 end] {
+        set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    return $length
+}
+
+# The corners of the shortest right-angled route with at most one lane
+# beside a block, or none where every such route crosses a block or the
+# level has no block
+proc eco_route {x0 y0 x1 y1} {
+    if {![llength $::eco_boxes]} { return {} }
+    set routes [list [list $x0 $y0 $x0 $y1 $x1 $y1] [list $x0 $y0 $x1 $y0 $x1 $y1]]
+    foreach x $::eco_lanes_x { lappend routes [list $x0 $y0 $x $y0 $x $y1 $x1 $y1] }
+    foreach y $::eco_lanes_y { lappend routes [list $x0 $y0 $x0 $y $x1 $y $x1 $y1] }
+    set best {}
+    foreach route $routes {
+        set clear 1
+        foreach {ax ay} [lrange $route 0 end-2] {bx by} [lrange $route 2 end] {
+            if {[eco_blocked $ax $ay $bx $by]} { set clear 0; break }
+        }
+        if {!$clear} continue
+        set length [eco_route_length $route]
+        if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $route] }
+    }
+    return [lindex $best 1]
+}
+
+# The point at a fraction of a route's length
+proc eco_route_point {route fraction} {
+    set along [expr {[eco_route_length $route] * $fraction}]
+    foreach {ax ay} [lrange $route 0 end-2] {bx by} [lrange $route 2 end] {
+        set stretch [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$along <= $stretch} {
+            set f [expr {$stretch > 0 ? double($along) / $stretch : 0.0}]
+            return [list [expr {round($ax + ($bx - $ax) * $f)}] [expr {round($ay + ($by - $ay) * $f)}]]
+        }
+        set along [expr {$along - $stretch}]
+    }
+    return [lrange $route end-1 end]
+}
+
 proc extracted_drv_plan {file} {
     set channel [open $file w]
     puts $channel [drv_violators]
@@ -199,18 +285,28 @@ proc extracted_drv_plan {file} {
                     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
                 }
                 set count [llength $far]
-                # A single far pin takes its buffer halfway from the driver
-                if {$count == 1} {
-                    set box [$driver getBBox]
-                    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-                    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-                    set count 2
+                set box [$driver getBBox]
+                set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+                set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+                set tx [expr {$x / $count}]
+                set ty [expr {$y / $count}]
+                # A single far pin takes its buffer halfway from the driver,
+                # and so do far pins beyond ECO_SPLIT_REACH, halfway along
+                # the shortest route that crosses no block
+                set route [eco_route $dx $dy $tx $ty]
+                if {$count == 1 || ($route ne "" && [eco_route_length $route] > $::eco_split_reach)} {
+                    if {$route ne ""} {
+                        lassign [eco_route_point $route 0.5] tx ty
+                    } else {
+                        set tx [expr {($tx + $dx) / 2}]
+                        set ty [expr {($ty + $dy) / 2}]
+                    }
                 }
                 set pins {}
                 foreach iterm $far {
                     lappend pins [dict get $timer_pin $iterm]
                 }
-                set action [list split [expr {$x / $count}] [expr {$y / $count}] $pins]
+                set action [list split $tx $ty $pins]
             } else {
                 set box [$driver getBBox]
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
