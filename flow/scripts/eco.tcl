@@ -446,8 +446,15 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
     puts "eco: round $rounds rerouting $touched nets"
 
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+    # Diodes first, then jumpers: in run 74 three rounds of diodes left
+    # the net of u_ram_a_even.u_cg_access.u_cell/SCE, rerouted along the
+    # SRAMs' south strip, at a met1 side-area ratio of 1472 against 400
+    for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
+        if {$round <= 2} {
+            repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+        } else {
+            repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
+        }
         detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     }
     filler_placement $::env(FILL_CELLS)
