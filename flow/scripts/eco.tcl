@@ -349,6 +349,21 @@ proc extracted_drv_apply {plan} {
     return [dict size $plan]
 }
 
+# The nets of a check_antennas report, as many as it counted
+proc antenna_nets {file count} {
+    set channel [open $file]
+    set names [regexp -all -inline -line {^Net:\s+(\S+)\s*$} [read $channel]]
+    close $channel
+    set found {}
+    foreach {line name} $names {
+        if {$name ni $found} { lappend found $name }
+    }
+    if {[llength $found] != $count} {
+        error "eco: $file names [llength $found] nets, check_antennas counted $count"
+    }
+    return $found
+}
+
 # The rounds repair functional setup and hold, and slew and capacitance
 # where ECO_DRV_MARGIN is set. Shift-mode hold is repaired in the route
 # stage and only measured here.
@@ -446,14 +461,29 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
     puts "eco: round $rounds rerouting $touched nets"
 
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    # Diodes first, then jumpers: in run 74 three rounds of diodes left
-    # the net of u_ram_a_even.u_cg_access.u_cell/SCE, rerouted along the
-    # SRAMs' south strip, at a met1 side-area ratio of 1472 against 400
-    for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
+    # Two rounds of diodes, then the nets still over the rules are routed
+    # again from their global routes with their diodes in place. In runs
+    # 74 and 77 the fourth pass left the net of
+    # u_ram_a_even.u_cg_access.u_cell/SCE along the SRAMs' south strip at
+    # a met1 side-area ratio of 1472 against 400 after three rounds of
+    # diodes and one of jumpers; its wire destroyed and routed again in a
+    # session on run 77's failed database, it broke no rule.
+    for {set round 1} {$round <= 4} {incr round} {
+        set count [check_antennas -report_file $reports/eco_antennas_round.txt]
+        if {!$count} break
         if {$round <= 2} {
             repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
         } else {
-            repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
+            set names [antenna_nets $reports/eco_antennas_round.txt $count]
+            global_route -start_incremental
+            foreach name $names {
+                set wire [[$block findNet $name] getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            global_route -end_incremental
+            puts "eco: antenna round $round routes [join $names {, }] again"
         }
         detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     }
