@@ -462,12 +462,12 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
 
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     # Two rounds of diodes, then the nets still over the rules are routed
-    # again from their global routes with their diodes in place. In runs
-    # 74 and 77 the fourth pass left the net of
-    # u_ram_a_even.u_cg_access.u_cell/SCE along the SRAMs' south strip at
-    # a met1 side-area ratio of 1472 against 400 after three rounds of
-    # diodes and one of jumpers; its wire destroyed and routed again in a
-    # session on run 77's failed database, it broke no rule.
+    # again from their global routes with their diodes in place. The
+    # fourth pass left the net of u_ram_a_even.u_cg_access.u_cell/SCE
+    # along the SRAMs' south strip at a met1 side-area ratio of 1472
+    # against 400, after three rounds of diodes in run 74, and after two
+    # of diodes and two of jumpers in run 77; its wire destroyed and routed
+    # again in a session on run 77's failed database, it broke no rule.
     for {set round 1} {$round <= 4} {incr round} {
         set count [check_antennas -report_file $reports/eco_antennas_round.txt]
         if {!$count} break
