@@ -462,12 +462,17 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
 
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     # Two rounds of diodes, then the nets still over the rules are routed
-    # again from their global routes with their diodes in place. The
-    # fourth pass left the net of u_ram_a_even.u_cg_access.u_cell/SCE
-    # along the SRAMs' south strip at a met1 side-area ratio of 1472
-    # against 400, after three rounds of diodes in run 74, and after two
-    # of diodes and two of jumpers in run 77; its wire destroyed and routed
-    # again in a session on run 77's failed database, it broke no rule.
+    # again from their global routes, with their diodes in place and the
+    # jumper repair on those routes. The fourth pass left the net of
+    # u_ram_a_even.u_cg_access.u_cell/SCE along the SRAMs' south strip at
+    # a met1 side-area ratio of 1472 against 400, after three rounds of
+    # diodes in run 74, after two of diodes and two of jumpers on the
+    # routed layout in run 77, and after two of diodes and two routed
+    # again without the jumper repair in run 80. In sessions on the failed
+    # databases of runs 77 and 80, its wire destroyed, routed again from
+    # an incremental global route and given the jumper repair before
+    # detailed routing, it broke no rule; without the jumper repair it
+    # still broke it.
     for {set round 1} {$round <= 4} {incr round} {
         set count [check_antennas -report_file $reports/eco_antennas_round.txt]
         if {!$count} break
@@ -483,6 +488,7 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
                 }
             }
             global_route -end_incremental
+            repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
             puts "eco: antenna round $round routes [join $names {, }] again"
         }
         detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
