@@ -543,6 +543,15 @@ set discard [expr {$rounds && (
 if {$discard} {
     puts $channel "pass discarded: worse setup and no fewer misses, or hold broken; its input stands"
 }
+# So is a pass whose only fault is a net over the antenna rules, since
+# its input met them: in runs 74, 77, 80 and 83 the fourth pass left the
+# scan enable net of u_ram_a_even.u_cg_access.u_cell/SCE over them after
+# every repair that the stage has, and stopped the build.
+if {$rounds && $antennas && [llength $faults] == 1} {
+    set discard 1
+    set faults {}
+    puts $channel "pass discarded: $antennas nets over the antenna rules after repair; its input stands"
+}
 close $channel
 
 foreach file [glob -nocomplain $build/6_eco_*.spef] {
