@@ -775,6 +775,194 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - n/a
      - n/r
      - r18_release12_runs
+   * - 66
+     - sika_tg
+     - split parts with repeaters, ECO halfway to a lone load, THREADS=8
+     - final
+     - +0.827
+     - 0.000
+     - +0.051
+     - n/r
+     - n/r
+     - n/r
+     - r19_release12_closure
+   * - 67
+     - tg_channel
+     - make signoff in a clean clone at 20331ae
+     - signoff
+     - +0.253
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 264,670
+     - r19_release12_closure
+   * - 67
+     - sika_tg
+     - make signoff in a clean clone at 20331ae
+     - signoff
+     - +0.827
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 241,410
+     - r19_release12_closure
+   * - 68
+     - both
+     - the same in a second clone, side by side
+     - signoff
+     - as run 67
+     - as run 67
+     - as run 67
+     - 0
+     - 0
+     - as run 67
+     - r19_release12_closure
+   * - 69
+     - sika_tg
+     - dummy loads no longer hide a leaf, from run 66 placed
+     - cts
+     - +0.882
+     - 0.000
+     - +0.093
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 70
+     - sika_tg
+     - split parts cut by the side of an SRAM, from run 66 placed
+     - cts
+     - +0.882
+     - 0.000
+     - +0.085
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 71
+     - sika_tg
+     - split buffers on a sink, repeaters on a clear route (79c7ab1)
+     - final
+     - +0.912
+     - 0.000
+     - +0.058
+     - n/r
+     - n/r
+     - n/r
+     - r19_release12_closure
+   * - 72, 73
+     - both
+     - make signoff in clean clones at 79c7ab1, stopped at placement
+     - place
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 74
+     - sika_tg
+     - ECO split halfway along a clear route, from run 71 routed
+     - eco
+     - +0.913
+     - 0.000
+     - +0.058
+     - 0
+     - n/r
+     - n/r
+     - r19_release12_closure
+   * - 75, 76
+     - both
+     - clean clones at e4fe252, stopped at the clock tree
+     - cts
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 77
+     - sika_tg
+     - jumpers after two rounds of diodes in the ECO, from run 71 routed
+     - eco
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 78, 79
+     - both
+     - clean clones at 702fc39, stopped at routing
+     - route
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 80
+     - sika_tg
+     - antenna nets routed again in the ECO, from run 71 routed
+     - eco
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 81, 82
+     - both
+     - clean clones at 67d8605, stopped at the partition routing
+     - route
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 83
+     - sika_tg
+     - jumper repair on the global route of those nets, from run 71 routed
+     - eco
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - r19_release12_closure
+   * - 84
+     - sika_tg
+     - a pass with an antenna net discarded, from run 71 routed
+     - eco
+     - +0.913
+     - 0.000
+     - +0.058
+     - n/r
+     - n/r
+     - n/r
+     - r19_release12_closure
+
+Runs 66 to 84 are recorded in r19. They were built on a new machine.
+Run 66 and runs 69 to 71, 74, 77, 80, 83 and 84 ran in a third work tree
+from empty, with the uncommitted state of the commit that brings their
+change; runs 69, 70 and 71 start from run 66's placed top, runs 74, 77,
+80, 83 and 84 from run 71's routed top, at THREADS=8 but for runs 74 and
+77 at THREADS=4 and runs 83 and 84 at THREADS=12. Their slack is the flow's own: on
+the placement estimate after the clock tree, or the ECO stage's on the
+extracted layout. Runs 67 and 68 are ``make signoff`` in clones whose
+build folders began empty, side by side, and their slack and area are
+``signoff``'s; the clean clones of runs 72, 73, 75, 76, 78, 79, 81 and
+82 were stopped once the work tree had shown a miss.
 
 Runs 57 to 62 were built in second work trees on release 1.1's partition
 views; n/r marks a figure that was not read from the run. Run 59's figures

@@ -9,9 +9,10 @@ period of every tester cycle. A period accumulator places each cycle on a
 pins each) scale each pin's edge fractions by the period, sort the edges
 and fire them with a 10-bit fine code towards the analog verniers.
 
-<img src="runs/images/sika_tg_final.png" width="260" alt="Routed top level: SRAM column on the west, the four partitions on the east">
+<img src="runs/images/sika_tg_final.png" width="260" alt="Routed top level of run 63: SRAM column on the west, the four partitions on the east">
 
-The specification is doc/specification.rst, the ports and registers are
+The picture is the routed top of run 63 (commit ce36391). The
+specification is doc/specification.rst, the ports and registers are
 in doc/interface.rst, the review table is doc/design_review.rst and the
 history of earlier releases is doc/releases.rst.
 
@@ -19,48 +20,53 @@ history of earlier releases is doc/releases.rst.
 
 Release 1.2 is a new base, and it is not signed off yet. It carries
 release 1.1's write outcome in the RTL, restructures the top's long paths
-(Sika-TG specification, section 13.3), places and builds its clock tree
-byte for byte at a pinned thread count, and gives every spare group
-drivers and antenna diodes (section 11.1). The latest signed-off release
-is 1.1 (tag v1.1), and each release builds from its tag with
-`make signoff`.
+(Sika-TG specification, section 13.3), builds byte for byte at a pinned
+thread count, and gives every spare group drivers and antenna diodes
+(section 11.1). The latest signed-off release is 1.1 (tag v1.1), and
+each release builds from its tag with `make signoff`.
 
-The figures below come from runs 63 and 64, two `make signoff` runs at
-commit ce36391 in clones whose build folders began empty, with the lock
-copied in. Both gave byte-identical final DEFs, netlists and GDS at both
-levels. The partition gives SIGNOFF PASS (29 checks). The top gives
-SIGNOFF FAIL on two checks of its own and the record: 19 pins over the
-0.5 ns slew limit at ss (worst 0.830 ns at the input of the clock plan's
-split buffer clk_split_18), 16 of them on clock nets, and 8 spare
-flip-flop clock pins over 150 ps at tt (worst 246 ps), on the clock nets
-of the top's north-west corner, where the new spare groups lie farthest
-from the tree (record r18).
+The figures below come from runs 67 and 68, two `make signoff` runs at
+commit 20331ae in clones whose build folders began empty, with the lock
+copied in. Both gave byte-identical final DEFs and netlists at both
+levels, and the partition and the top's placement came out
+byte-identical to runs 63 and 64, which ran on another machine. The
+partition gives SIGNOFF PASS (29 checks). The top meets the slew limit
+at ss and gives SIGNOFF FAIL on clocks (8 spare flip-flop clock pins at
+261 ps at tt, against 150 ps, behind one leaf that reaches them round an
+SRAM) and on the record. The later commits fix the clock plan for those
+pins (run 71: the clocks check passes) and the ECO stage's repeaters on
+long nets round the SRAMs, as record r19 describes. On run 71's routed
+top, the ECO of the final commit (run 84) ends with 7 pins over the
+0.5 ns slew limit at ss (worst 0.86 ns), because its fourth pass, which
+clears them, leaves one net over the antenna rules and is discarded.
+That miss, two clean runs of the final commit, the release runs, the
+record and the tag remain.
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results
-of run 63 below. Slack and skew come from extracted parasitics with 5%
+of run 67 below. Slack and skew come from extracted parasitics with 5%
 derates and 0.36 ns setup uncertainty, as `signoff` reads them. Figures
 that rest on the SRAMs' typical-only view are estimates, which covers
 every top-level timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.253 ns | run 63, signoff |
-| Hold, partition | slack >= 0, every corner | +0.085 ns (ff) | run 63, signoff |
-| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.921 ns (estimate) | run 63, signoff |
-| Hold, top level | slack >= 0, every corner | +0.054 ns (ff, estimate) | run 63, signoff |
-| Clock slew, top level | <= 150 ps at tt | missed: 246 ps at 8 spare flop clock pins | run 63, signoff |
-| Slew and load, top level | <= 0.5 ns, Liberty load limits | missed: 19 pins at ss, worst 0.830 ns, 16 on clock nets and 3 on one data net round an SRAM | run 63, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.301 ns (ss), hold +0.054 ns (ff), boundary skew 0.431 ns, all 1392 partition budget sides met in the four placements (least margin +0.162 ns) | run 63, make flat-timing |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.015% + 0.090%, VGND 0.014% + 0.090% (estimate) | run 63, signoff and make ir-sum |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 63, check_floorplan.tcl |
+| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.253 ns | run 67, signoff |
+| Hold, partition | slack >= 0, every corner | +0.085 ns (ff) | run 67, signoff |
+| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.827 ns (estimate) | run 67, signoff |
+| Hold, top level | slack >= 0, every corner | +0.051 ns (ff, estimate) | run 67, signoff |
+| Clock slew, top level | <= 150 ps at tt | missed: 261 ps at 8 spare flop clock pins; met in run 71 | run 67, signoff; run 71, signoff --only clocks |
+| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over | run 67, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.301 ns (ss), hold +0.051 ns (ff), boundary skew 0.330 ns, all 1392 partition budget sides met in the four placements (least margin +0.147 ns) | run 67, make flat-timing |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.015% + 0.090%, VGND 0.014% + 0.091% (estimate) | run 67, signoff and make ir-sum |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 67, check_floorplan.tcl |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 63, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 11,426 synthesized | run 63, signoff |
-| Power | - | partition 11.89 mW, top with partitions 94.68 mW (estimate), tt | run 63, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 67, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 11,426 synthesized | run 67, signoff |
+| Power | - | partition 11.89 mW, top with partitions 96.56 mW (estimate), tt | run 67, signoff |
 
 ## Releases
 
@@ -72,30 +78,42 @@ the release history (doc/releases.rst).
 | 1.0 | v1.0, f7d735d | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.018 ns | first release, run 40 |
 | 1.0.1 | v1.0.1, 4c3ce7b | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.047 ns | spare cells at both levels, run 45 |
 | 1.1 | v1.1, b97dca1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco1) | +0.030 ns | write outcome at a clk-domain reset, by ECO on 1.0.1's spares, run 52 |
-| 1.2 | not tagged | SIGNOFF PASS, 29 checks | SIGNOFF FAIL (clocks, electrical) | +0.921 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers (runs 63 and 64) |
+| 1.2 | not tagged | SIGNOFF PASS, 29 checks | SIGNOFF FAIL (clocks, record) | +0.827 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers (runs 67 and 68) |
 
 ## Open items
 
-- The top's clock nets in the north-west corner miss slew (above). The
-  clock plan's split buffers stand at the centre of their sinks, so the
-  level's driver reaches one of them across about 1,600 um. A split
-  buffer placed halfway between the driver and its sinks (run 65) took
-  the routed clock misses from 13 pins to 3, now at the inputs of leaf
-  buffers behind the split buffers (0.71 to 0.76 ns), so a far part needs
-  a buffer at each end of its wire. The ECO stage leaves clock nets as
-  the plan built them. One data net round an SRAM also keeps 0.69 ns.
-- runs/signoff.csv still holds run 43's figures, and is renewed only by
-  the release's `--record` runs, so the record check fails on run 63.
-- `signoff run --release` was not run on the 1.2 build. `make handoff`
-  on run 63's build wrote its 106 files (296 MB), every plain SDC within
-  0.0 ps of the final database.
+- Two clean `make signoff` runs of the final commit, with SIGNOFF PASS at
+  both levels, `signoff run --release` and `--record` on their build,
+  `make handoff`, and the tag v1.2. runs/signoff.csv still holds run 43's
+  figures for the top, so the record check fails until a release's
+  `--record` run renews it.
+- The top's ECO stage ends with 7 pins over the 0.5 ns slew limit at ss
+  in its extracted timing (run 84, worst 0.86 ns at
+  u_ram_a_even.u_cg_access.u_cell/SCE, on scan enable nets round the
+  SRAMs). Its fourth pass clears them (0 misses, setup +0.913 ns, hold
+  +0.058 ns) but leaves the scan enable of u_ram_a_even.u_cg_access over
+  the antenna rules, and is discarded (see the weaknesses below).
 
 ## Known weaknesses
 
-- The ECO stage converges slowly on the top: run 63 went from 203 to 56
-  slew and load misses in its first pass and to 19 after five. It leaves
-  clock nets alone, and split one data net round an SRAM three times
-  without clearing it.
+- The ECO stage converges slowly on the top: run 67 went from 191 slew
+  and load misses to 38, 8, 3 and 0 in four passes, and run 71 from 207
+  to 68, 49, 11, 10 and 7 in five. It leaves clock nets alone. Its routes
+  round the blocks and the clock plan's routes round the SRAMs are
+  judged by geometry alone, not by the router's congestion.
+- The ECO stage does not clear one antenna net: the scan enable of
+  u_ram_a_even.u_cg_access, which its fourth pass reroutes along the
+  SRAMs' south strip (met1 side-area ratio 1472 against 400). Diodes,
+  jumpers on the routed layout and routing the net again left it over
+  the rule inside the stage (runs 74 to 83), although a session of its
+  own on a failed database cleared it with the jumper repair on its
+  global route. A pass that leaves it is discarded, so the misses that
+  the pass would have repaired stay (run 84).
+- Six spare flip-flops of the top take the clock from buffers of their
+  own, so their clock arrival is not balanced with the tree's: spare_28's
+  two, 231 and 241 um from their leaf, and since run 69 spare_32's and
+  spare_33's four, 490 um from their leaf round u_ram_b_odd. A change that
+  uses them must time them as placed.
 - The spare groups' drivers (buf_8, inv_4) and diodes are derived for a
   metal-only change, but no change has yet been mapped onto them, and the
   ECO stage maps onto SPARE_GATES alone and adds its repeaters in free
