@@ -214,6 +214,11 @@ layout, whose worst pins at ss are listed below.
     eco_2_drv_419912/A                      0.50    0.68   -0.18 (VIOLATED)
     eco_3_drv_319916/A                      0.50    0.68   -0.18 (VIOLATED)
 
+On run 84's final layout ``signoff run --only clocks,electrical,antenna``
+gave the clocks check PASS (16 items), the antenna check PASS, and the
+electrical check FAIL on 7 pins at ss (worst 0.857 ns, on the diodes of
+u_ram_a_even.u_cg_access.u_cell/SCE's net) and 4 at tt (worst 0.581 ns).
+
 The antenna net is thus the one open item of the top's layout that this
 record leaves: the clock plan's fix stands (run 71), and the ECO's long
 nets round the SRAMs clear once the fourth pass can keep its repair.
@@ -227,5 +232,5 @@ a miss. ``signoff run --release``, ``--record`` and ``make handoff`` were
 not run on a 1.2 build on this machine. The path classes of record r17
 were not read on runs 67 to 83. The clock plan's new steps were judged
 on the placement estimate and by the clocks check of run 71, not by a
-clean run. Run 84's final layout was judged by the ECO stage's own
-extracted timing, not by ``signoff``.
+clean run. Run 84's final layout was judged by ``signoff run --only
+clocks,electrical,antenna`` alone.

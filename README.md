@@ -37,8 +37,10 @@ SRAM) and on the record. The later commits fix the clock plan for those
 pins (run 71: the clocks check passes) and the ECO stage's repeaters on
 long nets round the SRAMs, as record r19 describes. On run 71's routed
 top, the ECO of the final commit (run 84) ends with 7 pins over the
-0.5 ns slew limit at ss (worst 0.86 ns), because its fourth pass, which
-clears them, leaves one net over the antenna rules and is discarded.
+0.5 ns slew limit at ss (worst 0.857 ns by `signoff run --only
+clocks,electrical,antenna`, whose clocks and antenna checks pass),
+because its fourth pass, which clears them, leaves one net over the
+antenna rules and is discarded.
 That miss, two clean runs of the final commit, the release runs, the
 record and the tag remain.
 
