@@ -301,7 +301,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha
 # Extracts the routed layout, and repairs what still misses in rounds of
 # incremental routing. A clean layout passes through unchanged.
 $(STAMPS)/eco.sha: FORCE $(BUILD)/6_route.odb
-	@flow/scripts/stamp.sh $@ $(BUILD)/6_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl $(MACRO_TIMING) \
+	@flow/scripts/stamp.sh $@ $(BUILD)/6_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/antenna_report.tcl flow/scripts/extract.tcl $(MACRO_TIMING) \
 	    $(SDC_FUNC) $(SDC_SHIFT) \
 	    $(RCX_SLOW) $(RCX_FAST) -- $(call settings,DONT_USE TOP_LAYER ANTENNA_DIODE FILL_CELLS $(ECO_SETTINGS))
 

@@ -59,6 +59,7 @@ step mutant_proofs make mutant-proofs
 # Flow procedures on small cases
 # ----------------------------------------------------------------------------
 step drv_list openroad -no_init -no_splash -threads 1 -exit tests/drv/drv_list.tcl
+step antenna_pins openroad -no_init -no_splash -threads 1 -exit tests/antenna/antenna_pins.tcl
 
 # ----------------------------------------------------------------------------
 # Partition through placement, its scan chains, top synthesis

@@ -2,6 +2,7 @@
 # eco.tcl  Repair of the last misses on the routed layout
 # ----------------------------------------------------------------------------
 source flow/scripts/common.tcl
+source flow/scripts/antenna_report.tcl
 
 # A level with ECO_PASSES of 2 runs this stage twice, each pass a session
 # of its own: a second round in one session stopped on global routes left
@@ -349,19 +350,84 @@ proc extracted_drv_apply {plan} {
     return [dict size $plan]
 }
 
-# The nets of a check_antennas report, as many as it counted
-proc antenna_nets {file count} {
-    set channel [open $file]
-    set names [regexp -all -inline -line {^Net:\s+(\S+)\s*$} [read $channel]]
-    close $channel
-    set found {}
-    foreach {line name} $names {
-        if {$name ni $found} { lappend found $name }
+# Master and place of every instance, to find what a repair moved
+proc instance_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    if {[llength $found] != $count} {
-        error "eco: $file names [llength $found] nets, check_antennas counted $count"
+    return $states
+}
+
+# Rows legalized with every unchanged cell locked, so that only new and
+# resized cells move
+proc legalize_new {was} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $was $name] && [lindex [dict get $was $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-    return $found
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Wires of each net whose pins were added, resized or moved, destroyed so
+# that the incremental global routes take them again
+proc unroute_changed {was} {
+    set touched 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $was $name] && [dict get $was $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr touched
+            }
+        }
+    }
+    return $touched
+}
+
+# A buffer beside each gate pin over the rules, whose larger gate then
+# takes the long wire: the strongest buffer, a clkbuf_16 of 0.852 um2 of
+# gate for a pin such as the 0.159 um2 of the clock gates' SCE, cuts a
+# side-area ratio of 1472 to about 275 against the limit of 400. The new
+# cells and nets are named eco_PASS_ant_N and eco_PASS_ant_net_N.
+proc antenna_buffers {pins} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cell  [eco_strongest sky130_fd_sc_hd__buf]
+    set was   [instance_states]
+    global_route -start_incremental
+    set count 0
+    foreach name $pins {
+        set iterm [$block findITerm $name]
+        set pin [get_pins -quiet $name]
+        if {$iterm eq "NULL" || [llength $pin] != 1} {
+            error "eco: no single pin $name from the antenna report"
+        }
+        set box [$iterm getBBox]
+        incr count
+        insert_buffer -load_pins $pin -buffer_cell $cell \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name eco_${::pass}_ant_$count -net_name eco_${::pass}_ant_net_$count
+        puts "eco: antenna pin $name: [string map {sky130_fd_sc_hd__ {}} $cell] eco_${::pass}_ant_$count beside it"
+    }
+    legalize_new $was
+    set touched [unroute_changed $was]
+    global_route -end_incremental
+    return $touched
 }
 
 # The rounds repair functional setup and hold, and slew and capacitance
@@ -387,10 +453,7 @@ set found $before
 while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
     incr rounds
     set block [ord::get_db_block]
-    set was [dict create]
-    foreach inst [$block getInsts] {
-        dict set was [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+    set was [instance_states]
 
     if {$::env(ECO_DRV_MARGIN) ne ""} {
         set drv_plan [extracted_drv_plan $reports/eco_missed_${pass}_$rounds.rpt]
@@ -428,68 +491,33 @@ while {![clean $found] && $rounds < $::env(ECO_ROUNDS)} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     }
 
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $was $name] && [lindex [dict get $was $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    set touched 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $was $name] && [dict get $was $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr touched
-            }
-        }
-    }
+    legalize_new $was
+    set touched [unroute_changed $was]
     global_route -end_incremental -congestion_report_file $reports/eco_congestion_$rounds.rpt
     puts "eco: round $rounds rerouting $touched nets"
 
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    # Two rounds of diodes, then the nets still over the rules are routed
-    # again from their global routes, with their diodes in place and the
-    # jumper repair on those routes. The fourth pass left the net of
-    # u_ram_a_even.u_cg_access.u_cell/SCE along the SRAMs' south strip at
-    # a met1 side-area ratio of 1472 against 400, after three rounds of
-    # diodes in run 74, after two of diodes and two of jumpers on the
-    # routed layout in run 77, and after two of diodes and two routed
-    # again without the jumper repair in run 80. In sessions on the failed
-    # databases of runs 77 and 80, its wire destroyed, routed again from
-    # an incremental global route and given the jumper repair before
-    # detailed routing, it broke no rule; without the jumper repair it
-    # still broke it.
+    # Two rounds of diodes, a buffer beside each gate still over the rules,
+    # and a last round of diodes. The router joins a diode wherever it
+    # finds room, and a diode joined by a stub of its own up to met2 keeps
+    # no charge off a met1 run into the gate: in the fourth pass of runs 74
+    # to 84 the split buffer halfway round u_ram_a_even left the net of
+    # u_ram_a_even.u_cg_access.u_cell/SCE 776 um of route, 338 um of it on
+    # met1 along the SRAMs' south strip straight into the pin, at a side-
+    # area ratio of 1472 against 400, with four diodes on the net each at
+    # a ratio of 6 on its own stub. The jumper repair on that net routed
+    # again found nothing to repair (GRT-0012, 0 violations: it judged the
+    # routed nets, among which the net had no wire), so the two sessions
+    # on failed databases that cleared the net owed it to a different
+    # detailed route, not to a jumper.
     for {set round 1} {$round <= 4} {incr round} {
         set count [check_antennas -report_file $reports/eco_antennas_round.txt]
         if {!$count} break
-        if {$round <= 2} {
-            repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
+        if {$round == 3} {
+            set pins [antenna_pins $reports/eco_antennas_round.txt $count]
+            puts "eco: antenna round 3 buffers [llength $pins] pins, rerouting [antenna_buffers $pins] nets"
         } else {
-            set names [antenna_nets $reports/eco_antennas_round.txt $count]
-            global_route -start_incremental
-            foreach name $names {
-                set wire [[$block findNet $name] getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
-            }
-            global_route -end_incremental
-            repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
-            puts "eco: antenna round $round routes [join $names {, }] again"
+            repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
         }
         detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     }
