@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run record: top-level clock tree and routing
-===========================================
+============================================
 
 1 Placement on the routed views
 ===============================

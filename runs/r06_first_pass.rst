@@ -78,15 +78,15 @@ top's own sign-off.
 
 The other checks gave these results:
 
-=============================  ======================================================  =======
-Check                          Result                                                  Verdict
-=============================  ======================================================  =======
+=============================  ========================================================  =======
+Check                          Result                                                    Verdict
+=============================  ========================================================  =======
 IR drop over both levels       VPWR 0.012 + 0.056 = 0.069%, VGND 0.014 + 0.071 = 0.085%  pass
-Channel widths                 three channels of 21.76 um, no row or cell in them      pass
-Partition utilization          56.6% of the core after routing, target 50% (run 9)     fail
-Scan shift                     partition 4 chains, top 20 chains, 16,657 flops          pass
-Four-state reset simulation    no control output unknown after reset                   pass
-=============================  ======================================================  =======
+Channel widths                 three channels of 21.76 um, no row or cell in them        pass
+Partition utilization          56.6% of the core after routing, target 50% (run 9)       fail
+Scan shift                     partition 4 chains, top 20 chains, 16,657 flops           pass
+Four-state reset simulation    no control output unknown after reset                     pass
+=============================  ========================================================  =======
 
 The top's IR drop is fed where its met5 straps meet the die edge, with
 each partition at the 11.52 mW of its own run and each SRAM at 4 mW.

@@ -29,7 +29,7 @@ Run  Change                                                     Result
      registers one delay cell late                              or load pin over, hold +0.055 ns; flat
                                                                 budgets all met, skew 0.356 ns
 34   tree nets split into runs of sinks no taller than          first ECO pass left 31 clock tree pins at up
-     600 um                                                      to 0.55 ns (16 leaf buffers on one part);
+     600 um                                                     to 0.55 ns (16 leaf buffers on one part);
                                                                 stopped, not kept
 35   tree nets halved at the median while a half reaches        top: every check passes but for the pending
      more than 600 um, long gate-tree leaves split; the third   rows it made stale (setup +0.008 ns, no slew

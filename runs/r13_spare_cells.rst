@@ -179,18 +179,18 @@ as signoff.sh wrote them (the scan lines shortened):
 The figures before and after are given in the following table (run 40
 is release 1.0; top figures are estimates).
 
-==========================  ==============  ==============
-Figure                      Run 40          Run 45
-==========================  ==============  ==============
-Partition setup / hold      +0.381 / +0.089 +0.326 / +0.074 ns
-Partition power             11.35 mW        11.93 mW
-Partition cell area         260,582 um2     263,959 um2
-Top setup / hold            +0.018 / +0.052 +0.047 / +0.064 ns
-Top power                   90.39 mW        93.83 mW
-Top cell area               218,939 um2     223,198 um2
-Flat boundary skew (ss)     0.324 ns        0.460 ns
-Least budget margin         +0.161 ns       +0.161 ns
-==========================  ==============  ==============
+==========================  ===================  ===================
+Figure                      Run 40               Run 45
+==========================  ===================  ===================
+Partition setup / hold      +0.381 / +0.089 ns   +0.326 / +0.074 ns
+Partition power             11.35 mW             11.93 mW
+Partition cell area         260,582 um2          263,959 um2
+Top setup / hold            +0.018 / +0.052 ns   +0.047 / +0.064 ns
+Top power                   90.39 mW             93.83 mW
+Top cell area               218,939 um2          223,198 um2
+Flat boundary skew (ss)     0.324 ns             0.460 ns
+Least budget margin         +0.161 ns            +0.161 ns
+==========================  ===================  ===================
 
 ``make handoff`` in the same clone wrote 44 files (284 MB). Every plain
 hand-off SDC, timed in a plain ``sta`` session on the hand-off netlist,

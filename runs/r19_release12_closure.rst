@@ -33,8 +33,8 @@ Run  Change                                                      Result
                                                                   electrical passes; +0.827 / +0.051 ns
 68   the same in a second clone, side by side                     every stage database, final DEF and netlist as
                                                                   run 67's; the GDS differs in its dates only
-69   dummy loads no longer keep a leaf out of the far registers'  the 4 spare flops 490 um from their leaf get
-     move, from run 66's placement                                buffers of their own, one of them driven from
+69   dummy loads no longer keep a leaf out of the far             the 4 spare flops 490 um from their leaf get
+     registers' move, from run 66's placement                     buffers of their own, one of them driven from
                                                                   a split buffer across u_ram_b_odd
 70   split parts cut by the side of an SRAM                       that buffer now on its own side; the split
                                                                   buffer clk_split_23 legalised above the SRAM,
@@ -53,15 +53,14 @@ Run  Change                                                      Result
      (702fc39), from run 71's routed top                          net: the jumper rounds inserted nothing
 78   make signoff in clean clones at 702fc39                      stopped at the top's routing once run 77 had
 79                                                                shown the antenna net
-80   the ECO routes a net over the antenna rules again after two  the fourth pass stopped on the same net after
-     rounds of diodes (67d8605), from run 71's routed top         two rounds routed again
+80   the ECO routes a net over the antenna rules again after       the fourth pass stopped on the same net after
+     two rounds of diodes (67d8605), from run 71's routed top      two rounds routed again
 81   clean clones at 67d8605                                      stopped in the partition's routing once run 80
 82                                                                had shown the antenna net
 83   the jumper repair on the global route of a net routed        the fourth pass stopped on the same net after
      again (f12443d), from run 71's routed top, THREADS=12        two rounds routed again with the jumper repair
 84   a pass whose only fault is a net over the antenna rules is   passes 4 and 5 discarded on the antenna net;
-
-     discarded (9660564), from run 71's routed top, THREADS=12   the ECO ends on pass 3's 7 slew misses,
+     discarded (9660564), from run 71's routed top, THREADS=12    the ECO ends on pass 3's 7 slew misses,
                                                                   worst 0.86 ns at ss
 ===  ==========================================================  ==============================================
 
