@@ -4,19 +4,19 @@ sika_tg,bench_fail_bus_clocks,2
 sika_tg,bench_kvector_from_ns,67134
 sika_tg,bench_kvector_to_ns,114966
 sika_tg,bench_vector_to_edge_clocks,15
-sika_tg,cell_area_um2,223300
+sika_tg,cell_area_um2,239884
 sika_tg,core_area_um2,4.87176e+06
 sika_tg,die_area_um2,4.92007e+06
-sika_tg,excepted_endpoints,708
+sika_tg,excepted_endpoints,712
 sika_tg,exceptions,22
-sika_tg,hold_slack_ns,0.055834
+sika_tg,hold_slack_ns,0.058137
 sika_tg,max_delays_ns,82
 sika_tg,period_ns,12
-sika_tg,power_mw,93.8569
-sika_tg,setup_slack_ns,0.001375
-sika_tg,synth_cells,8637
-sika_tg,timed_endpoints,11995
-sika_tg,wire_length_um,1.78557e+06
+sika_tg,power_mw,96.1847
+sika_tg,setup_slack_ns,0.916115
+sika_tg,synth_cells,11426
+sika_tg,timed_endpoints,12199
+sika_tg,wire_length_um,1.87445e+06
 sika_tg-eco1,bench_clocks_per_kvector,3986
 sika_tg-eco1,bench_fail_bus_clocks,2
 sika_tg-eco1,bench_kvector_from_ns,67134
@@ -40,15 +40,15 @@ tg_channel,bench_fail_bus_clocks,2
 tg_channel,bench_kvector_from_ns,67134
 tg_channel,bench_kvector_to_ns,114966
 tg_channel,bench_vector_to_edge_clocks,15
-tg_channel,cell_area_um2,263959
+tg_channel,cell_area_um2,264665
 tg_channel,core_area_um2,519438
 tg_channel,die_area_um2,534753
 tg_channel,excepted_endpoints,0
 tg_channel,exceptions,4
-tg_channel,hold_slack_ns,0.074076
+tg_channel,hold_slack_ns,0.08499
 tg_channel,period_ns,12
-tg_channel,power_mw,11.9324
-tg_channel,setup_slack_ns,0.326133
+tg_channel,power_mw,11.8894
+tg_channel,setup_slack_ns,0.252922
 tg_channel,synth_cells,25267
 tg_channel,timed_endpoints,15014
-tg_channel,wire_length_um,936408
+tg_channel,wire_length_um,934473
