@@ -753,20 +753,17 @@ been taken into the base RTL.
 11 Open items
 =============
 
-The sign-off pending list is empty. Release 1.2 was last built by
-``make signoff`` at commit 20331ae (runs 67 and 68, in two clean clones
-side by side), and both runs gave byte-identical final layouts and
-netlists at both levels. The partition gives SIGNOFF PASS. The top meets
-setup with +0.827 ns, hold with +0.051 ns (estimates) and the slew limit
-at ss, and every check of the project's own passes, flat timing among
-them (setup +0.301 ns, hold +0.051 ns, boundary skew 0.330 ns against
-0.5 ns, every partition budget met in all four placements, least margin
-+0.147 ns). The top does not sign off: eight spare flip-flop clock pins
-miss the 150 ps clock slew at tt (261 ps), behind one leaf of the tree
-that reaches them round u_ram_b_odd. The later commits move those flops
-to buffers of their own, which run 71 showed passing the clocks check,
-and repair the ECO stage's repeaters on long nets round the SRAMs (Sika-TG
-run record r19). Release 1.1 remains the latest signed-off release.
+The sign-off pending list is empty. Release 1.2 (tag v1.2) was built
+in two clean clones side by side (runs 86 and 87, Sika-TG run record
+r20), which gave byte-identical layouts and netlists at both levels.
+``make signoff`` gave SIGNOFF PASS for the partition (29 checks) and the
+top (31 checks) in both runs, and every check of the project's own
+passed. The top meets setup with +0.916 ns and hold with +0.058 ns
+(estimates), the clock slew limit with 119.7 ps at tt, and the slew,
+load and antenna rules. Flat timing across both levels
+passes with setup +0.301 ns at ss, hold +0.058 ns at ff and a boundary
+skew of 0.443 ns against 0.5 ns, with every partition budget met in all
+four placements (least margin +0.170 ns).
 
 Release 1.1 (section 10.5) gave SIGNOFF PASS for the variant sika_tg-eco1
 in run 50 (31 checks, and 32 with ``--release``), with flat timing, the

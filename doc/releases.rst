@@ -263,3 +263,100 @@ decide whether its build repeats, are the following.
 - The patched bench reaches each landing edge on the RTL. The window
   before a time set's commit edge rests on flat timing, not on a
   simulation with delays.
+
+5 Release 1.2
+=============
+
+5.1 Build and verdict
+---------------------
+
+Release 1.2 is tagged v1.2 on the commit that adds this section. It is
+a new base, rebuilt from rtl/, and the build of runs 86 and 87 (Sika-TG
+run record r20).
+Both ran in clones whose build folders began empty, with the sign-off
+lock copied in, side by side at THREADS=8, at the inputs of commit
+07ff635, and ``make signoff`` at commit 6691fa1 found every stage up to
+date. The tagged commit differs from 6691fa1 only in records and
+documents. Both runs gave byte-identical stage databases, final DEFs,
+netlists and GDS at both levels. ``signoff run --record`` on run 86's
+build wrote the sign-off record, ``make signoff`` gave SIGNOFF PASS for
+the partition (29 checks) and the top (31 checks, the record check
+among them) in both runs, and every check of the project's own passed.
+
+The verdicts and figures of release 1.2 are given in the following
+table against the base of releases 1.0.1 and 1.1 (run 45). The top's timing and power
+figures are estimates.
+
+==============================  ==============================  ==============================================
+Figure                          Release 1.0.1 base (run 45)     Release 1.2 (runs 86 and 87)
+==============================  ==============================  ==============================================
+Partition verdict               SIGNOFF PASS, 29 checks         SIGNOFF PASS, 29 checks
+Partition setup, hold           +0.326 ns, +0.074 ns            +0.253 ns, +0.085 ns
+Partition power (tt), area      11.93 mW, 263,959 um2           11.89 mW, 264,665 um2
+Top verdict                     SIGNOFF PASS, 31 checks         SIGNOFF PASS, 31 checks
+Top setup, hold                 +0.047 ns, +0.064 ns            +0.916 ns, +0.058 ns
+Top clock pin slew (tt)         130 ps                          119.7 ps
+Top power (tt), cell area       93.83 mW, 223,198 um2           96.18 mW, 239,884 um2
+Top synthesized cells           8,637                           11,426
+Flat timing across both levels  setup +0.052 ns, hold           setup +0.301 ns, hold +0.058 ns, skew 0.443 ns,
+                                +0.064 ns, skew 0.460 ns        least budget margin +0.170 ns
+==============================  ==============================  ==============================================
+
+5.2 Changes
+-----------
+
+Release 1.2 changes the design and its flow as follows. The ports,
+registers and function are those of release 1.1.
+
+- The RTL carries release 1.1's write outcome at a clk-domain reset
+  (section 4.2), which release 1.1 made by ECO.
+- The top's long paths are restructured to the stage budgets of the
+  Sika-TG specification, section 13.3: radix-4 multiplier rows, a
+  carry-select second stage of 21 bits in place of a 40-bit add, a
+  distribution copy of period_scaled for the four banks and read
+  controls free of the vec_valid pin, with the top mapped by ABC's dch
+  and map under 3.0 ns (Sika-TG run record r17). Top setup rose from
+  +0.047 ns to +0.916 ns.
+- Every spare group carries buffer and inverter drivers and antenna
+  diodes, so that a change can reach across groups (Sika-TG
+  specification, section 11.1, and run record r16).
+- Placement and the clock tree repeat byte for byte at a pinned thread
+  count (run record r15), and the GDS carries no dates (run record r19).
+- The top's clock plan splits long tree levels with repeaters along
+  routes clear of the SRAMs, counts leaves with dummy loads, and moves
+  registers behind a block from their leaf (run record r19).
+- The top's ECO stage repairs slew and load on the extracted layout in
+  up to five passes, splits far loads halfway along routes clear of the
+  blocks, and puts a buffer beside any gate still over the antenna rules
+  after two rounds of diodes (run records r19 and r20).
+
+5.3 Hand-off
+------------
+
+On run 87's build, ``make handoff`` wrote the 106 hand-off files of
+release 1.2 (297 MB): the views of both levels, the flat timing report
+and its 57 path files, the partition's port budgets and the top's edge
+pin orders (Sika-TG integration notes, section 8). The LEF and the
+Liberty views of both levels agreed with the final DEFs, the top's GDS
+held the partition's layout, and every plain SDC, timed in a plain
+``sta`` session, came within 0.0 ps of the final database at ss, tt and
+ff in both modes. ``signoff run --release`` on run 86's build gave
+SIGNOFF PASS for the partition (29 checks) and the top (31 checks, the record check among them).
+
+5.4 Known weaknesses
+--------------------
+
+The weaknesses known at release 1.2 are listed in the README, section
+Known weaknesses. Those that decide how the release is rebuilt or
+changed are the following.
+
+- Each level repeats byte for byte at THREADS=8; the top's route and ECO
+  stages also gave the same result at THREADS=6 and 12 (run 85), which
+  is not shown for every stage.
+- A split buffer of the ECO stage halfway round the SRAMs can leave one
+  gate on a long met1 leg, which the stage repairs with a buffer beside
+  the gate, not at its cause.
+- Six spare flip-flops of the top take the clock from buffers of their
+  own, so a change that uses them must time them as placed.
+- No change has yet been mapped onto the spare groups' new drivers and
+  diodes.

@@ -951,6 +951,60 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - n/r
      - n/r
      - r19_release12_closure
+   * - 85
+     - sika_tg
+     - a buffer beside each gate still over the antenna rules, passes 4 and 5 on run 84's third
+     - signoff
+     - +0.916
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 239,884
+     - r20_release12_signoff
+   * - 86
+     - tg_channel
+     - clean clone built at the inputs of 07ff635, make signoff at 6691fa1
+     - signoff
+     - +0.253
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 264,665
+     - r20_release12_signoff
+   * - 86
+     - sika_tg
+     - clean clone built at the inputs of 07ff635, make signoff at 6691fa1
+     - signoff
+     - +0.916
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 239,884
+     - r20_release12_signoff
+   * - 87
+     - both
+     - the same in a second clone, side by side
+     - signoff
+     - as run 86
+     - as run 86
+     - as run 86
+     - 0
+     - 0
+     - as run 86
+     - r20_release12_signoff
+
+Runs 85 to 87 are recorded in r20. Run 85 ran the ECO stage's fourth
+and fifth passes of commit 07ff635 in the third work tree on run 84's
+third pass (THREADS=6), then the final stage and ``signoff run``; its
+slack and area are ``signoff``'s. Runs 86 and 87 are clones of commit
+c4c2d9c whose build folders began empty, built side by side at
+THREADS=8 and brought to commit 07ff635 while the partition was being
+routed, ahead of every stage that 07ff635 changes; ``make signoff`` at
+commit 6691fa1 then found every stage up to date. Their slack and area
+are ``signoff``'s. Run 85's final layout is byte-identical to theirs.
 
 Runs 66 to 84 are recorded in r19. They were built on a new machine.
 Run 66 and runs 69 to 71, 74, 77, 80, 83 and 84 ran in a third work tree

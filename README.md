@@ -9,66 +9,61 @@ period of every tester cycle. A period accumulator places each cycle on a
 pins each) scale each pin's edge fractions by the period, sort the edges
 and fire them with a 10-bit fine code towards the analog verniers.
 
-<img src="runs/images/sika_tg_final.png" width="260" alt="Routed top level of run 63: SRAM column on the west, the four partitions on the east">
+<img src="runs/images/sika_tg_final.png" width="260" alt="Routed top level of run 86: SRAM column on the west, the four partitions on the east">
 
-The picture is the routed top of run 63 (commit ce36391). The
+The picture is the routed top of runs 86 and 87 (commit 07ff635). The
 specification is doc/specification.rst, the ports and registers are
 in doc/interface.rst, the review table is doc/design_review.rst and the
-history of earlier releases is doc/releases.rst.
+history of the releases is doc/releases.rst.
 
 ## Status
 
-Release 1.2 is a new base, and it is not signed off yet. It carries
-release 1.1's write outcome in the RTL, restructures the top's long paths
-(Sika-TG specification, section 13.3), builds byte for byte at a pinned
-thread count, and gives every spare group drivers and antenna diodes
-(section 11.1). The latest signed-off release is 1.1 (tag v1.1), and
-each release builds from its tag with `make signoff`.
+Release 1.2 is signed off at both levels and tagged v1.2. It is a new
+base: it carries release 1.1's write outcome in the RTL, restructures
+the top's long paths (Sika-TG specification, section 13.3), builds byte
+for byte at a pinned thread count, gives every spare group drivers and
+antenna diodes (section 11.1), routes the top's clock tree round the
+SRAMs, and repairs the top's last slew, load and antenna misses on the
+extracted layout. Each release builds from its tag with `make signoff`.
 
-The figures below come from runs 67 and 68, two `make signoff` runs at
-commit 20331ae in clones whose build folders began empty, with the lock
-copied in. Both gave byte-identical final DEFs and netlists at both
-levels, and the partition and the top's placement came out
-byte-identical to runs 63 and 64, which ran on another machine. The
-partition gives SIGNOFF PASS (29 checks). The top meets the slew limit
-at ss and gives SIGNOFF FAIL on clocks (8 spare flip-flop clock pins at
-261 ps at tt, against 150 ps, behind one leaf that reaches them round an
-SRAM) and on the record. The later commits fix the clock plan for those
-pins (run 71: the clocks check passes) and the ECO stage's repeaters on
-long nets round the SRAMs, as record r19 describes. On run 71's routed
-top, the ECO of the final commit (run 84) ends with 7 pins over the
-0.5 ns slew limit at ss (worst 0.857 ns by `signoff run --only
-clocks,electrical,antenna`, whose clocks and antenna checks pass),
-because its fourth pass, which clears them, leaves one net over the
-antenna rules and is discarded.
-That miss, two clean runs of the final commit, the release runs, the
-record and the tag remain.
+The figures below come from runs 86 and 87: two clones whose build
+folders began empty, with the sign-off lock copied in, built side by
+side at THREADS=8 at the inputs of commit 07ff635, and then `make
+signoff` at commit 6691fa1, which found every stage up to date. Both
+runs gave byte-identical stage databases, final DEFs, netlists and GDS
+at both levels, and both levels give SIGNOFF PASS in `make signoff`,
+with every check of the project's own passing, and in `signoff run
+--release`. The sign-off record (runs/signoff.csv) holds run 86's
+figures, and `make handoff` on run 87's build wrote the 106 hand-off
+files with every plain SDC within 0.0 ps of the final database. Record
+r20 gives the runs, and doc/releases.rst, section 5, the release.
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results
-of run 67 below. Slack and skew come from extracted parasitics with 5%
+of run 86 below. Slack and skew come from extracted parasitics with 5%
 derates and 0.36 ns setup uncertainty, as `signoff` reads them. Figures
 that rest on the SRAMs' typical-only view are estimates, which covers
 every top-level timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.253 ns | run 67, signoff |
-| Hold, partition | slack >= 0, every corner | +0.085 ns (ff) | run 67, signoff |
-| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.827 ns (estimate) | run 67, signoff |
-| Hold, top level | slack >= 0, every corner | +0.051 ns (ff, estimate) | run 67, signoff |
-| Clock slew, top level | <= 150 ps at tt | missed: 261 ps at 8 spare flop clock pins; met in run 71 | run 67, signoff; run 71, signoff --only clocks |
-| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over | run 67, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.301 ns (ss), hold +0.051 ns (ff), boundary skew 0.330 ns, all 1392 partition budget sides met in the four placements (least margin +0.147 ns) | run 67, make flat-timing |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.015% + 0.090%, VGND 0.014% + 0.091% (estimate) | run 67, signoff and make ir-sum |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 67, check_floorplan.tcl |
+| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.253 ns | run 86, signoff |
+| Hold, partition | slack >= 0, every corner | +0.085 ns (ff) | run 86, signoff |
+| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.916 ns (estimate) | run 86, signoff |
+| Hold, top level | slack >= 0, every corner | +0.058 ns (ff, estimate) | run 86, signoff |
+| Clock slew, top level | <= 150 ps at tt | met, 119.7 ps | run 86, signoff |
+| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over | run 86, signoff |
+| Antenna rules, both levels | no net over | met | run 86, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.301 ns (ss), hold +0.058 ns (ff), boundary skew 0.443 ns, all 1392 partition budget sides met in the four placements (least margin +0.170 ns) | run 86, make flat-timing |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.015% + 0.090%, VGND 0.014% + 0.091% (estimate) | run 86, signoff and make ir-sum |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 86, check_floorplan.tcl |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 67, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 11,426 synthesized | run 67, signoff |
-| Power | - | partition 11.89 mW, top with partitions 96.56 mW (estimate), tt | run 67, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 86, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 11,426 synthesized | run 86, signoff |
+| Power | - | partition 11.89 mW, top with partitions 96.18 mW (estimate), tt | run 86, signoff |
 
 ## Releases
 
@@ -80,37 +75,33 @@ the release history (doc/releases.rst).
 | 1.0 | v1.0, f7d735d | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.018 ns | first release, run 40 |
 | 1.0.1 | v1.0.1, 4c3ce7b | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.047 ns | spare cells at both levels, run 45 |
 | 1.1 | v1.1, b97dca1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco1) | +0.030 ns | write outcome at a clk-domain reset, by ECO on 1.0.1's spares, run 52 |
-| 1.2 | not tagged | SIGNOFF PASS, 29 checks | SIGNOFF FAIL (clocks, record) | +0.827 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers (runs 67 and 68) |
+| 1.2 | v1.2 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 and 87) |
 
 ## Open items
 
-- Two clean `make signoff` runs of the final commit, with SIGNOFF PASS at
-  both levels, `signoff run --release` and `--record` on their build,
-  `make handoff`, and the tag v1.2. runs/signoff.csv still holds run 43's
-  figures for the top, so the record check fails until a release's
-  `--record` run renews it.
-- The top's ECO stage ends with 7 pins over the 0.5 ns slew limit at ss
-  in its extracted timing (run 84, worst 0.86 ns at
-  u_ram_a_even.u_cg_access.u_cell/SCE, on scan enable nets round the
-  SRAMs). Its fourth pass clears them (0 misses, setup +0.913 ns, hold
-  +0.058 ns) but leaves the scan enable of u_ram_a_even.u_cg_access over
-  the antenna rules, and is discarded (see the weaknesses below).
+- None against the specification's targets. The sign-off pending list
+  (signoff/pending) is empty. The weaknesses below are known and not
+  repaired.
 
 ## Known weaknesses
 
-- The ECO stage converges slowly on the top: run 67 went from 191 slew
-  and load misses to 38, 8, 3 and 0 in four passes, and run 71 from 207
-  to 68, 49, 11, 10 and 7 in five. It leaves clock nets alone. Its routes
-  round the blocks and the clock plan's routes round the SRAMs are
-  judged by geometry alone, not by the router's congestion.
-- The ECO stage does not clear one antenna net: the scan enable of
-  u_ram_a_even.u_cg_access, which its fourth pass reroutes along the
-  SRAMs' south strip (met1 side-area ratio 1472 against 400). Diodes,
-  jumpers on the routed layout and routing the net again left it over
-  the rule inside the stage (runs 74 to 83), although a session of its
-  own on a failed database cleared it with the jumper repair on its
-  global route. A pass that leaves it is discarded, so the misses that
-  the pass would have repaired stay (run 84).
+- The ECO stage converges slowly on the top: runs 86 and 87 went from
+  207 slew and load misses to 68, 49, 7 and 0 in four passes, with the
+  fifth finding nothing. It leaves clock nets alone. Its routes round the
+  blocks and the clock plan's routes round the SRAMs are judged by
+  geometry alone, not by the router's congestion.
+- A split buffer that the ECO stage sets halfway along a route round the
+  SRAMs can leave one gate at the end of a long leg where the router
+  takes met1 along a strip. The router joins antenna diodes by stubs of
+  their own, which protect no such run, so the stage puts a buffer
+  beside the gate (run 85: a clkbuf_16 beside
+  u_ram_a_even.u_cg_access.u_cell/SCE, after a met1 side-area ratio of
+  1472 against 400). The placement of the split buffer that causes it is
+  unchanged.
+- The flat boundary skew is 0.443 ns against the limit of 0.5 ns (runs 86
+  and 87, from u_dist_3/cyc_load_reg to u_channel_3/buffer_clear_reg at
+  ss), up from 0.330 ns in run 67, before the clock plan's changes of
+  record r19.
 - Six spare flip-flops of the top take the clock from buffers of their
   own, so their clock arrival is not balanced with the tree's: spare_28's
   two, 231 and 241 um from their leaf, and since run 69 spare_32's and
@@ -139,7 +130,7 @@ the release history (doc/releases.rst).
 - The macro routes (flow/scripts/macro_routes.tcl) choose each net's
   escape by geometry alone.
 - Routing, the ECO passes and the final stage were seen to repeat only as
-  whole stages in runs 63 and 64, not command by command.
+  whole stages (runs 63, 64, 67, 68, 86 and 87), not command by command.
 - The write outcome's window before a time set's commit edge rests on
   flat timing, not on a simulation with delays (specification 8.1).
 
