@@ -270,9 +270,9 @@ decide whether its build repeats, are the following.
 5.1 Build and verdict
 ---------------------
 
-Release 1.2 is tagged v1.2 on the commit that adds this section. It is
-a new base, rebuilt from rtl/, and the build of runs 86 and 87 (Sika-TG
-run record r20).
+Release 1.2 is tagged v1.2 on commit e4d92ec, the commit that added
+this section. It is a new base, rebuilt from rtl/, and the build of runs
+86 and 87 (Sika-TG run record r20).
 Both ran in clones whose build folders began empty, with the sign-off
 lock copied in, side by side at THREADS=8, at the inputs of commit
 07ff635, and ``make signoff`` at commit 6691fa1 found every stage up to
@@ -282,6 +282,10 @@ netlists and GDS at both levels. ``signoff run --record`` on run 86's
 build wrote the sign-off record, ``make signoff`` gave SIGNOFF PASS for
 the partition (29 checks) and the top (31 checks, the record check
 among them) in both runs, and every check of the project's own passed.
+Runs 88 and 89 then ran ``make signoff`` in two clean checkouts of the
+tag from empty build folders, side by side, and repeated runs 86 and 87
+byte for byte at every stage of both levels, with the same verdicts and
+figures.
 
 The verdicts and figures of release 1.2 are given in the following
 table against the base of releases 1.0.1 and 1.1 (run 45). The top's timing and power

@@ -11,9 +11,11 @@ ss, left one scan enable net over the antenna rules and was discarded.
 Run 85 finds why the stage's diodes did not protect that net and
 repairs it with a buffer beside the gate. Runs 86 and 87 are the
 release builds of 1.2, in two clones whose build folders began empty,
-with the sign-off lock copied in, side by side at THREADS=8. They were
-cloned at commit c4c2d9c and brought to commit 07ff635 while the
-partition was being routed, ahead of every stage that 07ff635 changes
+with the sign-off lock copied in, side by side at THREADS=8, and runs
+88 and 89 repeat ``make signoff`` in two clean checkouts of the tag
+v1.2. Runs 86 and 87 were cloned at commit c4c2d9c and brought to
+commit 07ff635 while the partition was being routed, ahead of every
+stage that 07ff635 changes
 (the ECO stage and its antenna report reader); ``make signoff`` at
 commit 6691fa1, which adds the sign-off record, then found every stage
 up to date.
@@ -42,6 +44,11 @@ Run  Change                                                      Result
 87   the same build in a second clone, side by side, then         every stage database, final DEF, netlist and
      ``make signoff`` with run 86's record and ``make handoff``   GDS as run 86's; the same verdicts; 106
                                                                   hand-off files, every SDC within 0.0 ps
+88   ``make signoff`` in a clean checkout of the tag v1.2         every stage database, final DEF, netlist and
+     (e4d92ec), from an empty build folder, THREADS=8             GDS of both levels as runs 86 and 87's; both
+                                                                  levels SIGNOFF PASS with the same figures;
+                                                                  every own check passes
+89   the same in a second checkout, side by side                  the same as run 88, byte for byte
 ===  ==========================================================  ==============================================
 
 3 The antenna net
@@ -211,14 +218,30 @@ the partition's layout, and every plain SDC of both levels came within
 ``signoff run --release`` on run 86's build gave SIGNOFF PASS for the
 partition (29 checks) and the top (31 checks, the record check among them).
 
-8 Not checked
+8 Clean checkouts of the tag
+============================
+
+Runs 88 and 89 ran ``make signoff`` in two clean checkouts of the tag
+v1.2 (commit e4d92ec), each from an empty build folder with the
+sign-off lock copied in, side by side. The build took 62 minutes and the
+sign-off runs and own checks 30 more. Both gave every stage database,
+final DEF, netlist and GDS of both levels byte-identical to runs 86 and
+87 (the checksums of section 5), SIGNOFF PASS for the partition (29
+checks) and the top (31 checks, the record check among them) with the
+figures of run 86 (setup +0.916 ns, hold +0.058 ns, 96.18 mW at the top;
++0.253 ns and +0.085 ns in the partition), and every check of the
+project's own passed, flat timing at +0.301 ns and +0.058 ns among them.
+
+9 Not checked
 =============
 
 The ECO stage's antenna buffer was seen on one net only (run 85, and
 the same net in runs 86 and 87). The cause of that net, the split
 buffer halfway round the SRAMs, was not changed. Runs 86 and 87 were
-cloned at c4c2d9c and brought to 07ff635 during the partition's routing,
-so neither is a single ``make signoff`` from an empty folder at one
-commit, although every stage's inputs were those of 07ff635 when it ran.
+cloned at c4c2d9c and brought to 07ff635 during the partition's routing;
+runs 88 and 89 are the single ``make signoff`` runs from empty folders
+at the tagged commit. ``signoff run --release`` and ``make handoff`` ran
+on the builds of runs 86 and 87, which are byte-identical to those of
+runs 88 and 89, and not on those.
 The path classes were read on run 85's final layout by the flow's own
 timing, not by ``signoff``.

@@ -995,8 +995,19 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - as run 86
      - r20_release12_signoff
+   * - 88, 89
+     - both
+     - make signoff in two clean checkouts of the tag v1.2, side by side
+     - signoff
+     - as run 86
+     - as run 86
+     - as run 86
+     - 0
+     - 0
+     - as run 86
+     - r20_release12_signoff
 
-Runs 85 to 87 are recorded in r20. Run 85 ran the ECO stage's fourth
+Runs 85 to 89 are recorded in r20. Run 85 ran the ECO stage's fourth
 and fifth passes of commit 07ff635 in the third work tree on run 84's
 third pass (THREADS=6), then the final stage and ``signoff run``; its
 slack and area are ``signoff``'s. Runs 86 and 87 are clones of commit
@@ -1005,6 +1016,9 @@ THREADS=8 and brought to commit 07ff635 while the partition was being
 routed, ahead of every stage that 07ff635 changes; ``make signoff`` at
 commit 6691fa1 then found every stage up to date. Their slack and area
 are ``signoff``'s. Run 85's final layout is byte-identical to theirs.
+Runs 88 and 89 are ``make signoff`` in two clean checkouts of the tag
+v1.2 (commit e4d92ec) whose build folders began empty, side by side;
+both are byte-identical to runs 86 and 87 at every stage.
 
 Runs 66 to 84 are recorded in r19. They were built on a new machine.
 Run 66 and runs 69 to 71, 74, 77, 80, 83 and 84 ran in a third work tree

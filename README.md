@@ -35,7 +35,10 @@ at both levels, and both levels give SIGNOFF PASS in `make signoff`,
 with every check of the project's own passing, and in `signoff run
 --release`. The sign-off record (runs/signoff.csv) holds run 86's
 figures, and `make handoff` on run 87's build wrote the 106 hand-off
-files with every plain SDC within 0.0 ps of the final database. Record
+files with every plain SDC within 0.0 ps of the final database. Runs 88
+and 89, `make signoff` in two clean checkouts of the tag v1.2 from empty
+build folders, side by side, repeated runs 86 and 87 byte for byte at
+every stage of both levels, with the same verdicts and figures. Record
 r20 gives the runs, and doc/releases.rst, section 5, the release.
 
 ## Targets and results
@@ -75,7 +78,7 @@ the release history (doc/releases.rst).
 | 1.0 | v1.0, f7d735d | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.018 ns | first release, run 40 |
 | 1.0.1 | v1.0.1, 4c3ce7b | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.047 ns | spare cells at both levels, run 45 |
 | 1.1 | v1.1, b97dca1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco1) | +0.030 ns | write outcome at a clk-domain reset, by ECO on 1.0.1's spares, run 52 |
-| 1.2 | v1.2 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 and 87) |
+| 1.2 | v1.2, e4d92ec | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 to 89) |
 
 ## Open items
 
