@@ -42,7 +42,7 @@ eco-inputs:
 eco-source: eco-inputs
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
+	cp -r rtl tb model doc $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	patch -d $(ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch \
 	    < eco/$(ECO).patch > $(ECO_DIR)/patch.log 2>&1 \
@@ -131,8 +131,19 @@ ECO_REPEATERS    := 1
 ECO_DIODES       := 1
 ECO_BUFFERS      := sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
 ECO_SLEW_TARGET  := 0.4
-ECO_ROUTE_SETTINGS := ECO_TAG ECO_REPEATERS ECO_DIODES ECO_BUFFERS ECO_SLEW_TARGET TOP_LAYER ANTENNA_DIODE FILL_CELLS DONT_USE
-export ECO_REPEATERS ECO_DIODES ECO_BUFFERS ECO_SLEW_TARGET
+
+# A metal-only change takes its repeaters from the groups' spare drivers
+# and its diodes from their spare diodes, and leaves cells and fill alone
+ECO_METAL_ONLY     := 0
+ECO_SPARE_DRIVERS  := sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_2
+ECO_SPARE_ROUNDS   := 2
+
+# Settings of the change itself
+-include eco/$(ECO).mk
+
+ECO_ROUTE_SETTINGS := ECO_TAG ECO_REPEATERS ECO_DIODES ECO_BUFFERS ECO_SLEW_TARGET ECO_METAL_ONLY ECO_SPARE_DRIVERS \
+                      ECO_SPARE_ROUNDS TOP_LAYER ANTENNA_DIODE FILL_CELLS DONT_USE SPARE_DIODE
+export ECO_REPEATERS ECO_DIODES ECO_BUFFERS ECO_SLEW_TARGET ECO_METAL_ONLY ECO_SPARE_DRIVERS ECO_SPARE_ROUNDS
 
 $(ECO_DIR)/stamps/route.sha: FORCE $(ECO_DIR)/edits.txt $(ECO_DIR)/stamps/start.sha
 	@flow/scripts/stamp.sh $@ $(ECO_DIR)/edits.txt $(ECO_DIR)/stamps/start.sha flow/scripts/eco_route.tcl $(COMMON) \

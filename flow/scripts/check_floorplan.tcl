@@ -2,13 +2,13 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl  Floorplan and scan checks of a placed or final level
 # ----------------------------------------------------------------------------
-# Usage: check_floorplan.tcl LEVEL [DATABASE [DEF]] \
+# Usage: check_floorplan.tcl LEVEL [DATABASE [DEF [USED]]] \
 exec env CHECK_ARGS="$*" openroad -no_init -no_splash -exit "$0"
 
 set arguments $::env(CHECK_ARGS)
 set level     [lindex $arguments 0]
 if {$level ni {sika_tg tg_channel}} {
-    puts "usage: check_floorplan.tcl sika_tg|tg_channel \[DATABASE \[DEF\]\]"
+    puts "usage: check_floorplan.tcl sika_tg|tg_channel \[DATABASE \[DEF \[USED\]\]\]"
     exit 2
 }
 set database [lindex $arguments 1]
@@ -16,8 +16,25 @@ if {$database eq ""} {
     set database build/$level/4_place.odb
 }
 
-# A DEF fragment read over the database can show a check failing
+# A DEF fragment read over the database can show a check failing. A DEF
+# given as - reads none.
 set patch [lindex $arguments 2]
+if {$patch eq "-"} {
+    set patch ""
+}
+
+# The spares that a change has taken, one name a line, which may drive
+# loads and leave their tie nets (the ECO stage's eco_spares.txt)
+set used {}
+if {[lindex $arguments 3] ne ""} {
+    set channel [open [lindex $arguments 3]]
+    set used [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
+    close $channel
+    if {![llength $used]} {
+        puts "check_floorplan: [lindex $arguments 3] names no spare"
+        exit 2
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Plan of each level
@@ -611,6 +628,7 @@ if {[dict exists $settings SPARE_PREFIX]} {
 set faults  {}
 set groups  {}
 set spares  0
+set taken   {}
 if {$spare_prefix eq ""} {
     lappend faults "SPARE_PREFIX missing from $settings_file"
 }
@@ -676,6 +694,10 @@ foreach group [lsort [dict keys $groups]] {
             }
             dict incr counts $kind
         }
+        if {$name in $used} {
+            lappend taken $name
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
             set pin [[$iterm getMTerm] getName]
@@ -719,10 +741,15 @@ foreach group [lsort [dict keys $groups]] {
     dict set group_cells   $group $kept
     dict set group_centres $group $middle
 }
+foreach name $used {
+    if {$name ni $taken} {
+        lappend faults "$name is named as taken by a change, and is no spare of a group"
+    }
+}
 if {[llength $faults]} {
     verdict FAIL spare_groups "[llength $faults] faults, first: [lindex $faults 0]"
 } else {
-    verdict PASS spare_groups "[dict size $groups] groups of [dict size $spare_mix] kinds, $spares cells, each within $spare_spread um, gates dont_touch, flops on ungated clocks"
+    verdict PASS spare_groups "[dict size $groups] groups of [dict size $spare_mix] kinds, $spares cells ([llength $taken] taken by a change), each within $spare_spread um, gates dont_touch, flops on ungated clocks"
 }
 
 # Reach from each register, clock gates and macros left out

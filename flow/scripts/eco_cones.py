@@ -425,6 +425,18 @@ def find(args):
     def patched_value(net):
         return 0 if net is None else patched_values.get(net, 0)
 
+    # A pin whose cone reads a new register is a sink too, because random
+    # words seldom reach a read decode: release 1.3's STATUS bit differed
+    # from the released read data in none of the 4096 words.
+    new_outputs = set()
+    for name in new:
+        cell = patched.cells[name]
+        new_outputs.update(n for p, n in cell["pins"].items()
+                           if n is not None and patched_directions.get((cell["master"], p)) == "output")
+
+    def reads_new(net):
+        return any(n in new_outputs for n in patched_sim.cone_nets(net))
+
     sinks = []
     for name in patched_state:
         if name in new:
@@ -433,7 +445,7 @@ def find(args):
             net = patched.cells[name]["pins"][pin]
             if pin not in start.cells[name]["pins"]:
                 fail(f"{name}/{pin} has no pin in the released top")
-            if patched_value(net) != start_value(start.cells[name]["pins"][pin]):
+            if patched_value(net) != start_value(start.cells[name]["pins"][pin]) or reads_new(net):
                 sinks.append(("pin", name, pin))
     for name, (direction, net) in patched.ports.items():
         if direction == "output" and not INSERTED_PORTS.match(name) \
@@ -482,7 +494,7 @@ def find(args):
         cell = start.cells[driver[0]]
         return (cell["x"], cell["y"])
 
-    def exhaustive_equal(patched_net, start_net, support):
+    def exhaustive_equal(patched_net, start_net, support, inverted=False):
         keys = sorted(support)
         count = len(keys)
         size = 1 << count
@@ -507,26 +519,50 @@ def find(args):
         second = Simulator(start, masters, start_directions, size)
         a = first.run(value, list(reversed(first.cone_nets(patched_net))))[patched_net]
         b = second.run(value, list(reversed(second.cone_nets(start_net))))[start_net]
-        return a == b
+        return a == (b ^ mask if inverted else b)
 
+    # A buffer or inverter of size 2 or more drives a tap best. A nor4_4
+    # output (_02277_) went from 0.28 to 0.55 ns of slew with 50 um more
+    # wire, where the buf_2 that it feeds carries the same function.
+    def strong_driver(net):
+        driver = start.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return False
+        match = re.search(r"__(buf|inv|clkbuf|clkinv)_(\d+)$", start.cells[driver[0]]["master"])
+        return bool(match) and int(match.group(2)) >= 2
+
+    # Nearest pin of a released net to a place
+    def nearest_pin(net, anchor):
+        places = [driver_place(net)] if driver_place(net) else []
+        places += [(start.cells[c]["x"], start.cells[c]["y"]) for c, _ in start.loads.get(net, []) if c != "port"]
+        if not places or not anchor:
+            return 0.0
+        return min(abs(p[0] - anchor[0]) + abs(p[1] - anchor[1]) for p in places)
+
+    # A net that reads a new register has no match in the released top
     def matches(net, anchor):
-        value = patched_values.get(net)
-        if value is None or value in (0, patched_sim.mask) or value not in candidates:
+        if reads_new(net):
             return None
+        value = patched_values.get(net)
+        if value is None or value in (0, patched_sim.mask):
+            return None
+        # A released net of the inverse function serves as well, through an
+        # inverter that the mapping may fold into the gate it feeds. Nets
+        # are ranked by their pin nearest to the logic, since a tap joins a
+        # net's route and not its driver.
         own = patched_sim.support(net, patched_support)
         ranked = []
-        for other in candidates[value]:
-            where = driver_place(other)
-            distance = math.hypot(where[0] - anchor[0], where[1] - anchor[1]) if where and anchor else 0.0
-            ranked.append((distance, other))
-        for distance, other in sorted(ranked)[:8]:
+        for inverted, key in ((False, value), (True, value ^ patched_sim.mask)):
+            for other in candidates.get(key, []):
+                ranked.append((not strong_driver(other), nearest_pin(other, anchor), inverted, other))
+        for _, distance, inverted, other in sorted(ranked)[:8]:
             support = own | start_sim.support(other, start_support)
             support = frozenset(k for k in support if not (k[0] == "port" and SCAN_PORTS.match(k[1])))
             if len(support) <= EXHAUSTIVE:
-                if exhaustive_equal(net, other, support):
-                    return other, "proved"
+                if exhaustive_equal(net, other, support, inverted):
+                    return other, "proved", inverted
             else:
-                return other, "simulated"
+                return other, "simulated", inverted
         return None
 
     # ------------------------------------------------------------------------
@@ -598,7 +634,7 @@ def find(args):
                 continue
             found = matches(net, anchor)
             if found:
-                leaves[net] = {"kind": "match", "net": found[0], "how": found[1]}
+                leaves[net] = {"kind": "match", "net": found[0], "how": found[1], "inverted": found[2]}
                 used.add(net)
                 continue
             cell = patched.cells[cell_name]
@@ -686,16 +722,23 @@ def find(args):
                 expression = expression.replace(f"v[{other!r}]", value)
             expression = expression.replace("(-1)", "1'b1")
             lines.append(f"    assign {symbol(net)} = {expression};")
-    names = [symbol(n) for n in inputs] + [o[0] for o in outputs]
+    # An inverted match enters under its own port, named after its symbol
+    def port_of(net):
+        return symbol(net) + ("_inv" if leaves[net].get("inverted") else "")
+
+    names = [port_of(n) for n in inputs] + [o[0] for o in outputs]
     with open(args.cone, "w") as handle:
         handle.write(f"module eco_cone ({', '.join(names)});\n")
         for net in inputs:
-            handle.write(f"    input {symbol(net)};\n")
+            handle.write(f"    input {port_of(net)};\n")
         for name, _, _ in outputs:
             handle.write(f"    output {name};\n")
         for net, name in symbols.items():
-            if net not in inputs:
+            if net not in inputs or leaves[net].get("inverted"):
                 handle.write(f"    wire {name};\n")
+        for net in inputs:
+            if leaves[net].get("inverted"):
+                handle.write(f"    assign {symbol(net)} = ~{port_of(net)};\n")
         handle.write("\n".join(lines) + "\n")
         for name, net, _ in outputs:
             value = {"0": "1'b0", "1": "1'b1"}.get(net, symbol(net) if net in symbols else None)
@@ -899,7 +942,7 @@ def assign(args):
         if bit in constants:
             return ("constant", constants[bit])
         if bit in bit_input:
-            leaf = leaves[symbol_net[bit_input[bit]]]
+            leaf = leaves[symbol_net[bit_input[bit].removesuffix("_inv")]]
             if leaf["kind"] == "new":
                 return ("new", leaf["cell"])
             if leaf["kind"] == "constant":
@@ -1309,7 +1352,8 @@ def assign(args):
             for net in cut:
                 leaf = leaves[net]
                 target = leaf.get("net", leaf.get("cell", leaf.get("value")))
-                handle.write(f"      {net:32s} {leaf['kind']:9s} {plain(str(target))} {leaf.get('how', '')}\n")
+                how = leaf.get("how", "") + (", inverted" if leaf.get("inverted") else "")
+                handle.write(f"      {net:32s} {leaf['kind']:9s} {plain(str(target))} {how}\n")
     print(open(args.report).read().split("\nSinks and")[0])
 
 

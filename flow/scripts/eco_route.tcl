@@ -8,6 +8,7 @@ set eco_dir $::env(ECO_DIR)
 set tag     $::env(ECO_TAG)
 set reports $eco_dir/reports
 file mkdir $reports
+file delete -force $reports/eco_stopped.txt
 set block [ord::get_db_block]
 
 # The released layers stand. A lower top layer for the rerouted nets
@@ -56,16 +57,76 @@ foreach inst [$block getInsts] {
     dict set released [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# A pin onto another net, with the dont_touch marks of the cell and both
+# nets kept
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_held
+    }
+    if {$net ne "NULL"} {
+        set net_held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm connect $net
+        $net setDoNotTouch $net_held
+    }
+    $inst setDoNotTouch $held
+    return $old
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Spares of the given masters whose output is still open
+proc free_spares {masters} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
+        if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} continue
+        set open 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set open 0
+            }
+        }
+        if {$open} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 # The spares and their tie nets are dont_touch: each is freed for its own
 # edit and set again after it. Fill is taken out here and set again at the
-# end, so that repeaters and diodes find free sites.
-remove_fillers
+# end, so that repeaters and diodes find free sites. A metal-only change
+# keeps every cell and the fill as released.
+set metal_only $::env(ECO_METAL_ONLY)
+if {$metal_only && ($::env(ECO_REPEATERS) || $::env(ECO_DIODES))} {
+    error "eco: a metal-only change adds no repeater or diode, set ECO_REPEATERS and ECO_DIODES to 0"
+}
+if {!$metal_only} {
+    remove_fillers
+}
 global_route -start_incremental
 
 set touched [dict create]
+set edited_pins [dict create]
 set endpoints {}
 set created 0
 set moved   0
@@ -109,6 +170,7 @@ while {[gets $channel line] >= 0} {
             $net setDoNotTouch $net_held
             $inst setDoNotTouch $held
             dict set touched $net_name 1
+            dict set edited_pins $name/$pin 1
             if {[$iterm isInputSignal] &&
                 (![string match $::env(SPARE_PREFIX)* $name] || [[$inst getMaster] isSequential])} {
                 lappend endpoints "$name/$pin"
@@ -135,8 +197,8 @@ puts "eco: $created nets created, $moved pins moved, [dict size $touched] nets t
 # repair_design put 203 buffers on 66 nets and resized released cells.
 # The spares are freed while the buffers go in, because a dont_touch load
 # stops them (ODB-1211).
-proc missed_nets {touched} {
-    estimate_parasitics -placement
+proc missed_nets {touched {estimate -placement}} {
+    estimate_parasitics $estimate
     set missed {}
     foreach line [split [drv_violators] \n] {
         if {![string match *VIOLATED* $line]} continue
@@ -237,7 +299,7 @@ if {$::env(ECO_REPEATERS)} {
         }
     }
     global_connect
-} else {
+} elseif {!$metal_only} {
     foreach net [missed_nets $touched] {
         puts "eco: [$net getName] misses its slew or load limit on the estimate, and no repeater is added"
     }
@@ -253,6 +315,177 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+if {$metal_only} {
+    # ------------------------------------------------------------------------
+    # Spare drivers as repeaters
+    # ------------------------------------------------------------------------
+    # A net that misses its limit on the estimate is split at a free spare
+    # driver. A new net keeps its driver on a short leg to the spare nearest
+    # to it. On a released net the spare takes the new loads, either beside
+    # the released pin nearest to a free spare (near split) or beside the
+    # new loads, where it also takes every released load nearer to it than
+    # to the driver (far split). The split that leaves the released driver
+    # the shorter net is taken: a far split served a net that ran past the
+    # new loads to its own far end, a near split one whose new loads lay
+    # beyond the groups round its route. A net that still misses after
+    # ECO_SPARE_ROUNDS splits stops the stage after extraction, with its
+    # length and slew. The nets are judged on their global routes, since
+    # the placement estimate put a tapped released net (net13973) under
+    # 0.4 ns, and extraction at 0.53 ns.
+    set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+    set repeaters {}
+
+    proc spread {points} {
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+
+    proc nearest_spare {free taken point} {
+        set best ""
+        set best_gap 0.0
+        foreach inst $free {
+            if {[lsearch -exact $taken $inst] >= 0} continue
+            set gap [manhattan [centre_of $inst] $point]
+            if {$best eq "" || $gap < $best_gap} {
+                set best $inst
+                set best_gap $gap
+            }
+        }
+        return [list $best $best_gap]
+    }
+
+    for {set round 1} {$round <= $::env(ECO_SPARE_ROUNDS)} {incr round} {
+        # New nets first, so that each takes a driver of its own group
+        set missed [missed_nets $touched -global_routing]
+        if {![llength $missed]} break
+        set missed [concat [lmap net $missed {expr {[dict exists $released_nets [$net getName]] ? [continue] : $net}}] \
+                           [lmap net $missed {expr {[dict exists $released_nets [$net getName]] ? $net : [continue]}}]]
+        global_route -start_incremental
+        set free [free_spares $::env(ECO_SPARE_DRIVERS)]
+        foreach net $missed {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                error "eco: [$net getName] misses its limits and has no driver"
+            }
+            set source [centre_of [$driver getInst]]
+            set released_net [dict exists $released_nets [$net getName]]
+            set loads {}
+            set kept {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set name [[$iterm getInst] getName]
+                if {!$released_net || [dict exists $edited_pins $name/[[$iterm getMTerm] getName]]} {
+                    lappend loads $iterm
+                } else {
+                    lappend kept $iterm
+                }
+            }
+            if {![llength $loads]} {
+                puts "eco: [$net getName] misses its limit on released loads alone, and keeps them"
+                continue
+            }
+            if {[llength $loads] == 1 && [lsearch -exact $repeaters [[lindex $loads 0] getInst]] >= 0} {
+                puts "eco: [$net getName] misses its limit on the leg to its repeater, and keeps it"
+                continue
+            }
+            if {!$released_net} {
+                lassign [nearest_spare $free $repeaters $source] best gap
+                set how "driver"
+            } else {
+                set x 0.0
+                set y 0.0
+                foreach iterm $loads {
+                    lassign [centre_of [$iterm getInst]] load_x load_y
+                    set x [expr {$x + $load_x}]
+                    set y [expr {$y + $load_y}]
+                }
+                set target [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+                set kept_points [lmap iterm $kept {centre_of [$iterm getInst]}]
+
+                set near ""
+                foreach point [concat [list $source] $kept_points] {
+                    lassign [nearest_spare $free $repeaters $point] inst gap
+                    if {$inst ne "" && ($near eq "" || $gap < $near_gap)} {
+                        set near $inst
+                        set near_gap $gap
+                    }
+                }
+                set near_length [spread [concat [list $source [centre_of $near]] $kept_points]]
+
+                lassign [nearest_spare $free $repeaters $target] far far_gap
+                if {$near eq "" || $far eq ""} {
+                    error "eco: no free spare driver for [$net getName]"
+                }
+                set far_point [centre_of $far]
+                set far_kept {}
+                set far_moved {}
+                foreach iterm $kept {
+                    set here [centre_of [$iterm getInst]]
+                    if {[manhattan $here $far_point] < [manhattan $here $source]} {
+                        lappend far_moved $iterm
+                    } else {
+                        lappend far_kept [centre_of [$iterm getInst]]
+                    }
+                }
+                set far_length [spread [concat [list $source $far_point] $far_kept]]
+
+                if {$far ne "" && $far_length < $near_length} {
+                    set best $far
+                    set gap $far_gap
+                    set loads [concat $loads $far_moved]
+                    set how [format "new loads, far split, driver net %.1f um against %.1f" $far_length $near_length]
+                } else {
+                    set best $near
+                    set gap $near_gap
+                    set how [format "released pin, near split, driver net %.1f um against %.1f" $near_length $far_length]
+                }
+            }
+            if {$best eq ""} {
+                error "eco: no free spare driver for [$net getName]"
+            }
+            set master [$best getMaster]
+            set input ""
+            set output ""
+            foreach iterm [$best getITerms] {
+                if {[$iterm isInputSignal]} { set input $iterm }
+                if {[$iterm isOutputSignal]} { set output $iterm }
+            }
+            set count [expr {[llength $repeaters] + 1}]
+            set name ${tag}_repeat_$count
+            odb::dbNet_create $block $name
+            set split [$block findNet $name]
+            dict set touched $name 1
+            foreach iterm $loads {
+                move_pin $iterm $split
+                set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                if {![dict exists $edited_pins $pin]} {
+                    dict set edited_pins $pin 1
+                    lappend endpoints $pin
+                }
+            }
+            set tie [move_pin $input $net]
+            if {$tie ne "NULL"} {
+                dict set touched [$tie getName] 1
+            }
+            move_pin $output $split
+            lappend repeaters $best
+            puts [format "eco: %s split at %s (%s, %.1f um from its %s), %d loads onto %s" [$net getName] [$best getName] \
+                [$master getName] $gap $how [llength $loads] $name]
+            foreach changed [list [$net getName] $name] {
+                set wire [[$block findNet $changed] getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+        global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    }
+    foreach net [missed_nets $touched -global_routing] {
+        puts "eco: [$net getName] still misses its slew or load limit on the global routes"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
@@ -261,6 +494,23 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 set drc_report $reports/eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
+source flow/scripts/antenna_report.tcl
+
+# Spare diodes still on their group's tie net
+proc free_diodes {} {
+    set found {}
+    foreach inst [free_spares [list $::env(SPARE_DIODE)]] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] eq "DIODE" && [$iterm getNet] ne "NULL" &&
+                [string match $::env(SPARE_PREFIX)*_lo [[$iterm getNet] getName]]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+set spare_diodes {}
 set antenna_rounds {}
 for {set round 1} {$round <= 3} {incr round} {
     set found [check_antennas]
@@ -275,8 +525,40 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     if {$::env(ECO_DIODES)} {
         repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 30
-    } else {
+    } elseif {!$metal_only || $round == 1} {
         repair_antennas $::env(ANTENNA_DIODE) -jumper_only -ratio_margin 30
+    } else {
+        # The nearest free spare diode leaves its group's tie net for each
+        # gate pin that the jumpers left over the rule
+        check_antennas -report_file $reports/eco_antennas_round.txt
+        global_route -start_incremental
+        foreach pin [antenna_pins $reports/eco_antennas_round.txt $found] {
+            set iterm [$block findITerm $pin]
+            set net [$iterm getNet]
+            set here [centre_of [$iterm getInst]]
+            set best ""
+            foreach diode [free_diodes] {
+                set gap [manhattan [centre_of $diode] $here]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $diode
+                    set best_gap $gap
+                }
+            }
+            if {$best eq ""} {
+                error "eco: no free spare diode for $pin"
+            }
+            set tie [move_pin [$best findITerm DIODE] $net]
+            foreach name [list [$net getName] [$tie getName]] {
+                dict set touched $name 1
+                set wire [[$block findNet $name] getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            lappend spare_diodes [$best getName]
+            puts [format "eco: %s takes %s, %.1f um away, on %s" $pin [$best getName] $best_gap [$net getName]]
+        }
+        global_route -end_incremental
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -286,7 +568,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: antenna nets after each detailed route: $antenna_rounds"
 
-filler_placement $::env(FILL_CELLS)
+if {!$metal_only} {
+    filler_placement $::env(FILL_CELLS)
+}
 global_connect
 
 # No released cell is moved, removed or resized; each new cell is listed
@@ -370,6 +654,25 @@ if {[llength $faults]} {
     error "eco: [join $faults {, }]"
 }
 
+# Spares that the change takes: its gates and registers, its repeaters and
+# its diodes
+set taken {}
+foreach pin [dict keys $edited_pins] {
+    set name [lindex [split $pin /] 0]
+    if {[string match $::env(SPARE_PREFIX)* $name] && $name ni $taken} {
+        lappend taken $name
+    }
+}
+if {$metal_only} {
+    foreach inst $repeaters {
+        lappend taken [$inst getName]
+    }
+}
+set taken [lsort -unique [concat $taken $spare_diodes]]
+set channel [open $reports/eco_spares.txt w]
+puts $channel [join $taken \n]
+close $channel
+
 # ----------------------------------------------------------------------------
 # Layout and netlist
 # ----------------------------------------------------------------------------
@@ -442,7 +745,22 @@ close $channel
 # or diodes these are the misses that only new cells could mend.
 set late {}
 if {$misses} {
-    lappend late "$misses pins miss their slew or load limit on the extracted layout, see $reports/final_drv.txt"
+    set stopped [dict create]
+    foreach line [split [drv_violators] \n] {
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)$} $line -> name limit value]} continue
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        if {$net eq "NULL" || [dict exists $stopped [$net getName]]} continue
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0.0 : [$wire length]}]
+        dict set stopped [$net getName] [format "%-36s %-28s %8.1f um %6s ns (limit %s)" [$net getName] \
+            [[[$net getFirstOutput] getInst] getName] $length $value $limit]
+    }
+    set channel [open $reports/eco_stopped.txt w]
+    puts $channel [format "%-36s %-28s %11s %9s" net driver length slew]
+    puts $channel [join [dict values $stopped] \n]
+    close $channel
+    puts [join [dict values $stopped] \n]
+    lappend late "$misses pins on [dict size $stopped] nets miss their slew or load limit on the extracted layout, see $reports/eco_stopped.txt"
 }
 if {$antennas} {
     lappend late "$antennas nets still break the antenna rules, see $reports/eco_antennas.txt"
