@@ -377,3 +377,70 @@ The review found the read control with the registered RUNNING equal to
 release 1.1's in every case it worked, the period-table write order
 unchanged by the triple register, and no change seen by the scan chains
 beyond their length.
+
+6 Release 1.3 lower-bound status
+================================
+
+The design of STATUS.RANGE_LOW (specification 7.1) was reviewed before
+its RTL against the specification, the interface and the change's design
+alone. The review worked a clamp at each bound with the profile enabled
+and disabled, a clamp in the clock of a clearing write of bit 6 alone and
+of bits 1 and 6 together, a STATUS read at that edge, a reset of each
+domain alone in mid-traffic with a STATUS access in the first cycle after
+it, scan shift followed by reset, and whether bit 19 of the scaled period
+holds the clamped value in the clock of the event. The set, clear and
+reset logic gave the required outcome in every case. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The design's case table stated the bounds on the product P x F. A
+       product from 0x00FFF.8 up to 0x01000, or above 0xFFFFF and below
+       0xFFFFF.8, rounds onto the bound and sets neither bit, where the
+       table expected a clamp.
+     - low
+     - The bounds are stated on the rounded value (specification 2).
+     - apb (RANGE_LOW trials at both bounds, the model computes the
+       rounded value)
+   * - L2
+     - The design placed the new read term at the data input of the
+       response register without saying when that register loads. A
+       decode of the held address that stays high after the acknowledge
+       would change bit 6 of a response that the pclk side has not yet
+       taken.
+     - medium
+     - No change of function. The response register loads only through
+       its clock gate at the done edge of an access, and the term carries
+       the done condition of a local read, as bit 1 does. The design now
+       states both.
+     - apb (STATUS reads at the set edge), equivalence of the final top
+       with the resynthesised patched RTL
+   * - L3
+     - The design named RTL signals (status_write, the STATUS read
+       decode) without showing that the released netlist computes them,
+       and tapped period_scaled[19], which drives the k+5 path, without a
+       length.
+     - medium
+     - The patched RTL keeps both decodes as nets of their own, the ECO
+       stage cuts the change at released nets that it proves equal or
+       inverse to them, and every tap that misses the slew limit on its
+       global route is split at a spare driver (integration notes,
+       section 12).
+     - ECO 2 mapping report and extracted slews, sign-off of the variant
+   * - L4
+     - No document carried the bit: the interface said that bits not
+       listed read zero, the specification had no RANGE_LOW row, and the
+       scan section placed every register but the spares on a chain.
+     - medium
+     - The change's patch brings the interface's STATUS table, the
+       specification's status table, section 7.1 and section 10.
+     - the patched specification, interface, model and bench of the
+       change's patch
