@@ -632,7 +632,7 @@ and the design description are required.
 ==================================  ==========================================
 File                                Content
 ==================================  ==========================================
-eco/NAME.patch                      the change to rtl/, tb/, model/ and
+eco/NAME.patch                      the change to rtl/, tb/, model/, doc/ and
                                     tests/cases/, applied by ``make
                                     eco-source ECO=NAME`` to a copy in
                                     build/NAME/src with no fuzz and no offset
@@ -644,6 +644,8 @@ eco/NAME.MODE.sdc                   SDC read after the top's own in mode MODE
 eco/NAME.spares                     spare flops named by the change's SDC or
                                     sign-off crossings, one spare and the new
                                     register that it must hold on each line
+eco/NAME.mk                         the change's own settings of the stage,
+                                    such as ECO_METAL_ONLY
 ==================================  ==========================================
 
 A new synchronizer's first stage on a spare flop does not match the base
@@ -660,9 +662,15 @@ top already uses that prefix.
 The patched copy is synthesized with the top's settings and flattened.
 Both netlists are simulated from the same register and port values, and
 each register, clock gate or macro input whose function differs is a sink,
-as is every input of a new register. A change that reaches a macro input
+as is every input of a new register and every input whose cone reads one.
+A read decode seldom meets random values, so the last rule is needed: the
+read path of release 1.3 differed in none of 4096 words. A change that reaches a macro input
 or an output port is refused. Each sink's cone is cut at nets that the
-released top already computes, and only the residual logic is mapped.
+released top already computes, in the same or the inverse function, and
+only the residual logic is mapped. Among the candidates for a cut, nets
+driven by a buffer or inverter of size 2 or more come first, then the
+net whose nearest pin lies closest to the logic, because a tap adds its
+leg to the released driver.
 
 ABC maps the residual logic onto the level's spare gates (``SPARE_GATES``),
 whose forms are taken from the kit's Liberty functions. Each gate serves
@@ -699,10 +707,22 @@ ECO_DIODES         1                       antenna diodes in free sites, else
 =================  ======================  ===================================
 
 A repeater on a released net takes only the net's spare loads, so that
-the released loads keep their wires. A metal-only change sets
-``ECO_REPEATERS=0 ECO_DIODES=0`` on the command line. The stage then adds
-no cell, and fails on any pin over its slew or load limit on the extracted
-layout and on any net over the antenna ratio, with or without the options.
+the released loads keep their wires.
+
+A metal-only change sets ``ECO_METAL_ONLY=1`` with ``ECO_REPEATERS=0``
+and ``ECO_DIODES=0`` in eco/NAME.mk. The stage then adds no cell and
+keeps the fill. Each touched net over ECO_SLEW_TARGET on its global route
+is split at a free spare driver (``ECO_SPARE_DRIVERS``, buf_8 and buf_2),
+in up to ``ECO_SPARE_ROUNDS`` rounds, new nets first. A new net keeps its
+driver on a short leg to the spare nearest to it. On a released net the
+spare takes the new loads, either beside the released pin nearest to a
+free spare, or beside the new loads, where it also takes each released
+load nearer to it than to the driver, whichever leaves the released
+driver the shorter net. After a round of jumpers, each gate pin still
+over the antenna rules takes the nearest free spare diode off its group's
+tie net. A net that still misses its slew or load limit on the extracted
+layout stops the stage, with its driver, length and slew in
+eco_stopped.txt.
 
 10.4 Outputs
 ------------
@@ -726,14 +746,19 @@ eco_added.txt, eco_nets.txt     new cells with their places, and the nets whose
                                 wires changed
 eco_region.png                  the changed region, with spares, new cells and
                                 touched nets highlighted
+eco_spares.txt                  every spare that the change takes, which the
+                                floorplan check of the changed top reads
+eco_stopped.txt                 each net that stopped the stage, with its
+                                driver, length and slew
 ==============================  ==================================================
 
 A run that fails on slew, load or antenna rules leaves its layout as
 7_final.failed.odb with the reports. The stage does not sign the change
 off. Flat timing and four-state take a change's build folder, SDC and
 design description (``FLAT_TOP``, ``FLAT_ADDED_SDC``, ``FOURSTATE_DESIGN``,
-``FOURSTATE_NETLIST``), and ``make signoff`` and ``make check`` run no
-change.
+``FOURSTATE_NETLIST``). ``make signoff`` builds and judges release 1.3's
+change after the base (section 10.6), and ``make check`` runs its patched
+copy's bench, mutants and coverage.
 
 10.5 Release 1.1
 ----------------
@@ -750,25 +775,51 @@ change was not metal-only. The variant sika_tg-eco1 gave SIGNOFF PASS
 52 repeated it byte for byte from a clean checkout. The change has since
 been taken into the base RTL.
 
+10.6 Release 1.3
+----------------
+
+Release 1.3 adds STATUS[6] RANGE_LOW (Sika-TG specification, section
+7.1) to the released top of 1.2 as ECO 2, ``make eco ECO=sika_tg-eco2``,
+in the metal layers alone (Sika-TG run record r21). The patch
+eco/sika_tg-eco2.patch changes the RTL of u_period and u_regs, the
+specification, the interface's STATUS table, the model, the bench and
+its cases. The change's cells and nets are listed in the following
+table.
+
+=====================  ==========================================================
+Item                   Content
+=====================  ==========================================================
+Register               spare_61_clk_dfrtp_1 (u_regs.status_range_low_reg), on
+                       clknet_leaf_5_clk_regs, reset by the clk domain's reset
+                       net net13921
+Gates                  7 spare gates in groups 58, 60, 61, 64 and 67 (nor2_1,
+                       nand2_1, or2_1, two a21o_1, two mux2_1)
+Drivers                5 buf_2 and 2 buf_8 of groups 26, 58, 60, 66 and 67
+Diodes                 spare_51_14_diode_2 and spare_60_11_diode_2
+Nets                   8 nets of the gates and register, 7 of the drivers, 9
+                       released nets that gain a spare's pin, 9 tie nets; 47
+                       nets with changed wires
+Cells                  none added, removed, moved or resized; fill unchanged
+=====================  ==========================================================
+
+The hand-off top (build/handoff/sika_tg) is the changed top. Its pins,
+outline, pin orders, clock tree and partition views are release 1.2's.
+An integrator who holds release 1.2's views must take the new netlist,
+SPEF and timing views of the top and the GDS's metal and via layers,
+and repeat top-level timing, LVS and DRC. Nothing else changes: no port,
+latency or other register bit, and the partitions and SRAMs are the
+same cells.
+
 11 Open items
 =============
 
-The sign-off pending list is empty. Release 1.2 (tag v1.2) was built
-in two clean clones side by side (runs 86 and 87, Sika-TG run record
-r20), which gave byte-identical layouts and netlists at both levels.
-``make signoff`` gave SIGNOFF PASS for the partition (29 checks) and the
-top (31 checks) in both runs, and every check of the project's own
-passed. The top meets setup with +0.916 ns and hold with +0.058 ns
-(estimates), the clock slew limit with 119.7 ps at tt, and the slew,
-load and antenna rules. Flat timing across both levels
-passes with setup +0.301 ns at ss, hold +0.058 ns at ff and a boundary
-skew of 0.443 ns against 0.5 ns, with every partition budget met in all
-four placements (least margin +0.170 ns).
+The sign-off pending list is empty. Release 1.3 (section 10.6) is built
+by ``make signoff`` from release 1.2's base, which the same run rebuilds
+byte for byte, and the change takes only release 1.2's spare cells. The
+runs, verdicts and figures of the release builds are in Sika-TG run
+record r21, section 6, and in the release history. Flat timing across
+both levels of the changed top (run 96) passes with a boundary skew of
+0.442 ns against 0.5 ns, 0.058 ns short of the limit.
 
-Release 1.1 (section 10.5) gave SIGNOFF PASS for the variant sika_tg-eco1
-in run 50 (31 checks, and 32 with ``--release``), with flat timing, the
-IR sum, scan shift and four-state on its netlist passing. The change added
-67 buffers and 60 diodes in free sites, so it was not a metal-only change
-(section 10.3). Its clean run 51 took another outcome of detailed
-placement and missed the top's setup by 0.074 ns. The cause was
-optimize_mirroring, which the flow has replaced (Sika-TG run record r15).
+Release 1.1 (section 10.5) added 67 buffers and 60 diodes in free sites,
+so it was not a metal-only change. Release 1.3 added none.

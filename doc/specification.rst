@@ -1081,6 +1081,18 @@ The first antenna repair of release 1.1 inserted 57 diodes for 25 pin
 violations on 18 nets, and 60 in all, about four for each of the 14
 groups used, so every group holds four diode_2.
 
+Release 1.3's change, the first on these drivers, measured them on the
+extracted layout at ss (Sika-TG run record r21, run 96). A buf_8 drove
+369.8 um of half-perimeter and 83.7 fF of wire at 0.225 ns, and the
+buf_2 drove 73.1 to 204.8 um and 16.4 to 34.6 fF at 0.159 to 0.287 ns,
+each to one or two loads. The wires carried 0.17 to 0.23 fF/um, so the
+reach of the table holds, with margin where a net has few loads. What
+bounded that change was the released nets that it tapped: a tap adds its
+leg to the nearest group, up to 165 um on the top's 200 um grid, to a
+driver sized for its released wire, so a change prefers taps driven by a
+buffer or inverter, whose route passes a group. Its two antenna nets
+took one diode each from their groups.
+
 11.1.2 Grid
 ~~~~~~~~~~~
 

@@ -1006,6 +1006,90 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - as run 86
      - r20_release12_signoff
+   * - 90
+     - sika_tg-eco2
+     - ECO 2 on release 1.2's spares alone, no repeater
+     - eco
+     - +0.912
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 91
+     - sika_tg-eco2
+     - spare drivers split nets over 0.4 ns on the placement estimate, spare diodes
+     - eco
+     - n/r
+     - 0.000
+     - n/r
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 92
+     - sika_tg-eco2
+     - taps of the inverse function, near or far split, judged on global routes
+     - eco
+     - n/r
+     - 0.000
+     - n/r
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 93
+     - sika_tg-eco2
+     - taps driven by buffers or inverters, judge at 0.40 ns
+     - eco
+     - n/r
+     - 0.000
+     - n/r
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 94
+     - sika_tg-eco2
+     - new nets split first, no second split of a repeater's leg
+     - eco
+     - +0.913
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 95
+     - sika_tg-eco2
+     - signoff run on run 94: logic, timing, layout, decks
+     - signoff
+     - +0.916
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 96
+     - sika_tg-eco2
+     - run 94's stage with the list of taken spares, own and function checks
+     - eco
+     - +0.913
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+
+Runs 90 to 98 are recorded in r21. Runs 90 to 96 ran the ECO stage of
+release 1.3 on release 1.2's top, built by make in the main work tree
+at THREADS=8; their slack is the stage's own on the extracted layout but
+run 95's, which is ``signoff``'s. Runs 90 to 93 stopped on nets over the
+slew limit, and n/r marks slack that was not read from them. The cell
+area of the changed top is release 1.2's, since the change adds no cell.
 
 Runs 85 to 89 are recorded in r20. Run 85 ran the ECO stage's fourth
 and fifth passes of commit 07ff635 in the third work tree on run 84's

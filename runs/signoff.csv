@@ -35,6 +35,24 @@ sika_tg-eco1,setup_slack_ns,0.029733
 sika_tg-eco1,synth_cells,8605
 sika_tg-eco1,timed_endpoints,12013
 sika_tg-eco1,wire_length_um,1.80774e+06
+sika_tg-eco2,bench_clocks_per_kvector,3986
+sika_tg-eco2,bench_fail_bus_clocks,2
+sika_tg-eco2,bench_kvector_from_ns,67134
+sika_tg-eco2,bench_kvector_to_ns,114966
+sika_tg-eco2,bench_vector_to_edge_clocks,15
+sika_tg-eco2,cell_area_um2,239884
+sika_tg-eco2,core_area_um2,4.87176e+06
+sika_tg-eco2,die_area_um2,4.92007e+06
+sika_tg-eco2,excepted_endpoints,712
+sika_tg-eco2,exceptions,22
+sika_tg-eco2,hold_slack_ns,0.058752
+sika_tg-eco2,max_delays_ns,82
+sika_tg-eco2,period_ns,12
+sika_tg-eco2,power_mw,96.1849
+sika_tg-eco2,setup_slack_ns,0.916106
+sika_tg-eco2,synth_cells,11510
+sika_tg-eco2,timed_endpoints,12202
+sika_tg-eco2,wire_length_um,1.87606e+06
 tg_channel,bench_clocks_per_kvector,3986
 tg_channel,bench_fail_bus_clocks,2
 tg_channel,bench_kvector_from_ns,67134
