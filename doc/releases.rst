@@ -364,3 +364,77 @@ changed are the following.
   own, so a change that uses them must time them as placed.
 - No change has yet been mapped onto the spare groups' new drivers and
   diodes.
+
+6 Release 1.3
+=============
+
+6.1 Build and verdict
+---------------------
+
+Release 1.3 is not yet tagged. Its shipped top is sika_tg-eco2: release 1.2's top with STATUS[6] RANGE_LOW
+(Sika-TG specification, section 7.1) made on the spare cells in the
+metal layers alone (Sika-TG integration notes, section 10.6, and run
+record r21). Runs 97 and 98, ``make signoff`` in two clean clones of commit 5beb0bd
+from empty build folders, side by side at THREADS=8, gave byte-identical
+final DEFs and GDS at both levels and on the changed top (sika_tg-eco2
+DEF 7a9733c7, the same as the work tree's run 96), with SIGNOFF PASS for
+tg_channel (29 checks) and sika_tg (31 checks) and every own check
+passing on the base and on the changed top. The changed top's sign-off
+failed only its record check, since runs/signoff.csv had no row for it
+yet. The row was then written by ``signoff run --record`` on run 96's
+byte-identical build (SIGNOFF PASS, 31 checks, setup +0.916 ns, hold
++0.059 ns, estimates) and committed in 3bdaf05. Release 1.3 is not yet
+tagged: a ``make signoff`` at the record's commit remains to be run.
+
+The verdicts and figures of release 1.3 are given in the following
+table against release 1.2. The top's timing and power figures are
+estimates.
+
+==============================  ==============================  ==============================================
+Figure                          Release 1.2 (runs 86 and 87)    Release 1.3 (runs 96 to 98)
+==============================  ==============================  ==============================================
+Top verdict                     SIGNOFF PASS, 31 checks         SIGNOFF PASS, 31 checks (sika_tg-eco2)
+Top setup, hold                 +0.916 ns, +0.058 ns            +0.916 ns, +0.059 ns
+Top power (tt), cell area       96.18 mW, 239,884 um2           96.19 mW, 239,884 um2
+Cells added, moved, resized     -                               0, 0, 0; base layers unchanged
+Flat timing across both levels  skew 0.443 ns                   skew 0.442 ns
+==============================  ==============================  ==============================================
+
+6.2 Changes
+-----------
+
+Release 1.3 changes the design and its flow as follows.
+
+- STATUS[6] RANGE_LOW, w1c in the clk domain, is set with RANGE when a
+  scaled period is clamped at the lower bound 0x01000. No port, latency
+  or other register bit changes, and START_LAT stays 15.
+- The change is ECO 2 on release 1.2's released top: 7 spare gates, one
+  spare register on the clock tree, 5 buf_2 and 2 buf_8 of the groups as
+  repeaters and 2 spare diodes, with no cell added, removed, moved or
+  resized and the fill unchanged.
+- The ECO stage finds every sink whose cone reads a new register, cuts
+  at released nets of the same or the inverse function, prefers taps
+  driven by buffers or inverters, and in a metal-only change splits the
+  nets that miss the slew limit on their global routes at the groups'
+  drivers and repairs antennas with jumpers and the groups' diodes.
+- ``make signoff`` builds and judges the change after the base, and
+  ``make handoff`` ships the changed top. CI runs the patched copy's
+  design, bench, mutants, coverage, hand mutants of its changed lines
+  and four-state simulation.
+
+6.3 Known weaknesses
+--------------------
+
+The weaknesses known at release 1.3 are listed in the README, section
+Known weaknesses. Those that decide how the release is rebuilt or
+changed are the following.
+
+- Five runs of the ECO stage stopped on a net over the slew limit
+  before the mapping passed (runs 90 to 94), where the change allowed
+  three attempts before cells were added. Each stop fed the next run,
+  and none added a cell.
+- A tap on a released net adds its leg to the nearest group, up to 165
+  um on the top's 200 um grid, to a driver sized for its own wire. The
+  east half of the central band lies 130 to 165 um from every group.
+- The response register's read term and the new register are off the
+  scan chains, so their logic is tested in func mode only.

@@ -52,8 +52,9 @@ Run  Change                                                      Result
                                                                   0.442 ns) pass; design, bench (12 runs),
                                                                   coverage, mutants PASS; 17 of 17 hand mutants
                                                                   killed
-97   ``make signoff`` in a clean clone of 5beb0bd, THREADS=8      see section 6
-98   the same in a second clone, side by side                     see section 6
+97   ``make signoff`` in a clean clone of 5beb0bd, THREADS=8      see section 6: all pass but the variant's
+                                                                  record check (no row yet)
+98   the same in a second clone, side by side                     byte for byte as run 97
 ===  ==========================================================  ==============================================
 
 Runs 91 and 92 were each preceded by a run that stopped on a fault of
@@ -175,7 +176,17 @@ detailed router moved 14 more, 47 in all against the bound of 66.
 6 Release builds
 ================
 
-Runs 97 and 98 are filled in when they end.
+Runs 97 and 98, ``make signoff`` in two clean clones of commit 5beb0bd
+from empty build folders, side by side at THREADS=8, gave byte-identical
+final DEFs and GDS at both levels and on the changed top (sika_tg-eco2
+DEF 7a9733c7, the same as the work tree's run 96), with SIGNOFF PASS for
+tg_channel (29 checks) and sika_tg (31 checks) and every own check
+passing on the base and on the changed top. The changed top's sign-off
+failed only its record check, since runs/signoff.csv had no row for it
+yet. The row was then written by ``signoff run --record`` on run 96's
+byte-identical build (SIGNOFF PASS, 31 checks, setup +0.916 ns, hold
++0.059 ns, estimates) and committed in 3bdaf05. Release 1.3 is not yet
+tagged: a ``make signoff`` at the record's commit remains to be run.
 
 7 Pictures
 ==========

@@ -18,33 +18,44 @@ history of the releases is doc/releases.rst.
 
 ## Status
 
-Release 1.2 is signed off at both levels and tagged v1.2. It is a new
-base: it carries release 1.1's write outcome in the RTL, restructures
-the top's long paths (Sika-TG specification, section 13.3), builds byte
-for byte at a pinned thread count, gives every spare group drivers and
-antenna diodes (section 11.1), routes the top's clock tree round the
-SRAMs, and repairs the top's last slew, load and antenna misses on the
-extracted layout. Each release builds from its tag with `make signoff`.
+Release 1.3 is the shipped top. It adds STATUS[6] RANGE_LOW, which
+tells a scaled period clamped at the lower bound from one clamped at the
+upper bound (Sika-TG specification, section 7.1), to release 1.2's
+released top as ECO 2, in the metal layers alone: no cell was added,
+removed, moved or resized, the fill stayed, and `signoff`'s frozen check
+finds the base layers, pins, pin order, outline and clock tree unchanged.
+The change took 7 spare gates, one spare register, 7 spare drivers and
+2 spare diodes of release 1.2's groups. Its RTL, specification,
+interface, model, bench and cases are one patch,
+eco/sika_tg-eco2.patch, which make applies to a copy (Sika-TG
+integration notes, section 10.6). `make signoff` rebuilds release 1.2's
+partition and top from rtl/ and then applies the change.
 
-The figures below come from runs 86 and 87: two clones whose build
-folders began empty, with the sign-off lock copied in, built side by
-side at THREADS=8 at the inputs of commit 07ff635, and then `make
-signoff` at commit 6691fa1, which found every stage up to date. Both
-runs gave byte-identical stage databases, final DEFs, netlists and GDS
-at both levels, and both levels give SIGNOFF PASS in `make signoff`,
-with every check of the project's own passing, and in `signoff run
---release`. The sign-off record (runs/signoff.csv) holds run 86's
-figures, and `make handoff` on run 87's build wrote the 106 hand-off
-files with every plain SDC within 0.0 ps of the final database. Runs 88
-and 89, `make signoff` in two clean checkouts of the tag v1.2 from empty
-build folders, side by side, repeated runs 86 and 87 byte for byte at
-every stage of both levels, with the same verdicts and figures. Record
-r20 gives the runs, and doc/releases.rst, section 5, the release.
+Runs 97 and 98, `make signoff` in two clean clones of commit 5beb0bd
+from empty build folders, side by side at THREADS=8, gave byte-identical
+final DEFs and GDS at both levels and on the changed top (sika_tg-eco2
+DEF 7a9733c7, the same as the work tree's run 96), with SIGNOFF PASS for
+tg_channel (29 checks) and sika_tg (31 checks) and every own check
+passing on the base and on the changed top. The changed top's sign-off
+failed only its record check, since runs/signoff.csv had no row for it
+yet. The row was then written by `signoff run --record` on run 96's
+byte-identical build (SIGNOFF PASS, 31 checks, setup +0.916 ns, hold
++0.059 ns, estimates) and committed in 3bdaf05. Release 1.3 is not yet
+tagged: a `make signoff` at the record's commit remains to be run.
+
+Release 1.2 (tag v1.2) is the base. It carries release 1.1's write
+outcome in the RTL, restructures the top's long paths (section 13.3),
+builds byte for byte at a pinned thread count, gives every spare group
+drivers and antenna diodes (section 11.1), routes the top's clock tree
+round the SRAMs, and repairs the top's last slew, load and antenna
+misses on the extracted layout. Each release builds from its tag with
+`make signoff`.
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results
-of run 86 below. Slack and skew come from extracted parasitics with 5%
+of the shipped top below: run 86 for the partition and release 1.2's
+base, and runs 96 to 98 for the changed top (sika_tg-eco2). Slack and skew come from extracted parasitics with 5%
 derates and 0.36 ns setup uncertainty, as `signoff` reads them. Figures
 that rest on the SRAMs' typical-only view are estimates, which covers
 every top-level timing and power figure.
@@ -79,12 +90,15 @@ the release history (doc/releases.rst).
 | 1.0.1 | v1.0.1, 4c3ce7b | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.047 ns | spare cells at both levels, run 45 |
 | 1.1 | v1.1, b97dca1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco1) | +0.030 ns | write outcome at a clk-domain reset, by ECO on 1.0.1's spares, run 52 |
 | 1.2 | v1.2, e4d92ec | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 to 89) |
+| 1.3 | not tagged, 3bdaf05 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks (sika_tg-eco2, record run) | +0.916 ns | STATUS.RANGE_LOW by a metal-only ECO on 1.2's spares, no cell added (runs 96 to 98) |
 
 ## Open items
 
-- None against the specification's targets. The sign-off pending list
-  (signoff/pending) is empty. The weaknesses below are known and not
-  repaired.
+- Release 1.3 is not tagged: `make signoff` at 3bdaf05, with the
+  changed top's record row, has not been run, nor `signoff run
+  --release` on the shipped configurations or `make handoff` of the
+  changed top. None against the specification's targets otherwise; the
+  sign-off pending list (signoff/pending) is empty.
 
 ## Known weaknesses
 
@@ -110,10 +124,32 @@ the release history (doc/releases.rst).
   two, 231 and 241 um from their leaf, and since run 69 spare_32's and
   spare_33's four, 490 um from their leaf round u_ram_b_odd. A change that
   uses them must time them as placed.
-- The spare groups' drivers (buf_8, inv_4) and diodes are derived for a
-  metal-only change, but no change has yet been mapped onto them, and the
-  ECO stage maps onto SPARE_GATES alone and adds its repeaters in free
-  sites.
+- ECO 2 took five runs of the stage that stopped on a net over the slew
+  limit (runs 90 to 94, record r21) before its mapping passed, where the
+  change allowed three attempts before cells were added. No cell was
+  added in any of them.
+- A tap of a change on a released net adds its leg to the nearest spare
+  group, up to 165 um on the top's 200 um grid, to a driver sized for its
+  own wire. The east half of the central band (u_period) lies 130 to 165
+  um from every group, and the stage's judge on global routes read at least
+  0.07 ns low against extraction there (net13973).
+- The ECO stage cuts a cone at a released net matched by 4096 random
+  words where the two functions have more than 18 inputs, and not by a
+  proof (net10584, the read data of bit 6 ahead of the new term);
+  `signoff`'s equivalence check of the changed top then proves it.
+- ECO 2's register and read term are off the scan chains, so their logic
+  is tested in func mode only. The RTL bench cannot show the spare
+  register kept off the chains; the scan shift check of the changed
+  netlist does.
+- The bench checks a clearing write of bit 6 alone at the edge that sets
+  it as either outcome, because no other bit is set at that edge, and it
+  does not check that a trial meets that edge: a change of the
+  crossing's latency would weaken these trials unseen. The hand mutants
+  of the change (tests/eco/range_low_mutants.py) run four bench runs
+  each and take about 6 minutes in CI.
+- The floorplan check of a changed top exempts the spares that the ECO
+  stage lists as taken from the tie and open-output rules, so it trusts
+  that list (seen to fail without it).
 - The delay mapping of the top (ABC's dch and map under 3.0 ns) gives it
   11,426 synthesized cells against the plan's 10,000.
 - Flat timing counts the top's port budgets from the mean clock arrival
