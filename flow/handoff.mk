@@ -139,6 +139,7 @@ $(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: $(HANDOFF_BUILD_$(HANDOFF_TOP))/7_
 # The reports of the flat timing run that make signoff made on this build.
 # A run that is missing or failed, that timed another top or added SDC, or
 # that predates either level's netlist or parasitics stops the hand-off. The
+# run must have timed the shipped top's build, which its title names. The
 # check runs on every hand-off, since the copies' dates tell nothing of the
 # run they came from.
 HANDOFF_FLAT            ?= build/own/signoff/flat_eco2
@@ -155,7 +156,7 @@ HANDOFF_FLAT_INPUTS     := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD_$(l
 $(addprefix $(HANDOFF)/flat/,$(HANDOFF_FLAT_NAMES)) &: $(addprefix $(HANDOFF_FLAT)/,$(HANDOFF_FLAT_NAMES)) \
         $(HANDOFF_FLAT_INPUTS) flow/scripts/handoff_flat.py FORCE
 	@echo "handoff: flat timing from $(HANDOFF_FLAT)"
-	@flow/scripts/handoff_flat.py $(HANDOFF_FLAT) $(HANDOFF)/flat --build $(HANDOFF_FLAT_INPUTS) --files $(HANDOFF_FLAT_NAMES)
+	@flow/scripts/handoff_flat.py $(HANDOFF_FLAT) $(HANDOFF)/flat --top $(HANDOFF_BUILD_$(HANDOFF_TOP)) --build $(HANDOFF_FLAT_INPUTS) --files $(HANDOFF_FLAT_NAMES)
 
 $(HANDOFF_FLAT)/%:
 	@rm -rf $(HANDOFF)/flat

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # handoff_flat.py  Flat timing reports into the hand-off set
 # ----------------------------------------------------------------------------
-# Usage: handoff_flat.py FLAT OUT --build FILE... --files NAME...
+# Usage: handoff_flat.py FLAT OUT --top BUILD --build FILE... --files NAME...
 #
 # OUT is emptied first, so that a failure leaves no older copy behind.
 #
@@ -13,6 +13,9 @@
 #   run 52's flat run of the ECO 1 top, "handoff.txt is titled 'Flat timing hand-off
 #   summary: sika_tg from build/sika_tg-eco1 with eco/sika_tg-eco1.{mode}.sdc'"
 #   a copy of run 52's flat run dated before the top's netlist, "57 files predate the build"
+# and on the build of run 97 with FLAT as the base top's flat run and --top
+# build/sika_tg-eco2, "handoff.txt is titled 'Flat timing hand-off summary:
+# sika_tg', not 'Flat timing hand-off summary: sika_tg from build/sika_tg-eco2'"
 import argparse
 import os
 import re
@@ -24,12 +27,20 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "flat"))
 from flat_run import CORNERS, ITEMS, MODES, read_summary  # noqa: E402
 
 TITLE = "Flat timing hand-off summary: sika_tg"
+BASE = os.path.join("build", "sika_tg")
+
+
+def expected_title(top):
+    # tests/flat/flat_run.py names a top other than build/sika_tg in the title
+    top = os.path.normpath(top)
+    return TITLE if top == BASE else f"{TITLE} from {top}"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Flat timing reports into the hand-off set")
     parser.add_argument("flat", help="folder of the flat timing run")
     parser.add_argument("out", help="hand-off folder of the reports")
+    parser.add_argument("--top", default=BASE, help="top build folder that the run timed, relative to the project")
     parser.add_argument("--build", nargs="+", required=True, metavar="FILE",
                         help="netlists and parasitics that the run must postdate")
     parser.add_argument("--files", nargs="+", required=True, metavar="NAME", help="files to copy, relative to FLAT")
@@ -49,8 +60,9 @@ def main():
     if os.path.isfile(summary):
         with open(summary) as handle:
             lines = handle.read().splitlines()
-        if not lines or lines[0] != TITLE:
-            faults.append(f"{summary} is titled '{lines[0] if lines else ''}', not '{TITLE}'")
+        title = expected_title(args.top)
+        if not lines or lines[0] != title:
+            faults.append(f"{summary} is titled '{lines[0] if lines else ''}', not '{title}'")
         for mode, corner in sessions:
             found = [line.split()[0] for line in lines if re.match(rf"\s*(PASS|FAIL) flat {mode} {corner}:", line)]
             if found != ["PASS"]:
