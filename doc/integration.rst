@@ -592,7 +592,43 @@ read there. Their presence in the plain shift SDCs was confirmed only by
 reading the files.
 
 The variant has left the flow, because the base RTL now carries the
-change of release 1.1, and ``make handoff`` hands off build/sika_tg alone.
+change of release 1.1.
+
+Release 1.3 hands off the changed top of ECO 2 (section 10.6). ``make
+handoff`` takes the top's views from build/sika_tg-eco2 and the flat
+reports from the changed top's own flat timing run of ``make signoff``
+(build/own/signoff/flat_eco2, whose summary names that build in its
+title), and compares the committed pin orders with the changed top's
+final DEF without their first line, which names the DEF of release 1.2
+that they were written from. The partition's views come from
+build/tg_channel as before, and ECO 2 adds no SDC. On the build of run
+99, ``make handoff`` wrote 106 files (297 MB), the merged GDS held the
+partition's layout under all four instances, the views of both levels
+agreed with their final DEFs, and every plain SDC gave the final
+layout's figures within 0.0 ps. The top's worst slack of each mode and
+corner is given in the following table; the figures are estimates
+(section 9).
+
+=====  ============  ==========  =========  ==================
+Mode   Corner        Setup       Hold       Largest difference
+=====  ============  ==========  =========  ==================
+func   ss_100C_1v60  +0.671 ns   +0.324 ns  0.0 ps
+func   tt_025C_1v80  +2.852 ns   +0.154 ns  0.0 ps
+func   ff_n40C_1v95  +3.630 ns   +0.059 ns  0.0 ps
+shift  ss_100C_1v60  +9.086 ns   +0.368 ns  0.0 ps
+shift  tt_025C_1v80  +10.505 ns  +0.154 ns  0.0 ps
+shift  ff_n40C_1v95  +11.059 ns  +0.059 ns  0.0 ps
+=====  ============  ==========  =========  ==================
+
+The setup slack in func mode at ss, +0.671 ns, is that of vec_valid into
+the FIFO's clock gate u_fifo.g_gate[3].u_cg.u_cell (GATE), as in the
+final stage's own timing. ``signoff`` reads +0.916 ns on the same path.
+The vector inputs' delay counts from the register nearest the mean clock
+arrival of the session (section 3.1): a session that reads the partition
+as its timing view, as the flow and the plain SDCs do, finds
+``ram_rdata_a_even[10]_reg`` at ss, and ``signoff``, which reads both
+levels flat, finds ``u_dist_2/cyc_time[2]_reg``. Release 1.2's top gave
+the same two figures (+0.672 and +0.916 ns).
 
 9 Estimates
 ===========
@@ -798,7 +834,8 @@ Drivers                5 buf_2 and 2 buf_8 of groups 26, 58, 60, 66 and 67
 Diodes                 spare_51_14_diode_2 and spare_60_11_diode_2
 Nets                   8 nets of the gates and register, 7 of the drivers, 9
                        released nets that gain a spare's pin, 9 tie nets; 47
-                       nets with changed wires
+                       nets with changed wires by the stage's count, 49
+                       rerouted by ``signoff``'s frozen check (bound 66)
 Cells                  none added, removed, moved or resized; fill unchanged
 =====================  ==========================================================
 
@@ -813,13 +850,14 @@ same cells.
 11 Open items
 =============
 
-The sign-off pending list is empty. Release 1.3 (section 10.6) is built
-by ``make signoff`` from release 1.2's base, which the same run rebuilds
-byte for byte, and the change takes only release 1.2's spare cells. The
-runs, verdicts and figures of the release builds are in Sika-TG run
-record r21, section 6, and in the release history. Flat timing across
-both levels of the changed top (run 96) passes with a boundary skew of
-0.442 ns against 0.5 ns, 0.058 ns short of the limit.
+The sign-off pending list is empty. Release 1.3 (section 10.6, tag
+v1.3) is built by ``make signoff`` from release 1.2's base, which the
+same run rebuilds byte for byte, and the change takes only release 1.2's
+spare cells. The runs, verdicts and figures of the release builds (runs
+99 and 100) are in Sika-TG run record r21, section 6, and in the release
+history. Flat timing across both levels of the changed top (runs 99 and
+100) passes with a boundary skew of 0.442 ns against 0.5 ns, 0.058 ns
+short of the limit.
 
 Release 1.1 (section 10.5) added 67 buffers and 60 diodes in free sites,
 so it was not a metal-only change. Release 1.3 added none.

@@ -371,32 +371,33 @@ changed are the following.
 6.1 Build and verdict
 ---------------------
 
-Release 1.3 is not yet tagged. Its shipped top is sika_tg-eco2: release 1.2's top with STATUS[6] RANGE_LOW
-(Sika-TG specification, section 7.1) made on the spare cells in the
-metal layers alone (Sika-TG integration notes, section 10.6, and run
-record r21). Runs 97 and 98, ``make signoff`` in two clean clones of commit 5beb0bd
-from empty build folders, side by side at THREADS=8, gave byte-identical
-final DEFs and GDS at both levels and on the changed top (sika_tg-eco2
-DEF 7a9733c7, the same as the work tree's run 96), with SIGNOFF PASS for
-tg_channel (29 checks) and sika_tg (31 checks) and every own check
-passing on the base and on the changed top. The changed top's sign-off
-failed only its record check, since runs/signoff.csv had no row for it
-yet. The row was then written by ``signoff run --record`` on run 96's
-byte-identical build (SIGNOFF PASS, 31 checks, setup +0.916 ns, hold
-+0.059 ns, estimates) and committed in 3bdaf05. Release 1.3 is not yet
-tagged: a ``make signoff`` at the record's commit remains to be run.
+Release 1.3 is tagged v1.3 on commit c4beb4d. Its shipped top is
+sika_tg-eco2: release 1.2's top with STATUS[6] RANGE_LOW (Sika-TG
+specification, section 7.1) made on the spare cells in the metal layers
+alone (Sika-TG integration notes, section 10.6, and run record r21).
+Runs 99 and 100, ``make signoff`` in two clean clones of c4beb4d from
+empty build folders, side by side at THREADS=8, rebuilt release 1.2's
+partition and top and applied the change, byte for byte the same in
+every stage database, final DEF, netlist and GDS of both levels and of
+the changed top, and the same as runs 97 and 98 (clones of 5beb0bd) and
+the work tree's run 96 (sika_tg-eco2 DEF 7a9733c7). Both gave SIGNOFF
+PASS for tg_channel (29 checks), sika_tg (31 checks) and sika_tg-eco2
+(32 checks, the record check among them), and every own check passed on
+the base and on the changed top. ``signoff run --release`` gave SIGNOFF
+PASS on the shipped configurations (section 6.3).
 
 The verdicts and figures of release 1.3 are given in the following
 table against release 1.2. The top's timing and power figures are
 estimates.
 
 ==============================  ==============================  ==============================================
-Figure                          Release 1.2 (runs 86 and 87)    Release 1.3 (runs 96 to 98)
+Figure                          Release 1.2 (runs 86 and 87)    Release 1.3 (runs 99 and 100)
 ==============================  ==============================  ==============================================
-Top verdict                     SIGNOFF PASS, 31 checks         SIGNOFF PASS, 31 checks (sika_tg-eco2)
+Top verdict                     SIGNOFF PASS, 31 checks         SIGNOFF PASS, 32 checks (sika_tg-eco2)
 Top setup, hold                 +0.916 ns, +0.058 ns            +0.916 ns, +0.059 ns
 Top power (tt), cell area       96.18 mW, 239,884 um2           96.19 mW, 239,884 um2
 Cells added, moved, resized     -                               0, 0, 0; base layers unchanged
+Nets rerouted                   -                               49 (bound 66)
 Flat timing across both levels  skew 0.443 ns                   skew 0.442 ns
 ==============================  ==============================  ==============================================
 
@@ -418,19 +419,37 @@ Release 1.3 changes the design and its flow as follows.
   nets that miss the slew limit on their global routes at the groups'
   drivers and repairs antennas with jumpers and the groups' diodes.
 - ``make signoff`` builds and judges the change after the base, and
-  ``make handoff`` ships the changed top. CI runs the patched copy's
+  ``make handoff`` ships the changed top: it takes the flat reports of
+  the changed top's own run, named in their title, and compares the pin
+  orders without the line that names the DEF they were written from. CI runs the patched copy's
   design, bench, mutants, coverage, hand mutants of its changed lines
   and four-state simulation.
 
-6.3 Known weaknesses
+6.3 Hand-off
+------------
+
+On run 99's build, ``make handoff`` wrote the 106 hand-off files of
+release 1.3 (297 MB) from the changed top and the partition: the views
+of both levels, the changed top's flat timing report and its 57 path
+files, the partition's port budgets and the top's edge pin orders
+(Sika-TG integration notes, section 8). The LEF and the Liberty views of
+both levels agreed with the final DEFs, the changed top's GDS held the
+partition's layout, and every plain SDC, timed in a plain ``sta``
+session, came within 0.0 ps of the final database at ss, tt and ff in
+both modes. ``signoff run --release`` gave SIGNOFF PASS for
+signoff/tg_channel.toml (29 checks) and signoff/sika_tg-eco2.toml (32
+checks) on run 99's build, and for the base's signoff/sika_tg.toml (31
+checks) on run 100's.
+
+6.4 Known weaknesses
 --------------------
 
 The weaknesses known at release 1.3 are listed in the README, section
 Known weaknesses. Those that decide how the release is rebuilt or
 changed are the following.
 
-- Five runs of the ECO stage stopped on a net over the slew limit
-  before the mapping passed (runs 90 to 94), where the change allowed
+- Four runs of the ECO stage stopped on a net over the slew limit
+  before run 94's mapping passed (runs 90 to 93), where the change allowed
   three attempts before cells were added. Each stop fed the next run,
   and none added a cell.
 - A tap on a released net adds its leg to the nearest group, up to 165

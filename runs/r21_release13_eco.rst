@@ -15,7 +15,8 @@ groups, splits long nets at the groups' drivers, repairs antennas with
 jumpers and the groups' diodes, and judges the routed result. Runs 90 to
 94 develop the mapping on release 1.2's top, built by make in the main
 work tree from the same inputs as runs 86 to 89, at THREADS=8. Runs 97
-and 98 are the release builds.
+and 98 are release builds of the record's inputs, and runs 99 and 100
+the release builds of the tag v1.3.
 
 2 Runs
 ======
@@ -55,6 +56,10 @@ Run  Change                                                      Result
 97   ``make signoff`` in a clean clone of 5beb0bd, THREADS=8      see section 6: all pass but the variant's
                                                                   record check (no row yet)
 98   the same in a second clone, side by side                     byte for byte as run 97
+99   ``make signoff`` in a clean clone of c4beb4d, THREADS=8      see section 6: every verdict passes, SIGNOFF
+     (the tag v1.3)                                               PASS at both levels and on the variant (32
+                                                                  checks); --release and make handoff pass
+100  the same in a second clone, side by side                     byte for byte as run 99 and as runs 97 and 98
 ===  ==========================================================  ==============================================
 
 Runs 91 and 92 were each preceded by a run that stopped on a fault of
@@ -62,13 +67,13 @@ the stage script itself (a Tcl substitution in the diode step, a
 variable of the added-cell branch), before any result; they are not
 counted.
 
-Five runs stopped before run 94 passed, where the change's rule allows
-three attempts before cells may be added. Each stop gave the net, its
-driver, length and slew, and each next run changed the mapping for that
-cause: a driver chain on the long new nets (run 91), another tap point
-of the inverse function and a better judge (run 92), another tap point
-with a stronger driver (run 93), and the order of the splits (run 94).
-No cell was added in any of them.
+Four runs stopped (runs 90 to 93) before run 94 passed, where the
+change's rule allows three attempts before cells may be added. Each stop
+gave the net, its driver, length and slew, and each next run changed the
+mapping for that cause: a driver chain on the long new nets (run 91),
+another tap point of the inverse function and a better judge (run 92),
+another tap point with a stronger driver (run 93), and the order of the
+splits (run 94). No cell was added in any of them.
 
 3 The change and its cut
 ========================
@@ -171,7 +176,10 @@ whole top                      +0.916 ns      +0.916 ns     +0.058 ns     +0.059
 
 The top's worst paths are not among them (``signoff``, run 95). The
 change touched 33 nets, which the [frozen] goal derives, and the
-detailed router moved 14 more, 47 in all against the bound of 66.
+detailed router moved 14 more, 47 in all by the stage's count against
+the bound of 66. ``signoff``'s frozen check counts 49 nets rerouted
+(nets_rerouted, runs 97 to 100); the two counts were not
+compared net by net.
 
 6 Release builds
 ================
@@ -185,8 +193,61 @@ passing on the base and on the changed top. The changed top's sign-off
 failed only its record check, since runs/signoff.csv had no row for it
 yet. The row was then written by ``signoff run --record`` on run 96's
 byte-identical build (SIGNOFF PASS, 31 checks, setup +0.916 ns, hold
-+0.059 ns, estimates) and committed in 3bdaf05. Release 1.3 is not yet
-tagged: a ``make signoff`` at the record's commit remains to be run.
++0.059 ns, estimates) and committed in 3bdaf05.
+
+A trial of ``make handoff`` on run 97's build then stopped twice: the
+flat reports' check took only the base top's title, and the pin orders'
+comparison took the first line of each file, which names the DEF it was
+written from. Commits 687b832 and c4beb4d mend both (Sika-TG
+integration notes, section 8); neither file is read by ``make signoff``.
+
+Runs 99 and 100 are ``make signoff`` in two clean clones of commit
+c4beb4d, the release commit, from empty build folders, side by side at
+THREADS=8 (14:59 to 17:15). Every stage database, final DEF, netlist and
+GDS of both levels and of the changed top is byte for byte the same in
+the two runs, the partition's timing views and the patched copy's
+sources too, and the SPEF files differ only in their ``*DATE`` line. The
+final files are those of runs 97 and 98, as the following table shows
+by the first digits of their MD5 sums.
+
+============  ============  ============  ============  ============
+Level         7_final.def   7_final.gds   7_final.v     7_final.odb
+============  ============  ============  ============  ============
+tg_channel    b764918b      1916f581      0f0a174e      cba8813d
+sika_tg       3214e4e4      6a5c623e      2b92531b      28db5bc8
+sika_tg-eco2  7a9733c7      8c9f293d      c7c98036      e98fc4c5
+============  ============  ============  ============  ============
+
+Every verdict of ``make signoff`` passed in both runs. They are listed
+in the following table, with run 99's figures; run 100's are the same.
+
+=====================  ========  ===============================================================
+Step                   Verdict   Result
+=====================  ========  ===============================================================
+signoff_tg_channel     PASS      SIGNOFF PASS, 29 checks; setup +0.253 ns, hold +0.085 ns
+signoff_sika_tg        PASS      SIGNOFF PASS, 31 checks; setup +0.916 ns, hold +0.058 ns
+signoff_sika_tg_eco2   PASS      SIGNOFF PASS, 32 checks, record included; setup +0.916 ns,
+                                 hold +0.059 ns, power 96.18 mW (estimates); cells added,
+                                 removed, moved, resized 0; 49 nets rerouted (bound 66)
+ir_sum, eco2_ir_sum    PASS      VPWR 0.015 + 0.090 = 0.105%, VGND 0.014 + 0.091 = 0.105%
+floorplan, eco2        PASS      both levels and the changed top, with its 17 taken spares;
+                                 three channels of 21.76 um
+scan, eco2_scan        PASS      4 chains of the partition, 20 of the top and of the changed
+                                 top, 16,707 scan flops chained, every pattern intact
+fourstate, eco2        PASS      6 control outputs known through both resets on the RTL and the
+                                 patched RTL; 5 on the changed top's netlist, where scan_out
+                                 counts as a data output (360 data misses, as in runs 97, 98)
+view_clock             PASS      least margin 3.3 ps at u_channel_0/clk, ss
+flat_timing, eco2      PASS      4 sessions each; changed top setup +0.301 ns (ss), hold
+                                 +0.059 ns (ff), boundary skew 0.442 ns, 1392 budget sides met
+=====================  ========  ===============================================================
+
+On run 99's build, ``signoff run --release`` gave SIGNOFF PASS for
+signoff/tg_channel.toml (29 checks) and signoff/sika_tg-eco2.toml (32
+checks), and on run 100's build for signoff/sika_tg.toml (31 checks).
+``make handoff`` on run 99's build wrote 106 files (297 MB), and each of
+its checks passed (Sika-TG integration notes, section 8). The tag v1.3
+is on c4beb4d.
 
 7 Pictures
 ==========

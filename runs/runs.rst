@@ -1083,11 +1083,58 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 239,884
      - r21_release13_eco
+   * - 97
+     - sika_tg-eco2
+     - make signoff, clean clone of 5beb0bd, beside run 98
+     - signoff
+     - +0.916
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 98
+     - sika_tg-eco2
+     - make signoff, clean clone of 5beb0bd, beside run 97
+     - signoff
+     - +0.916
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 99
+     - sika_tg-eco2
+     - make signoff, clean clone of c4beb4d (v1.3), beside run 100
+     - signoff
+     - +0.916
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
+   * - 100
+     - sika_tg-eco2
+     - make signoff, clean clone of c4beb4d (v1.3), beside run 99
+     - signoff
+     - +0.916
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 239,884
+     - r21_release13_eco
 
-Runs 90 to 98 are recorded in r21. Runs 90 to 96 ran the ECO stage of
+Runs 90 to 100 are recorded in r21. Runs 90 to 96 ran the ECO stage of
 release 1.3 on release 1.2's top, built by make in the main work tree
 at THREADS=8; their slack is the stage's own on the extracted layout but
-run 95's, which is ``signoff``'s. Runs 90 to 93 stopped on nets over the
+run 95's, which is ``signoff``'s. Runs 97 to 100 are ``make signoff`` in
+clones whose build folders began empty, at THREADS=8, runs 97 and 98 at
+commit 5beb0bd and runs 99 and 100 at commit c4beb4d, the tag v1.3;
+their rows give the changed top, and their slack is ``signoff``'s. Runs 90 to 93 stopped on nets over the
 slew limit, and n/r marks slack that was not read from them. The cell
 area of the changed top is release 1.2's, since the change adds no cell.
 

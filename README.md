@@ -11,7 +11,9 @@ and fire them with a 10-bit fine code towards the analog verniers.
 
 <img src="runs/images/sika_tg_final.png" width="260" alt="Routed top level of run 86: SRAM column on the west, the four partitions on the east">
 
-The picture is the routed top of runs 86 and 87 (commit 07ff635). The
+The picture is the routed top of runs 86 and 87 (commit 07ff635), whose
+cells and base layers release 1.3 keeps; runs/images/sika_tg-eco2_region.png
+shows the region of its change (run 96). The
 specification is doc/specification.rst, the ports and registers are
 in doc/interface.rst, the review table is doc/design_review.rst and the
 history of the releases is doc/releases.rst.
@@ -31,17 +33,16 @@ eco/sika_tg-eco2.patch, which make applies to a copy (Sika-TG
 integration notes, section 10.6). `make signoff` rebuilds release 1.2's
 partition and top from rtl/ and then applies the change.
 
-Runs 97 and 98, `make signoff` in two clean clones of commit 5beb0bd
-from empty build folders, side by side at THREADS=8, gave byte-identical
-final DEFs and GDS at both levels and on the changed top (sika_tg-eco2
-DEF 7a9733c7, the same as the work tree's run 96), with SIGNOFF PASS for
-tg_channel (29 checks) and sika_tg (31 checks) and every own check
-passing on the base and on the changed top. The changed top's sign-off
-failed only its record check, since runs/signoff.csv had no row for it
-yet. The row was then written by `signoff run --record` on run 96's
-byte-identical build (SIGNOFF PASS, 31 checks, setup +0.916 ns, hold
-+0.059 ns, estimates) and committed in 3bdaf05. Release 1.3 is not yet
-tagged: a `make signoff` at the record's commit remains to be run.
+Release 1.3 is tagged v1.3 on commit c4beb4d. Runs 99 and 100, `make
+signoff` in two clean clones of that commit from empty build folders,
+side by side at THREADS=8, came out byte for byte the same in every
+stage database, final DEF, netlist and GDS of both levels and of the
+changed top (sika_tg-eco2 DEF 7a9733c7), with SIGNOFF PASS for
+tg_channel (29 checks), sika_tg (31 checks) and sika_tg-eco2 (32
+checks) and every own check passing on the base and on the changed top.
+`signoff run --release` passed on the shipped configurations, and `make
+handoff` wrote the changed top's hand-off set (run record r21, section
+6).
 
 Release 1.2 (tag v1.2) is the base. It carries release 1.1's write
 outcome in the RTL, restructures the top's long paths (section 13.3),
@@ -54,30 +55,34 @@ misses on the extracted layout. Each release builds from its tag with
 ## Targets and results
 
 The targets of the specification are listed against the measured results
-of the shipped top below: run 86 for the partition and release 1.2's
-base, and runs 96 to 98 for the changed top (sika_tg-eco2). Slack and skew come from extracted parasitics with 5%
-derates and 0.36 ns setup uncertainty, as `signoff` reads them. Figures
-that rest on the SRAMs' typical-only view are estimates, which covers
-every top-level timing and power figure.
+of the shipped top below: the partition of release 1.2, rebuilt byte for
+byte in every release build since run 86, and release 1.3's changed top
+(sika_tg-eco2) from runs 99 and 100, `make signoff` in two clean clones
+of the release commit, which gave the same figures. Slack and skew come
+from extracted parasitics with 5% derates and 0.36 ns setup
+uncertainty, as `signoff` reads them. Figures that rest on the SRAMs'
+typical-only view are estimates, which covers every top-level timing and
+power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.253 ns | run 86, signoff |
-| Hold, partition | slack >= 0, every corner | +0.085 ns (ff) | run 86, signoff |
-| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.916 ns (estimate) | run 86, signoff |
-| Hold, top level | slack >= 0, every corner | +0.058 ns (ff, estimate) | run 86, signoff |
-| Clock slew, top level | <= 150 ps at tt | met, 119.7 ps | run 86, signoff |
-| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over | run 86, signoff |
-| Antenna rules, both levels | no net over | met | run 86, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.301 ns (ss), hold +0.058 ns (ff), boundary skew 0.443 ns, all 1392 partition budget sides met in the four placements (least margin +0.170 ns) | run 86, make flat-timing |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.015% + 0.090%, VGND 0.014% + 0.091% (estimate) | run 86, signoff and make ir-sum |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 86, check_floorplan.tcl |
-| Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
-| Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
-| Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | run 86, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 11,426 synthesized | run 86, signoff |
-| Power | - | partition 11.89 mW, top with partitions 96.18 mW (estimate), tt | run 86, signoff |
+| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.253 ns | runs 99 and 100, signoff |
+| Hold, partition | slack >= 0, every corner | +0.085 ns (ff) | runs 99 and 100, signoff |
+| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.916 ns (estimate) | runs 99 and 100, signoff of sika_tg-eco2 |
+| Hold, top level | slack >= 0, every corner | +0.059 ns (ff, estimate) | runs 99 and 100, signoff of sika_tg-eco2 |
+| Clock slew, top level | <= 150 ps at tt | met, 119.7 ps | runs 99 and 100, signoff of sika_tg-eco2 |
+| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over | runs 99 and 100, signoff of sika_tg-eco2 |
+| Antenna rules, both levels | no net over | met | runs 99 and 100, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.301 ns (ss), hold +0.059 ns (ff), boundary skew 0.442 ns, all 1392 partition budget sides met in the four placements (least margin +0.170 ns) | runs 99 and 100, flat timing of sika_tg-eco2 |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.015% + 0.090%, VGND 0.014% + 0.091% (estimate) | runs 99 and 100, signoff and ir_sum of sika_tg-eco2 |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | runs 99 and 100, check_floorplan.tcl |
+| Metal-only change | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; base layers, pins, pin order, outline and clock tree unchanged; 49 nets rerouted (bound 66) | runs 99 and 100, signoff's frozen check |
+| Vector-to-edge latency | <= 15 clocks | 15 | bench of the patched copy, +test=latency |
+| Fail-bus latency | exactly 2 clocks | 2 in every run | bench of the patched copy |
+| Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench of the patched copy, +test=workload |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | runs 99 and 100, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 11,510 synthesized from the patched RTL (11,426 for release 1.2) | runs 99 and 100, signoff of sika_tg-eco2 |
+| Power | - | partition 11.89 mW, top with partitions 96.18 mW (estimate), tt | runs 99 and 100, signoff |
 
 ## Releases
 
@@ -90,15 +95,12 @@ the release history (doc/releases.rst).
 | 1.0.1 | v1.0.1, 4c3ce7b | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.047 ns | spare cells at both levels, run 45 |
 | 1.1 | v1.1, b97dca1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco1) | +0.030 ns | write outcome at a clk-domain reset, by ECO on 1.0.1's spares, run 52 |
 | 1.2 | v1.2, e4d92ec | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 to 89) |
-| 1.3 | not tagged, 3bdaf05 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks (sika_tg-eco2, record run) | +0.916 ns | STATUS.RANGE_LOW by a metal-only ECO on 1.2's spares, no cell added (runs 96 to 98) |
+| 1.3 | v1.3, c4beb4d | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco2) | +0.916 ns | STATUS.RANGE_LOW by a metal-only ECO on 1.2's spares: no cell added, base layers unchanged (runs 99 and 100) |
 
 ## Open items
 
-- Release 1.3 is not tagged: `make signoff` at 3bdaf05, with the
-  changed top's record row, has not been run, nor `signoff run
-  --release` on the shipped configurations or `make handoff` of the
-  changed top. None against the specification's targets otherwise; the
-  sign-off pending list (signoff/pending) is empty.
+None against the specification's targets; the sign-off pending list
+(signoff/pending) is empty.
 
 ## Known weaknesses
 
@@ -124,8 +126,8 @@ the release history (doc/releases.rst).
   two, 231 and 241 um from their leaf, and since run 69 spare_32's and
   spare_33's four, 490 um from their leaf round u_ram_b_odd. A change that
   uses them must time them as placed.
-- ECO 2 took five runs of the stage that stopped on a net over the slew
-  limit (runs 90 to 94, record r21) before its mapping passed, where the
+- Four runs of the ECO 2 stage stopped on a net over the slew limit
+  (runs 90 to 93, record r21) before run 94's mapping passed, where the
   change allowed three attempts before cells were added. No cell was
   added in any of them.
 - A tap of a change on a released net adds its leg to the nearest spare
@@ -155,6 +157,13 @@ the release history (doc/releases.rst).
 - Flat timing counts the top's port budgets from the mean clock arrival
   over every register, the partitions' included, which `signoff` does
   not use for the top alone.
+- The top's port delays count from the register nearest the session's
+  mean clock arrival, which depends on how the session reads the
+  partitions. The flow and the hand-off SDCs, with the partition's
+  timing view, take ram_rdata_a_even[10]_reg at ss and read +0.671 ns
+  of setup on vec_valid into the FIFO's clock gate; `signoff`, which
+  reads both levels flat, takes u_dist_2/cyc_time[2]_reg and reads
+  +0.916 ns on the same path (run 99; release 1.2 alike).
 - The top's spare groups hold 1,084 cells, 5.0% of its cell area, and
   their flops sit on the clock tree, outside the scan chains.
 - The view clock check (`make view-clock`) judges the rising transition
