@@ -444,3 +444,88 @@ listed in the following table.
        specification's status table, section 7.1 and section 10.
      - the patched specification, interface, model and bench of the
        change's patch
+
+7 Release 1.4 clock gating
+==========================
+
+The power plan of release 1.4 (specification 12.1) was reviewed before its
+RTL was built, against the specification, the interface and the plan
+alone. The review worked a reset of each domain alone in mid-traffic with
+an access in the first cycle after it, an APB write to a time set or a
+period entry whose gate is closed while its pin issues edges, a profile
+swap while an SRAM read is gated off, a vector accepted in the first
+clock that a gate opens, an edge spilling into the next cycle while the
+reorder entries are gated, and scan shift and capture with every
+functional enable low. Cases 2, 4 and 5 gave the required outcome with
+the plan as written. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's SRAM port gates passed only the edges with the select
+       low. The macro then never registers a deselect after an access, so
+       a port can stay on the row it last read or wrote while the clock is
+       held low. A reload of the old set after a swap writes row N/2-1 of
+       the odd bank through port 0 while port 1 may still hold it. The
+       behavioural model cannot show whether the macro corrupts the point.
+     - high
+     - Each gate also passes the edge after every access (one register
+       per port 0 gate, the existing read_done for port 1), so the macro
+       registers its select high once after each access, as it did with a
+       free clock (specification 12.1). The workload makes no access, so
+       the saving is unchanged.
+     - profile and apb runs on the RTL; the macro's behaviour with a
+       stopped clock was not checked against its circuit
+   * - G2
+     - The timing rule of specification 8.1.4 that keeps a write record
+       from being set for a write that was not performed names the
+       period-entry gate enables and the csb0 pins. With port 0 gated,
+       a point is written only if the port 0 gate also takes its enable at
+       that edge, and a reset that clears c_valid ahead of the gate but
+       behind landed would acknowledge a lost write.
+     - medium
+     - The rule names the enable of every SRAM port 0 clock gate as well
+       (specification 8.1.4).
+     - not measured; the rule's other pins are not measured either
+       (specification 8.1.4 table)
+   * - G3
+     - The SRAM clocks arrive later by the gate's delay, which eats hold
+       at the macro's inputs at ff and setup from dout into the capture
+       registers at ss.
+     - medium
+     - The gate's clock pin hangs on a leaf of the register tree next to
+       the registers that drive and capture the SRAM, and the flow repairs
+       hold at the macro pins.
+     - sign-off timing of the top at every corner, flat timing
+   * - G4
+     - The partition's insertion delay changes with its new gates and
+       leaf buffers, so a delay line set for release 1.3 would no longer
+       bring the top's registers level with the partition's.
+     - medium
+     - No change. The flow derives the line from the partition's timing
+       views on every build (specification 12).
+     - flat timing, boundary skew at or under 0.5 ns
+   * - G5
+     - The enable of the edge output's gate includes fire, a late
+       compare, and must settle before the gate's own clock edge.
+     - low
+     - No change of function. The gate's setup is timed.
+     - sign-off timing (clock-gating checks) at ss
+   * - G6
+     - In capture (scan_mode high, scan_en low) a gate with its enable
+       low passes no clock, so the registers behind it keep the values
+       shifted into them and the SRAMs, clocked freely in release 1.3,
+       see no capture clock.
+     - low
+     - The new gates take scan_en or scan_mode as their test enable, so
+       they pass every clock in capture as the free clock did. The gates
+       of earlier releases keep scan_en alone (specification 10).
+     - scan shift through every chain; four-state run with the gates'
+       enables probed

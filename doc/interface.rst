@@ -124,6 +124,7 @@ Bit    Name        Acc   Meaning
 3      ACTIVE_SET  ro    0 when set A is active, 1 when set B is active
 4      RUNNING     ro    the phase has started
 5      IDLE        ro    queue empty, no cycle in the pipeline, no edge pending
+6      RANGE_LOW   w1c   a scaled period was clamped at the lower bound 0x01000
 =====  ==========  ====  =======================================================
 
 Every register resets to zero, except STATUS.IDLE, which reads 1 once the

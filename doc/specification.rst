@@ -59,9 +59,12 @@ Edge offset            ``D = (f * S + 2^12) >> 13``, 21 bits
 Edge time              ``t = T + D`` modulo 2^32, T the start time of the cycle
 =====================  ==================================================================
 
-A clamp of the scaled period sets the sticky ``RANGE`` bit. With the
-profile disabled ``F`` is exactly 0x80000 (1.0), so ``S`` equals the table
-entry unless it is clamped.
+A clamp of the scaled period sets the sticky ``RANGE`` bit, and a clamp
+at the lower bound sets ``RANGE_LOW`` as well (release 1.3). The bounds
+apply to the rounded value, so a product that rounds to exactly 0x01000
+or 0xFFFFF is not clamped. With the profile disabled ``F`` is exactly
+0x80000 (1.0), so ``S`` equals the table entry unless it is clamped, and
+only an entry below 0x01000 can be clamped.
 
 3 Clocks, resets and modes
 ==========================
@@ -457,11 +460,29 @@ Bit        Register    Set when
 =========  ==========  ======================================================
 UNDERRUN   STATUS[0]   a cycle starts after the end of the previous one
 RANGE      STATUS[1]   a scaled period is clamped
+RANGE_LOW  STATUS[6]   a scaled period is clamped at the lower bound 0x01000
 LATE       channel     an edge is dropped as late at insertion
 COLL       channel     an edge is dropped in a collision
 OVFL       channel     an edge is dropped because the buffer is full
 TSET       channel     a vector names a time set at or above TIME_SETS
 =========  ==========  ======================================================
+
+7.1 Lower-bound clamp (release 1.3)
+-----------------------------------
+
+RANGE_LOW tells a cycle that was stretched to the four-clock floor, whose
+edge timing moved, from one that saturated at the top of the range. It is
+set at the same edge as RANGE, from the same one-clock event, when the
+clamped value is the lower bound, and it follows every rule of a sticky
+STATUS bit (Sika-TG interface, section 6). The two bounds differ in bit
+19 of the scaled period, which is loaded at every edge at which the event
+can rise, so the register reads that bit in the clock of the event.
+
+Release 1.3 made the change on the spare cells of the released top level
+in the metal layers alone, with the register on a spare flip-flop outside
+the scan chains. Release 1.4 carries it in the RTL, and its register is on
+a scan chain like every other. No port, latency or other register bit
+changes, and START_LAT stays 15 clocks.
 
 8 APB and the clock-domain crossing
 ===================================
@@ -777,7 +798,8 @@ and at ff:
   ``cycle_reading_1`` and ``cycle_reading_2`` in the top.
 - The cleared ``c_valid`` reaches the D input of ``landed`` no later,
   each counted against its own capturing clock edge, than it reaches the
-  enable of every period-entry clock gate and the csb0 pin of every SRAM.
+  enable of every period-entry clock gate, the csb0 pin of every SRAM and
+  the enable of every SRAM port 0 clock gate (section 12.1).
 
 An assertion that meets the reset recovery of a register at a commit edge
 has no defined outcome, as for any register behind an asynchronously
@@ -903,8 +925,11 @@ Every register of both levels is on a scan chain except the spare
 flip-flops (section 11.1). From release 1.2 this includes the registers of
 the write-outcome change (section 8.1.6). In release 1.1 they were spare
 flip-flops connected on the released layout, so they stayed off the chains
-and their logic was tested in func mode only. Every clock gate is a
-``sky130_fd_sc_hd__sdlclkp`` whose test enable is ``scan_en``. Chains are
+and their logic was tested in func mode only. The RANGE_LOW register of
+release 1.3 (section 7.1) was off the chains in the same way, and joins
+them from release 1.4. Every clock gate is a
+``sky130_fd_sc_hd__sdlclkp`` whose test enable is ``scan_en``, or for the
+gates of release 1.4 ``scan_en`` or ``scan_mode`` (section 12.1). Chains are
 kept by clock domain, so no lockup latch is needed, and no chain ends on a
 synchronizer's first stage. The chain plan is given in the following
 table.
@@ -1168,8 +1193,8 @@ their registers. The line
 is as long as brings the mean clock at the top's registers level with
 that at the partitions' registers, which lie the mean insertion delay of
 the partition's timing view behind its clock pin, with the transition that
-the trunk gives that pin. The SRAMs' clock pins hang
-on leaves of the register tree. On every path across a partition
+the trunk gives that pin. Each SRAM port's clock gate (section 12.1)
+hangs on a leaf of the register tree. On every path across a partition
 boundary, the clock reaches the partition register within 0.5 ns of the
 top register at the other end, at every corner.
 
@@ -1181,6 +1206,54 @@ a met4 strap, and the met5 pitch puts a strap of each net over every read
 band. The static IR-drop limit of 3% per rail is shared out as 1.0%
 inside a partition and 2.0% at the top. The top is fed at the die edge,
 where the chip grid joins it. Each SRAM counts 4 mW.
+
+12.1 Clock gating (release 1.4)
+-------------------------------
+
+A register that would load unchanged data, or data that nothing reads
+until it is loaded again, takes its clock from a clock gate. Release 1.4
+adds the gates listed in the following table to those of earlier releases
+(the reorder entries, the time-set words, the partition's input, period
+and time copies, and the top's capture, cycle and crossing registers).
+Every gate is a ``tg_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``) whose test
+enable is ``scan_en`` or ``scan_mode``, so a shift and a capture pass every
+clock as the free clock did. Every enable comes from registers that reset
+clears, or from logic of such registers (fire is masked by the head's
+valid bit).
+
+==============================  ==========================  ====================================
+Gate                            Enable                      Registers clocked
+==============================  ==========================  ====================================
+u_input.u_slot_gate             any slot read               slot type and fraction (64 bits)
+g_pin[n].u_mult.u_cg_partial    slot valid                  partial sum, carry and type (70 bits)
+g_pin[n].u_mult.u_cg_out        partial valid               offset and type (23 bits)
+g_pin[n].u_add.u_cg_edge        offset valid                edge time, type and tag (36 bits)
+g_pin[n].u_out.u_cg_code        fire or edge_fire           fine code and type (12 bits)
+u_ram_*.u_cg_port0              access_n low, or in the     SRAM port 0 (clk0)
+                                clock before
+u_ram_*.u_cg_port1              read_n low, or in the       SRAM port 1 (clk1)
+                                clock before
+==============================  ==========================  ====================================
+
+Each pipeline stage of a pin is read only while the valid bit of that
+stage is set, and its data loads at exactly the edges at which that valid
+bit is loaded high, so a gated stage holds data that no later stage reads.
+The multiplier's operands are the slot and period registers, both gated,
+so its adder tree stays still between cycles. The fine code and type of an
+edge output are zero between fires, and the gate passes the edge of a fire
+and the one after it, which writes the zero back.
+
+An SRAM port acts only at a rising edge at which its select is low, and
+its outputs hold between accesses. Each port's gate passes those edges
+and the edge after each, at which the macro registers its select high, so
+that no port is left selected while its clock stands still. The capture
+registers beside the macro load only in the clock after a read, as
+before. The gate's latch holds the enable through the high phase, so the
+falling edge that follows a read, after which the data is valid, still
+reaches the macro.
+
+The partition's tree builder takes a ``clkbuf_8`` as the buffer of each
+register cluster, in place of the largest buffer of its list.
 
 13 Budgets
 ==========

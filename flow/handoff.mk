@@ -12,9 +12,8 @@ HANDOFF_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # ----------------------------------------------------------------------------
 # Builds and constraints by level
 # ----------------------------------------------------------------------------
-# The shipped top is release 1.3, ECO 2 on the released layout
 HANDOFF_BUILD_$(HANDOFF_BLOCK) := build/$(HANDOFF_BLOCK)
-HANDOFF_BUILD_$(HANDOFF_TOP)   := build/$(HANDOFF_TOP)-eco2
+HANDOFF_BUILD_$(HANDOFF_TOP)   := build/$(HANDOFF_TOP)
 
 handoff_sdc = flow/$(1).$(2).sdc
 
@@ -142,7 +141,7 @@ $(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: $(HANDOFF_BUILD_$(HANDOFF_TOP))/7_
 # run must have timed the shipped top's build, which its title names. The
 # check runs on every hand-off, since the copies' dates tell nothing of the
 # run they came from.
-HANDOFF_FLAT            ?= build/own/signoff/flat_eco2
+HANDOFF_FLAT            ?= build/own/signoff/flat
 HANDOFF_FLAT_CORNERS    := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_FLAT_SESSIONS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_FLAT_CORNERS),$(mode)_$(corner)))
 HANDOFF_FLAT_PARTITIONS := u_channel_0 u_channel_1 u_channel_2 u_channel_3

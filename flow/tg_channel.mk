@@ -96,7 +96,21 @@ CTS_ROOT_BUFFER  := sky130_fd_sc_hd__clkbuf_16
 CTS_SETUP_MARGIN := 0.1
 HOLD_MARGIN      := 0.1
 
-CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN
+# Leaf buffers drive one cluster of registers each. The tree builder
+# otherwise takes the largest buffer of the list there, and in release 1.3
+# the 125 leaf clkbuf_16 of the free tree drew 3.1 mW of the partition's
+# 11.89 mW on the workload.
+CTS_SINK_BUFFER  := sky130_fd_sc_hd__clkbuf_8
+
+# Registers that the tree builder hangs on a branch net among the leaf
+# buffers move to the nearest leaf of the same root within 80 um. With
+# clkbuf_8 leaves, 44 registers on three such nets read 165 ps of clock
+# slew at tt against 150 (run 102).
+CTS_BRANCH_SINKS := 1
+CTS_BRANCH_REACH := 80
+
+CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_SINK_BUFFER \
+                CTS_BRANCH_SINKS CTS_BRANCH_REACH
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -653,7 +653,7 @@ def read_status(run, clear=True):
     for pin in range(PINS):
         run.rd(chan_status_addr(pin))
     if clear:
-        run.wr(STATUS, UNDERRUN | RANGE)
+        run.wr(STATUS, UNDERRUN | RANGE | RANGE_LOW)
         for pin in range(PINS):
             run.wr(chan_status_addr(pin), 0xF)
 
@@ -921,12 +921,30 @@ def run_reorder():
     run.rd(STATUS, mask=UNDERRUN)
     run.offer(m + 10 + 40 * 4 + 40, only(busy, 0))
 
-    # clamp at both ends, and the exact limits
+    # Clamp at both ends, and the exact limits. The two sticky bits of a
+    # low clamp are cleared one at a time, by writes that set every other bit.
     for index in (4, 7, 8, 6, 5):
         run.begin()
         read_status(run)
         m = run.go()
         run.offer(m + 10, only({7: (0, 3)}, index))
+        if index == 4:
+            run.at(m + 100)
+            run.rd(STATUS, mask=RANGE | RANGE_LOW)
+            run.wr(STATUS, MASK32 & ~RANGE_LOW)
+            run.rd(STATUS, mask=RANGE | RANGE_LOW)
+            run.wr(STATUS, RANGE_LOW)
+            run.rd(STATUS, mask=RANGE | RANGE_LOW)
+            run.offer(m + 400, only({7: (0, 3)}, index))
+            run.at(m + 500)
+            run.wr(STATUS, MASK32 & ~RANGE)
+            run.rd(STATUS, mask=RANGE | RANGE_LOW)
+        elif index == 6:
+            run.at(m + 100)
+            run.wr(STATUS, RANGE)
+
+    # Under a factor of 1.5 the top entry clamps high and entry 4 low. The
+    # high clamp is seen with RANGE_LOW clear and again with it set.
     run.begin()
     read_status(run)
     run.wr(PROF_LEN, 0)
@@ -936,6 +954,17 @@ def run_reorder():
     run.wr(CTRL, 1)
     m = run.go()
     run.offer(m + 10, only({7: (0, 3)}, 9))
+    run.offer(m + 10, only({7: (0, 3)}, 4))
+    run.offer(m + 1400, only({7: (0, 3)}, 9))
+    run.at(m + 300)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
+    run.wr(STATUS, RANGE)
+    run.at(m + 1200)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
+    run.wr(STATUS, RANGE)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
+    run.at(m + 1600)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
     run.begin()
     read_status(run)
     run.wr(CTRL, 0)
@@ -944,6 +973,24 @@ def run_reorder():
     run.wr(CTRL, 1)
     m = run.go()
     run.offer(m + 10, only({7: (0, 3)}, 0))
+
+    # A factor of exactly 1.0 from the profile, then factors on either side
+    # of the rounding at each bound. A product that rounds to a bound is not
+    # clamped and sets neither bit.
+    rounds_up = next(factor for factor in range(FACTOR_ONE, FACTOR_ONE + 256)
+                     if not scale_period(0x00FFF, factor)[1])
+    rounds_down = next(factor for factor in range(FACTOR_ONE + 0x10000, FACTOR_ONE, -1)
+                       if not scale_period(0xF0000, factor)[1])
+    trials = ((FACTOR_ONE, 4), (rounds_up - 1, 6), (rounds_up, 6), (rounds_down, 9), (rounds_down + 1, 9))
+    for factor, index in trials:
+        run.begin()
+        read_status(run)
+        run.wr(CTRL, 0)
+        load_profile(run, [factor, factor])
+        run.wr(CTRL, 2)
+        run.wr(CTRL, 1)
+        m = run.go()
+        run.offer(m + 10, only({7: (0, 3)}, index))
     run.begin()
     read_status(run)
     run.wr(CTRL, 0)
@@ -1366,8 +1413,9 @@ def run_slots():
 # APB map, readback and PSLVERR
 # ----------------------------------------------------------------------------
 
-# Vector offsets against the reads. They put trial 4 of the RTL run on both
-# meeting edges, as a probe on the landing edge showed.
+# Vector offsets against the accesses. They put trial 4 of the RTL run on
+# the meeting edge of each read and of each clearing write of STATUS, as a
+# probe on the landing edge showed.
 STICKY_TRIALS, STICKY_RANGE_AT, STICKY_TSET_AT = 8, -2, 11
 
 
@@ -1493,25 +1541,37 @@ def run_apb():
     read_status(run)
 
     # A read in the clock that sets a sticky bit returns the bit as it was,
-    # and the next read finds it set. Entry 7 clamps (RANGE), and pin 5 names
-    # a missing time set (TSET). Trials start 201 pclk periods apart, so the
-    # reads land alike, and the vectors step one clock per trial against
-    # them, so that in some trial each read lands in the clock that sets its
-    # bit.
+    # and the next read finds it set. Entry 7 clamps low (RANGE and
+    # RANGE_LOW), and pin 5 names a missing time set (TSET). Trials start 201
+    # pclk periods apart, so the accesses land alike, and the vectors step
+    # one clock per trial against them, so that in some trial each access
+    # lands in the clock that sets its bit. The second and third rounds put
+    # a clearing write of RANGE_LOW, and of both range bits, in that clock.
+    # The event wins there, so RANGE and RANGE_LOW must agree after the
+    # third, whichever trial meets it.
     load_periods(run, {7: 0x00800, 8: 0x01800})
     m = run.go()
-    for trial in range(STICKY_TRIALS):
+    for trial in range(3 * STICKY_TRIALS):
+        clear, step = divmod(trial, STICKY_TRIALS)
         start = m + 40 + 335 * trial
-        run.offer(start + STICKY_RANGE_AT + trial, only({}, 7))
-        run.offer(start + STICKY_TSET_AT + trial, only({5: (6, 0)}, 8))
-        run.at(start)
-        run.rd_either(STATUS, 0, RANGE, mask=RANGE)
-        run.rd_either(chan_status_addr(5), 0, TSET, mask=TSET)
-        run.at(start + 120)
-        run.rd(STATUS, mask=RANGE)
-        run.rd(chan_status_addr(5), mask=TSET)
-        run.wr(STATUS, RANGE | UNDERRUN)
-        run.wr(chan_status_addr(5), TSET)
+        run.offer(start + STICKY_RANGE_AT + step, only({}, 7))
+        if not clear:
+            run.offer(start + STICKY_TSET_AT + step, only({5: (6, 0)}, 8))
+            run.at(start)
+            run.rd_either(STATUS, 0, RANGE | RANGE_LOW, mask=RANGE | RANGE_LOW)
+            run.rd_either(chan_status_addr(5), 0, TSET, mask=TSET)
+            run.at(start + 120)
+            run.rd(STATUS, mask=RANGE | RANGE_LOW)
+            run.rd(chan_status_addr(5), mask=TSET)
+            run.wr(STATUS, RANGE | RANGE_LOW | UNDERRUN)
+            run.wr(chan_status_addr(5), TSET)
+        else:
+            written = RANGE_LOW if clear == 1 else RANGE | RANGE_LOW
+            run.at(start)
+            run.wr(STATUS, written, model=False)
+            run.at(start + 120)
+            run.rd_either(STATUS, RANGE & ~written, RANGE | RANGE_LOW, mask=RANGE | RANGE_LOW)
+            run.wr(STATUS, RANGE | RANGE_LOW | UNDERRUN)
     run.begin()
     read_status(run)
     run.finish()
@@ -1785,10 +1845,39 @@ def run_resets():
     at = reset_sweep(run, 10, at, 40000, period_addr(14), "period", 0x21FFF, 0x21FFF, 1, pulse=1)
     at = reset_sweep(run, 11, at, 40000, chan_addr(5, 3, 1), "tset", fraction, fraction, 4, 10, pulse=1)
     run.pclk(20000)
+
+    # RANGE_LOW set by a low clamp in mid-traffic. presetn keeps it, and a
+    # STATUS access in the first pclk cycle after presetn completes
+    # normally. rst_n clears it, and a STATUS write in the first cycle after
+    # rst_n may end either way but leaves it clear. The writes that presetn
+    # meets carry zero, so that their outcome does not show.
     run.begin()
     read_status(run)
     for index in range(3):
         run.rd(period_addr(index))
+    run.wr(period_addr(4), 0x00800)
+    m = run.go()
+    run.offer(m + 10, only({}, 4))
+    for _ in range(150):
+        run.offer(m + 10, pick())
+    run.at(m + 100)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
+    run.at(m + 200)
+    run.preset_pulse(STATUS, 0, 900, 2)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
+    run.at(m + 350)
+    run.preset_pulse(STATUS, 0, 5700, 3)
+    run.wr(STATUS, RANGE)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
+    run.reset_pulse(m + 600, m + 700)
+    run.at(m + 700)
+    run.wr_either(STATUS, RANGE | RANGE_LOW)
+    run.rd_after_either(STATUS, 0, 0, mask=RANGE | RANGE_LOW)
+    run.at(m + 850)
+    run.poll(APB_STATUS, 0, 1)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
+    run.begin()
+    read_status(run)
     run.finish()
     return run
 
@@ -1849,11 +1938,18 @@ def run_scan(name="scan", bypass=True):
     run = Run(name, seed=22, bypass=bypass)
     rng = run.rng
     start_up(run)
-    load_periods(run, {0: 0x01000, 1: clocks(6.5), 3: 0x0CAFE})
+    load_periods(run, {0: 0x01000, 1: clocks(6.5), 3: 0x0CAFE, 4: 0x00800})
     table = {pin: {tset: spread_set(rng) for tset in range(TIME_SETS)} for pin in range(PINS)}
     load_time_sets(run, table)
 
+    # sticky bits set before scan mode
+    m = run.go()
+    run.offer(m + 10, only({}, 4))
+    run.at(m + 60)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
+
     # rst_n drives the reset directly, with accesses during and after it
+    run.begin()
     run.scan(1)
     m = run.go()
     run.reset_pulse(m + 20, m + 320)
@@ -1865,6 +1961,7 @@ def run_scan(name="scan", bypass=True):
     run.poll(APB_STATUS, 0, 1)
     run.rd(period_addr(3))
     run.rd(CTRL)
+    run.rd(STATUS, mask=RANGE | RANGE_LOW)
 
     # The partitions leave reset with the top here, so their counters lead
     # by one. A TBASE load aligns them before any vector.

@@ -54,7 +54,7 @@ CHAN          = 0x1000
 PROFILE       = 0x2000
 APB_STATUS    = 0x4000
 
-UNDERRUN, RANGE, SWAP_PEND, ACTIVE_SET, RUNNING, IDLE = (1 << bit for bit in range(6))
+UNDERRUN, RANGE, SWAP_PEND, ACTIVE_SET, RUNNING, IDLE, RANGE_LOW = (1 << bit for bit in range(7))
 LATE, COLL, OVFL, TSET = (1 << bit for bit in range(4))
 
 
@@ -258,7 +258,7 @@ class Model:
         if addr == CTRL:
             self._write_ctrl(data)
         elif addr == STATUS:
-            self.status &= ~(data & (UNDERRUN | RANGE))
+            self.status &= ~(data & (UNDERRUN | RANGE | RANGE_LOW))
         elif addr == RATE:
             self.rate = data & 0xFFF
         elif addr == PROF_LEN:
@@ -459,7 +459,7 @@ class Model:
         cycle.entry = self.periods[index]
         cycle.period, cycle.clamped = scale_period(cycle.entry, cycle.factor)
         if cycle.clamped:
-            self.status |= RANGE
+            self.status |= RANGE | (RANGE_LOW if cycle.period == PERIOD_MIN else 0)
         self.cycles.append(cycle)
         self.issued.append(cycle)
 

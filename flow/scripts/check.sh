@@ -52,18 +52,7 @@ else
     echo "check: bench_sweep_bad passed (the bench rejects it)"
 fi
 
-# ----------------------------------------------------------------------------
-# ECO 2: the patched copy's design, bench, mutants and coverage, and the
-# hand mutants of the change's own lines
-# ----------------------------------------------------------------------------
-step eco2_source make eco-source ECO=sika_tg-eco2
-signoff_step eco2_function signoff/sika_tg-eco2.toml --only design,bench,mutants,coverage -j 3 &
-eco2_function_job=$!
-step eco2_mutants tests/eco/range_low_mutants.py build/sika_tg-eco2/src -j 3 &
-eco2_mutants_job=$!
-
 step fourstate make fourstate
-step eco2_fourstate tests/fourstate/fourstate_run.py --design eco/sika_tg-eco2.json --out build/own/fourstate_eco2
 step mutant_proofs make mutant-proofs
 
 # ----------------------------------------------------------------------------
@@ -140,9 +129,7 @@ fi
 
 wait $function_job || failed=1
 wait $scan_job || failed=1
-wait $eco2_function_job || failed=1
-wait $eco2_mutants_job || failed=1
-for name in function eco2_function tg_channel_early sika_tg_early; do
+for name in function tg_channel_early sika_tg_early; do
     grep -q "^SIGNOFF \(FAIL\|ERROR\)" $out/$name.log && failed=1
 done
 

@@ -176,8 +176,12 @@ if {[info exists ::env(CTS_FIXED_GATES)]} {
 
 # The clock nets get no non-default rule: on one that had, incremental
 # global routing after repair stopped with a heap underflow (GRT-0183).
+set cts_args {}
+if {[info exists ::env(CTS_SINK_BUFFER)] && $::env(CTS_SINK_BUFFER) ne ""} {
+    lappend cts_args -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$cts_args
 
 # A leaf buffer of the free tree: it drives registers and reaches a clock
 # port through buffers alone. Gives the leaf net and the port's net.

@@ -368,6 +368,9 @@ foreach macro $mr_macros {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
 
+        # Each clock pin has a clock gate of its own beside it
+        if {[$iterm getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} continue
+
         # The pin, just outside the SRAM's halo
         lassign [mr_pin_centre $iterm] px py
         set box [$macro getBBox]

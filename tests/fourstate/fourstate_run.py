@@ -26,6 +26,13 @@
 #   tests/fourstate/fourstate_run.py --netlist build/sika_tg-eco1/7_final.v --fault
 #   FAIL fourstate: 1 control output unknown (apb_pslverr at 360 of 360
 #   samples, first at 60.0 ns), 360 data misses
+#
+# The RTL's clock-gate enables of release 1.4 are probed too. The gate
+# fault, the slot registers' gate enabled by the unreset time-set data,
+# fails:
+#   tests/fourstate/fourstate_run.py --gate-fault
+#   FAIL fourstate: 4 clock-gate enables unknown after reset (u_channel_0
+#   u_slot_gate at 214 samples, first at 192.0 ns; ...)
 import argparse
 import json
 import os
@@ -45,6 +52,12 @@ FAULT_FILE = "rtl/tg_apb.v"
 FAULT_FROM = "            apb_pready  <= 1'b0;\n            apb_pslverr <= 1'b0;\n            apb_prdata  <= 32'd0;\n"
 FAULT_TO   = "            apb_pready  <= 1'b0;\n            apb_prdata  <= 32'd0;\n"
 FAULT_FLOP = "apb_pslverr_reg"
+
+# A gate fault: the slot registers' gate enabled by time-set data, which no
+# reset clears
+GATE_FAULT_FILE = "rtl/tg_chan_input.v"
+GATE_FAULT_FROM = ".enable    (|reading),"
+GATE_FAULT_TO   = ".enable    (|read_fraction),"
 
 PORTS = ["vec_ready", "apb_pready", "apb_pslverr", "edge_fire", "scan_out", "fail_out"]
 
@@ -70,7 +83,7 @@ def write(path, text):
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-def rtl_files(out, fault, design_path):
+def rtl_files(out, fault, design_path, gate_fault=False):
     design = json.loads(read(design_path))
     if design.get("top") != "sika_tg":
         fail(f"{design_path} does not describe sika_tg")
@@ -78,19 +91,25 @@ def rtl_files(out, fault, design_path):
     for path in files:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
+    if gate_fault:
+        files = plant(out, files, design_path, GATE_FAULT_FILE, GATE_FAULT_FROM, GATE_FAULT_TO)
     if not fault:
         return files
 
     # The planted fault leaves apb_pslverr out of the reset of the APB slave
-    original = [name for name in files if name.endswith(FAULT_FILE)]
+    return plant(out, files, design_path, FAULT_FILE, FAULT_FROM, FAULT_TO)
+
+
+def plant(out, files, design_path, name, before, after):
+    original = [path for path in files if path.endswith(name)]
     if len(original) != 1:
-        fail(f"{design_path} lists no single {FAULT_FILE}")
+        fail(f"{design_path} lists no single {name}")
     text = read(original[0])
-    if text.count(FAULT_FROM) != 1:
+    if text.count(before) != 1:
         fail(f"the fault could not be planted in {original[0]}")
-    path = os.path.join(out, "rtl", os.path.basename(FAULT_FILE))
-    write(path, text.replace(FAULT_FROM, FAULT_TO))
-    return [path if name == original[0] else name for name in files]
+    path = os.path.join(out, "rtl", os.path.basename(name))
+    write(path, text.replace(before, after))
+    return [path if entry == original[0] else entry for entry in files]
 
 
 # The planted fault ties the reset pin of the apb_pslverr flop high, in a
@@ -128,6 +147,8 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of sika_tg")
     parser.add_argument("--fault", action="store_true",
                         help="leave apb_pslverr without reset in a copy of the APB slave or of the netlist")
+    parser.add_argument("--gate-fault", action="store_true",
+                        help="enable the slot registers' clock gate from unreset data, in a copy of the RTL")
     parser.add_argument("--design", help="design description whose RTL files are read, design.json by default")
     parser.add_argument("--netlist", help="gate-level netlist of the top, simulated instead of the RTL")
     parser.add_argument("--block", action="append", metavar="NETLIST",
@@ -138,6 +159,8 @@ def main():
         fail("--block is read only with --netlist")
     if args.design and args.netlist:
         fail("--design and --netlist exclude each other")
+    if args.gate_fault and args.netlist:
+        fail("--gate-fault is planted in the RTL only")
     blocks = args.block or [os.path.join(ROOT, "build", "tg_channel", "7_final.v")]
 
     start = time.time()
@@ -147,12 +170,12 @@ def main():
     if not os.path.isfile(BENCH):
         fail(f"{BENCH} is missing")
 
-    out = os.path.join(args.out, "fault" if args.fault else "clean")
+    out = os.path.join(args.out, "fault" if args.fault else "gate_fault" if args.gate_fault else "clean")
     os.makedirs(out, exist_ok=True)
     if args.netlist:
         files = netlist_files(out, args.fault, args.netlist, blocks)
     else:
-        files = rtl_files(out, args.fault, args.design or os.path.join(ROOT, "design.json"))
+        files = rtl_files(out, args.fault, args.design or os.path.join(ROOT, "design.json"), args.gate_fault)
     try:
         cells = kit_models.cell_files()
         sram  = kit_models.sram_model(os.path.join(out, "kit"))
@@ -162,7 +185,9 @@ def main():
     # The bench comes first, so that its time scale reaches the SRAM model
     image   = os.path.join(out, "fourstate.vvp")
     compile_log = os.path.join(out, "compile.log")
-    command = ["iverilog", "-g2005", *kit_models.CELL_DEFINES, "-s", "fourstate_tb",
+    # The RTL's clock-gate enables are probed by hierarchical name
+    gates   = [] if args.netlist else ["-DRTL_GATES"]
+    command = ["iverilog", "-g2005", *kit_models.CELL_DEFINES, *gates, "-s", "fourstate_tb",
                "-o", image, BENCH, *files, sram, *cells]
     if run(command, compile_log) != 0:
         fail(f"compilation failed, see {compile_log}")
@@ -191,6 +216,20 @@ def main():
     test_misses = sum(int(count) for name, count, at in misses if name in PORTS and name not in controls)
     if samples == 0:
         fail("no samples were taken")
+
+    gate_text = ""
+    if not args.netlist:
+        gate_summary = re.search(r"^fourstate: gates (\d+) gate_misses (\d+)$", text, re.M)
+        if not gate_summary:
+            fail(f"no clock-gate line in {simulate_log}")
+        gates, gate_misses = (int(value) for value in gate_summary.groups())
+        unknown = re.findall(r"^fourstate: gate (.+?) unknown at (\d+) samples, first at ([\d.]+) ns$", text, re.M)
+        if sum(int(count) for name, count, at in unknown) != gate_misses:
+            fail(f"the gate lines of {simulate_log} do not add up to its {gate_misses} gate misses")
+        if unknown:
+            fail(f"{len(unknown)} clock-gate enable{'s' if len(unknown) != 1 else ''} unknown after reset "
+                 f"({'; '.join(f'{name} at {count} samples, first at {at} ns' for name, count, at in unknown[:4])})")
+        gate_text = f", {gates} clock-gate enables known"
     if missed:
         fail(f"{len(missed)} control output{'s' if len(missed) != 1 else ''} unknown "
              f"({'; '.join(missed)}), {data + test_misses} data misses")
@@ -202,7 +241,7 @@ def main():
     elif args.design:
         source = f", RTL of {os.path.relpath(args.design, ROOT)}"
     print(f"PASS fourstate: {len(controls)} control outputs known at all {samples} samples "
-          f"through both resets, {data} data misses{source}, {seconds:.0f} s")
+          f"through both resets{gate_text}, {data} data misses{source}, {seconds:.0f} s")
 
 
 if __name__ == "__main__":

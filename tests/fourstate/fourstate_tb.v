@@ -140,6 +140,78 @@ module fourstate_tb;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Clock-gate enables
+    // ------------------------------------------------------------------------
+    // The RTL's gates of release 1.4 are probed by name from the first
+    // release of rst_n on, through the later resets of each domain.
+`ifdef RTL_GATES
+    localparam GATES = 76;
+
+    reg          released    = 1'b0;
+    integer      gate_misses [0:GATES-1];
+    real         gate_first  [0:GATES-1];
+    reg  [8*40-1:0] gate_names [0:GATES-1];
+    wire [GATES-1:0] enables;
+
+    `define PIN_GATES(channel, pin, base) \
+        assign enables[base+0] = dut.channel.g_pin[pin].u_mult.u_cg_partial.enable; \
+        assign enables[base+1] = dut.channel.g_pin[pin].u_mult.u_cg_out.enable; \
+        assign enables[base+2] = dut.channel.g_pin[pin].u_add.u_cg_edge.enable; \
+        assign enables[base+3] = dut.channel.g_pin[pin].u_out.u_cg_code.enable; \
+        initial begin \
+            gate_names[base+0] = {`"channel`", " pin ", 8'd48 + 8'd``pin, " u_cg_partial"}; \
+            gate_names[base+1] = {`"channel`", " pin ", 8'd48 + 8'd``pin, " u_cg_out"}; \
+            gate_names[base+2] = {`"channel`", " pin ", 8'd48 + 8'd``pin, " u_cg_edge"}; \
+            gate_names[base+3] = {`"channel`", " pin ", 8'd48 + 8'd``pin, " u_cg_code"}; \
+        end
+
+    `define CHANNEL_GATES(channel, base) \
+        `PIN_GATES(channel, 0, base) \
+        `PIN_GATES(channel, 1, base+4) \
+        `PIN_GATES(channel, 2, base+8) \
+        `PIN_GATES(channel, 3, base+12) \
+        assign enables[base+16] = dut.channel.u_input.u_slot_gate.enable; \
+        initial gate_names[base+16] = {`"channel`", " u_slot_gate"};
+
+    `define RAM_GATES(ram, base) \
+        assign enables[base+0] = dut.ram.u_cg_port0.enable; \
+        assign enables[base+1] = dut.ram.u_cg_port1.enable; \
+        initial begin \
+            gate_names[base+0] = {`"ram`", " u_cg_port0"}; \
+            gate_names[base+1] = {`"ram`", " u_cg_port1"}; \
+        end
+
+    `CHANNEL_GATES(u_channel_0, 0)
+    `CHANNEL_GATES(u_channel_1, 17)
+    `CHANNEL_GATES(u_channel_2, 34)
+    `CHANNEL_GATES(u_channel_3, 51)
+    `RAM_GATES(u_ram_a_even, 68)
+    `RAM_GATES(u_ram_a_odd, 70)
+    `RAM_GATES(u_ram_b_even, 72)
+    `RAM_GATES(u_ram_b_odd, 74)
+
+    initial
+        for (index = 0; index < GATES; index = index + 1) begin
+            gate_misses[index] = 0;
+            gate_first[index]  = -1.0;
+        end
+
+    always @(posedge rst_n)
+        released <= 1'b1;
+
+    integer gate;
+
+    always @(negedge clk)
+        if (checking && released)
+            for (gate = 0; gate < GATES; gate = gate + 1)
+                if (enables[gate] === 1'bx || enables[gate] === 1'bz) begin
+                    if (gate_misses[gate] == 0)
+                        gate_first[gate] = $realtime;
+                    gate_misses[gate] = gate_misses[gate] + 1;
+                end
+`endif
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
     // Both resets are asserted from time 0 and released apart, off the clock
@@ -176,6 +248,19 @@ module fourstate_tb;
             if (index < CONTROL)
                 control_misses = control_misses + misses[index];
         end
+`ifdef RTL_GATES
+        control_misses = 0;
+        for (index = 0; index < GATES; index = index + 1) begin
+            if (gate_misses[index] != 0)
+                $display("fourstate: gate %0s unknown at %0d samples, first at %0.1f ns",
+                         gate_names[index], gate_misses[index], gate_first[index]);
+            control_misses = control_misses + gate_misses[index];
+        end
+        $display("fourstate: gates %0d gate_misses %0d", GATES, control_misses);
+        control_misses = 0;
+        for (index = 0; index < CONTROL; index = index + 1)
+            control_misses = control_misses + misses[index];
+`endif
         $display("fourstate: samples %0d control_misses %0d data_misses %0d",
                  samples, control_misses,
                  misses[6] + misses[7] + misses[8]);
