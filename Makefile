@@ -86,6 +86,7 @@ signoff:
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/power.mk
 else
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,4 @@
+set "::so::activity(clk)" {1.66667e+08 0.5}
+set "::so::activity(cfg_valid)" {1.0e+06 0.01}
+set "::so::activity(cyc_time\[0\])" {1.2e+06}
+set "::so::activity(cyc_valid)" {1.6e+07 0.1}
