@@ -274,6 +274,116 @@ vec_ready, edge_*, fail_out                               -      -            ma
 apb_prdata, apb_pready, apb_pslverr                       -      -            maximum delay 50 ns
 ========================================================  =====  ===========  =====================
 
+4.1 Port delay references
+-------------------------
+
+The port delays of the top count from the clock pin of a fixed reference
+register for each clock and corner, which the functional and shift-mode
+constraints name in one table. A session that holds one corner takes that
+corner's register, a session that holds several (the flow's, with ss and
+ff) takes the slow corner's, and before the clock tree is built the delays
+count from the clock edge. Every session type therefore counts from the
+same register at a given corner: the flow, the plain hand-off SDCs, flat
+timing (``make flat-timing``) and ``signoff``.
+
+The reference stands for the mean clock arrival at the top's registers as
+``signoff`` defines it. That mean is taken over every register clock pin
+of the top, spares included and macros left out, as the midpoint of the
+early and late arrival of its active edge, with the partitions read as
+their timing views and the final layout's extracted parasitics. The
+reference's own arrival is the midpoint of its rising edge. ``signoff``
+accepts a port delay as counted from the mean when its reference lies
+within 1% of the mean at that corner. A reference register must lie within
+0.75% of the mean at its own corner, which leaves a quarter of that
+tolerance for the difference between the flow's parasitics and those that
+``signoff`` extracts. On release 1.3 the two gave the same means within
+0.1 ps.
+
+Until release 1.3 the constraints took the register nearest the mean
+afresh in every session (``at_mean_arrival``). The final stage and the
+hand-off read the constraints before the parasitics, so they chose from
+arrivals without wires (a mean of 3.10 ns for clk at ss) and took
+ram_rdata_a_even[10]_reg, which arrives 233 ps after the mean once the
+parasitics are read. Flat timing counts over the partitions' registers as
+well, whose mean at ss lies 116 ps after the top's, and took a register
+of u_channel_3. Only ``signoff`` took a register at the mean
+(u_dist_2/cyc_time[2]_reg). The partitions' views do not cause the
+difference, because ``signoff`` times the top with the same views.
+
+The references are derived from a built top by
+``flow/scripts/port_reference.py``. For each mode and corner it reads the
+top's final database with the partition views, and both levels' netlists
+flat, each with its extracted parasitics, and lists the two means and the
+registers nearest the view mean. A register that lies within the bound at
+every corner serves them all. Otherwise each corner takes the register
+nearest its own mean. Spares are left out, because a change on the layout
+can take one. The script then judges the table of each SDC and stops with
+a non-zero exit code when a named register is missing from a session or
+lies outside the bound (``--bound``, 0.75 of the tolerance). It must be
+run again, and the table updated, whenever the clock tree is rebuilt.
+
+The means of release 1.3 (build of run 99, the top of ECO 2) are given in
+the following table. The functional and shift modes give the same figures.
+
+=====  ============  ===========  ============  ==========
+Clock  Corner        Mean, view   Mean, flat    Registers
+=====  ============  ===========  ============  ==========
+clk    ss_100C_1v60  4.7086 ns    4.8243 ns     2466
+clk    tt_025C_1v80  2.6242 ns    2.7049 ns     2466
+clk    ff_n40C_1v95  1.7401 ns    1.7966 ns     2466
+pclk   ss_100C_1v60  1.6524 ns    1.6524 ns     127
+pclk   tt_025C_1v80  0.9168 ns    0.9168 ns     127
+pclk   ff_n40C_1v95  0.6119 ns    0.6119 ns     127
+=====  ============  ===========  ============  ==========
+
+The register count is that of the view. The flat mean of clk also covers
+the partitions' 14,520 registers and the SRAMs' clock pins.
+
+The registers chosen on release 1.3 are given in the following table, with
+their offset from the view mean as a share of the 1% tolerance. Each
+register's arrival is the same in the view and flat sessions within
+0.1 ps.
+
+=====  ============  ===================================  =========  ========  =====
+Clock  Corner        Reference register clock pin         Arrival    Offset    Share
+=====  ============  ===================================  =========  ========  =====
+clk    ss_100C_1v60  u_dist_1/cfg_wdata[5]_reg/CLK        4.7158 ns  +7.2 ps   0.15
+clk    tt_025C_1v80  u_dist_1/cfg_wdata[5]_reg/CLK        2.6205 ns  -3.7 ps   0.14
+clk    ff_n40C_1v95  u_dist_1/cfg_wdata[5]_reg/CLK        1.7382 ns  -1.9 ps   0.11
+pclk   ss_100C_1v60  apb_prdata[22]_reg/CLK               1.6541 ns  +1.7 ps   0.10
+pclk   tt_025C_1v80  u_cdc.landed_seen_reg/CLK            0.9168 ns  -0.1 ps   0.01
+pclk   ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK  0.6156 ns  +3.6 ps   0.59
+=====  ============  ===================================  =========  ========  =====
+
+No pclk register lies within 1% of the mean at all three corners. The
+nearest over all of them, apb_prdata[6]_reg, is 14.5 ps early at ss and
+6.4 ps late at ff, where the tolerance is 6.1 ps. pclk therefore has a
+register for each corner. In the flow's sessions with ss and ff, the ff
+corner counts from apb_prdata[22]_reg, which lies 13.8 ps after the ff
+mean, and the APB figures at ff differ from the single-corner ones by up
+to 10.6 ps (hold of the APB inputs +0.1092 against +0.0996 ns).
+
+The setup slack of vec_valid into the FIFO's clock gate
+(u_fifo.g_gate[3].u_cg.u_cell, GATE) in functional mode at ss, before and
+after the change, is given in the following table for each session type.
+
+=====================================  ==========  ==========
+Session                                Before      After
+=====================================  ==========  ==========
+Final stage, flow reading              +0.671 ns   +0.9085 ns
+Plain hand-off SDC                     +0.671 ns   +0.9085 ns
+Flat timing, both levels               +0.7945 ns  +0.9085 ns
+``signoff``                            +0.9161 ns  +0.9085 ns
+=====================================  ==========  ==========
+
+The four readings now agree within 0.1 ps. At ff the final stage and flat
+timing both read +4.4317 ns on the same path. The plain hand-off SDCs of
+both modes at all three corners give the final stage's figures within
+0.0 ps, and ``signoff run`` on the timing checks passes parasitics,
+slack, electrical, corners, clocks, constrained, exceptions and sdc, the
+port budgets included. The top's setup figure moves from +0.916 to
++0.909 ns, and every hold figure stays within 0.2 ps.
+
 5 Power
 =======
 
@@ -623,12 +733,14 @@ shift  ff_n40C_1v95  +11.059 ns  +0.059 ns  0.0 ps
 The setup slack in func mode at ss, +0.671 ns, is that of vec_valid into
 the FIFO's clock gate u_fifo.g_gate[3].u_cg.u_cell (GATE), as in the
 final stage's own timing. ``signoff`` reads +0.916 ns on the same path.
-The vector inputs' delay counts from the register nearest the mean clock
-arrival of the session (section 3.1): a session that reads the partition
-as its timing view, as the flow and the plain SDCs do, finds
-``ram_rdata_a_even[10]_reg`` at ss, and ``signoff``, which reads both
-levels flat, finds ``u_dist_2/cyc_time[2]_reg``. Release 1.2's top gave
-the same two figures (+0.672 and +0.916 ns).
+The vector inputs' delay counted from the register nearest the mean clock
+arrival of the session. The final stage and the plain SDCs read the
+constraints before the parasitics and found ``ram_rdata_a_even[10]_reg``
+at ss, and ``signoff``, which reads the parasitics first, found
+``u_dist_2/cyc_time[2]_reg`` (section 4.1 gives the cause, which release
+1.3's notes put down to a flat reading). Release 1.2's top gave the same
+two figures (+0.672 and +0.916 ns). From release 1.4 every session counts
+from the fixed references of section 4.1.
 
 9 Estimates
 ===========

@@ -46,32 +46,65 @@ set_load 0.010 [all_outputs]
 set_max_transition 0.5 [current_design]
 
 # ----------------------------------------------------------------------------
+# Port delay references
+# ----------------------------------------------------------------------------
+# Port delays count from the clock pin of a fixed register for each clock
+# and corner, which lies within 0.75% of the mean clock arrival at the
+# top's registers on release 1.3 (Sika-TG integration notes, section
+# 4.1). at_mean_arrival chose the register afresh in each session, and the
+# flow, which reads the constraints before the parasitics, took one 233 ps
+# later at ss than sign-off did.
+# No pclk register lies within 1% of the mean at all three corners, so
+# pclk has one for each. A session that holds several corners counts from
+# the slow corner's registers. Before the tree the delays count from the
+# clock edge.
+set references {
+    clk {
+        ss_100C_1v60  u_dist_1/cfg_wdata[5]_reg/CLK
+        tt_025C_1v80  u_dist_1/cfg_wdata[5]_reg/CLK
+        ff_n40C_1v95  u_dist_1/cfg_wdata[5]_reg/CLK
+    }
+    pclk {
+        ss_100C_1v60  apb_prdata[22]_reg/CLK
+        tt_025C_1v80  u_cdc.landed_seen_reg/CLK
+        ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK
+    }
+}
+set clk_outside  {-clock clk}
+set pclk_outside {-clock pclk}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set corner ss_100C_1v60
+    set cell_libs [get_libs -quiet sky130_fd_sc_hd__*]
+    if {[llength $cell_libs] == 1} {
+        regsub {^sky130_fd_sc_hd__} [get_name $cell_libs] {} corner
+    }
+    lappend clk_outside  -reference_pin [get_pins [dict get $references clk $corner]]
+    lappend pclk_outside -reference_pin [get_pins [dict get $references pclk $corner]]
+}
+
+# ----------------------------------------------------------------------------
 # clk: vectors, edges and the fail bus
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival clk]
+set_input_delay  {*}$clk_outside -max 5.4 [get_ports {vec_valid vec_data*}]
+set_input_delay  {*}$clk_outside -min 0.0 [get_ports {vec_valid vec_data*}]
+set_output_delay {*}$clk_outside -max 5.4 [get_ports vec_ready]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports vec_ready]
 
-set_input_delay  {*}$outside -max 5.4 [get_ports {vec_valid vec_data*}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {vec_valid vec_data*}]
-set_output_delay {*}$outside -max 5.4 [get_ports vec_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports vec_ready]
+set_output_delay {*}$clk_outside -max 4.2 [get_ports edge_*]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports edge_*]
 
-set_output_delay {*}$outside -max 4.2 [get_ports edge_*]
-set_output_delay {*}$outside -min 0.0 [get_ports edge_*]
-
-set_input_delay  {*}$outside -max 6.6 [get_ports fail_in*]
-set_input_delay  {*}$outside -min 0.0 [get_ports fail_in*]
-set_output_delay {*}$outside -max 4.8 [get_ports fail_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports fail_out*]
+set_input_delay  {*}$clk_outside -max 6.6 [get_ports fail_in*]
+set_input_delay  {*}$clk_outside -min 0.0 [get_ports fail_in*]
+set_output_delay {*}$clk_outside -max 4.8 [get_ports fail_out*]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports fail_out*]
 
 # ----------------------------------------------------------------------------
 # pclk: APB
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival pclk]
-
-set_input_delay  {*}$outside -max 9.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay {*}$outside -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay  {*}$pclk_outside -max 9.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay  {*}$pclk_outside -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$pclk_outside -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

@@ -50,6 +50,43 @@ set_load 0.010 [all_outputs]
 set_max_transition 0.5 [current_design]
 
 # ----------------------------------------------------------------------------
+# Port delay references
+# ----------------------------------------------------------------------------
+# Port delays count from the clock pin of a fixed register for each clock
+# and corner, which lies within 0.75% of the mean clock arrival at the
+# top's registers on release 1.3 (Sika-TG integration notes, section
+# 4.1). at_mean_arrival chose the register afresh in each session, and the
+# flow, which reads the constraints before the parasitics, took one 233 ps
+# later at ss than sign-off did.
+# No pclk register lies within 1% of the mean at all three corners, so
+# pclk has one for each. A session that holds several corners counts from
+# the slow corner's registers. Before the tree the delays count from the
+# clock edge.
+set references {
+    clk {
+        ss_100C_1v60  u_dist_1/cfg_wdata[5]_reg/CLK
+        tt_025C_1v80  u_dist_1/cfg_wdata[5]_reg/CLK
+        ff_n40C_1v95  u_dist_1/cfg_wdata[5]_reg/CLK
+    }
+    pclk {
+        ss_100C_1v60  apb_prdata[22]_reg/CLK
+        tt_025C_1v80  u_cdc.landed_seen_reg/CLK
+        ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK
+    }
+}
+set clk_outside  {-clock clk}
+set pclk_outside {-clock pclk}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set corner ss_100C_1v60
+    set cell_libs [get_libs -quiet sky130_fd_sc_hd__*]
+    if {[llength $cell_libs] == 1} {
+        regsub {^sky130_fd_sc_hd__} [get_name $cell_libs] {} corner
+    }
+    lappend clk_outside  -reference_pin [get_pins [dict get $references clk $corner]]
+    lappend pclk_outside -reference_pin [get_pins [dict get $references pclk $corner]]
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains 0 to 18 shift on clk and chain 19 on pclk
@@ -60,17 +97,15 @@ for {set chain 0} {$chain < 19} {incr chain} {
     lappend scan_out_clk "scan_out\[$chain\]"
 }
 
-set outside [at_mean_arrival clk]
-set_input_delay  {*}$outside -max 20.0 [get_ports $scan_in_clk]
-set_input_delay  {*}$outside -min 0.0  [get_ports $scan_in_clk]
-set_output_delay {*}$outside -max 20.0 [get_ports $scan_out_clk]
-set_output_delay {*}$outside -min 0.0  [get_ports $scan_out_clk]
+set_input_delay  {*}$clk_outside -max 20.0 [get_ports $scan_in_clk]
+set_input_delay  {*}$clk_outside -min 0.0  [get_ports $scan_in_clk]
+set_output_delay {*}$clk_outside -max 20.0 [get_ports $scan_out_clk]
+set_output_delay {*}$clk_outside -min 0.0  [get_ports $scan_out_clk]
 
-set outside [at_mean_arrival pclk]
-set_input_delay  {*}$outside -max 20.0 [get_ports {scan_in[19]}]
-set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[19]}]
-set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[19]}]
-set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[19]}]
+set_input_delay  {*}$pclk_outside -max 20.0 [get_ports {scan_in[19]}]
+set_input_delay  {*}$pclk_outside -min 0.0  [get_ports {scan_in[19]}]
+set_output_delay {*}$pclk_outside -max 20.0 [get_ports {scan_out[19]}]
+set_output_delay {*}$pclk_outside -min 0.0  [get_ports {scan_out[19]}]
 
 # ----------------------------------------------------------------------------
 # Functional ports
@@ -79,13 +114,11 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[19]}]
 # inputs get the scan inputs' loose budget. Held low by case analysis
 # instead, they reached the clock gates' enables, and the timer took the
 # gated clocks as stopped, so the chains behind them went untimed.
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 20.0 [get_ports {vec_valid vec_data* fail_in*}]
-set_input_delay {*}$outside -min 0.0  [get_ports {vec_valid vec_data* fail_in*}]
+set_input_delay {*}$clk_outside -max 20.0 [get_ports {vec_valid vec_data* fail_in*}]
+set_input_delay {*}$clk_outside -min 0.0  [get_ports {vec_valid vec_data* fail_in*}]
 
-set outside [at_mean_arrival pclk]
-set_input_delay {*}$outside -max 20.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay {*}$outside -min 0.0  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$pclk_outside -max 20.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$pclk_outside -min 0.0  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 
 # The functional outputs follow their registers while the chains shift but
 # carry no data. They are bounded to one shift period.

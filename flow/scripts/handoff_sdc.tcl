@@ -282,13 +282,22 @@ foreach addition [lrange $sources 1 end] {
     puts $handle "# then $addition,"
 }
 puts $handle "# read on $build/7_final.odb at $corner as the final stage reads it."
-puts $handle "# Port delays count from the register that at_mean_arrival chose at this"
-puts $handle "# corner."
+puts $handle "# Port delays count from the clock pins of this corner's reference"
+puts $handle "# registers."
 puts $handle ""
 puts $handle [join $lines \n]
 close $handle
 
-foreach clock [lsort [array names ::clock_arrival::chosen]] {
-    puts "handoff_sdc: $mode $corner reference [string map {, " "} $clock]"
+set references {}
+dict for {index commands} $::handoff_sdc::records {
+    foreach command $commands {
+        set at [lsearch -exact $command -reference_pin]
+        if {$at >= 0} {
+            dict set references [lindex $command [lsearch -exact $command -clock]+1] [get_full_name [lindex $command $at+1]]
+        }
+    }
+}
+dict for {clock pin} $references {
+    puts "handoff_sdc: $mode $corner reference $clock $pin"
 }
 puts "handoff_sdc: wrote $output"

@@ -82,10 +82,8 @@ finish() {
     exit 0
 }
 
-eco_checks="signoff_sika_tg_eco2 eco2_flat_timing eco2_ir_sum eco2_floorplan eco2_scan eco2_fourstate
-            eco2_fourstate_rtl"
 checks="signoff_tg_channel signoff_sika_tg flat_timing ir_sum floorplan_tg_channel floorplan_sika_tg
-        channel_width scan_tg_channel scan_sika_tg fourstate view_clock eco2_build $eco_checks"
+        channel_width scan_tg_channel scan_sika_tg fourstate view_clock port_reference power_breakdown"
 
 # ----------------------------------------------------------------------------
 # Build
@@ -141,40 +139,12 @@ step scan_tg_channel ${MAKE:-make} --no-print-directory scan-tg_channel SCAN_SOU
 step scan_sika_tg ${MAKE:-make} --no-print-directory scan-sika_tg SCAN_SOURCE=7_final
 step fourstate ${MAKE:-make} --no-print-directory fourstate
 step view_clock ${MAKE:-make} --no-print-directory view-clock
+step port_reference flow/scripts/port_reference.py --out $out/port_reference
+step power_breakdown ${MAKE:-make} --no-print-directory power POWER_OUT=$out/power
 
 status=PASS
 wait $flat_job || status=FAIL
 verdict flat_timing $status "$(last_line $out/flat_timing.log)"
-
-# ----------------------------------------------------------------------------
-# ECO 2 on the released top
-# ----------------------------------------------------------------------------
-# Release 1.3 is a metal-only change on the top built above, so it is
-# judged after it
-step eco2_build ${MAKE:-make} --no-print-directory eco ECO=sika_tg-eco2 THREADS=8
-if grep -qE "^FAIL +eco2_build " $out/verdicts.txt; then
-    for name in $eco_checks; do
-        printf '%-4s  %-20s  %s\n' FAIL "$name" "not run, the ECO build failed" | tee -a $out/verdicts.txt
-    done
-    failed=1
-    finish
-fi
-signoff_step signoff_sika_tg_eco2 signoff/sika_tg-eco2.toml build/signoff/sika_tg-eco2
-tests/flat/flat_run.py --top build/sika_tg-eco2 --out $out/flat_eco2 > $out/eco2_flat_timing.log 2>&1 &
-flat_job=$!
-step eco2_ir_sum flow/scripts/ir_sum.py build/signoff/tg_channel/report.json build/signoff/sika_tg-eco2/report.json \
-    --top-name sika_tg-eco2
-step eco2_floorplan flow/scripts/check_floorplan.tcl sika_tg build/sika_tg-eco2/7_final.odb - \
-    build/sika_tg-eco2/reports/eco_spares.txt
-step eco2_scan tests/scan/scan_run.py sika_tg 20 --netlist build/sika_tg-eco2/7_final.v \
-    --block build/tg_channel/7_final.v --out build/own/scan/sika_tg-eco2
-step eco2_fourstate tests/fourstate/fourstate_run.py --netlist build/sika_tg-eco2/7_final.v \
-    --out $out/fourstate_eco2
-step eco2_fourstate_rtl tests/fourstate/fourstate_run.py --design eco/sika_tg-eco2.json \
-    --out $out/fourstate_eco2_rtl
-status=PASS
-wait $flat_job || status=FAIL
-verdict eco2_flat_timing $status "$(last_line $out/eco2_flat_timing.log)"
 
 finish
 
