@@ -223,8 +223,57 @@ foreach inst [$block getInsts] {
         lappend leaves [list $inst {*}$leaf]
     }
 }
+# A detached clock gate that clocks a macro stands just outside the macro's
+# halo beside that clock pin, with CTS_GATE_MASTER's drive. Left where
+# placement put it, a gate of an SRAM port drove 1.27 ns of slew into the
+# pin and clocked the macro 1.9 ns after the registers that take its data
+# at ss (run 102).
+proc beside_macro_pin {gate} {
+    set sink {}
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] isBlock]} { set sink $load }
+        }
+    }
+    if {$sink eq ""} { return }
+    if {[info exists ::env(CTS_GATE_MASTER)] && $::env(CTS_GATE_MASTER) ne ""} {
+        $gate swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
+    }
+    set micron [$::block getDbUnitsPerMicron]
+    set halo   [expr {int(($::env(MACRO_HALO) + 1.0) * $micron)}]
+    set macro  [[$sink getInst] getBBox]
+    set pin    [$sink getBBox]
+    set px     [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py     [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width  [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    set sides [list \
+        [list [expr {$px - [$macro xMin]}] [expr {[$macro xMin] - $halo - $width}] [expr {$py - $height / 2}]] \
+        [list [expr {[$macro xMax] - $px}] [expr {[$macro xMax] + $halo}] [expr {$py - $height / 2}]] \
+        [list [expr {$py - [$macro yMin]}] [expr {$px - $width / 2}] [expr {[$macro yMin] - $halo - $height}]] \
+        [list [expr {[$macro yMax] - $py}] [expr {$px - $width / 2}] [expr {[$macro yMax] + $halo}]]]
+    set core [$::block getCoreArea]
+    set place {}
+    foreach side [lsort -integer -index 0 $sides] {
+        lassign $side gap x y
+        if {$x >= [$core xMin] && $x + $width <= [$core xMax] && $y >= [$core yMin] && $y + $height <= [$core yMax]} {
+            set place [list $x $y]
+            break
+        }
+    }
+    if {$place eq ""} { return }
+    lassign $place x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "cts: [$gate getName] beside [[$sink getInst] getName]/[[$sink getMTerm] getName]"
+}
+
 foreach entry $detached {
     lassign $entry iterm root
+    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        beside_macro_pin [$iterm getInst]
+    }
     set pin  [$iterm getBBox]
     set px   [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set py   [expr {([$pin yMin] + [$pin yMax]) / 2}]
