@@ -1518,7 +1518,7 @@ is therefore at most 12 wherever it is used, and its bits 4 to 10 are zero
 there.
 
 In the partition, ``u_input.cyc_valid`` stuck at 1 in the enable of
-``u_input.u_cycle_gate`` (tg_chan_input.v, line 85) survives. The mutant
+``u_input.u_cycle_gate`` (tg_chan_input.v, line 86) survives. The mutant
 loads the input registers of ``cyc_time``, ``cyc_period`` and ``cyc_pins``
 in every clock instead of in the clocks of ``cyc_valid`` and ``cyc_load``.
 The distribution bank changes those ports only at an edge after which
@@ -1531,3 +1531,22 @@ could change ``cyc_pins`` while the slots of a cycle are read, which
 section 6.1 allows and which exposes the mutant. The partition is verified
 in place under the top's bench, which drives it only through the bank, so
 only a bench of the partition alone could catch it.
+
+Release 1.4 adds one survivor in the partition's control logic (19 of 20
+caught there): ``edge_fire`` without its asynchronous reset
+(tg_edge_out.v, line 23). With the reset removed the register follows
+``fire``, which is 0 while the partition is in reset, so the two differ
+only from the fall of the partition's reset to the next clock edge, and
+only when an edge fired in the clock before. The bench samples the edge
+outputs at the falling clock edge and changes ``rst_n`` after that, so no
+case of it can see the window. ``tests/mutants/reset_edges.py`` runs the
+bench on the case ``reset_fire`` (ten resets, each right after all 16 pins
+fire) with a monitor that reads every edge output 1 ns after each fall of
+a partition's reset, and it fails on the mutant.
+
+The hand mutants of the clock gates of section 12.1
+(``tests/mutants/gate_mutants.py``) are caught by the bench where they
+change a function (22 of 22). The 18 that change only the clocking (an
+enable stuck at 1, a gate bypassed, a test enable stuck at 1) are caught
+by ``tests/mutants/gate_activity.py``, which counts each new gate's
+edges against its enable in the workload and profile runs.

@@ -52,6 +52,14 @@ else
     echo "check: bench_sweep_bad passed (the bench rejects it)"
 fi
 
+# ----------------------------------------------------------------------------
+# Hand mutants of RANGE_LOW, clock-gate activity and edge outputs at reset
+# ----------------------------------------------------------------------------
+step range_low_mutants tests/mutants/range_low_mutants.py -j 3 &
+range_low_job=$!
+step gate_activity tests/mutants/gate_activity.py -j 2
+step reset_edges tests/mutants/reset_edges.py
+
 step fourstate make fourstate
 step mutant_proofs make mutant-proofs
 
@@ -128,6 +136,7 @@ else
 fi
 
 wait $function_job || failed=1
+wait $range_low_job || failed=1
 wait $scan_job || failed=1
 for name in function tg_channel_early sika_tg_early; do
     grep -q "^SIGNOFF \(FAIL\|ERROR\)" $out/$name.log && failed=1

@@ -8,13 +8,11 @@
 #   tests/mutants/range_low_mutants.py COPY
 #   FAIL range_low_mutants: mutant set_dropped: its text occurs 0 times in
 #   rtl/tg_regs.v, not once
-import argparse
 import os
 import sys
-import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from bench_mutants import ROOT, WORK, Mutant, MutantError, run_set  # noqa: E402
+from bench_mutants import Mutant, main  # noqa: E402
 
 RUNS = ["reorder", "apb", "resets", "scan"]
 
@@ -69,40 +67,5 @@ MUTANTS = [
 ]
 
 
-def fail(message):
-    print(f"FAIL range_low_mutants: {message}")
-    sys.exit(1)
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Hand mutants of STATUS[6] RANGE_LOW against the bench")
-    parser.add_argument("source", nargs="?", default=ROOT, help="tree with rtl/, tb/, model/ and tests/cases/")
-    parser.add_argument("--out", default=os.path.join(WORK, "range_low"))
-    parser.add_argument("--runs", nargs="+", default=RUNS, metavar="RUN")
-    parser.add_argument("--only", nargs="+", metavar="MUTANT", help="run these mutants alone")
-    parser.add_argument("-j", type=int, default=3, dest="cores")
-    args = parser.parse_args()
-
-    mutants = MUTANTS
-    if args.only:
-        unknown = sorted(set(args.only) - {mutant.name for mutant in MUTANTS})
-        if unknown:
-            fail(f"no mutant named {', '.join(unknown)}")
-        mutants = [mutant for mutant in MUTANTS if mutant.name in args.only]
-
-    start = time.time()
-    try:
-        results = run_set(os.path.abspath(args.source), args.out, args.runs, args.cores, mutants, print)
-    except MutantError as error:
-        fail(str(error))
-
-    seconds   = time.time() - start
-    survivors = [mutant.name for mutant, passed, detail in results if passed]
-    if survivors:
-        fail(f"{len(survivors)} of {len(mutants)} mutants survived ({', '.join(survivors)}), {seconds:.0f} s")
-    print(f"PASS range_low_mutants: {len(mutants)} of {len(mutants)} mutants killed by {len(args.runs)} runs, "
-          f"{seconds:.0f} s")
-
-
 if __name__ == "__main__":
-    main()
+    main("range_low_mutants", "Hand mutants of STATUS[6] RANGE_LOW against the bench", MUTANTS, RUNS, "range_low")

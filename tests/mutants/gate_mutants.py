@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gate_mutants.py  Hand mutants of the release 1.4 clock gates
+# ----------------------------------------------------------------------------
+# Seen to fail once on a copy of release 1.3's committed RTL, which has none
+# of the gates:
+#   tests/mutants/gate_mutants.py COPY
+#   FAIL gate_mutants: mutant slot_stuck_0: its text occurs 0 times in
+#   rtl/tg_chan_input.v, not once
+# and once with a run that never reads the profile:
+#   tests/mutants/gate_mutants.py --runs timebase --only port1_wrong_stage
+#   FAIL gate_mutants: 1 of 1 mutants survived (port1_wrong_stage), 40 s
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from bench_mutants import Mutant, main  # noqa: E402
+
+RUNS = ["workload", "latency", "reorder", "profile", "apb", "scan"]
+
+
+class Gate:
+    def __init__(self, name, file, enable, wrong_stage, clocked, bypassed):
+        self.name        = name
+        self.file        = file
+        self.enable      = enable
+        self.wrong_stage = wrong_stage
+        self.clocked     = clocked
+        self.bypassed    = bypassed
+
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+# The bypass moves the data registers (or the macro port) from the gated
+# clock to clk and leaves the gate driving nothing.
+GATES = [
+    Gate("slot",    "rtl/tg_chan_input.v",  "|reading",                "|slot_valid",
+         "always @(posedge slot_clk) begin",            "always @(posedge clk) begin"),
+    Gate("partial", "rtl/tg_edge_mult.v",   "in_valid",                "partial_valid",
+         "always @(posedge partial_clk) begin",         "always @(posedge clk) begin"),
+    Gate("out",     "rtl/tg_edge_mult.v",   "partial_valid",           "out_valid",
+         "always @(posedge out_clk) begin",             "always @(posedge clk) begin"),
+    Gate("edge",    "rtl/tg_edge_add.v",    "in_valid",                "edge_valid",
+         "always @(posedge edge_clk) begin",            "always @(posedge clk) begin"),
+    Gate("code",    "rtl/tg_edge_out.v",    "fire | edge_fire",        "edge_fire",
+         "always @(posedge code_clk or negedge rst_n)", "always @(posedge clk or negedge rst_n)"),
+    Gate("port0",   "rtl/tg_profile_ram.v", "~access_n | access_last", "access_last",
+         ".clk0   (port0_clk),",                        ".clk0   (clk),"),
+    Gate("port1",   "rtl/tg_profile_ram.v", "~read_n | read_done",     "read_done",
+         ".clk1   (port1_clk),",                        ".clk1   (clk),"),
+]
+
+
+def enable_edit(gate, text):
+    return [(gate.file, f".enable    ({gate.enable}),", f".enable    ({text}),")]
+
+
+def gate_mutants(gate):
+    return [
+        Mutant(f"{gate.name}_stuck_0",     enable_edit(gate, "1'b0")),
+        Mutant(f"{gate.name}_wrong_stage", enable_edit(gate, gate.wrong_stage)),
+        Mutant(f"{gate.name}_inverted",    enable_edit(gate, f"~({gate.enable})")),
+        Mutant(f"{gate.name}_bypass",      [(gate.file, gate.clocked, gate.bypassed)], equivalent=True),
+        Mutant(f"{gate.name}_stuck_1",     enable_edit(gate, "1'b1"), equivalent=True),
+    ]
+
+
+MUTANTS = [mutant for gate in GATES for mutant in gate_mutants(gate)]
+
+# Enable terms of the clock after an event, left out. The SRAM ports pass
+# the bench without theirs, so only gate_activity.py can see them go.
+MUTANTS += [
+    Mutant("code_clear_dropped",  enable_edit(GATES[4], "fire")),
+    Mutant("port0_after_dropped", enable_edit(GATES[5], "~access_n"), equivalent=True),
+    Mutant("port1_after_dropped", enable_edit(GATES[6], "~read_n"), equivalent=True),
+]
+
+# Test pins held high, which pass every clock outside scan as well
+MUTANTS += [
+    Mutant("mult_test_stuck_1", [("rtl/tg_edge_mult.v", "wire test_clock = scan_en | scan_mode;",
+                                  "wire test_clock = 1'b1;")], equivalent=True),
+    Mutant("edge_test_stuck_1", [("rtl/tg_edge_add.v", ".scan_en   (scan_en | scan_mode),",
+                                  ".scan_en   (1'b1),")], equivalent=True),
+]
+
+
+# Stuck-1 and bypass mutants change no output, and gate_activity.py
+# answers for them
+if __name__ == "__main__":
+    main("gate_mutants", "Hand mutants of the clock gates against the bench", MUTANTS, RUNS, "gates",
+         handover="gate_activity.py")
