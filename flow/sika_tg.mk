@@ -141,10 +141,10 @@ PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_NOT_LAST SCAN_ORDER SETUP_MARGI
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# As in the partition, for the top's own registers. Each SRAM port takes
-# its clock from a clock gate beside the macro, and the gates' clock pins
-# are hung on the register tree after it is built, each through a buffer
-# of its own, next to the registers that drive and capture the SRAM. The
+# As in the partition, for the top's own registers. Each SRAM's clk0 pin
+# and the clock pin of its port 1 gate are hung on the register tree after
+# it is built, each through a buffer of its own, next to the registers that
+# drive and capture the SRAM. The
 # partitions' clock pins are fed by the clock plan's trunk, an H with
 # equal arms just west of the partitions, with a repeater every 360 um at
 # most. The tree's root then moves behind a line of up to 24 delay cells,
@@ -155,7 +155,7 @@ CTS_BUFFERS       := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_
 CTS_ROOT_BUFFER   := sky130_fd_sc_hd__clkbuf_16
 CTS_SETUP_MARGIN  := 0.35
 HOLD_MARGIN       := 0.1
-CTS_DETACH_PINS   := *.u_cg_port0.u_cell/CLK *.u_cg_port1.u_cell/CLK
+CTS_DETACH_PINS   := *u_sram/clk0 *.u_cg_port1.u_cell/CLK
 CTS_DETACH_BUFFER := sky130_fd_sc_hd__clkbuf_8
 CTS_DRV_MARGIN    :=
 CTS_PLAN          := flow/scripts/clock_sika_tg.tcl

@@ -109,8 +109,13 @@ CTS_SINK_BUFFER  := sky130_fd_sc_hd__clkbuf_8
 CTS_BRANCH_SINKS := 1
 CTS_BRANCH_REACH := 80
 
+# Clock nets whose registers see more than 0.20 ns at ss on the placement
+# estimate give their farther half a leaf buffer of its own. The three
+# nets of run 103 that read 169 ps at tt read about 0.27 ns at ss.
+CTS_SPLIT_SLEW   := 0.20
+
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_SINK_BUFFER \
-                CTS_BRANCH_SINKS CTS_BRANCH_REACH
+                CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_SPLIT_SLEW
 
 # ----------------------------------------------------------------------------
 # Routing

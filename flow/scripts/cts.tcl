@@ -223,57 +223,8 @@ foreach inst [$block getInsts] {
         lappend leaves [list $inst {*}$leaf]
     }
 }
-# A detached clock gate that clocks a macro stands just outside the macro's
-# halo beside that clock pin, with CTS_GATE_MASTER's drive. Left where
-# placement put it, a gate of an SRAM port drove 1.27 ns of slew into the
-# pin and clocked the macro 1.9 ns after the registers that take its data
-# at ss (run 102).
-proc beside_macro_pin {gate} {
-    set sink {}
-    foreach iterm [$gate getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal] && [[$load getInst] isBlock]} { set sink $load }
-        }
-    }
-    if {$sink eq ""} { return }
-    if {[info exists ::env(CTS_GATE_MASTER)] && $::env(CTS_GATE_MASTER) ne ""} {
-        $gate swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
-    }
-    set micron [$::block getDbUnitsPerMicron]
-    set halo   [expr {int(($::env(MACRO_HALO) + 1.0) * $micron)}]
-    set macro  [[$sink getInst] getBBox]
-    set pin    [$sink getBBox]
-    set px     [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set py     [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set width  [[$gate getMaster] getWidth]
-    set height [[$gate getMaster] getHeight]
-    set sides [list \
-        [list [expr {$px - [$macro xMin]}] [expr {[$macro xMin] - $halo - $width}] [expr {$py - $height / 2}]] \
-        [list [expr {[$macro xMax] - $px}] [expr {[$macro xMax] + $halo}] [expr {$py - $height / 2}]] \
-        [list [expr {$py - [$macro yMin]}] [expr {$px - $width / 2}] [expr {[$macro yMin] - $halo - $height}]] \
-        [list [expr {[$macro yMax] - $py}] [expr {$px - $width / 2}] [expr {[$macro yMax] + $halo}]]]
-    set core [$::block getCoreArea]
-    set place {}
-    foreach side [lsort -integer -index 0 $sides] {
-        lassign $side gap x y
-        if {$x >= [$core xMin] && $x + $width <= [$core xMax] && $y >= [$core yMin] && $y + $height <= [$core yMax]} {
-            set place [list $x $y]
-            break
-        }
-    }
-    if {$place eq ""} { return }
-    lassign $place x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    puts "cts: [$gate getName] beside [[$sink getInst] getName]/[[$sink getMTerm] getName]"
-}
-
 foreach entry $detached {
     lassign $entry iterm root
-    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-        beside_macro_pin [$iterm getInst]
-    }
     set pin  [$iterm getBBox]
     set px   [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set py   [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -293,7 +244,11 @@ foreach entry $detached {
     }
 
     # A buffer of its own beside the leaf's driver keeps the macro's pin and
-    # its wire off the registers' leaf net
+    # its wire off the registers' leaf net. A clock gate of a macro stands
+    # there itself, with CTS_GATE_MASTER's drive, and the buffer follows it:
+    # left where placement put it, an SRAM port's gate drove 1.27 ns of
+    # slew into the pin and clocked the SRAM 1.9 ns after the registers
+    # that take its data at ss (run 102).
     set name   "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DETACH_BUFFER)] clkbuf_$name]
     set net    [odb::dbNet_create $block clknet_$name]
@@ -301,11 +256,32 @@ foreach entry $detached {
     lassign [[[$best getFirstOutput] getInst] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]}  { $pin connect $best }
-        if {[$pin isOutputSignal]} { $pin connect $net }
+    set gate [$iterm getInst]
+    if {[string match *dlclkp* [[$gate getMaster] getName]]} {
+        if {[info exists ::env(CTS_GATE_MASTER)] && $::env(CTS_GATE_MASTER) ne ""} {
+            $gate swapMaster [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
+        }
+        $gate setPlacementStatus PLACED
+        $gate setLocation $x $y
+        $iterm connect $best
+        set gated [[$gate findITerm GCLK] getNet]
+        foreach load [$gated getITerms] {
+            if {[$load isInputSignal]} {
+                $load disconnect
+                $load connect $net
+            }
+        }
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]}  { $pin connect $gated }
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+    } else {
+        foreach pin [$buffer getITerms] {
+            if {[$pin isInputSignal]}  { $pin connect $best }
+            if {[$pin isOutputSignal]} { $pin connect $net }
+        }
+        $iterm connect $net
     }
-    $iterm connect $net
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$best getName],\
         [format %.1f [expr {$dist / 1000.0}]] um from its buffer"
 }
@@ -374,6 +350,73 @@ if {[info exists ::env(CTS_BRANCH_SINKS)] && $::env(CTS_BRANCH_SINKS) ne ""} {
             [format %.0f [expr {[lindex $best 1] / 1000.0}]] um from its buffer"
     }
     puts "cts: $moved of [llength $branches] registers on branch nets moved to a leaf of their root"
+}
+
+# Where gating leaves few free registers, the tree builder hangs sparse
+# ones straight on its deepest level's buffers, up to 215 um away: in run
+# 103, 44 register clock pins on three such nets saw 169 ps at tt against
+# 150. A level with CTS_SPLIT_SLEW gives the farther half of the registers
+# of each clock net slower than that at the worst corner a CTS_SINK_BUFFER
+# of their own at their centre, beside the net's driver on the same input.
+if {[info exists ::env(CTS_SPLIT_SLEW)] && $::env(CTS_SPLIT_SLEW) ne ""} {
+    set_propagated_clock [all_clocks]
+    set split_master [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
+    set splits 0
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+            set worst 0.0
+            set registers {}
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} continue
+                set master [[$sink getInst] getMaster]
+                if {![$master isSequential] || [string match *clkp* [$master getName]]} continue
+                lappend registers $sink
+                set slew [get_property [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] slew_max]
+                if {$slew > $worst} { set worst $slew }
+            }
+            if {$worst > $::env(CTS_SPLIT_SLEW) && [llength $registers] >= 2} {
+                lappend slow [list $net $driver $registers]
+            }
+        }
+        foreach entry $slow {
+            lassign $entry net driver registers
+            lassign [[$driver getInst] getLocation] dx dy
+            set ranked {}
+            foreach sink $registers {
+                lassign [[$sink getInst] getLocation] x y
+                lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $sink $x $y]
+            }
+            set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+            set sx 0
+            set sy 0
+            foreach item $far {
+                set sx [expr {$sx + [lindex $item 2]}]
+                set sy [expr {$sy + [lindex $item 3]}]
+            }
+            set name   "split_[incr splits]_[$net getName]"
+            set buffer [odb::dbInst_create $block $split_master clkbuf_$name]
+            set output [odb::dbNet_create $block clknet_$name]
+            $output setSigType CLOCK
+            $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+            $buffer setPlacementStatus PLACED
+            foreach pin [$buffer getITerms] {
+                if {[$pin isInputSignal]}  { $pin connect [[[$driver getInst] findITerm A] getNet] }
+                if {[$pin isOutputSignal]} { $pin connect $output }
+            }
+            foreach item $far {
+                set sink [lindex $item 1]
+                $sink disconnect
+                $sink connect $output
+            }
+        }
+        puts "cts: pass $pass, [llength $slow] clock nets over $::env(CTS_SPLIT_SLEW) ns split"
+        if {![llength $slow]} break
+    }
 }
 
 # The tree builder sizes its buffers for the Liberty's slew limit. A level

@@ -145,7 +145,7 @@ module fourstate_tb;
     // The RTL's gates of release 1.4 are probed by name from the first
     // release of rst_n on, through the later resets of each domain.
 `ifdef RTL_GATES
-    localparam GATES = 76;
+    localparam GATES = 72;
 
     reg          released    = 1'b0;
     integer      gate_misses [0:GATES-1];
@@ -174,21 +174,17 @@ module fourstate_tb;
         initial gate_names[base+16] = {`"channel`", " u_slot_gate"};
 
     `define RAM_GATES(ram, base) \
-        assign enables[base+0] = dut.ram.u_cg_port0.enable; \
-        assign enables[base+1] = dut.ram.u_cg_port1.enable; \
-        initial begin \
-            gate_names[base+0] = {`"ram`", " u_cg_port0"}; \
-            gate_names[base+1] = {`"ram`", " u_cg_port1"}; \
-        end
+        assign enables[base] = dut.ram.u_cg_port1.enable; \
+        initial gate_names[base] = {`"ram`", " u_cg_port1"};
 
     `CHANNEL_GATES(u_channel_0, 0)
     `CHANNEL_GATES(u_channel_1, 17)
     `CHANNEL_GATES(u_channel_2, 34)
     `CHANNEL_GATES(u_channel_3, 51)
     `RAM_GATES(u_ram_a_even, 68)
-    `RAM_GATES(u_ram_a_odd, 70)
-    `RAM_GATES(u_ram_b_even, 72)
-    `RAM_GATES(u_ram_b_odd, 74)
+    `RAM_GATES(u_ram_a_odd, 69)
+    `RAM_GATES(u_ram_b_even, 70)
+    `RAM_GATES(u_ram_b_odd, 71)
 
     initial
         for (index = 0; index < GATES; index = index + 1) begin
