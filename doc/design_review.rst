@@ -476,11 +476,11 @@ the plan as written. The findings are listed in the following table.
        the odd bank through port 0 while port 1 may still hold it. The
        behavioural model cannot show whether the macro corrupts the point.
      - high
-     - Each gate also passes the edge after every access (one register
-       per port 0 gate, the existing read_done for port 1), so the macro
+     - Each gate also passes the edge after every access, so the macro
        registers its select high once after each access, as it did with a
        free clock (specification 12.1). The workload makes no access, so
-       the saving is unchanged.
+       the saving is unchanged. Port 0 later kept the free clock for the
+       timing of its read data (G3).
      - profile and apb runs on the RTL; the macro's behaviour with a
        stopped clock was not checked against its circuit
    * - G2
@@ -491,18 +491,19 @@ the plan as written. The findings are listed in the following table.
        that edge, and a reset that clears c_valid ahead of the gate but
        behind landed would acknowledge a lost write.
      - medium
-     - The rule names the enable of every SRAM port 0 clock gate as well
-       (specification 8.1.4).
-     - not measured; the rule's other pins are not measured either
-       (specification 8.1.4 table)
+     - None needed once port 0 kept the free clock (G3). With a port 0
+       gate, the rule would have to name its enable as well.
+     - not applicable
    * - G3
      - The SRAM clocks arrive later by the gate's delay, which eats hold
        at the macro's inputs at ff and setup from dout into the capture
        registers at ss.
      - medium
-     - The gate's clock pin hangs on a leaf of the register tree next to
-       the registers that drive and capture the SRAM, and the flow repairs
-       hold at the macro pins.
+     - The gate stands beside the leaf driver that clocks it, and a
+       buffer of its own drives the macro pin. Port 0, whose data runs the
+       length of the SRAM column to the APB read registers, still missed
+       setup by 0.41 ns after the tree (run 104) and keeps the free clock.
+       Port 1's capture register stands beside the macro.
      - sign-off timing of the top at every corner, flat timing
    * - G4
      - The partition's insertion delay changes with its new gates and

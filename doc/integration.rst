@@ -443,6 +443,25 @@ Block, partitions and SRAMs included    90.1 mW (run 14), estimate              
                                                                                 (run 40)
 ======================================  ======================================  ============
 
+5.3 Clock gating of release 1.4
+-------------------------------
+
+Release 1.4 gates the clock of every register group that loaded
+unchanged or unread data in each cycle, as the Sika-TG specification
+(section 12.1) lists them. For an integrator three things change. The
+partition's and the top's power on the workload fall (Sika-TG run record
+r22), and the hand-off Liberty views carry the new gates' timing arcs and
+the clock-gating checks of their enables. The SRAMs' port 1 clocks run
+only in the clocks of a profile read and the one after it, so an SRAM's
+clk1 pin is a gated clock pin behind a ``sky130_fd_sc_hd__sdlclkp_4`` next
+to the register tree, while clk0 keeps the free clock. The top's port
+delays count from the fixed reference registers of section 4.1, which the
+hand-off SDCs name.
+
+Every new gate passes the clock while ``scan_en`` or ``scan_mode`` is
+high, so shift and capture see the clocks of release 1.3. The gates of
+earlier releases keep ``scan_en`` alone.
+
 6 Routing layers and keep-outs
 ==============================
 

@@ -798,8 +798,7 @@ and at ff:
   ``cycle_reading_1`` and ``cycle_reading_2`` in the top.
 - The cleared ``c_valid`` reaches the D input of ``landed`` no later,
   each counted against its own capturing clock edge, than it reaches the
-  enable of every period-entry clock gate, the csb0 pin of every SRAM and
-  the enable of every SRAM port 0 clock gate (section 12.1).
+  enable of every period-entry clock gate and the csb0 pin of every SRAM.
 
 An assertion that meets the reset recovery of a register at a commit edge
 has no defined outcome, as for any register behind an asynchronously
@@ -1193,8 +1192,8 @@ their registers. The line
 is as long as brings the mean clock at the top's registers level with
 that at the partitions' registers, which lie the mean insertion delay of
 the partition's timing view behind its clock pin, with the transition that
-the trunk gives that pin. Each SRAM port's clock gate (section 12.1)
-hangs on a leaf of the register tree. On every path across a partition
+the trunk gives that pin. Each SRAM's clk0 pin and its port 1 clock gate
+(section 12.1) hang on a leaf of the register tree. On every path across a partition
 boundary, the clock reaches the partition register within 0.5 ns of the
 top register at the other end, at every corner.
 
@@ -1229,8 +1228,6 @@ g_pin[n].u_mult.u_cg_partial    slot valid                  partial sum, carry a
 g_pin[n].u_mult.u_cg_out        partial valid               offset and type (23 bits)
 g_pin[n].u_add.u_cg_edge        offset valid                edge time, type and tag (36 bits)
 g_pin[n].u_out.u_cg_code        fire or edge_fire           fine code and type (12 bits)
-u_ram_*.u_cg_port0              access_n low, or in the     SRAM port 0 (clk0)
-                                clock before
 u_ram_*.u_cg_port1              read_n low, or in the       SRAM port 1 (clk1)
                                 clock before
 ==============================  ==========================  ====================================
@@ -1244,13 +1241,16 @@ edge output are zero between fires, and the gate passes the edge of a fire
 and the one after it, which writes the zero back.
 
 An SRAM port acts only at a rising edge at which its select is low, and
-its outputs hold between accesses. Each port's gate passes those edges
+its outputs hold between accesses. The gate of port 1 passes those edges
 and the edge after each, at which the macro registers its select high, so
-that no port is left selected while its clock stands still. The capture
-registers beside the macro load only in the clock after a read, as
-before. The gate's latch holds the enable through the high phase, so the
-falling edge that follows a read, after which the data is valid, still
-reaches the macro.
+that the port is never left selected while its clock stands still. The
+capture register beside the macro loads only in the clock after a read,
+as before. The gate's latch holds the enable through the high phase, so
+the falling edge that follows a read, after which the data is valid,
+still reaches the macro. Port 0 keeps the free clock. Its read data runs
+the length of the SRAM column to the APB read registers, and with a gate
+ahead of clk0 that path missed setup by up to 0.41 ns at ss after the
+clock tree (run 104).
 
 The partition's tree builder takes a ``clkbuf_8`` as the buffer of each
 register cluster, in place of the largest buffer of its list.

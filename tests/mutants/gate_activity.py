@@ -41,7 +41,6 @@ CLASSES = {
     "u_cg_out":     "out",
     "u_cg_edge":    "edge",
     "u_cg_code":    "code",
-    "u_cg_port0":   "port0",
     "u_cg_port1":   "port1",
 }
 
@@ -68,7 +67,7 @@ def expected_gates():
             for name in ("u_mult.u_cg_partial", "u_mult.u_cg_out", "u_add.u_cg_edge", "u_out.u_cg_code"):
                 gates.append((f"u_channel_{channel}.{name}", pin))
     for ram in RAMS:
-        gates += [(f"u_ram_{ram}.u_cg_port0", -1), (f"u_ram_{ram}.u_cg_port1", -1)]
+        gates.append((f"u_ram_{ram}.u_cg_port1", -1))
     return gates
 
 
@@ -97,7 +96,7 @@ def workload_bounds(cases):
     if profile:
         raise ActivityError(f"{TEST}.cmd enables the profile, for whose reads no bound is derived")
     bounds = {"slot": 4 * cycles, "partial": 4 * cycles, "out": 4 * cycles, "edge": 4 * cycles,
-              "code": 8 * cycles, "port0": 2 * apb, "port1": 0}
+              "code": 8 * cycles, "port1": 0}
     return cycles, apb, bounds
 
 
@@ -114,7 +113,7 @@ GROUPS = [
     ("tg_edge_add",    "edge_clk",    ["edge_time", "edge_type", "edge_tag"]),
     ("tg_edge_out",    "code_clk",    ["edge_fine", "edge_type"]),
 ]
-PORTS = [("tg_profile_ram", "port0_clk", "clk0"), ("tg_profile_ram", "port1_clk", "clk1")]
+PORTS = [("tg_profile_ram", "port1_clk", "clk1")]
 LIBERTY = os.path.join(kit_models.KIT, "sky130_fd_sc_hd", "lib", "sky130_fd_sc_hd__tt_025C_1v80.lib")
 
 

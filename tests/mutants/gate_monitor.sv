@@ -193,18 +193,9 @@ module gate_monitor;
     // ------------------------------------------------------------------------
     // Profile SRAMs
     // ------------------------------------------------------------------------
-    // The macro's own clock pins are watched, since the macro is what the
+    // The macro's own port 1 clock pin is watched, since the macro is what the
     // gate keeps still
 `define PROFILE_RAM(r) \
-    gate_probe #(.NAME(`"u_ram_``r``.u_cg_port0`")) u_port0_``r`` ( \
-        .clk     (sika_tg_tb.dut.u_ram_``r``.clk), \
-        .started (started), \
-        .enable  (~sika_tg_tb.dut.u_ram_``r``.access_n | sika_tg_tb.dut.u_ram_``r``.access_last), \
-        .test    (test), \
-        .sce     (sika_tg_tb.dut.u_ram_``r``.u_cg_port0.scan_en), \
-        .gated   (sika_tg_tb.dut.u_ram_``r``.u_sram.clk0), \
-        .data    (1'b0) \
-    ); \
     gate_probe #(.NAME(`"u_ram_``r``.u_cg_port1`")) u_port1_``r`` ( \
         .clk     (sika_tg_tb.dut.u_ram_``r``.clk), \
         .started (started), \

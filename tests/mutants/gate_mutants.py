@@ -45,8 +45,6 @@ GATES = [
          "always @(posedge edge_clk) begin",            "always @(posedge clk) begin"),
     Gate("code",    "rtl/tg_edge_out.v",    "fire | edge_fire",        "edge_fire",
          "always @(posedge code_clk or negedge rst_n)", "always @(posedge clk or negedge rst_n)"),
-    Gate("port0",   "rtl/tg_profile_ram.v", "~access_n | access_last", "access_last",
-         ".clk0   (port0_clk),",                        ".clk0   (clk),"),
     Gate("port1",   "rtl/tg_profile_ram.v", "~read_n | read_done",     "read_done",
          ".clk1   (port1_clk),",                        ".clk1   (clk),"),
 ]
@@ -72,8 +70,7 @@ MUTANTS = [mutant for gate in GATES for mutant in gate_mutants(gate)]
 # the bench without theirs, so only gate_activity.py can see them go.
 MUTANTS += [
     Mutant("code_clear_dropped",  enable_edit(GATES[4], "fire")),
-    Mutant("port0_after_dropped", enable_edit(GATES[5], "~access_n"), equivalent=True),
-    Mutant("port1_after_dropped", enable_edit(GATES[6], "~read_n"), equivalent=True),
+    Mutant("port1_after_dropped", enable_edit(GATES[5], "~read_n"), equivalent=True),
 ]
 
 # Test pins held high, which pass every clock outside scan as well
