@@ -58,15 +58,15 @@ tg_channel,bench_fail_bus_clocks,2
 tg_channel,bench_kvector_from_ns,67134
 tg_channel,bench_kvector_to_ns,114966
 tg_channel,bench_vector_to_edge_clocks,15
-tg_channel,cell_area_um2,264665
+tg_channel,cell_area_um2,264683
 tg_channel,core_area_um2,519438
 tg_channel,die_area_um2,534753
 tg_channel,excepted_endpoints,0
 tg_channel,exceptions,4
-tg_channel,hold_slack_ns,0.08499
+tg_channel,hold_slack_ns,0.079625
 tg_channel,period_ns,12
-tg_channel,power_mw,11.8894
-tg_channel,setup_slack_ns,0.252922
-tg_channel,synth_cells,25267
-tg_channel,timed_endpoints,15014
-tg_channel,wire_length_um,934473
+tg_channel,power_mw,9.23912
+tg_channel,setup_slack_ns,0.11555
+tg_channel,synth_cells,25133
+tg_channel,timed_endpoints,15072
+tg_channel,wire_length_um,936330
