@@ -981,6 +981,10 @@ same cells.
 11 Open items
 =============
 
+Release 1.4, the new base with clock gating (section 5.3) and the fixed
+port-delay references (section 4.1), is not yet released, and its hand-off
+set has not been written. Until then the shipped set is release 1.3's.
+
 The sign-off pending list is empty. Release 1.3 (section 10.6, tag
 v1.3) is built by ``make signoff`` from release 1.2's base, which the
 same run rebuilds byte for byte, and the change takes only release 1.2's

@@ -1546,7 +1546,7 @@ a partition's reset, and it fails on the mutant.
 
 The hand mutants of the clock gates of section 12.1
 (``tests/mutants/gate_mutants.py``) are caught by the bench where they
-change a function (22 of 22). The 18 that change only the clocking (an
+change a function (19 of 19). The 15 that change only the clocking (an
 enable stuck at 1, a gate bypassed, a test enable stuck at 1) are caught
 by ``tests/mutants/gate_activity.py``, which counts each new gate's
 edges against its enable in the workload and profile runs.

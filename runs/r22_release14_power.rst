@@ -215,3 +215,95 @@ The setup slack of the partition fell from +0.253 to +0.116 ns at ss,
 within its +0.10 ns floor, and its cell area is 264,683 um2 (release 1.2:
 264,665 um2, limit 269,958 um2). The clock slew of 146.4 ps at tt leaves
 3.6 ps to the limit.
+
+5 The top of run 105
+====================
+
+The top of run 105 reached GDS. Its power on the workload, from
+``signoff run --only power`` on that build, is 75.054 mW against release
+1.3's 96.18 mW (-22.0%, an estimate on the SRAMs' typical-only view).
+``make power`` gave 74.950 mW (-0.14%). The power by group is given in
+the following table.
+
+================================  ========  ========  ========
+Group                             Run 99    Run 105   Change
+================================  ========  ========  ========
+Clock tree buffers, inverters     8.664     7.325     -1.339
+Clock gates                       0.134     0.143     +0.009
+Register clock pins               2.776     2.765     -0.011
+Registers, data part              0.250     0.256     +0.006
+Combinational logic               2.218     2.229     +0.011
+SRAM macros (Liberty)             18.482    9.277     -9.205
+SRAM macros (4.0 mW each)         16.000    16.000    0
+Partitions                        47.558    36.956    -10.602
+Total (mW)                        96.082    74.950    -21.132
+================================  ========  ========  ========
+
+The port 1 gates took half of the SRAMs' Liberty power, as predicted for
+one port of two. The clock tree's 1.34 mW fell with the SRAM clock pins'
+wires, which now carry the gated clock.
+
+The top is not signed off. ``signoff`` reads +0.357 ns of setup at ss
+and +0.049 ns of hold at ff, the flow's own figures on the extracted
+layout alike, and the flow's repair passes left six pins over the 0.5 ns
+slew limit:
+
+.. code-block:: text
+
+   _11438_/Y                               0.50    1.12   -0.62 (VIOLATED)
+   eco_3_drv_220847/A                      0.50    1.12   -0.62 (VIOLATED)
+   eco_3_drv_120846/A                      0.50    0.86   -0.36 (VIOLATED)
+   _11440_/Y                               0.50    0.86   -0.36 (VIOLATED)
+   u_ram_a_odd.u_sram/clk1                 0.50    0.61   -0.11 (VIOLATED)
+   u_ram_b_odd.u_sram/clk1                 0.50    0.51   -0.01 (VIOLATED)
+
+Two are the SRAMs' clk1 pins, which the port 1 gates' buffers (clkbuf_8)
+reach over the wire from beside the leaf driver, and which the repair
+passes leave alone as clock nets. The other two nets are period-table
+read terms of u_period (a221oi_1) whose buffers the third pass set away
+from their drivers. Neither has been repaired yet.
+
+The fixed port-delay references no longer hold for pclk on this tree
+(flow/scripts/port_reference.py, run on run 105's top):
+
+.. code-block:: text
+
+   FAIL port_reference: flow/sika_tg.func.sdc: apb_prdata[22]_reg/CLK lies
+   12.85 of sign-off's tolerance from the mean of pclk at ss_100C_1v60,
+   over the bound of 0.75
+
+The 123 pclk registers' mean arrival at ss is 1.876 ns, and the nearest
+register lies 208 ps before it, so no single pclk register lies within
+``signoff``'s 1% of the mean on this tree. The clk reference
+(u_dist_1/cfg_wdata[5]_reg) lies within 0.17 of the tolerance at every
+corner. The cause of the spread of pclk's arrivals was not examined.
+
+6 Open and unchecked
+====================
+
+- The top's full ``signoff`` run of run 105 gave SIGNOFF FAIL, 27 checks
+  passed, with four failed: electrical (the slew misses above), sdc (the
+  pclk references, 241 ps from the mean at ss), clocks and record. The
+  clocks check found a port skew of 0.591 ns against 0.5 at ss
+  (u_fifo.entry_1[66]_reg at 5.596 ns, mean 5.005, 274 of 537 port
+  registers over) and 166 ps of clock slew at tt on spare_05's flip-flops
+  (8 pins over). The record check compares with release 1.3's top in
+  runs/signoff.csv.
+- The top's cell area is 250,450 um2, 4.4% above release 1.2's 239,884
+  um2 against the 2% allowed. Where the added area lies was not
+  examined.
+- Flat timing, scan shift of the final netlists, IR and the view clock
+  check of the new base were not run before this record (they are part
+  of ``make signoff`` after the top's sign-off run).
+- Two clean builds of a release commit, ``signoff run --release``,
+  ``make handoff`` of the new base and the tag v1.4 remain.
+- The SRAM's behaviour with its port 1 clock stopped after a read was
+  checked only on its behavioural model.
+- The power saving of section 1's other causes (the top's fail pipe,
+  sequencer and distribution registers, spare flip-flops on the tree,
+  upsized cells) was not attempted, since both levels' targets were met
+  without them.
+
+The routed layouts of run 105 are in runs/images/sika_tg_run105.png and
+runs/images/tg_channel_run105.png (written by flow/scripts/image.tcl and
+reduced with ImageMagick's ``convert -resize``).

@@ -1127,6 +1127,89 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 239,884
      - r21_release13_eco
+   * - 101
+     - tg_channel
+     - release 1.4 base, first gates on scan_en alone, clkbuf_8 leaves
+     - final
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - r22_release14_power
+   * - 102
+     - tg_channel
+     - gates on scan_en or scan_mode
+     - signoff
+     - +0.451
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 264,280
+     - r22_release14_power
+   * - 102
+     - sika_tg
+     - both SRAM ports gated, gates where placed
+     - cts
+     - -0.671
+     - -4.693
+     - +0.072
+     - n/a
+     - n/a
+     - n/a
+     - r22_release14_power
+   * - 103
+     - tg_channel
+     - branch-net registers moved to leaves
+     - signoff
+     - +0.547
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 264,330
+     - r22_release14_power
+   * - 104
+     - sika_tg
+     - SRAM gates beside their leaf driver
+     - cts
+     - -0.409
+     - -1.045
+     - +0.094
+     - n/a
+     - n/a
+     - n/a
+     - r22_release14_power
+   * - 105
+     - tg_channel
+     - slow clock nets split, port 0 ungated (make signoff, 0b8db9a)
+     - signoff
+     - +0.116
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 264,683
+     - r22_release14_power
+   * - 105
+     - sika_tg
+     - as above
+     - signoff
+     - +0.357
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 250,450
+     - r22_release14_power
+
+Runs 101 to 105 are recorded in r22. They were built by make in the main
+work tree at THREADS=8, but run 103, built in a second work tree at
+THREADS=4 from run 102's placement. Slack is ``signoff``'s where the
+stage is signoff, else the flow's own after the clock tree. Run 101 was
+not judged.
 
 Runs 90 to 100 are recorded in r21. Runs 90 to 96 ran the ECO stage of
 release 1.3 on release 1.2's top, built by make in the main work tree

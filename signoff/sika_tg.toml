@@ -137,3 +137,10 @@ reason = "rst_n asserts without a clock and is released through the two-flop res
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.20
+
+# Power on the workload at tt of at most 86.56 mW with the four partitions
+# and the SRAMs' 4 mW each, 10% under release 1.3's 96.18 mW (runs 99 and
+# 100), an estimate on the SRAMs' typical-only view.
+[[goal]]
+figure = "power_mw"
+max = 86.56

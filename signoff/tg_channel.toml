@@ -112,3 +112,17 @@ load_ff   = 10
 name      = "edge_*"
 output_ns = [0.0, 5.5]
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Goals of the implementation
+# ----------------------------------------------------------------------------
+# Power on the workload at tt of at most 10.70 mW, 10% under release 1.3's
+# 11.89 mW (runs 99 and 100), with setup slack at ss of at least 0.10 ns
+# kept, so that the saving gives away no margin.
+[[goal]]
+figure = "power_mw"
+max = 10.70
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10

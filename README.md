@@ -20,31 +20,37 @@ history of the releases is doc/releases.rst.
 
 ## Status
 
-Release 1.3 is the shipped top. It adds STATUS[6] RANGE_LOW, which
-tells a scaled period clamped at the lower bound from one clamped at the
-upper bound (Sika-TG specification, section 7.1), to release 1.2's
-released top as ECO 2, in the metal layers alone: no cell was added,
-removed, moved or resized, the fill stayed, and `signoff`'s frozen check
-finds the base layers, pins, pin order, outline and clock tree unchanged.
-The change took 7 spare gates, one spare register, 7 spare drivers and
-2 spare diodes of release 1.2's groups. Its RTL, specification,
-interface, model, bench and cases are one patch,
-eco/sika_tg-eco2.patch, which make applies to a copy (Sika-TG
-integration notes, section 10.6). `make signoff` rebuilds release 1.2's
-partition and top from rtl/ and then applies the change.
+Release 1.4 is in progress on main and is not yet tagged or signed off
+as a release. It is a new base built from rtl/ that carries release
+1.3's STATUS[6] RANGE_LOW in the RTL, its register now on a scan chain,
+and recovers power by clock gating (Sika-TG specification, section
+12.1): the partition's slot, multiplier, adder and edge-code registers
+are gated by their stage's valid bit, each SRAM's port 1 clock runs only
+for profile reads, the partition's tree takes clkbuf_8 leaf buffers, and
+the top's port delays count from fixed reference registers (Sika-TG
+integration notes, section 4.1). The breakdown that led to these
+changes, and the runs since, are in run record r22.
 
-Release 1.3 is tagged v1.3 on commit c4beb4d. Runs 99 and 100, `make
-signoff` in two clean clones of that commit from empty build folders,
-side by side at THREADS=8, came out byte for byte the same in every
-stage database, final DEF, netlist and GDS of both levels and of the
-changed top (sika_tg-eco2 DEF 7a9733c7), with SIGNOFF PASS for
-tg_channel (29 checks), sika_tg (31 checks) and sika_tg-eco2 (32
-checks) and every own check passing on the base and on the changed top.
-`signoff run --release` passed on the shipped configurations, and `make
-handoff` wrote the changed top's hand-off set (run record r21, section
-6).
+Run 105, `make signoff` in the main work tree at commit 0b8db9a, gave
+the partition SIGNOFF PASS (28 checks, with `--record`) at 9.239 mW on
+the workload against release 1.3's 11.89 mW (-22.3%), setup +0.116 ns
+and hold +0.080 ns. Its top reached GDS at 75.05 mW (estimate, against
+96.18 mW) with setup +0.357 ns and hold +0.049 ns, but `signoff` failed
+it on six pins over the slew limit, the pclk port-delay references
+(241 ps from the mean at ss), a port skew of 0.591 ns at ss, clock slew
+on spare flip-flops and the record, and its cell area lies 4.4% above
+release 1.2's against 2% (run record r22, section 5). Two clean `make signoff` runs of the
+release commit, `signoff run --release` and the tag remain to be done.
 
-Release 1.2 (tag v1.2) is the base. It carries release 1.1's write
+Release 1.3 (v1.3, commit c4beb4d) is the shipped top. It added
+STATUS[6] RANGE_LOW to release 1.2's released top as ECO 2, in the metal
+layers alone, and its two clean builds (runs 99 and 100) came out byte
+for byte the same with SIGNOFF PASS for tg_channel (29 checks), sika_tg
+(31) and sika_tg-eco2 (32) (run record r21, section 6). The change's
+patch is folded into main from release 1.4, and v1.3 builds from its tag
+with `make signoff`.
+
+Release 1.2 (tag v1.2) was the base of releases 1.2 and 1.3. It carries release 1.1's write
 outcome in the RTL, restructures the top's long paths (section 13.3),
 builds byte for byte at a pinned thread count, gives every spare group
 drivers and antenna diodes (section 11.1), routes the top's clock tree
@@ -58,7 +64,9 @@ The targets of the specification are listed against the measured results
 of the shipped top below: the partition of release 1.2, rebuilt byte for
 byte in every release build since run 86, and release 1.3's changed top
 (sika_tg-eco2) from runs 99 and 100, `make signoff` in two clean clones
-of the release commit, which gave the same figures. Slack and skew come
+of the release commit, which gave the same figures. The rows marked
+release 1.4 give that release's targets against run 105, a build of the
+work tree that is not yet a release. Slack and skew come
 from extracted parasitics with 5% derates and 0.36 ns setup
 uncertainty, as `signoff` reads them. Figures that rest on the SRAMs'
 typical-only view are estimates, which covers every top-level timing and
@@ -82,7 +90,9 @@ power figure.
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench of the patched copy, +test=workload |
 | Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | runs 99 and 100, signoff |
 | Top-level own size | plan 10,000 cells, limit 20,000 | 11,510 synthesized from the patched RTL (11,426 for release 1.2) | runs 99 and 100, signoff of sika_tg-eco2 |
-| Power | - | partition 11.89 mW, top with partitions 96.18 mW (estimate), tt | runs 99 and 100, signoff |
+| Power, partition (release 1.4) | <= 10.70 mW at tt on the workload | 9.239 mW (release 1.3: 11.89 mW) | run 105, signoff |
+| Power, top with partitions (release 1.4) | <= 86.56 mW at tt on the workload | 75.05 mW, estimate (release 1.3: 96.18 mW, estimate) | run 105, signoff |
+| Setup, partition (release 1.4) | slack >= 0.10 ns at ss | +0.116 ns | run 105, signoff |
 
 ## Releases
 
@@ -99,10 +109,33 @@ the release history (doc/releases.rst).
 
 ## Open items
 
-None against the specification's targets; the sign-off pending list
-(signoff/pending) is empty.
+The sign-off pending list (signoff/pending) is empty. Release 1.4 is not
+yet released. Its top fails `signoff` on slew (four nets, two of them
+the SRAMs' clk1 pins), the pclk port-delay references, port skew (0.591
+ns against 0.5) and clock slew at two spare groups, and exceeds its area
+bound (250,450 um2 against 244,682); after those, its two clean `make signoff` runs, `signoff run
+--release`, `make handoff` of the new base and the tag v1.4 remain.
 
 ## Known weaknesses
+
+- Release 1.4's partition reads 146.4 ps of clock slew at tt against 150
+  and +0.116 ns of setup at ss against its 0.10 ns floor (run 105). The
+  sparse free registers left after gating are hung on the tree's deep
+  buffers, and the flow gives the farther half of a slow clock net a
+  leaf buffer of its own on the placement estimate alone.
+- `signoff`'s mutant check keeps one survivor on a line that release 1.4
+  changed (edge_fire without its reset), which the locked bench cannot
+  see. tests/mutants/reset_edges.py with its generated case kills it, but
+  `signoff` still reports it.
+- The SRAM port 1 gate relies on the macro registering its select high
+  at the edge after each read, which its behavioural model shows but its
+  circuit was not checked for. Port 0 keeps the free clock.
+- The gate activity check (tests/mutants/gate_activity.py) bounds each
+  gate's edges by the workload's own counts, and the SRAM gates open only
+  in the profile run, which has no bound.
+- The power breakdown (`make power`) assigns unnamed cells to units by
+  their fan-out, and read the top 0.103 mW under `signoff` on release
+  1.3, in its output port buffers, for a reason not found.
 
 - The ECO stage converges slowly on the top: runs 86 and 87 went from
   207 slew and load misses to 68, 49, 7 and 0 in four passes, with the
@@ -147,7 +180,7 @@ None against the specification's targets; the sign-off pending list
   it as either outcome, because no other bit is set at that edge, and it
   does not check that a trial meets that edge: a change of the
   crossing's latency would weaken these trials unseen. The hand mutants
-  of the change (tests/eco/range_low_mutants.py) run four bench runs
+  of the change (tests/mutants/range_low_mutants.py) run four bench runs
   each and take about 6 minutes in CI.
 - The floorplan check of a changed top exempts the spares that the ECO
   stage lists as taken from the tie and open-output rules, so it trusts
@@ -157,13 +190,16 @@ None against the specification's targets; the sign-off pending list
 - Flat timing counts the top's port budgets from the mean clock arrival
   over every register, the partitions' included, which `signoff` does
   not use for the top alone.
-- The top's port delays count from the register nearest the session's
-  mean clock arrival, which depends on how the session reads the
-  partitions. The flow and the hand-off SDCs, with the partition's
-  timing view, take ram_rdata_a_even[10]_reg at ss and read +0.671 ns
-  of setup on vec_valid into the FIFO's clock gate; `signoff`, which
-  reads both levels flat, takes u_dist_2/cyc_time[2]_reg and reads
-  +0.916 ns on the same path (run 99; release 1.2 alike).
+- In release 1.3 the top's port delays counted from the register nearest
+  the session's mean clock arrival, and the flow and the hand-off SDCs,
+  which read the constraints before the parasitics, read +0.671 ns on
+  vec_valid into the FIFO's clock gate where `signoff` read +0.916 ns
+  (run 99). From release 1.4 they count from fixed reference registers,
+  one per clock and corner for pclk, whose table must be derived again
+  (flow/scripts/port_reference.py) whenever the top's tree is rebuilt;
+  `make signoff` fails when a reference lies over 0.75 of `signoff`'s 1%
+  tolerance from the mean. In the flow's sessions with ss and ff loaded,
+  pclk at ff counts from the ss register, up to 10.6 ps off.
 - The top's spare groups hold 1,084 cells, 5.0% of its cell area, and
   their flops sit on the clock tree, outside the scan chains.
 - The view clock check (`make view-clock`) judges the rising transition
@@ -208,7 +244,10 @@ The test command is
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`,
 the bench's bad case (a sweep with a wrong commit edge must fail), the
-four-state reset simulation, the proofs behind the two surviving mutants,
+hand mutants of RANGE_LOW, the clock-gate activity check and the edge
+outputs at each partition reset (tests/mutants), the four-state reset
+simulation with the new gates' enables probed, the proofs behind the two
+surviving mutants,
 the partition flow through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the scan shift simulation of the partition's four
@@ -242,6 +281,7 @@ not match the report).
 | `make view-clock` | the transition at the four partition clock pins of the top's final extracted timing at ss, tt and ff against the partition views' VIEW_CLOCK_TRANSITION |
 | `make LEVEL=sika_tg session SCRIPT=flow/scripts/path_classes.tcl PATH_CLASS_STAGE=STAGE PATH_CLASS_OUT=FILE` | worst setup slack of the top's path classes on the placed (4_place) or final (7_final) database |
 | `make ir-sum` | IR drop summed over both levels from their `signoff` reports |
+| `make power` | power of each level's final database on the workload's activity by group, unit and register group, against `signoff`'s power_mw within 2%, in build/own/power |
 | `make signoff` | both levels to GDS, `signoff run` on each, and every check above, one verdict line each |
 | `make eco-source ECO=NAME` | a copy of rtl/, tb/, model/ and tests/cases/ with eco/NAME.patch applied, in build/NAME/src (a hunk that needs fuzz or an offset fails) |
 | `make eco ECO=NAME` | the change NAME on the released top, read from build/sika_tg/7_final and never rebuilt: the patched copy (eco/NAME.json) synthesized, its changed cones mapped onto the spare cells, buffers and diodes in free sites where the spares miss slew or antenna rules (`ECO_REPEATERS=0 ECO_DIODES=0` for a metal-only change, which then fails on any miss), incremental routing, extraction, netlist, GDS and a picture of the changed region, in build/NAME (Sika-TG integration notes, section 10) |
