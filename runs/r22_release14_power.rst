@@ -292,9 +292,19 @@ corner. The cause of the spread of pclk's arrivals was not examined.
 - The top's cell area is 250,450 um2, 4.4% above release 1.2's 239,884
   um2 against the 2% allowed. Where the added area lies was not
   examined.
-- Flat timing, scan shift of the final netlists, IR and the view clock
-  check of the new base were not run before this record (they are part
-  of ``make signoff`` after the top's sign-off run).
+- The own checks of run 105 gave: scan shift of both final netlists
+  passed (16,732 of 16,732 scan flops chained at the top, RANGE_LOW's
+  register among them), four-state passed with the 72 gate enables
+  known, IR summed to 0.078% and 0.083%, the floorplan and channel
+  checks passed, and the power breakdown agreed with ``signoff`` within
+  0.14%. Flat timing failed at ss in both modes on boundary skew, 0.866
+  ns against 0.5 (u_dist_1/cyc_valid_reg to
+  u_channel_1/u_input.in_valid_reg), with every budget met (least margin
+  +0.062 ns). The view clock check failed at 4 of 12 pins (u_channel_1/clk
+  at ss, 0.2469 ns against the views' 0.22 ns, tolerance 22 ps), and
+  port_reference failed on pclk as above. The partition's insertion delay
+  grew with its gated subtrees, as design review G4 expected, and the
+  top's delay line and trunk must be matched to it again.
 - Two clean builds of a release commit, ``signoff run --release``,
   ``make handoff`` of the new base and the tag v1.4 remain.
 - The SRAM's behaviour with its port 1 clock stopped after a read was

@@ -112,8 +112,10 @@ the release history (doc/releases.rst).
 The sign-off pending list (signoff/pending) is empty. Release 1.4 is not
 yet released. Its top fails `signoff` on slew (four nets, two of them
 the SRAMs' clk1 pins), the pclk port-delay references, port skew (0.591
-ns against 0.5) and clock slew at two spare groups, and exceeds its area
-bound (250,450 um2 against 244,682); after those, its two clean `make signoff` runs, `signoff run
+ns against 0.5) and clock slew at two spare groups, exceeds its area
+bound (250,450 um2 against 244,682), and fails flat timing on boundary
+skew (0.866 ns at ss against 0.5) and the view clock check; after those,
+its two clean `make signoff` runs, `signoff run
 --release`, `make handoff` of the new base and the tag v1.4 remain.
 
 ## Known weaknesses
