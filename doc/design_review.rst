@@ -122,7 +122,8 @@ in the following table. Test names are runs of the top-level testbench
      - Two edges at exactly the same time had no winner.
      - medium
      - At equal times the edge of the later cycle is kept, within one
-       cycle the lower type code (specification 6.4).
+       cycle the held edge, which has the smaller fraction, or at equal
+       fractions the lower type code (specification 6.4).
      - reorder
    * - P5
      - A swap requested inside the last segment changed the segment's end
@@ -297,8 +298,9 @@ testbench (``+test=resets``).
      - The TBASE timing said the top's counter loads at a+1, but it loads
        at a+3, at the same edge as the partitions.
      - low
-     - TBASE counts as committed at a+1, where load_value is taken. All
-       counters load at a+3, and rst_n in between leaves them at their
+     - TBASE counts as committed at a+1. load_value is taken at a+1 and
+       all counters load at a+3, each one edge later when the load is
+       deferred past a cycle, and rst_n in between leaves them at their
        reset values (specification 8.1.1).
      - none needed
    * - E6
@@ -370,8 +372,8 @@ The findings are listed in the following table.
      - No change. The partition copies its input period only at slot 0 of
        a valid cycle (specification 6.1), so the period sent with a load
        is never read, and the edges at the ports are the same.
-     - proof of the partition's cycle gate (make mutant-proofs), which
-       holds the period only where slot 0 reads it
+     - the tbasewr run, whose loads meet cycles while the partitions read
+       their slots
 
 The review found the read control with the registered RUNNING equal to
 release 1.1's in every case it worked, the period-table write order

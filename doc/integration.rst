@@ -204,7 +204,8 @@ Reset ended     Interface                First access
 ==============  =======================  ==================================================
 rst_n           vector                   vec_ready rises after the first clk edge out of
                                          reset. A vector offered in the clock in which the
-                                         reset ends is accepted at that edge.
+                                         reset ends is accepted at the next edge, the first
+                                         with vec_ready high.
 rst_n           APB, clk-domain address  The pclk side sees the clk domain's reset state
                                          through a two-flop synchronizer. While
                                          APB_STATUS[0] reads 1, an access ends with
@@ -215,7 +216,10 @@ rst_n           APB, clk-domain address  The pclk side sees the clk domain's res
 presetn         APB, clk-domain address  The access is held in wait states for up to two
                                          pclk periods while the clk side's ready level passes
                                          the synchronizer, and then completes.
-either          APB_STATUS               Answered in the pclk domain without wait states.
+either          APB_STATUS               Answered without wait states once the slave has
+                                         left reset, two pclk edges after presetn rises. An
+                                         access that starts earlier is held with wait states
+                                         until then.
 ==============  =======================  ==================================================
 
 In ``scan_mode`` the synchronizers and the partitions' reset stage are
@@ -505,10 +509,11 @@ sets on those routes (Sika-TG specification, section 11).
 ======
 
 Both levels have full scan. Each clock gate is a
-``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on its test enable, chains
-are kept by clock domain so no lockup latch is needed, and no chain ends on
-a synchronizer's first stage (Sika-TG specification, section 10). The
-modes are listed in the following table.
+``sky130_fd_sc_hd__sdlclkp`` whose test enable is ``scan_en``, or
+``scan_en`` or ``scan_mode`` for the gates of section 5.3. Chains are kept
+by clock domain so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage (Sika-TG specification, section 10). The modes
+are listed in the following table.
 
 =====  =======  =========  ===============  ==================================
 Mode   scan_en  scan_mode  rst_n, presetn   Clocks

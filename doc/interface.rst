@@ -50,7 +50,8 @@ scan_out            out  20     west   scan chain outputs
 The vector interface is valid/ready. A vector is accepted at a rising
 ``clk`` edge at which ``vec_valid`` and ``vec_ready`` are both high.
 ``vec_data`` must be stable while ``vec_valid`` is high and not yet
-accepted.
+accepted. ``vec_valid`` may fall before its vector is accepted, and that
+vector is then not taken.
 
 The APB interface follows APB3 (AMBA APB protocol specification, version
 2.0, chapter 3) with wait states. ``apb_pready`` is low in the access
@@ -67,7 +68,11 @@ instances are placed in one orientation.
 Port            Dir  Width  Edge   Function
 ==============  ===  =====  =====  ==================================================
 clk             in   1      west   main clock
-rst_n           in   1      west   reset from the top, released one clock after the top
+rst_n           in   1      west   the top's synchronized reset. The partition's own
+                                   reset stage releases its logic one clock later. In
+                                   func mode the counter holds 1 after the first clk
+                                   edge with rst_n high and counts from the next. In
+                                   scan_mode it counts from the first.
 cyc_valid       in   1      west   a tester cycle for this partition
 cyc_load        in   1      west   counter load (specification, 6.1)
 cyc_time        in   32     west   start time T, or the counter value at a load
@@ -94,7 +99,8 @@ scan_out        out  4      west   scan chain outputs
 The registers are listed in the following table. Addresses are byte
 addresses of 32-bit words. An access to an address that is not listed ends
 with PSLVERR and no effect. Bits not listed read as zero and ignore
-writes.
+writes. A write to APB_STATUS completes without error and changes
+nothing.
 
 =========================  ==========  ======  ====  ======================================
 Address                    Name        Domain  Acc   Contents
@@ -206,8 +212,9 @@ Vector offered in the clock that reset ends     Not accepted. vec_ready rises af
 Two edges of one pin in one clock               The edge with the smaller time fires and the other is
                                                 dropped with COLL, or with LATE when it is also too late
                                                 to fire (the late test comes first). At equal times the
-                                                edge of the later cycle fires, and within one cycle the
-                                                lower type code.
+                                                edge of the later cycle fires. Within one cycle the held
+                                                edge is kept, which is the edge of the smaller fraction,
+                                                or at equal fractions the lower type code.
 APB access while the clk domain is reset        PSLVERR, no effect.
 APB write in flight when rst_n asserts          From release 1.1 on it completes with OKAY when it was
                                                 performed before rst_n asserted, and ends with PSLVERR
@@ -255,16 +262,23 @@ APB access just after rst_n rises               An access that the APB slave for
                                                 the first eight clocks after the clk domain leaves
                                                 reset, so none meets the release of the partitions one
                                                 clock later.
-APB access just after presetn rises             An access that starts in the cycle in which presetn
-                                                rises, or later, is held with wait states until the
-                                                slave leaves reset and sees the clk side ready, and then
-                                                completes normally.
-TBASE write while edges are pending             Edges held in the reorder buffers are dropped. A cycle
-                                                still in the pipeline keeps its old times. Each of its
-                                                edges whose clock lies less than 2^21 clocks ahead of
-                                                the new counter waits in the buffer and fires then, and
-                                                every other is dropped with LATE. A cycle in the same
-                                                clock as the load is dropped.
+APB access just after presetn rises             An access to a clk-domain target that starts in the
+                                                cycle in which presetn rises, or later, is held with
+                                                wait states until the slave leaves reset and sees the
+                                                clk side ready, and then completes normally. An
+                                                APB_STATUS access waits only until the slave leaves
+                                                reset.
+TBASE write while edges are pending             Edges held in the reorder buffers are dropped at the
+                                                edge at which the partitions load the counter. An edge
+                                                due at that edge by the old count still fires, and an
+                                                edge that reaches a reorder buffer at that edge is
+                                                dropped with the held ones (Sika-TG specification,
+                                                section 6.1). A cycle still in the pipeline keeps its
+                                                old times. Each of its edges whose clock lies less than
+                                                2^21 clocks ahead of the new counter waits in the buffer
+                                                and fires then, and every other is dropped with LATE.
+                                                No cycle is lost to the load (Sika-TG specification,
+                                                section 4.7).
 CTRL write and a vector in the factor pipeline  The write applies to vectors issued from 6 clocks after
                                                 it lands. For earlier ones the order is free. A vector
                                                 accepted at the landing edge of the write that sets

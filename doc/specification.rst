@@ -269,7 +269,15 @@ at a clock that is uncertain by one. Alignment is not needed, because an
 edge's clock depends only on the clocks at which vectors are accepted.
 Software writes TBASE while the block is idle (STATUS.IDLE). The outcome
 of a write at another time is given in the interface document (section
-6), and a load in the same clock as a cycle drops that cycle.
+6).
+
+A TBASE write that meets a cycle leaving the accumulator for the
+distribution banks (``distribute``) in one clock is deferred by one clock
+(``tbase_late``), so that no bank holds a cycle and a load in one clock.
+Cycles leave at least four clocks apart, so the deferred load meets no
+cycle, and the written value holds in the crossing's command register
+meanwhile. Such a write loads the counters one clock later, and every
+cycle is kept.
 
 5 Profile and modulation
 ========================
@@ -362,13 +370,25 @@ outcome is free.
 The top drives each partition from its distribution bank. A cycle is one
 clock of ``cyc_valid`` with its start time, scaled period and the time
 set and format of the four pins (``cyc_pins[5q+4:5q]`` for local pin
-``q``, laid out as in the vector). A clock of ``cyc_load`` loads the
-counter: the partition input register takes ``cyc_time[31:10]`` at edge
-``i``, and the counter holds that value plus one after edge ``i+1``. The
-top sends the value that keeps its own counter and the partition's equal,
-and the load also clears the reorder buffers. The partition copies the
-input period only at slot 0 of a valid cycle, so the period sent with a
-load is never read.
+``q``, laid out as in the vector). The partition input registers
+(``in_time``, ``in_period`` and ``in_pins``) load only in a clock of
+``cyc_valid``.
+
+A clock of ``cyc_load`` loads the counter. The partition's load register
+(``load_count``) takes ``cyc_time[31:10]`` at edge ``i``, and the counter
+loads from it and holds that value plus one after edge ``i+1``. The top
+sends the value that keeps its own counter and the partition's equal. A
+cycle and a load keep registers of their own, so a load that arrives one
+to three clocks after a cycle entered leaves that cycle's start time,
+period and pins as they entered, and the period and pins sent with a
+load are never read. The top never raises ``cyc_valid`` and ``cyc_load``
+in one clock (section 4.7).
+
+The load clears the reorder buffers at edge ``i+1``, together with the
+counter, after that edge's fire and insertion. An edge due at ``i+1`` by
+the old count fires. An edge that reaches a buffer at ``i+1`` is tested
+against the old count and contents as usual, which can set its LATE, COLL
+or OVFL bit, and is then dropped.
 
 A configuration access is one clock of ``cfg_valid`` with ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata``. Read data is registered. It is valid from
@@ -416,7 +436,8 @@ Late        ``t[31:10] - cnt[e] <= 0``: the new edge is dropped              LAT
 Collision   a held edge has the same clock ``t[31:10]``: the edge with the   COLL
             smaller time is kept, the other dropped. At exactly equal times
             the edge of the later cycle is kept, and within one cycle the
-            held edge (the lower type code) is kept
+            held edge (the smaller fraction, or at equal fractions the
+            lower type code) is kept
 Overflow    12 edges are held and the head does not fire at ``e``: of the    OVFL
             13 edges the one with the largest time is dropped
 ==========  ===============================================================  ===========
@@ -426,12 +447,14 @@ come, and the head fires at the edge at which the counter reaches its
 clock. After a clock without a firing edge, ``edge_fire``, ``edge_fine``
 and ``edge_type`` of the pin are zero.
 
-The partition's ``chan_busy`` output is high after every edge at which
-its input register, slot sequencer, edge pipeline or any reorder buffer
-holds a cycle or an edge. The top's STATUS.IDLE is high when the queue is
-empty, no cycle lies between the issue register and the partition inputs,
-and every ``chan_busy`` is low. It therefore rises a few clocks after the
-last pending edge fires or is dropped, and never while one is pending.
+The partition's ``chan_busy`` output is registered from the held state
+and trails it by one clock. It is high after edge ``e`` when the input
+register, slot sequencer, edge pipeline or a reorder buffer held a cycle
+or an edge after edge ``e-1``. The top's STATUS.IDLE is high when the
+queue is empty, no cycle lies between the issue register and the
+partition inputs, and every ``chan_busy`` is low. It therefore rises one
+clock after the last pending edge fires or is dropped, and never while
+one is pending.
 
 6.5 Reorder depth
 -----------------
@@ -452,20 +475,24 @@ which sets OVFL.
 7 Status
 ========
 
-The status bits are listed in the following table. Sticky bits are
-cleared by writing 1.
+The status bits are listed in the following table, with the edge at
+which each is set for a cycle issued at edge ``c`` or an edge inserted at
+edge ``e`` (section 6.4). Sticky bits are cleared by writing 1.
 
-=========  ==========  ======================================================
-Bit        Register    Set when
-=========  ==========  ======================================================
-UNDERRUN   STATUS[0]   a cycle starts after the end of the previous one
-RANGE      STATUS[1]   a scaled period is clamped
-RANGE_LOW  STATUS[6]   a scaled period is clamped at the lower bound 0x01000
-LATE       channel     an edge is dropped as late at insertion
-COLL       channel     an edge is dropped in a collision
-OVFL       channel     an edge is dropped because the buffer is full
-TSET       channel     a vector names a time set at or above TIME_SETS
-=========  ==========  ======================================================
+=========  ==========  ======  ======================================================
+Bit        Register    Set at  Set when
+=========  ==========  ======  ======================================================
+UNDERRUN   STATUS[0]   c+5     a cycle starts after the end of the previous one
+RANGE      STATUS[1]   c+4     a scaled period is clamped
+RANGE_LOW  STATUS[6]   c+4     a scaled period is clamped at the lower bound 0x01000
+LATE       channel     e       an edge is dropped as late at insertion
+COLL       channel     e       an edge is dropped in a collision
+OVFL       channel     e       an edge is dropped because the buffer is full
+TSET       channel     c+7     a vector names a time set at or above TIME_SETS
+=========  ==========  ======  ======================================================
+
+STATUS.RUNNING is not sticky. It rises at the acceptance edge of the
+vector that starts the phase (section 5.2).
 
 7.1 Lower-bound clamp (release 1.3)
 -----------------------------------
@@ -567,6 +594,8 @@ every write         a       ``u_cdc`` c_addr, c_wdata and c_write               
 control register    a+1     the register itself                                  clears
 TBASE               a+1     ``u_issue`` load_value                               keeps
 TBASE               a+1     ``u_issue`` load_0, bank cyc_load                    clears
+TBASE               a+2     ``u_issue`` load_1, partition in_load                clears
+TBASE               a+2     partition load_count                                 keeps
 TBASE               a+3     the top's and the partitions' counters               clears
 period entry        a+1     ``u_period`` table entry, its clock gate enabled     keeps
                             by period_write from c_valid
@@ -616,10 +645,14 @@ not its write was performed. TBASE is therefore taken as committed at
 ``a+1``, where ``u_issue`` takes the written value into ``load_value``.
 All five counters load it at ``a+3``, the top's through ``load_0`` and
 ``load_1`` and the partitions' through the banks' ``cyc_load`` and their
-input registers. An ``rst_n`` between ``a+1`` and ``a+3`` leaves every
-counter at its reset value. A write to a reserved partition address or to
-a time set at or above TIME_SETS changes nothing and counts as performed
-at the commit edge of its row.
+own ``in_load`` and ``load_count``. A load deferred past a cycle (section
+4.7) sets ``tbase_late`` at ``a+1``, and every TBASE row of the table
+moves one edge later, so ``load_value`` takes the value from
+``c_wdata`` at ``a+2`` and the counters load at ``a+4``. An ``rst_n``
+between ``a+1`` and the counters' load leaves every counter at its reset
+value. A write to a reserved partition address or to a time set at or
+above TIME_SETS changes nothing and counts as performed at the commit
+edge of its row.
 
 8.1.2 Record of a performed write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1224,6 +1257,7 @@ valid bit).
 Gate                            Enable                      Registers clocked
 ==============================  ==========================  ====================================
 u_input.u_slot_gate             any slot read               slot type and fraction (64 bits)
+u_input.u_load_gate             cyc_load                    load count (22 bits)
 g_pin[n].u_mult.u_cg_partial    slot valid                  partial sum, carry and type (70 bits)
 g_pin[n].u_mult.u_cg_out        partial valid               offset and type (23 bits)
 g_pin[n].u_add.u_cg_edge        offset valid                edge time, type and tag (36 bits)
@@ -1414,6 +1448,24 @@ time-set or period-entry write does, the testbench accepts the edges of
 the old setting up to some cycle and of the new one from there on, within
 the range of cycles that the landings give.
 
+A TBASE write is the exception, because the edges of a cycle that is in
+the partitions when the counters load fire at clocks that move one for
+one with the landing edge, so no expected sequence holds for every
+landing. The tbasewr run therefore places each of its TBASE writes in the
+model at the edge at which the partitions loaded their counters in a
+bench run on the RTL. A monitor beside the bench records that edge, and
+whether the top deferred the load, in a generated file next to the case
+(``tests/cases/tbasewr.landings``), from which the generator takes it.
+pclk runs at 24 ns in that run, and every write starts on an even clock
+of its phase, so each lands 9 clocks after its start and loads the
+counters two clocks later, or three when the top defers it. The bench
+configuration takes at most twelve runs, so tbasewr is a further bench of
+signoff's mutant and coverage checks at both levels, which do not count
+it at a release, and ``tests/mutants/tbase_landings.py`` runs it in
+continuous integration. The script fails when the bench fails under the
+monitor, when the landings differ from the file, or when the file is
+missing.
+
 The bench runs are listed in the following table. Two further cases,
 scan_synced and either_bad, are wrong on purpose, and the testbench must
 fail them.
@@ -1426,6 +1478,8 @@ workload    1008 vectors of 4.0-clock cycles on every pin, by signature, and
 latency     idle-start latency of every slot and type order
 timebase    counter load before the wrap, a long idle, and a TBASE load
             inside a stream
+tbasewr     TBASE writes at recorded landings, 40 clocks behind the
+            counter, while cycles enter the partitions (section 15.2)
 reorder     collision, tie, late, overflow, underrun and clamp rules, and
             full buffers whose head fires
 profile     interpolation, swaps at the wrap, inside the last segment and
@@ -1453,7 +1507,9 @@ visible at the ports, so an outcome that turns on one exact edge can only
 be approached. The period-entry and sticky-bit trials step the request one
 clock at a time across the meeting edge, and a probe on the landing edge,
 outside the bench, showed one trial of each landing on it in the tsetwr
-and apb runs on the RTL.
+and apb runs on the RTL. The TBASE writes of the tbasewr run reach their
+exact edges, because the model places them at the landings recorded on
+the RTL (section 15.1).
 
 ==============================================  ==============  ============================================================
 Requests                                        Run             Check
@@ -1492,8 +1548,16 @@ APB access just after rst_n rises               resets          A write in the f
                                                                 right after APB_STATUS falls.
 APB access just after presetn rises             resets          presetn at 40 points of a write and its handshake with a
                                                                 read as the next access, and at six points with a write.
-TBASE write while edges are pending             timebase        The cycles after the load keep their places. Edges near the
-                                                                load are not compared.
+TBASE write while edges are pending             tbasewr         25 writes in a stream of 5- to 7-clock cycles, each 40
+                                                                clocks behind the counter. Counted from the edge at
+                                                                which the latest cycle entered the partition input
+                                                                registers, the load enters 1 clock later in 10 writes
+                                                                (5 of them deferred by a distribute), 2 clocks in 5, 3
+                                                                clocks in 5 and 4 or more in 5. Every edge of every pin
+                                                                is compared, and the pin status words are read after
+                                                                the stream. A first write with the block idle aligns
+                                                                the counters of the model and the RTL, and the stream
+                                                                crosses the counter wrap.
 CTRL write and a vector in the factor pipeline  profile         Writes outside the six-clock window. The arming edge itself
                                                                 is not reached.
 ==============================================  ==============  ============================================================
@@ -1501,15 +1565,16 @@ CTRL write and a vector in the factor pipeline  profile         Writes outside t
 15.3 Surviving mutants
 ----------------------
 
-Signoff's mutant check, run at both levels on the frozen RTL with this
-bench, catches 29 of the 30 mutants drawn over all modules at each level,
-and all 20 drawn in control logic. Neither survivor changes an output at
-the top level's ports, so no test can catch it, and the design is left as
-it is. ``tb/formal/mutant_proofs.py`` proves both arguments below by
-induction, with every other input free.
+Signoff's mutant check, run at both levels on the RTL with this bench and
+the tbasewr run, catches all 30 mutants drawn over all modules of the
+partition and 19 of the 20 drawn in its control logic, and 29 of the 30
+drawn over all modules of the top and all 20 in its control logic. The
+top's survivor changes no output at the top level's ports, so no test can
+catch it, and the design is left as it is. ``tb/formal/mutant_proofs.py``
+proves the argument below by induction, with every other input free.
 
 At the top level, ``u_accumulator.start_offset[6]`` stuck at 0
-(tg_accumulator.v, line 45) survives. The start offset holds the whole
+(tg_accumulator.v, line 46) survives. The start offset holds the whole
 clocks of the next cycle's base plus one, and only the start time of an
 accumulating cycle uses it. A vector is issued only with a lead of at most
 WINDOW (15 clocks), and its cycle accumulates four edges later, after the
@@ -1517,24 +1582,17 @@ lead has fallen by three clocks with no other cycle in between. The offset
 is therefore at most 12 wherever it is used, and its bits 4 to 10 are zero
 there.
 
-In the partition, ``u_input.cyc_valid`` stuck at 1 in the enable of
-``u_input.u_cycle_gate`` (tg_chan_input.v, line 86) survives. The mutant
-loads the input registers of ``cyc_time``, ``cyc_period`` and ``cyc_pins``
-in every clock instead of in the clocks of ``cyc_valid`` and ``cyc_load``.
-The distribution bank changes those ports only at an edge after which
-``cyc_valid`` or ``cyc_load`` is high, because its data registers share
-that enable, so at every read of the input registers the mutant holds the
-same value as the design. The two differ only after an ``rst_n`` assertion
-between the bank's update and the partition's capture, and the partition
-then reads nothing before its next cycle. A partition driven on its own
-could change ``cyc_pins`` while the slots of a cycle are read, which
-section 6.1 allows and which exposes the mutant. The partition is verified
-in place under the top's bench, which drives it only through the bank, so
-only a bench of the partition alone could catch it.
+The partition's cycle gate (``u_input.u_cycle_gate``) loads the input
+registers only with ``cyc_valid``, and the counter load has a register of
+its own (section 6.1). With its enable stuck at 1, the input registers
+take the count and pins that the bank sends with a load, and a load that
+arrives one to three clocks after a cycle changes that cycle's start time
+or the pins of its later slots. The tbasewr run has such loads, and on a
+copy of the RTL with that enable tied to 1 the bench fails it with 559
+mismatches (``tests/mutants/tbase_landings.py --source COPY``).
 
-Release 1.4 adds one survivor in the partition's control logic (19 of 20
-caught there): ``edge_fire`` without its asynchronous reset
-(tg_edge_out.v, line 23). With the reset removed the register follows
+The partition's survivor in its control logic is ``edge_fire`` without
+its asynchronous reset (tg_edge_out.v, line 23). With the reset removed the register follows
 ``fire``, which is 0 while the partition is in reset, so the two differ
 only from the fall of the partition's reset to the next clock edge, and
 only when an edge fired in the clock before. The bench samples the edge

@@ -46,7 +46,8 @@ SIG_WINDOW = 128
 
 # A timed access lands in the clk domain between these bounds: first clock
 # after its WAIT, and clocks per access. Expected results must not depend on
-# where it lands.
+# where it lands, except for a write whose landing edge a probe of the RTL
+# has recorded, which the model places there in every run.
 LANDINGS  = [(2, 12), (10, 20), (25, 40)]
 NOMINAL   = 1
 SPREAD    = range(0, 81, 2)
@@ -94,6 +95,7 @@ class Op:
         self.either = False
         self.step = False
         self.held = False
+        self.landed = None
 
 
 class Run:
@@ -116,6 +118,7 @@ class Run:
         self.windows = []
         self.blinds = []
         self.modes = []
+        self.report = []
         self.phase_open = False
         self.group = None
         self.nominal = self._fresh_model()
@@ -163,7 +166,9 @@ class Run:
 
     # ---- script
 
-    def _op(self, kind, addr, data=0, mask=MASK32, model=True):
+    def _op(self, kind, addr, data=0, mask=MASK32, model=True, landed=None):
+        if landed is not None and self.group is None:
+            raise ValueError(f"{self.name}: a write with a landing edge needs a time (at)")
         op = Op(len(self.ops), kind, addr, data, mask, model)
         self.ops.append(op)
         if self.group is not None:
@@ -171,6 +176,8 @@ class Run:
             op.index = len(self.groups[self.group]["ops"])
             self.groups[self.group]["ops"].append(op)
             edge = self._landing(self.groups[self.group]["m"], op.index, LANDINGS[NOMINAL])
+            if landed is not None:
+                op.landed = edge = landed
         elif self.phase_open:
             edge = self.phases[-1]["setup"]
         elif model:
@@ -183,8 +190,9 @@ class Run:
         self.script.append(op)
         return op
 
-    def wr(self, addr, data, err=None, model=True):
-        op = self._op("w", addr, data, model=model)
+    def wr(self, addr, data, err=None, model=True, landed=None):
+        """A write; with landed, the model acts on it at that clock in every run."""
+        op = self._op("w", addr, data, model=model, landed=landed)
         op.err = err
         return op
 
@@ -299,6 +307,7 @@ class Run:
             raise RuntimeError(f"{self.name}: phase {len(self.phases)} never goes quiet")
         latest = max((self._landing(group["m"], len(group["ops"]) - 1, LANDINGS[-1]) for group in self.groups
                       if group["ops"]), default=0)
+        latest = max([latest] + [op.landed for op in self.ops if op.landed is not None])
         start = max(model.edge + settle, self.cursor + 1, latest + settle)
         number = len(self.phases)
         self.phases.append({"m": start, "setup": start - 1})
@@ -336,7 +345,7 @@ class Run:
         for op in self.ops:
             if not op.model or (without is not None and op.group == without):
                 continue
-            if op.group is None:
+            if op.group is None or op.landed is not None:
                 edge = op.edge
             elif moved is not None and op.group == moved[0]:
                 edge = self.groups[op.group]["m"] + moved[1] + op.index * landing[1]
@@ -353,7 +362,7 @@ class Run:
         group = self.groups[number]
         for op in group["ops"]:
             if op.model:
-                edge = group["m"] + shift + op.index * LANDINGS[NOMINAL][1]
+                edge = op.landed if op.landed is not None else group["m"] + shift + op.index * LANDINGS[NOMINAL][1]
                 model.op(edge, "w" if op.kind == "w" else "r", op.addr, op.data, op.key)
         return model.run(self.end)
 
@@ -851,6 +860,152 @@ def run_timebase():
     run.begin()
     read_status(run)
     run.finish()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Counter loads that meet cycles in the partitions
+# ----------------------------------------------------------------------------
+
+# The bench cannot place a TBASE write exactly, and the edges of the cycles
+# in the partitions move with its landing edge. Each write of this run is
+# therefore modelled at the partitions' load edge that a probe of the RTL
+# recorded (tests/mutants/tbase_landings.py). With pclk at two clk periods
+# and every WAIT on an even clock of the phase, a write loads the counters
+# TBASE_AIM clocks after its WAIT, or one clock later when the top defers it.
+TBASE_LANDINGS = CASES / "tbasewr.landings"
+TBASE_AIMED    = False
+TBASE_AIM      = 11
+TBASE_ALIGN    = (1 << 22) - 600
+TBASE_BEHIND   = 40
+TBASE_GAP      = 80
+TBASE_OFFERS   = 400
+
+# Clocks from the latest cycle's entry into the partition input registers
+# to the load's, 4 for four or more and 0 for a write that meets a distribute
+TBASE_PLAN     = [1, 2, 3, 4, 0] * 5
+
+
+def read_landings(path):
+    """Rows of the probe's file: write, phase, wait, landing, load, deferred, count."""
+    if not path.is_file():
+        raise RuntimeError(f"tbasewr: {path} is missing, tests/mutants/tbase_landings.py --write records it")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("# Generated by tests/mutants/tbase_landings.py"):
+        raise RuntimeError(f"tbasewr: the first line of {path} does not name its generator")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 7 or not all(field.isdigit() for field in fields):
+            raise RuntimeError(f"tbasewr: line {number} of {path} is not a row of seven numbers")
+        rows.append([int(field) for field in fields])
+    return rows
+
+
+def entry_lag(entries, load):
+    """Clocks from the latest cycle entry up to the load's entry, the edge before the load."""
+    latest = max((entry for entry in entries if entry <= load - 1), default=None)
+    return None if latest is None else load - 1 - latest
+
+
+def run_tbasewr():
+    run = Run("tbasewr", seed=25)
+    rng = run.rng
+    start_up(run)
+    load_periods(run, {0: clocks(5.0), 1: clocks(5.5), 2: clocks(6.0), 3: clocks(6.5), 4: clocks(7.0)})
+    table = {pin: {tset: spread_set(rng) for tset in range(TIME_SETS)} for pin in range(PINS)}
+    load_time_sets(run, table)
+    run.pclk(24000)
+    m = run.go()
+
+    # The model's count and the RTL's differ by the clocks that the bench
+    # spent on accesses, so a first write with the block idle aligns them.
+    # The stream then crosses the counter wrap.
+    waits = [m + 20]
+    plan = [None] + TBASE_PLAN
+
+    # Mixed formats keep the delayed edges within the buffers, and the time
+    # sets and formats change from cycle to cycle on every pin.
+    for _ in range(TBASE_OFFERS):
+        run.offer(m + 80, vector([rng.randrange(TIME_SETS) for _ in range(PINS)],
+                                 [rng.choice((1, 2, 3)) for _ in range(PINS)], rng.randrange(5)))
+    stream = run.nominal.fork().run(m + 80 + 6 * TBASE_OFFERS)
+    accumulated = {cycle.acc for cycle in stream.cycles if cycle.acc is not None}
+    entries = sorted(acc + 2 for acc in accumulated)
+
+    # aim
+    at = m + 140
+    for lag in TBASE_PLAN:
+        while True:
+            load = at + TBASE_AIM
+            meets = load - 3 in accumulated
+            found = entry_lag(entries, load)
+            if (meets and lag == 0) or (not meets and lag and found is not None
+                                        and (found == lag or (lag == 4 and found >= 4))):
+                break
+            at += 2
+            if at > max(accumulated):
+                raise RuntimeError(f"tbasewr: no write after {waits[-1]} meets the stream {lag} clocks after an entry")
+        waits.append(at)
+        at += TBASE_GAP
+    if waits[-1] + 2 * TBASE_GAP > max(accumulated):
+        raise RuntimeError(f"tbasewr: the stream ends before the last write at {waits[-1]}")
+
+    # writes at the recorded load edges
+    if TBASE_AIMED:
+        rows = []
+        for number, wait in enumerate(waits):
+            late = int(wait + TBASE_AIM - 3 in accumulated)
+            rows.append([number, len(run.phases) - 1, wait, wait + TBASE_AIM - 2 + late, wait + TBASE_AIM + late, late, 0])
+    else:
+        rows = read_landings(TBASE_LANDINGS)
+        planned = [wait for _, _, wait, _, _, _, _ in rows]
+        if planned != waits:
+            raise RuntimeError(f"tbasewr: {TBASE_LANDINGS} holds writes at {planned[:4]}..., the run plans "
+                               f"{waits[:4]}...; record it again with tests/mutants/tbase_landings.py --write")
+    values = []
+    for wait, (_, _, _, _, load, _, _) in zip(waits, rows):
+        value = TBASE_ALIGN if not values else (values[-1] + load - edge - TBASE_BEHIND) & MASK22
+        run.at(wait)
+        run.wr(TBASE, value, landed=load)
+        values.append(value)
+        edge = load
+    run.pclk(20000)
+
+    run.begin()
+    read_status(run)
+    run.finish()
+
+    # the recorded landings against the model's cycles
+    cycles = run.model.cycles
+    accumulated = {cycle.acc for cycle in cycles}
+    entries = sorted(acc + 2 for acc in accumulated)
+    lags = {1: 0, 2: 0, 3: 0, 4: 0}
+    deferred = 0
+    compared = 0
+    for (number, _, wait, landing, load, late, value), written, lag in zip(rows, values, plan):
+        if not TBASE_AIMED and (landing != load - 2 - late or bool(late) != (landing - 1 in accumulated)
+                                or value != written):
+            raise RuntimeError(f"tbasewr: write {number} at {wait} lands at {landing} and loads {value} at {load} "
+                               f"(deferred {late}), against the model's cycles and the value {written}")
+        found = entry_lag(entries, load)
+        if lag is None:
+            if found is not None:
+                raise RuntimeError(f"tbasewr: the aligning write loads the counters at {load} after a cycle")
+            continue
+        if found is None or found < 1:
+            raise RuntimeError(f"tbasewr: write {number} loads the counters at {load} with a cycle entering")
+        lags[min(found, 4)] += 1
+        deferred += late
+        inside = {cycle.number for cycle in cycles if cycle.acc + 2 <= load - 1 and cycle.acc + INSERT_DELAY + 3 > load}
+        compared += sum(1 for event in run.model.events if event[4] in inside and event[0] > load)
+    run.report.append(f"{len(TBASE_PLAN)} TBASE writes in the stream load 1, 2, 3 and 4 or more clocks after a "
+                      f"cycle entry: {lags[1]}, {lags[2]}, {lags[3]}, {lags[4]}; deferred at the top: {deferred}; "
+                      f"{compared} edges of cycles in the partitions fire after a load")
+    if not TBASE_AIMED and (min(lags[1], lags[2], lags[3]) < 3 or lags[4] < 1 or deferred < 1):
+        raise RuntimeError(f"tbasewr: too few writes of a kind ({run.report[-1]})")
     return run
 
 
@@ -2023,6 +2178,7 @@ RUNS = {
     "workload":    run_workload,
     "latency":     run_latency,
     "timebase":    run_timebase,
+    "tbasewr":     run_tbasewr,
     "reorder":     run_reorder,
     "profile":     run_profile,
     "longper":     run_longper,
@@ -2039,13 +2195,19 @@ RUNS = {
 
 
 def main():
+    global TBASE_LANDINGS, TBASE_AIMED
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--out", type=Path, default=CASES)
     parser.add_argument("--show", metavar="RUN", help="print the expected edges of one run")
     parser.add_argument("--pin", type=int)
     parser.add_argument("--window", type=int, nargs=2, metavar=("FROM", "TO"))
+    parser.add_argument("--landings", type=Path, default=TBASE_LANDINGS,
+                        help="TBASE landing edges of the tbasewr run, as the probe recorded them")
+    parser.add_argument("--aimed", action="store_true",
+                        help="model the tbasewr writes at their aimed edges, for a first probe run")
     args = parser.parse_args()
+    TBASE_LANDINGS, TBASE_AIMED = args.landings, args.aimed
 
     if args.show:
         run = RUNS[args.show]()
@@ -2068,6 +2230,8 @@ def main():
         total += size
         print(f"{name:10s} {run.end:7d} clocks {len(run.model.accepted):5d} vectors {len(run.model.events):6d} edges "
               f"{size / 1024:7.1f} kB")
+        for line in run.report:
+            print(f"{'':10s} {line}")
     print(f"{'total':10s} {total / 1024:7.1f} kB")
 
 

@@ -203,6 +203,8 @@ class Model:
 
     def _reset_clk_domain(self):
         self.cnt = 0
+        self.count = 0
+        self.loaded = False
         self.queue = deque()
         self.last_issue = None
         self.lead = OFFSET * 1024
@@ -267,7 +269,7 @@ class Model:
             self.prof_len = data & 0x1FF
         elif addr == TBASE:
             self.cnt = data & MASK22
-            self.buffers = [[] for _ in range(PINS)]
+            self.loaded = True
             self.skewed = False
         elif PERIOD <= addr < PERIOD + 64:
             self.periods[(addr - PERIOD) >> 2] = data & MASK20
@@ -397,7 +399,12 @@ class Model:
             self.skewed = bool(self.scan_mode)
         self.active = True
 
+        # A TBASE write's edge is the one at which the counters load. Its fire
+        # and insertion still see the old count, a cycle that accumulates
+        # there takes the new one, and the buffers clear after them.
         self.cnt = (self.cnt + 1) & MASK22
+        self.count = self.cnt
+        self.loaded = False
         self._run_ops(edge)
         self._fire(edge)
         self._accumulate(edge)
@@ -406,6 +413,8 @@ class Model:
         self.ready = 1 if len(self.queue) < QUEUE_DEPTH else 0
         self._sequence(edge)
         self._partition(edge)
+        if self.loaded:
+            self.buffers = [[] for _ in range(PINS)]
         self.status_log[edge] = (self.status_word(), tuple(self.pin_status))
 
     def _run_ops(self, edge):
@@ -419,7 +428,7 @@ class Model:
         self.fired = set()
         for pin in range(PINS):
             buffer = self.buffers[pin]
-            if buffer and (buffer[0].time >> 10) == self.cnt:
+            if buffer and (buffer[0].time >> 10) == self.count:
                 head = buffer.pop(0)
                 self.fired.add(pin)
                 self.events.append((edge, pin, head.time & 1023, head.etype, head.cycle))
@@ -549,12 +558,12 @@ class Model:
         return slots
 
     def _ahead(self, time):
-        return signed(time - (self.cnt << 10), 32)
+        return signed(time - (self.count << 10), 32)
 
     def _insert(self, pin, new):
         buffer = self.buffers[pin]
         clock = new.time >> 10
-        if signed(clock - self.cnt, 22) <= 0:
+        if signed(clock - self.count, 22) <= 0:
             self.pin_status[pin] |= LATE
             return
         for place, held in enumerate(buffer):

@@ -96,7 +96,7 @@ reason = "the handshake's request and acknowledge levels, each side's ready leve
 [[crossing]]
 scheme = "reset"
 from   = ["u_reset_clk.stage[1]_reg", "u_reset_pclk.stage[1]_reg"]
-reason = "each domain's reset state reaches the other domain only through its ready level's synchronizer"
+reason = "each domain's reset state reaches the other domain through a two-flop synchronizer of its own (clk_alive and pclk_alive in the handshake), not through the ready level's synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -144,3 +144,15 @@ min = 0.20
 [[goal]]
 figure = "power_mw"
 max = 86.56
+
+# ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# The design's twelve runs are signoff's most. TBASE writes landing one to
+# three clocks after cycles enter the partitions run as a further bench
+# for the mutant and coverage checks, on exact landings that
+# tests/mutants/tbase_landings.py records and checks.
+[[extra_bench]]
+top      = "sika_tg_tb"
+files    = ["tb/sika_tg_tb.sv"]
+plusargs = ["+test=tbasewr"]

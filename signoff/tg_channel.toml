@@ -126,3 +126,26 @@ max = 10.70
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.10
+
+# ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# As at the top: the run of TBASE writes that land one to three clocks
+# after cycles enter the partitions, for the mutant and coverage checks.
+[[extra_bench]]
+top      = "sika_tg_tb"
+files    = ["rtl/tg_sync.v",
+            "rtl/tg_apb.v",
+            "rtl/tg_cdc_handshake.v",
+            "rtl/tg_regs.v",
+            "rtl/tg_vector_fifo.v",
+            "rtl/tg_issue.v",
+            "rtl/tg_period.v",
+            "rtl/tg_accumulator.v",
+            "rtl/tg_profile_ram.v",
+            "rtl/tg_profile_seq.v",
+            "rtl/tg_distribute.v",
+            "rtl/tg_fail_pipe.v",
+            "rtl/sika_tg.v",
+            "tb/sika_tg_tb.sv"]
+plusargs = ["+test=tbasewr"]

@@ -59,6 +59,7 @@ step range_low_mutants tests/mutants/range_low_mutants.py -j 3 &
 range_low_job=$!
 step gate_activity tests/mutants/gate_activity.py -j 2
 step reset_edges tests/mutants/reset_edges.py
+step tbase_landings tests/mutants/tbase_landings.py
 
 step fourstate make fourstate
 step mutant_proofs make mutant-proofs
