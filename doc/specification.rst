@@ -1604,7 +1604,12 @@ a partition's reset, and it fails on the mutant.
 
 The hand mutants of the clock gates of section 12.1
 (``tests/mutants/gate_mutants.py``) are caught by the bench where they
-change a function (19 of 19). The 15 that change only the clocking (an
-enable stuck at 1, a gate bypassed, a test enable stuck at 1) are caught
-by ``tests/mutants/gate_activity.py``, which counts each new gate's
-edges against its enable in the workload and profile runs.
+change a function (22 of 22). The 19 that change only the clocking (an
+enable stuck at 1, a gate bypassed, a test enable stuck at 1, the load
+gate opened by ``cyc_valid`` as well) are caught by
+``tests/mutants/gate_activity.py``, which counts each new gate's edges
+against its enable in the workload, profile and tbasewr runs. The load
+count is read only at the edge after a load, and that load has written it
+first, so a start time that the load gate lets in is never read. The
+tbasewr run is there for the load gates, which open only at TBASE writes
+(26 in that run).

@@ -33,6 +33,12 @@
 #   tests/fourstate/fourstate_run.py --gate-fault
 #   FAIL fourstate: 4 clock-gate enables unknown after reset (u_channel_0
 #   u_slot_gate at 214 samples, first at 192.0 ns; ...)
+# and so does the load registers' gate enabled by the bank's count, which
+# holds no value until the first cycle or load:
+#   tests/fourstate/fourstate_run.py --gate-fault load
+#   FAIL fourstate: 4 clock-gate enables unknown after reset (u_channel_0
+#   u_load_gate at 214 samples, first at 192.0 ns; ...)
+# The clean RTL passes with all 76 enables known.
 import argparse
 import json
 import os
@@ -53,11 +59,13 @@ FAULT_FROM = "            apb_pready  <= 1'b0;\n            apb_pslverr <= 1'b0;
 FAULT_TO   = "            apb_pready  <= 1'b0;\n            apb_prdata  <= 32'd0;\n"
 FAULT_FLOP = "apb_pslverr_reg"
 
-# A gate fault: the slot registers' gate enabled by time-set data, which no
-# reset clears
+# Gate faults: the slot registers' gate enabled by time-set data, and the
+# load register's gate by the bank's count, neither of which reset clears
 GATE_FAULT_FILE = "rtl/tg_chan_input.v"
-GATE_FAULT_FROM = ".enable    (|reading),"
-GATE_FAULT_TO   = ".enable    (|read_fraction),"
+GATE_FAULTS     = {
+    "slot": (".enable    (|reading),", ".enable    (|read_fraction),"),
+    "load": (".enable    (cyc_load),", ".enable    (cyc_time[10]),"),
+}
 
 PORTS = ["vec_ready", "apb_pready", "apb_pslverr", "edge_fire", "scan_out", "fail_out"]
 
@@ -83,7 +91,7 @@ def write(path, text):
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-def rtl_files(out, fault, design_path, gate_fault=False):
+def rtl_files(out, fault, design_path, gate_fault=None):
     design = json.loads(read(design_path))
     if design.get("top") != "sika_tg":
         fail(f"{design_path} does not describe sika_tg")
@@ -92,7 +100,7 @@ def rtl_files(out, fault, design_path, gate_fault=False):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     if gate_fault:
-        files = plant(out, files, design_path, GATE_FAULT_FILE, GATE_FAULT_FROM, GATE_FAULT_TO)
+        files = plant(out, files, design_path, GATE_FAULT_FILE, *GATE_FAULTS[gate_fault])
     if not fault:
         return files
 
@@ -147,8 +155,9 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of sika_tg")
     parser.add_argument("--fault", action="store_true",
                         help="leave apb_pslverr without reset in a copy of the APB slave or of the netlist")
-    parser.add_argument("--gate-fault", action="store_true",
-                        help="enable the slot registers' clock gate from unreset data, in a copy of the RTL")
+    parser.add_argument("--gate-fault", nargs="?", const="slot", choices=sorted(GATE_FAULTS),
+                        help="enable the slot (default) or load register's clock gate from unreset data, "
+                             "in a copy of the RTL")
     parser.add_argument("--design", help="design description whose RTL files are read, design.json by default")
     parser.add_argument("--netlist", help="gate-level netlist of the top, simulated instead of the RTL")
     parser.add_argument("--block", action="append", metavar="NETLIST",
@@ -170,7 +179,8 @@ def main():
     if not os.path.isfile(BENCH):
         fail(f"{BENCH} is missing")
 
-    out = os.path.join(args.out, "fault" if args.fault else "gate_fault" if args.gate_fault else "clean")
+    out = os.path.join(args.out, "fault" if args.fault else f"gate_fault_{args.gate_fault}" if args.gate_fault
+                       else "clean")
     os.makedirs(out, exist_ok=True)
     if args.netlist:
         files = netlist_files(out, args.fault, args.netlist, blocks)

@@ -145,7 +145,7 @@ module fourstate_tb;
     // The RTL's gates of release 1.4 are probed by name from the first
     // release of rst_n on, through the later resets of each domain.
 `ifdef RTL_GATES
-    localparam GATES = 72;
+    localparam GATES = 76;
 
     reg          released    = 1'b0;
     integer      gate_misses [0:GATES-1];
@@ -171,20 +171,24 @@ module fourstate_tb;
         `PIN_GATES(channel, 2, base+8) \
         `PIN_GATES(channel, 3, base+12) \
         assign enables[base+16] = dut.channel.u_input.u_slot_gate.enable; \
-        initial gate_names[base+16] = {`"channel`", " u_slot_gate"};
+        assign enables[base+17] = dut.channel.u_input.u_load_gate.enable; \
+        initial begin \
+            gate_names[base+16] = {`"channel`", " u_slot_gate"}; \
+            gate_names[base+17] = {`"channel`", " u_load_gate"}; \
+        end
 
     `define RAM_GATES(ram, base) \
         assign enables[base] = dut.ram.u_cg_port1.enable; \
         initial gate_names[base] = {`"ram`", " u_cg_port1"};
 
     `CHANNEL_GATES(u_channel_0, 0)
-    `CHANNEL_GATES(u_channel_1, 17)
-    `CHANNEL_GATES(u_channel_2, 34)
-    `CHANNEL_GATES(u_channel_3, 51)
-    `RAM_GATES(u_ram_a_even, 68)
-    `RAM_GATES(u_ram_a_odd, 69)
-    `RAM_GATES(u_ram_b_even, 70)
-    `RAM_GATES(u_ram_b_odd, 71)
+    `CHANNEL_GATES(u_channel_1, 18)
+    `CHANNEL_GATES(u_channel_2, 36)
+    `CHANNEL_GATES(u_channel_3, 54)
+    `RAM_GATES(u_ram_a_even, 72)
+    `RAM_GATES(u_ram_a_odd, 73)
+    `RAM_GATES(u_ram_b_even, 74)
+    `RAM_GATES(u_ram_b_odd, 75)
 
     initial
         for (index = 0; index < GATES; index = index + 1) begin

@@ -8,13 +8,27 @@
 #   FAIL gate_activity: the bench and monitor did not build, see build.log
 # once with the simulation stopped by SIGSEGV:
 #   FAIL gate_activity: the run ended with status -11, see run.workload.log
-# once on a workload log with one gate's line removed:
+# once on a workload log with one gate's line removed, and once with a
+# line added for a gate that is not listed:
 #   tests/mutants/gate_activity.py --log LOG
 #   FAIL gate_activity: 1 gate counts not found (u_channel_2.u_add.u_cg_edge
 #   pin 3), see LOG
-# and once without the workload's edge file, which ends the bench at 0 s:
+#   FAIL gate_activity: 1 gate counts not expected
+#   (u_channel_3.u_input.u_cycle_gate), see LOG
+# once without the workload's edge file, which ends the bench at 0 s:
 #   FAIL gate_activity: no data was deposited behind a closed gate, see
 #   run.workload.log
+# once on a copy of the RTL whose load gates open for cycles as well
+# (enable cyc_valid | cyc_load), which the bench passes:
+#   tests/mutants/gate_activity.py --source COPY
+#   FAIL gate_activity: 40 faults on the source without a mutant (workload:
+#   u_channel_0.u_input.u_load_gate passed 1008 edges with its enable low,
+#   first at 67218 ns; ...)
+# and once on the RTL with the workload run alone, in which neither the
+# load gates nor the SRAM ports open:
+#   tests/mutants/gate_activity.py --tests workload
+#   FAIL gate_activity: 1 faults on the source without a mutant (8 gates
+#   never opened in workload (u_channel_0.u_input.u_load_gate, ...))
 import argparse
 import json
 import os
@@ -33,10 +47,11 @@ from gate_mutants import MUTANTS  # noqa: E402
 
 MONITOR = os.path.join(HERE, "gate_monitor.sv")
 TEST    = "workload"
-TESTS   = ["workload", "profile"]
+TESTS   = ["workload", "profile", "tbasewr"]
 
 CLASSES = {
     "u_slot_gate":  "slot",
+    "u_load_gate":  "load",
     "u_cg_partial": "partial",
     "u_cg_out":     "out",
     "u_cg_edge":    "edge",
@@ -53,6 +68,7 @@ OP_RD     = 0x02
 OP_RD2    = 0x03
 OP_POLL   = 0x05
 REG_CTRL  = 0x000
+REG_TBASE = 0x010
 
 
 class ActivityError(Exception):
@@ -63,6 +79,7 @@ def expected_gates():
     gates = []
     for channel in range(4):
         gates.append((f"u_channel_{channel}.u_input.u_slot_gate", -1))
+        gates.append((f"u_channel_{channel}.u_input.u_load_gate", -1))
         for pin in range(4):
             for name in ("u_mult.u_cg_partial", "u_mult.u_cg_out", "u_add.u_cg_edge", "u_out.u_cg_code"):
                 gates.append((f"u_channel_{channel}.{name}", pin))
@@ -84,18 +101,21 @@ def records(path):
 # registers load with a fire and again in the clock after it. Each APB
 # command makes at most one access to one profile SRAM, whose port clock
 # passes that edge and the one after it. Profile reads start only after
-# CTRL.PROFILE_EN is written high, which the workload never does.
+# CTRL.PROFILE_EN is written high, which the workload never does. Each
+# TBASE write loads every partition's counter once, a clock late if the
+# top defers it.
 def workload_bounds(cases):
     cycles = sum(1 for word in records(os.path.join(cases, f"{TEST}.vec")) if word >> 124 == ST_OFFER)
     script = records(os.path.join(cases, f"{TEST}.cmd"))
     apb = sum(1 for word in script if word & 0xFF in (OP_WR, OP_RD, OP_RD2, OP_POLL))
+    loads = sum(1 for word in script if word & 0xFF == OP_WR and (word >> 8) & 0xFFFC == REG_TBASE)
     profile = any(word & 0xFF == OP_WR and (word >> 8) & 0xFFFF == REG_CTRL and (word >> 24) & 1
                   for word in script)
     if cycles == 0:
         raise ActivityError(f"{TEST}.vec offers no cycle")
     if profile:
         raise ActivityError(f"{TEST}.cmd enables the profile, for whose reads no bound is derived")
-    bounds = {"slot": 4 * cycles, "partial": 4 * cycles, "out": 4 * cycles, "edge": 4 * cycles,
+    bounds = {"slot": 4 * cycles, "load": loads, "partial": 4 * cycles, "out": 4 * cycles, "edge": 4 * cycles,
               "code": 8 * cycles, "port1": 0}
     return cycles, apb, bounds
 
@@ -108,6 +128,7 @@ def workload_bounds(cases):
 # traced in the elaborated RTL to the clock pin of every one of its flops.
 GROUPS = [
     ("tg_chan_input",  "slot_clk",    ["slot_type", "slot_fraction"]),
+    ("tg_chan_input",  "load_clk",    ["load_count"]),
     ("tg_edge_mult",   "partial_clk", ["partial_sum", "partial_carry", "partial_type"]),
     ("tg_edge_mult",   "out_clk",     ["out_offset", "out_type"]),
     ("tg_edge_add",    "edge_clk",    ["edge_time", "edge_type", "edge_tag"]),
@@ -190,11 +211,15 @@ def judge(log, bounds):
         if key in seen:
             raise ActivityError(f"{key[0]} pin {key[1]} is reported twice, see {log}")
         seen[key] = match
-    missing = [f"{name}" + (f" pin {pin}" if pin >= 0 else "") for name, pin in expected_gates() if (name, pin) not in seen]
-    if missing or len(seen) != len(expected_gates()):
+    expected = expected_gates()
+    missing = [f"{name}" + (f" pin {pin}" if pin >= 0 else "") for name, pin in expected if (name, pin) not in seen]
+    if missing:
         raise ActivityError(f"{len(missing)} gate counts not found ({', '.join(missing[:4])}), see {log}")
+    extra = [f"{name}" + (f" pin {pin}" if pin >= 0 else "") for name, pin in seen if (name, pin) not in expected]
+    if extra:
+        raise ActivityError(f"{len(extra)} gate counts not expected ({', '.join(extra[:4])}), see {log}")
 
-    totals = {}
+    totals, passed = {}, {}
     for (name, pin), match in seen.items():
         edges, opens, leaks, loads, misses, clocks = (int(match.group(index)) for index in range(3, 9))
         first = float(match.group(9))
@@ -216,7 +241,8 @@ def judge(log, bounds):
         total[0] += 1
         total[1] += edges
         total[2] = max(total[2], clocks)
-    return faults, totals, int(deposits.group(1))
+        passed[label] = edges
+    return faults, totals, int(deposits.group(1)), passed
 
 
 # ----------------------------------------------------------------------------
@@ -228,19 +254,27 @@ def fail(message):
 
 
 # Bounds hold for the workload alone. The profile run is there for the
-# SRAM ports, which the workload never accesses.
+# SRAM ports, which the workload never accesses, and tbasewr for the load
+# gates, which open only at TBASE writes. A gate that no run opens is a
+# fault, since its count would then prove nothing.
 def check(source, folder, cases, cores, bounds, tests, mutant=None):
     os.makedirs(folder, exist_ok=True)
     rtl = copy_rtl(source, folder, mutant)
     faults = [f"elaborated: {fault}" for fault in trace_clocks(rtl, folder)]
     image, period = build(rtl, folder, cores, MONITOR)
-    totals, deposits = {}, 0
+    totals, deposits, opened = {}, 0, {}
     for test in tests:
-        found, counts, placed = judge(simulate(image, period, folder, cases, test),
-                                      bounds if test == TEST else None)
+        found, counts, placed, passed = judge(simulate(image, period, folder, cases, test),
+                                              bounds if test == TEST else None)
         faults += [f"{test}: {fault}" for fault in found]
+        totals[test] = counts
         if test == TEST:
-            totals, deposits = counts, placed
+            deposits = placed
+        for label, edges in passed.items():
+            opened[label] = opened.get(label, 0) + edges
+    idle = [label for label, edges in opened.items() if edges == 0]
+    if idle:
+        faults.append(f"{len(idle)} gates never opened in {', '.join(tests)} ({', '.join(idle[:4])})")
     return faults, totals, deposits
 
 
@@ -252,7 +286,8 @@ def main():
     parser.add_argument("--mutant", action="append", default=[], metavar="NAME",
                         help="a mutant of gate_mutants.py, which must be caught")
     parser.add_argument("--equivalents", action="store_true",
-                        help="every stuck-1 and bypass mutant of gate_mutants.py, each of which must be caught")
+                        help="every mutant of gate_mutants.py that changes only the clocking, each of which "
+                             "must be caught")
     parser.add_argument("--tests", nargs="+", default=TESTS, metavar="TEST",
                         help=f"bench runs, of which {TEST} is held to the bounds")
     parser.add_argument("--log", help="judge this workload log again, and run nothing")
@@ -273,7 +308,7 @@ def main():
     try:
         cycles, apb, bounds = workload_bounds(cases)
         if args.log:
-            faults, totals, deposits = judge(os.path.abspath(args.log), bounds)
+            faults, totals, deposits, passed = judge(os.path.abspath(args.log), bounds)
             if faults:
                 fail(f"{len(faults)} faults ({'; '.join(faults[:3])})")
             print(f"PASS gate_activity: {sum(total[0] for total in totals.values())} gates in {args.log}")
@@ -290,9 +325,13 @@ def main():
                                               args.tests)
         if faults:
             fail(f"{len(faults)} faults on the source without a mutant ({'; '.join(faults[:3])})")
-        for kind, (gates, edges, clocks) in sorted(totals.items()):
+        for kind, (gates, edges, clocks) in sorted(totals[TEST].items()):
             print(f"{'passed':9s}{kind:9s}{gates:3d} gates {edges:7d} edges of {gates * clocks:8d} clocks, "
                   f"bound {bounds[kind]} each")
+        for test in args.tests:
+            if test != TEST:
+                print(f"{'passed':9s}{test:9s}" +
+                      ", ".join(f"{kind} {edges}" for kind, (gates, edges, clocks) in sorted(totals[test].items())))
 
         survivors = []
         for mutant in mutants:

@@ -94,12 +94,13 @@ module gate_monitor;
     // Channels
     // ------------------------------------------------------------------------
     // After an edge at which a stage's gate was closed, its valid bit is low
-    // for a clock, so its data is not read before the next load. The monitor
-    // then inverts the data, which a bypassed register would overwrite at
-    // the next closed edge. The partial sum takes a fixed pattern instead,
-    // and its type and carry are left alone, because inverted partial rows
-    // make the product come out as the inverted output word, which a
-    // bypassed output stage would then load unseen.
+    // for a clock, so its data is not read before the next load (in_load is
+    // that bit for the load count). The monitor then inverts the data, which
+    // a bypassed register would overwrite at the next closed edge. The
+    // partial sum takes a fixed pattern instead, and its type and carry are
+    // left alone, because inverted partial rows make the product come out
+    // as the inverted output word, which a bypassed output stage would then
+    // load unseen.
     // The code registers drive the edge outputs, which the bench compares in
     // every clock, so they are only watched.
 `define CHANNEL(c) \
@@ -113,11 +114,24 @@ module gate_monitor;
         .data    ({sika_tg_tb.dut.u_channel_``c``.u_input.slot_type, \
                    sika_tg_tb.dut.u_channel_``c``.u_input.slot_fraction}) \
     ); \
+    gate_probe #(.NAME(`"u_channel_``c``.u_input.u_load_gate`"), .WIDTH(22)) u_load_``c`` ( \
+        .clk     (sika_tg_tb.dut.u_channel_``c``.u_input.clk), \
+        .started (started), \
+        .enable  (sika_tg_tb.dut.u_channel_``c``.u_input.cyc_load), \
+        .test    (test), \
+        .sce     (sika_tg_tb.dut.u_channel_``c``.u_input.u_load_gate.scan_en), \
+        .gated   (sika_tg_tb.dut.u_channel_``c``.u_input.load_clk), \
+        .data    (sika_tg_tb.dut.u_channel_``c``.u_input.load_count) \
+    ); \
     always @(posedge sika_tg_tb.dut.u_channel_``c``.u_input.clk) begin \
         #0.002; \
         if (u_slot_``c``.closed) begin \
             sika_tg_tb.dut.u_channel_``c``.u_input.slot_type     = ~sika_tg_tb.dut.u_channel_``c``.u_input.slot_type; \
             sika_tg_tb.dut.u_channel_``c``.u_input.slot_fraction = ~sika_tg_tb.dut.u_channel_``c``.u_input.slot_fraction; \
+            deposits++; \
+        end \
+        if (u_load_``c``.closed) begin \
+            sika_tg_tb.dut.u_channel_``c``.u_input.load_count = ~sika_tg_tb.dut.u_channel_``c``.u_input.load_count; \
             deposits++; \
         end \
     end \

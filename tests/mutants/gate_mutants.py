@@ -7,9 +7,17 @@
 #   tests/mutants/gate_mutants.py COPY
 #   FAIL gate_mutants: mutant slot_stuck_0: its text occurs 0 times in
 #   rtl/tg_chan_input.v, not once
-# and once with a run that never reads the profile:
+# once with a run that never reads the profile:
 #   tests/mutants/gate_mutants.py --runs timebase --only port1_wrong_stage
 #   FAIL gate_mutants: 1 of 1 mutants survived (port1_wrong_stage), 40 s
+# once on a copy of the RTL whose load count is clocked by clk, which the
+# bench passes:
+#   tests/mutants/gate_mutants.py COPY --only load_stuck_0 load_wrong_stage load_inverted
+#   FAIL gate_mutants: 3 of 3 mutants survived (load_stuck_0,
+#   load_wrong_stage, load_inverted), 74 s
+# and once with a run that makes no TBASE write:
+#   tests/mutants/gate_mutants.py --runs workload --only load_stuck_0
+#   FAIL gate_mutants: 1 of 1 mutants survived (load_stuck_0), 39 s
 import os
 import sys
 
@@ -37,6 +45,8 @@ class Gate:
 GATES = [
     Gate("slot",    "rtl/tg_chan_input.v",  "|reading",                "|slot_valid",
          "always @(posedge slot_clk) begin",            "always @(posedge clk) begin"),
+    Gate("load",    "rtl/tg_chan_input.v",  "cyc_load",                "in_load",
+         "always @(posedge load_clk)",                  "always @(posedge clk)"),
     Gate("partial", "rtl/tg_edge_mult.v",   "in_valid",                "partial_valid",
          "always @(posedge partial_clk) begin",         "always @(posedge clk) begin"),
     Gate("out",     "rtl/tg_edge_mult.v",   "partial_valid",           "out_valid",
@@ -50,17 +60,18 @@ GATES = [
 ]
 
 
-def enable_edit(gate, text):
+def enable_edit(name, text):
+    gate = next(gate for gate in GATES if gate.name == name)
     return [(gate.file, f".enable    ({gate.enable}),", f".enable    ({text}),")]
 
 
 def gate_mutants(gate):
     return [
-        Mutant(f"{gate.name}_stuck_0",     enable_edit(gate, "1'b0")),
-        Mutant(f"{gate.name}_wrong_stage", enable_edit(gate, gate.wrong_stage)),
-        Mutant(f"{gate.name}_inverted",    enable_edit(gate, f"~({gate.enable})")),
+        Mutant(f"{gate.name}_stuck_0",     enable_edit(gate.name, "1'b0")),
+        Mutant(f"{gate.name}_wrong_stage", enable_edit(gate.name, gate.wrong_stage)),
+        Mutant(f"{gate.name}_inverted",    enable_edit(gate.name, f"~({gate.enable})")),
         Mutant(f"{gate.name}_bypass",      [(gate.file, gate.clocked, gate.bypassed)], equivalent=True),
-        Mutant(f"{gate.name}_stuck_1",     enable_edit(gate, "1'b1"), equivalent=True),
+        Mutant(f"{gate.name}_stuck_1",     enable_edit(gate.name, "1'b1"), equivalent=True),
     ]
 
 
@@ -69,8 +80,8 @@ MUTANTS = [mutant for gate in GATES for mutant in gate_mutants(gate)]
 # Enable terms of the clock after an event, left out. The SRAM ports pass
 # the bench without theirs, so only gate_activity.py can see them go.
 MUTANTS += [
-    Mutant("code_clear_dropped",  enable_edit(GATES[4], "fire")),
-    Mutant("port1_after_dropped", enable_edit(GATES[5], "~read_n"), equivalent=True),
+    Mutant("code_clear_dropped",  enable_edit("code", "fire")),
+    Mutant("port1_after_dropped", enable_edit("port1", "~read_n"), equivalent=True),
 ]
 
 # Test pins held high, which pass every clock outside scan as well
@@ -79,6 +90,17 @@ MUTANTS += [
                                   "wire test_clock = 1'b1;")], equivalent=True),
     Mutant("edge_test_stuck_1", [("rtl/tg_edge_add.v", ".scan_en   (scan_en | scan_mode),",
                                   ".scan_en   (1'b1),")], equivalent=True),
+    Mutant("load_test_stuck_1", [("rtl/tg_chan_input.v",
+                                  ".enable    (cyc_load),\n        .scan_en   (scan_en | scan_mode),",
+                                  ".enable    (cyc_load),\n        .scan_en   (1'b1),")], equivalent=True),
+]
+
+# The load gate opened for cycles as well, as the shared gate of a37b126
+# was. The load count is read only at the edge after a load, and that load
+# has written it first, so a start time let in at any other edge is never
+# read.
+MUTANTS += [
+    Mutant("load_cycle_enable", enable_edit("load", "cyc_valid | cyc_load"), equivalent=True),
 ]
 
 
