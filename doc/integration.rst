@@ -294,99 +294,69 @@ The reference stands for the mean clock arrival at the top's registers as
 ``signoff`` defines it. That mean is taken over every register clock pin
 of the top, spares included and macros left out, as the midpoint of the
 early and late arrival of its active edge, with the partitions read as
-their timing views and the final layout's extracted parasitics. The
-reference's own arrival is the midpoint of its rising edge. ``signoff``
-accepts a port delay as counted from the mean when its reference lies
-within 1% of the mean at that corner. A reference register must lie within
-0.75% of the mean at its own corner, which leaves a quarter of that
-tolerance for the difference between the flow's parasitics and those that
-``signoff`` extracts. On release 1.3 the two gave the same means within
-0.1 ps.
+their timing views and the final layout's extracted parasitics. Each build
+of the tree leaves the reference some way from that mean, so every port
+delay carries a bound: the bound before the mean is added on the side that
+an early reference shortens (input maximum, output minimum), and the bound
+after it on the other side (input minimum, output maximum). A delay then
+covers the budget of section 4 against the mean wherever the reference
+lies within its bounds. The bounds are given in the following table.
 
-Until release 1.3 the constraints took the register nearest the mean
-afresh in every session (``at_mean_arrival``). The final stage and the
-hand-off read the constraints before the parasitics, so they chose from
-arrivals without wires (a mean of 3.10 ns for clk at ss) and took
-ram_rdata_a_even[10]_reg, which arrives 233 ps after the mean once the
-parasitics are read. Flat timing counts over the partitions' registers as
-well, whose mean at ss lies 116 ps after the top's, and took a register
-of u_channel_3. Only ``signoff`` took a register at the mean
-(u_dist_2/cyc_time[2]_reg). The partitions' views do not cause the
-difference, because ``signoff`` times the top with the same views.
+=====  ============  ===========  =====================================
+Clock  Before mean   After mean   Reason
+=====  ============  ===========  =====================================
+clk    0.06 ns       0.06 ns      the partitions' edge outputs take
+                                  their budget from the same reference
+pclk   0.30 ns       0.05 ns      pclk's registers leave a gap at the
+                                  mean (0.06 to 0.25 ns before it)
+=====  ============  ===========  =====================================
 
 The references are derived from a built top by
 ``flow/scripts/port_reference.py``. For each mode and corner it reads the
 top's final database with the partition views, and both levels' netlists
 flat, each with its extracted parasitics, and lists the two means and the
-registers nearest the view mean. A register that lies within the bound at
-every corner serves them all. Otherwise each corner takes the register
-nearest its own mean. Spares are left out, because a change on the layout
-can take one. The script then judges the table of each SDC and stops with
-a non-zero exit code when a named register is missing from a session or
-lies outside the bound (``--bound``, 0.75 of the tolerance). It must be
-run again, and the table updated, whenever the clock tree is rebuilt.
+registers nearest the view mean. Spares are left out, because a change on
+the layout can take one. The script then judges the table of each SDC and
+stops with a non-zero exit code when a named register is missing from a
+session, lies outside its clock's bounds, or arrives more than 5 ps apart
+in the view and flat sessions. It must be run again whenever the clock
+tree is rebuilt.
 
-The means of release 1.3 (build of run 99, the top of ECO 2) are given in
-the following table. The functional and shift modes give the same figures.
+The means of run 107 (the top of commit f42bbaa's RTL with the clock plan
+of this release) are given in the following table. The functional and
+shift modes give the same figures.
 
 =====  ============  ===========  ============  ==========
 Clock  Corner        Mean, view   Mean, flat    Registers
 =====  ============  ===========  ============  ==========
-clk    ss_100C_1v60  4.7086 ns    4.8243 ns     2466
-clk    tt_025C_1v80  2.6242 ns    2.7049 ns     2466
-clk    ff_n40C_1v95  1.7401 ns    1.7966 ns     2466
-pclk   ss_100C_1v60  1.6524 ns    1.6524 ns     127
-pclk   tt_025C_1v80  0.9168 ns    0.9168 ns     127
-pclk   ff_n40C_1v95  0.6119 ns    0.6119 ns     127
+clk    ss_100C_1v60  4.9821 ns    5.0959 ns     2470
+clk    tt_025C_1v80  2.7783 ns    2.8554 ns     2470
+clk    ff_n40C_1v95  1.8455 ns    1.8934 ns     2470
+pclk   ss_100C_1v60  1.7846 ns    1.7846 ns     119
+pclk   tt_025C_1v80  0.9906 ns    0.9906 ns     119
+pclk   ff_n40C_1v95  0.6652 ns    0.6652 ns     119
 =====  ============  ===========  ============  ==========
 
 The register count is that of the view. The flat mean of clk also covers
-the partitions' 14,520 registers and the SRAMs' clock pins.
+the partitions' registers and the SRAMs' clock pins (17,110 pins).
 
-The registers chosen on release 1.3 are given in the following table, with
-their offset from the view mean as a share of the 1% tolerance. Each
-register's arrival is the same in the view and flat sessions within
-0.1 ps.
+The references and their offsets from the view mean on run 107 are given
+in the following table. Each register's arrival is the same in the view
+and flat sessions within 0.1 ps.
 
-=====  ============  ===================================  =========  ========  =====
-Clock  Corner        Reference register clock pin         Arrival    Offset    Share
-=====  ============  ===================================  =========  ========  =====
-clk    ss_100C_1v60  u_dist_1/cfg_wdata[5]_reg/CLK        4.7158 ns  +7.2 ps   0.15
-clk    tt_025C_1v80  u_dist_1/cfg_wdata[5]_reg/CLK        2.6205 ns  -3.7 ps   0.14
-clk    ff_n40C_1v95  u_dist_1/cfg_wdata[5]_reg/CLK        1.7382 ns  -1.9 ps   0.11
-pclk   ss_100C_1v60  apb_prdata[22]_reg/CLK               1.6541 ns  +1.7 ps   0.10
-pclk   tt_025C_1v80  u_cdc.landed_seen_reg/CLK            0.9168 ns  -0.1 ps   0.01
-pclk   ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK  0.6156 ns  +3.6 ps   0.59
-=====  ============  ===================================  =========  ========  =====
+=====  ============  ===================================  =========  =========
+Clock  Corner        Reference register clock pin         Arrival    Offset
+=====  ============  ===================================  =========  =========
+clk    ss_100C_1v60  ram_rdata_a_odd[12]_reg/CLK          4.9814 ns  -0.7 ps
+clk    tt_025C_1v80  ram_rdata_a_odd[12]_reg/CLK          2.7770 ns  -1.3 ps
+clk    ff_n40C_1v95  ram_rdata_a_odd[12]_reg/CLK          1.8420 ns  -3.5 ps
+pclk   ss_100C_1v60  apb_prdata[22]_reg/CLK               1.5758 ns  -208.9 ps
+pclk   tt_025C_1v80  u_cdc.landed_seen_reg/CLK            0.8888 ns  -101.8 ps
+pclk   ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK  0.6020 ns  -63.1 ps
+=====  ============  ===================================  =========  =========
 
-No pclk register lies within 1% of the mean at all three corners. The
-nearest over all of them, apb_prdata[6]_reg, is 14.5 ps early at ss and
-6.4 ps late at ff, where the tolerance is 6.1 ps. pclk therefore has a
-register for each corner. In the flow's sessions with ss and ff, the ff
-corner counts from apb_prdata[22]_reg, which lies 13.8 ps after the ff
-mean, and the APB figures at ff differ from the single-corner ones by up
-to 10.6 ps (hold of the APB inputs +0.1092 against +0.0996 ns).
-
-The setup slack of vec_valid into the FIFO's clock gate
-(u_fifo.g_gate[3].u_cg.u_cell, GATE) in functional mode at ss, before and
-after the change, is given in the following table for each session type.
-
-=====================================  ==========  ==========
-Session                                Before      After
-=====================================  ==========  ==========
-Final stage, flow reading              +0.671 ns   +0.9085 ns
-Plain hand-off SDC                     +0.671 ns   +0.9085 ns
-Flat timing, both levels               +0.7945 ns  +0.9085 ns
-``signoff``                            +0.9161 ns  +0.9085 ns
-=====================================  ==========  ==========
-
-The four readings now agree within 0.1 ps. At ff the final stage and flat
-timing both read +4.4317 ns on the same path. The plain hand-off SDCs of
-both modes at all three corners give the final stage's figures within
-0.0 ps, and ``signoff run`` on the timing checks passes parasitics,
-slack, electrical, corners, clocks, constrained, exceptions and sdc, the
-port budgets included. The top's setup figure moves from +0.916 to
-+0.909 ns, and every hold figure stays within 0.2 ps.
+No pclk register lies near the mean: the nearest at ss, apb_prdata[3]_reg,
+lies 198.6 ps before it.
 
 5 Power
 =======

@@ -1225,10 +1225,15 @@ their registers. The line
 is as long as brings the mean clock at the top's registers level with
 that at the partitions' registers, which lie the mean insertion delay of
 the partition's timing view behind its clock pin, with the transition that
-the trunk gives that pin. Each SRAM's clk0 pin and its port 1 clock gate
-(section 12.1) hang on a leaf of the register tree. On every path across a partition
-boundary, the clock reaches the partition register within 0.5 ns of the
-top register at the other end, at every corner.
+the trunk gives that pin, and has two cells at least, because the
+placement estimate reads the trunk earlier against the top's tree than the
+routed layout does. Each SRAM's clk0 pin hangs on a leaf of the register
+tree through a buffer of its own, and its port 1 clock gate (section 12.1)
+on the leaf nearest its clk1 pin. A register on a port path whose leaf
+lies more than 0.3 ns after the mean of the top's registers on the global
+routes moves to a leaf nearby within 0.15 ns of it. On every path across a
+partition boundary, the clock reaches the partition register within
+0.5 ns of the top register at the other end, at every corner.
 
 Partitions route met1 to met4 and carry met4 straps that are also their
 supply pins. The top routes met1 to met5, with met4 straps wherever it has

@@ -49,20 +49,15 @@ set_max_transition 0.5 [current_design]
 # Port delay references
 # ----------------------------------------------------------------------------
 # Port delays count from the clock pin of a fixed register for each clock
-# and corner, which lies within 0.75% of the mean clock arrival at the
-# top's registers on release 1.3 (Sika-TG integration notes, section
-# 4.1). at_mean_arrival chose the register afresh in each session, and the
-# flow, which reads the constraints before the parasitics, took one 233 ps
-# later at ss than sign-off did.
-# No pclk register lies within 1% of the mean at all three corners, so
-# pclk has one for each. A session that holds several corners counts from
-# the slow corner's registers. Before the tree the delays count from the
-# clock edge.
+# and corner, the register nearest the mean clock arrival at the top's
+# registers on run 107's top (Sika-TG integration notes, section 4.1).
+# A session that holds several corners counts from the slow corner's
+# registers. Before the tree the delays count from the clock edge.
 set references {
     clk {
-        ss_100C_1v60  u_dist_1/cfg_wdata[5]_reg/CLK
-        tt_025C_1v80  u_dist_1/cfg_wdata[5]_reg/CLK
-        ff_n40C_1v95  u_dist_1/cfg_wdata[5]_reg/CLK
+        ss_100C_1v60  ram_rdata_a_odd[12]_reg/CLK
+        tt_025C_1v80  ram_rdata_a_odd[12]_reg/CLK
+        ff_n40C_1v95  ram_rdata_a_odd[12]_reg/CLK
     }
     pclk {
         ss_100C_1v60  apb_prdata[22]_reg/CLK
@@ -70,6 +65,18 @@ set references {
         ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK
     }
 }
+# A build's tree leaves each reference some way from the mean. Each port
+# delay carries the bound before the mean on the side that an early
+# reference shortens (input maximum, output minimum) and the bound after it
+# on the other, so that it covers the specification's budget against the
+# mean while the reference lies within those bounds. pclk's registers
+# leave a gap at the mean, and its references lay 0.06 to 0.25 ns before
+# it (runs 105 to 107). clk's lies within 4 ps of it (run 107), and its
+# bounds stay small, because the partitions' edge outputs take their
+# budget from the same reference (Sika-TG integration notes, section 4.1).
+set reference_early {clk 0.06 pclk 0.30}
+set reference_late  {clk 0.06 pclk 0.05}
+
 set clk_outside  {-clock clk}
 set pclk_outside {-clock pclk}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -85,26 +92,26 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # clk: vectors, edges and the fail bus
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$clk_outside -max 5.4 [get_ports {vec_valid vec_data*}]
-set_input_delay  {*}$clk_outside -min 0.0 [get_ports {vec_valid vec_data*}]
-set_output_delay {*}$clk_outside -max 5.4 [get_ports vec_ready]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports vec_ready]
+set_input_delay  {*}$clk_outside -max [expr {5.4 + [dict get $reference_early clk]}] [get_ports {vec_valid vec_data*}]
+set_input_delay  {*}$clk_outside -min [expr {0.0 - [dict get $reference_late clk]}] [get_ports {vec_valid vec_data*}]
+set_output_delay {*}$clk_outside -max [expr {5.4 + [dict get $reference_late clk]}] [get_ports vec_ready]
+set_output_delay {*}$clk_outside -min [expr {0.0 - [dict get $reference_early clk]}] [get_ports vec_ready]
 
-set_output_delay {*}$clk_outside -max 4.2 [get_ports edge_*]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports edge_*]
+set_output_delay {*}$clk_outside -max [expr {4.2 + [dict get $reference_late clk]}] [get_ports edge_*]
+set_output_delay {*}$clk_outside -min [expr {0.0 - [dict get $reference_early clk]}] [get_ports edge_*]
 
-set_input_delay  {*}$clk_outside -max 6.6 [get_ports fail_in*]
-set_input_delay  {*}$clk_outside -min 0.0 [get_ports fail_in*]
-set_output_delay {*}$clk_outside -max 4.8 [get_ports fail_out*]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports fail_out*]
+set_input_delay  {*}$clk_outside -max [expr {6.6 + [dict get $reference_early clk]}] [get_ports fail_in*]
+set_input_delay  {*}$clk_outside -min [expr {0.0 - [dict get $reference_late clk]}] [get_ports fail_in*]
+set_output_delay {*}$clk_outside -max [expr {4.8 + [dict get $reference_late clk]}] [get_ports fail_out*]
+set_output_delay {*}$clk_outside -min [expr {0.0 - [dict get $reference_early clk]}] [get_ports fail_out*]
 
 # ----------------------------------------------------------------------------
 # pclk: APB
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$pclk_outside -max 9.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay  {*}$pclk_outside -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay {*}$pclk_outside -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$pclk_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay  {*}$pclk_outside -max [expr {9.0 + [dict get $reference_early pclk]}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay  {*}$pclk_outside -min [expr {0.0 - [dict get $reference_late pclk]}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$pclk_outside -max [expr {9.0 + [dict get $reference_late pclk]}] [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$pclk_outside -min [expr {0.0 - [dict get $reference_early pclk]}] [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

@@ -166,6 +166,20 @@ CTS_TRUNK_SPAN    := 360
 CTS_DELAY_CELL    := sky130_fd_sc_hd__clkbuf_2
 CTS_DELAY_MAX     := 24
 
+# The line is set on the placement estimate, which reads the trunk to the
+# partitions 0.36 ns early at ss and the top's tree 0.14 ns early against
+# the routed layout. With one cell the partitions' registers were clocked
+# 0.22 ns after the top's reference in flat timing (run 107), and their
+# edge outputs missed the budget of 5.5 ns by up to 0.29 ns, so the line
+# keeps two cells at least (0.345 ns a cell at ss on the routes).
+CTS_DELAY_MIN     := 2
+
+# Registers on port paths whose leaf lies more than this after the mean of
+# the top's registers on the global routes move to an earlier leaf nearby:
+# sign-off allows 0.5 ns, and in run 107 the fail bus's output registers
+# read 0.73 ns after it.
+CTS_PORT_LATE     := 0.3
+
 # The clock gates whose registers lie within 250 um stay where placement
 # put them, next to the logic of their enables: moved to the middle of
 # their registers by the tree builder, they left enable wires of up to
@@ -243,7 +257,7 @@ CTS_MAX_WIRE       := 250
 
 CTS_SETTINGS := PORT_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_SETUP_MARGIN HOLD_MARGIN CTS_DETACH_PINS \
                 CTS_DETACH_BUFFER CTS_DRV_MARGIN CTS_PLAN CTS_TRUNK_PINS CTS_TRUNK_BUFFER CTS_TRUNK_OFFSET CTS_TRUNK_SPAN \
-                CTS_DELAY_CELL CTS_DELAY_MAX REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_LEAF_REACH CTS_SPLIT_SPAN CTS_SPLIT_REACH CTS_GATE_SKEW CTS_REG_SKEW CTS_REG_SKEW_CELLS CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
+                CTS_DELAY_CELL CTS_DELAY_MIN CTS_DELAY_MAX CTS_PORT_LATE REPAIR_DONT_USE CTS_FIXED_GATES CTS_GATE_MASTER CTS_GATE_REACH CTS_CLOCK_SLEW CTS_CLOCK_DRIVER CTS_BRANCH_SINKS CTS_BRANCH_REACH CTS_GATE_LEVEL CTS_GATE_CELLS CTS_LEAF_REACH CTS_SPLIT_SPAN CTS_SPLIT_REACH CTS_GATE_SKEW CTS_REG_SKEW CTS_REG_SKEW_CELLS CTS_REBUFFER_CHAINS CTS_MACRO_ROUTES MACRO_ROUTE_MASTER MACRO_ROUTE_BUFFER MACRO_ROUTE_WEST \
                 CTS_PRE_DRV_MARGIN CTS_MAX_WIRE MACRO_HALO
 
 # ----------------------------------------------------------------------------

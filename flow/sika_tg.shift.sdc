@@ -53,20 +53,15 @@ set_max_transition 0.5 [current_design]
 # Port delay references
 # ----------------------------------------------------------------------------
 # Port delays count from the clock pin of a fixed register for each clock
-# and corner, which lies within 0.75% of the mean clock arrival at the
-# top's registers on release 1.3 (Sika-TG integration notes, section
-# 4.1). at_mean_arrival chose the register afresh in each session, and the
-# flow, which reads the constraints before the parasitics, took one 233 ps
-# later at ss than sign-off did.
-# No pclk register lies within 1% of the mean at all three corners, so
-# pclk has one for each. A session that holds several corners counts from
-# the slow corner's registers. Before the tree the delays count from the
-# clock edge.
+# and corner, the register nearest the mean clock arrival at the top's
+# registers on run 107's top (Sika-TG integration notes, section 4.1).
+# A session that holds several corners counts from the slow corner's
+# registers. Before the tree the delays count from the clock edge.
 set references {
     clk {
-        ss_100C_1v60  u_dist_1/cfg_wdata[5]_reg/CLK
-        tt_025C_1v80  u_dist_1/cfg_wdata[5]_reg/CLK
-        ff_n40C_1v95  u_dist_1/cfg_wdata[5]_reg/CLK
+        ss_100C_1v60  ram_rdata_a_odd[12]_reg/CLK
+        tt_025C_1v80  ram_rdata_a_odd[12]_reg/CLK
+        ff_n40C_1v95  ram_rdata_a_odd[12]_reg/CLK
     }
     pclk {
         ss_100C_1v60  apb_prdata[22]_reg/CLK
@@ -74,6 +69,18 @@ set references {
         ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK
     }
 }
+# A build's tree leaves each reference some way from the mean. Each port
+# delay carries the bound before the mean on the side that an early
+# reference shortens (input maximum, output minimum) and the bound after it
+# on the other, so that it covers the specification's budget against the
+# mean while the reference lies within those bounds. pclk's registers
+# leave a gap at the mean, and its references lay 0.06 to 0.25 ns before
+# it (runs 105 to 107). clk's lies within 4 ps of it (run 107), and its
+# bounds stay small, because the partitions' edge outputs take their
+# budget from the same reference (Sika-TG integration notes, section 4.1).
+set reference_early {clk 0.06 pclk 0.30}
+set reference_late  {clk 0.06 pclk 0.05}
+
 set clk_outside  {-clock clk}
 set pclk_outside {-clock pclk}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -97,15 +104,15 @@ for {set chain 0} {$chain < 19} {incr chain} {
     lappend scan_out_clk "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$clk_outside -max 20.0 [get_ports $scan_in_clk]
-set_input_delay  {*}$clk_outside -min 0.0  [get_ports $scan_in_clk]
-set_output_delay {*}$clk_outside -max 20.0 [get_ports $scan_out_clk]
-set_output_delay {*}$clk_outside -min 0.0  [get_ports $scan_out_clk]
+set_input_delay  {*}$clk_outside -max [expr {20.0 + [dict get $reference_early clk]}] [get_ports $scan_in_clk]
+set_input_delay  {*}$clk_outside -min [expr {0.0 - [dict get $reference_late clk]}] [get_ports $scan_in_clk]
+set_output_delay {*}$clk_outside -max [expr {20.0 + [dict get $reference_late clk]}] [get_ports $scan_out_clk]
+set_output_delay {*}$clk_outside -min [expr {0.0 - [dict get $reference_early clk]}] [get_ports $scan_out_clk]
 
-set_input_delay  {*}$pclk_outside -max 20.0 [get_ports {scan_in[19]}]
-set_input_delay  {*}$pclk_outside -min 0.0  [get_ports {scan_in[19]}]
-set_output_delay {*}$pclk_outside -max 20.0 [get_ports {scan_out[19]}]
-set_output_delay {*}$pclk_outside -min 0.0  [get_ports {scan_out[19]}]
+set_input_delay  {*}$pclk_outside -max [expr {20.0 + [dict get $reference_early pclk]}] [get_ports {scan_in[19]}]
+set_input_delay  {*}$pclk_outside -min [expr {0.0 - [dict get $reference_late pclk]}] [get_ports {scan_in[19]}]
+set_output_delay {*}$pclk_outside -max [expr {20.0 + [dict get $reference_late pclk]}] [get_ports {scan_out[19]}]
+set_output_delay {*}$pclk_outside -min [expr {0.0 - [dict get $reference_early pclk]}] [get_ports {scan_out[19]}]
 
 # ----------------------------------------------------------------------------
 # Functional ports
@@ -114,15 +121,21 @@ set_output_delay {*}$pclk_outside -min 0.0  [get_ports {scan_out[19]}]
 # inputs get the scan inputs' loose budget. Held low by case analysis
 # instead, they reached the clock gates' enables, and the timer took the
 # gated clocks as stopped, so the chains behind them went untimed.
-set_input_delay {*}$clk_outside -max 20.0 [get_ports {vec_valid vec_data* fail_in*}]
-set_input_delay {*}$clk_outside -min 0.0  [get_ports {vec_valid vec_data* fail_in*}]
+set_input_delay  {*}$clk_outside -max [expr {20.0 + [dict get $reference_early clk]}] [get_ports {vec_valid vec_data* fail_in*}]
+set_input_delay  {*}$clk_outside -min [expr {0.0 - [dict get $reference_late clk]}] [get_ports {vec_valid vec_data* fail_in*}]
 
-set_input_delay {*}$pclk_outside -max 20.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay {*}$pclk_outside -min 0.0  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay  {*}$pclk_outside -max [expr {20.0 + [dict get $reference_early pclk]}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay  {*}$pclk_outside -min [expr {0.0 - [dict get $reference_late pclk]}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 
 # The functional outputs follow their registers while the chains shift but
-# carry no data. They are bounded to one shift period.
-set_max_delay 50.0 -to [get_ports {vec_ready edge_* fail_out* apb_prdata* apb_pready apb_pslverr}]
+# carry no data. They are bounded to one shift period, but for the
+# partitions' edge outputs, which keep the functional mode's maximum so
+# that the partition's edge budget holds in both modes (Sika-TG channel
+# partition: port budgets, section 4.6). Bounded by the 50 ns alone, the
+# budget read the partitions' 5.1 ns of clock latency against them (run
+# 107).
+set_max_delay 50.0 -to [get_ports {vec_ready fail_out* apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$clk_outside -max [expr {4.2 + [dict get $reference_late clk]}] [get_ports edge_*]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

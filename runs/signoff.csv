@@ -4,19 +4,19 @@ sika_tg,bench_fail_bus_clocks,2
 sika_tg,bench_kvector_from_ns,67134
 sika_tg,bench_kvector_to_ns,114966
 sika_tg,bench_vector_to_edge_clocks,15
-sika_tg,cell_area_um2,239884
+sika_tg,cell_area_um2,255863
 sika_tg,core_area_um2,4.87176e+06
 sika_tg,die_area_um2,4.92007e+06
 sika_tg,excepted_endpoints,712
 sika_tg,exceptions,22
-sika_tg,hold_slack_ns,0.058137
+sika_tg,hold_slack_ns,0.051361
 sika_tg,max_delays_ns,82
 sika_tg,period_ns,12
-sika_tg,power_mw,96.1847
-sika_tg,setup_slack_ns,0.916115
-sika_tg,synth_cells,11426
-sika_tg,timed_endpoints,12199
-sika_tg,wire_length_um,1.87445e+06
+sika_tg,power_mw,77.5858
+sika_tg,setup_slack_ns,0.469486
+sika_tg,synth_cells,11533
+sika_tg,timed_endpoints,12217
+sika_tg,wire_length_um,1.92935e+06
 sika_tg-eco1,bench_clocks_per_kvector,3986
 sika_tg-eco1,bench_fail_bus_clocks,2
 sika_tg-eco1,bench_kvector_from_ns,67134

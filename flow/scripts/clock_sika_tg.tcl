@@ -83,6 +83,87 @@ set partitions [lsort -command {apply {{a b} {
     expr {[lindex [centre $a] 1] < [lindex [centre $b] 1] ? -1 : 1}
 }}} $partitions]
 
+# ----------------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------------
+# The tree stage hangs a detached clock gate on the leaf nearest its own
+# clock pin. A gate whose detach buffer drives macro pins moves, with that
+# buffer, to the leaf nearest those pins instead: from the central band the
+# port 1 gates of u_ram_a_even and u_ram_a_odd reached their clk1 pins in
+# the read band only round u_ram_a_odd, and the buffer drove 0.61 ns of
+# slew into clk1 at ss (run 105). Its enable then takes the buffers of the
+# tree stage's moved gates on its way round the SRAMs.
+set gate_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+    set leaf [free_leaf $inst]
+    if {$leaf ne "" && [string match clknet_leaf_* [[lindex $leaf 0] getName]]} {
+        lappend gate_leaves [list $inst {*}$leaf]
+    }
+}
+
+# Each gate with the macro pins behind its detach buffer
+proc macro_gate {gate} {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        set peer [$load getInst]
+        if {![$load isInputSignal] || ![string match *clkbuf* [[$peer getMaster] getName]]} continue
+        set pins {}
+        foreach sink [[[$peer findITerm X] getNet] getITerms] {
+            if {[$sink isInputSignal] && [[$sink getInst] isBlock]} { lappend pins $sink }
+        }
+        if {[llength $pins]} { return [list $peer $pins] }
+    }
+    return {}
+}
+
+proc nearest_leaf {root tx ty} {
+    set found {}
+    set found_distance {}
+    foreach entry $::gate_leaves {
+        lassign $entry driver net net_root
+        if {$net_root ne $root} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x / double($::dbu) - $tx) + abs($y / double($::dbu) - $ty)}]
+        if {$found eq "" || $distance < $found_distance} {
+            set found [list $driver $net $distance]
+            set found_distance $distance
+        }
+    }
+    return $found
+}
+
+set gate_lines {}
+foreach gate [$block getInsts] {
+    if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+    set gate_clock [$gate findITerm CLK]
+    set gate_net   [$gate_clock getNet]
+    if {$gate_net eq "NULL"} continue
+    set found [macro_gate $gate]
+    if {![llength $found]} continue
+    lassign $found gate_buffer gate_pins
+    set tx 0.0
+    set ty 0.0
+    foreach pin $gate_pins {
+        lassign [centre $pin] px py
+        set tx [expr {$tx + $px / [llength $gate_pins]}]
+        set ty [expr {$ty + $py / [llength $gate_pins]}]
+    }
+    set leaf [nearest_leaf [[clock_root $gate_net] getName] $tx $ty]
+    if {![llength $leaf]} {
+        error "clock plan: no leaf of the free tree for [$gate getName]"
+    }
+    lassign $leaf leaf_driver leaf_net leaf_distance
+    lassign [$gate getLocation] gx gy
+    lappend moved_gates [list $gate $gx $gy]
+    $gate_clock disconnect
+    $gate_clock connect $leaf_net
+    $gate setLocation {*}[$leaf_driver getLocation]
+    $gate_buffer setLocation {*}[$leaf_driver getLocation]
+    lappend gate_lines [format "%-36s from %s to %s, %.1f um from its macro pins" \
+        [$gate getName] [$gate_net getName] [$leaf_net getName] $leaf_distance]
+}
+puts "clock plan: macro clock gates\n[join $gate_lines \n]"
+
 set port_box [lindex [[$block findBTerm clk] getBPins] 0]
 set port_x   [expr {[[$port_box getBBox] xMax] / double($dbu)}]
 set port_y   [expr {([[$port_box getBBox] yMin] + [[$port_box getBBox] yMax]) / 2.0 / $dbu}]
@@ -180,12 +261,15 @@ proc register_pin {iterm} {
 # A clock buffer that drives a net, which the tree builder's dummy loads
 # (clkload*, with no output net) do not: counted as buffers, they kept
 # clkbuf_leaf_11_clk_regs of run 67, which drives one, out of the leaves,
-# and its spare flip-flops 490 um away out of the far registers' move.
+# and its spare flip-flops 490 um away out of the far registers' move. An
+# SRAM's own clock buffer on a leaf does not count either: it kept
+# clkbuf_leaf_10_clk_regs of run 106 out of the leaves, and its spare
+# flip-flops 355 um away read 158 ps of clock slew at tt.
 proc tree_buffer {iterm} {
     set inst [$iterm getInst]
     if {![string match *clkbuf* [[$inst getMaster] getName]]} { return 0 }
     foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { return 1 }
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { return [expr {![block_net [$pin getNet]]}] }
     }
     return 0
 }
@@ -651,6 +735,43 @@ foreach entry $split_leaves {
 puts "clock plan: $split_cells buffers and $split_repeaters repeaters split the tree's long nets\n[join $split_lines \n]"
 
 # ----------------------------------------------------------------------------
+# Clock gates far from their driver
+# ----------------------------------------------------------------------------
+# The split above reads the tree builder's levelled nets alone. One of its
+# delay buffers (delaybuf_5_clk) drove two gates beside it and the access
+# gate of u_ram_b_odd about 1,000 um of route away, round the SRAMs, and
+# the level cell in front of that gate saw 0.90 ns of slew at ss (run
+# 106). A gate whose route from its clock net's driver is longer than
+# CTS_SPLIT_REACH takes repeaters along that route, one for each further
+# CTS_SPLIT_REACH, before the gates are levelled.
+set gate_far_lines {}
+set gate_far_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [centre $driver] x0 y0
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || ![string match *dlclkp* [[[$sink getInst] getMaster] getName]]} continue
+        lassign [centre $sink] x1 y1
+        set route [split_route $x0 $y0 $x1 $y1]
+        set run [route_length $route]
+        set repeaters [expr {int(ceil($run / $::env(CTS_SPLIT_REACH))) - 1}]
+        if {$repeaters < 1} continue
+        set from $net
+        foreach point [split_path $route $repeaters] {
+            lassign [trunk_buffer clk_gate_far_$gate_far_count $::split_master $from {*}$point] inst from
+            incr gate_far_count
+        }
+        $sink disconnect
+        $sink connect $from
+        lappend gate_far_lines [format "%-36s %5.0f um of route from %s, %d repeaters" \
+            [[$sink getInst] getName] $run [[$driver getInst] getName] $repeaters]
+    }
+}
+puts "clock plan: $gate_far_count repeaters for clock gates far from their driver\n[join $gate_far_lines \n]"
+
+# ----------------------------------------------------------------------------
 # Registers behind a block from their leaf
 # ----------------------------------------------------------------------------
 # The tree builder clusters registers by distance alone, so a leaf can hold
@@ -882,7 +1003,9 @@ set end_pin [$line_end findITerm A]
 
 # The cells stand in a row beside the line's end, each driving only its
 # neighbour: spread along the line, the first cell drove the rest of it
-# and overshot the mismatch on its own.
+# and overshot the mismatch on its own. The line keeps at least
+# CTS_DELAY_MIN cells, because the estimate reads the trunk to the
+# partitions later against the top's tree than the routed layout does.
 set line_net $head_net
 set line     {}
 set best     [plan_mismatch]
@@ -893,7 +1016,7 @@ for {set cell 1} {$cell <= $::env(CTS_DELAY_MAX)} {incr cell} {
         [expr {$root_y / double($dbu)}]] inst net
     $end_pin connect $net
     set trial [plan_mismatch]
-    if {abs([lindex $trial 0]) >= abs([lindex $best 0])} {
+    if {$cell > $::env(CTS_DELAY_MIN) && abs([lindex $trial 0]) >= abs([lindex $best 0])} {
         $end_pin disconnect
         $end_pin connect $line_net
         odb::dbNet_destroy $net
@@ -905,6 +1028,7 @@ for {set cell 1} {$cell <= $::env(CTS_DELAY_MAX)} {incr cell} {
     set best $trial
 }
 set best [plan_mismatch]
+
 
 # ----------------------------------------------------------------------------
 # Clock gate levels on the global routes
@@ -922,14 +1046,17 @@ set best [plan_mismatch]
 # a trial of the tree alone, one clkbuf_2 ahead of a gate added 0.1 to
 # 0.25 ns on the routes, about twice what the estimate gave, so the rounds
 # count on the routes alone.
-proc gr_arrivals {tag} {
+proc gr_arrivals {tag {groups {}}} {
+    if {![llength $groups]} {
+        lappend groups [list free {*}$::clk_pins]
+        foreach entry $::gates {
+            lassign $entry inst pins
+            lappend groups [list [$inst getName] {*}$pins]
+        }
+    }
     set work $::build/5_cts_levels_$tag
     set channel [open $work.groups w]
-    puts $channel [list free {*}$::clk_pins]
-    foreach entry $::gates {
-        lassign $entry inst pins
-        puts $channel [list [$inst getName] {*}$pins]
-    }
+    puts $channel [join $groups \n]
     close $channel
     write_db $work.odb
     set ::env(CLOCK_LEVEL_DB)     $work.odb
@@ -1058,6 +1185,95 @@ foreach entry $gates {
 }
 puts "clock plan: gates levelled on the global routes\n[join $gr_lines \n]"
 set best [plan_mismatch]
+
+set best [plan_mismatch]
+
+# ----------------------------------------------------------------------------
+# Port registers on late leaves
+# ----------------------------------------------------------------------------
+# Sign-off holds each register on a port path to within 0.5 ns of the mean
+# clock arrival at the top's registers. In run 107 the fail bus's output
+# registers on clknet_leaf_14_clk_regs, behind a split part with three
+# repeaters and 0.24 pF on its buffer, read 0.73 ns after the mean at ss,
+# while others of the bus on a leaf 0.16 ns after it lay close by. On the
+# global routes, each free register on a port path whose leaf lies more
+# than CTS_PORT_LATE after the mean of the top's registers moves to the
+# nearest free leaf within CTS_LEAF_REACH whose arrival lies within half
+# that of the mean.
+set port_lines {}
+if {[info exists ::env(CTS_PORT_LATE)] && $::env(CTS_PORT_LATE) ne ""} {
+    set port_late $::env(CTS_PORT_LATE)
+    # The timer's names, whose brackets the database escapes
+    proc timer_name {pin} { return [get_full_name [get_pins $pin]] }
+    set free_pins [dict create]
+    foreach pin $clk_pins { dict set free_pins [timer_name $pin] 1 }
+    set port_regs [dict create]
+    set ends {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 5000 \
+                      -endpoint_path_count 1] {
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 \
+                      -endpoint_path_count 1] {
+        lappend ends [get_full_name [get_property $path startpoint]]
+    }
+    foreach end $ends {
+        set pin "[file dirname $end]/CLK"
+        if {[dict exists $free_pins $pin]} { dict set port_regs $pin 1 }
+    }
+    set groups {}
+    set top_pins $clk_pins
+    foreach entry $gates { lappend top_pins {*}[lindex $entry 1] }
+    lappend groups [list top {*}$top_pins]
+    set port_leaves [dict create]
+    foreach entry [register_nets] {
+        lassign $entry net driver buffers registers
+        if {$buffers || [block_net $net] || [[clock_root $net] getName] ne [$port_net getName]} continue
+        set pins {}
+        foreach sink $registers {
+            set pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+            if {[dict exists $free_pins [timer_name $pin]]} { lappend pins $pin }
+        }
+        if {![llength $pins] || [llength $pins] != [llength $registers]} continue
+        dict set port_leaves [$net getName] [list $net [$driver getInst]]
+        lappend groups [list [$net getName] {*}$pins]
+    }
+    set found [gr_arrivals ports $groups]
+    set mean [lindex [dict get $found top] 1]
+    set reach [expr {$::env(CTS_LEAF_REACH) * $dbu}]
+    set moved 0
+    dict for {name entry} $port_leaves {
+        lassign $entry net driver
+        set late [expr {[lindex [dict get $found $name] 1] - $mean}]
+        if {$late <= $port_late} continue
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set pin [timer_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+            if {![dict exists $port_regs $pin]} continue
+            lassign [[$sink getInst] getLocation] x y
+            set best_leaf {}
+            dict for {other other_entry} $port_leaves {
+                if {$other eq $name} continue
+                if {abs([lindex [dict get $found $other] 1] - $mean) > $port_late / 2.0} continue
+                lassign [[lindex $other_entry 1] getLocation] lx ly
+                set d [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$d <= $reach && ($best_leaf eq "" || $d < [lindex $best_leaf 1])} {
+                    set best_leaf [list [lindex $other_entry 0] $d]
+                }
+            }
+            if {$best_leaf eq ""} {
+                lappend port_lines [format "%-40s %+.3f ns on %s, no leaf within reach" $pin $late $name]
+                continue
+            }
+            $sink disconnect
+            $sink connect [lindex $best_leaf 0]
+            incr moved
+            lappend port_lines [format "%-40s %+.3f ns on %s, to %s %.0f um away" $pin $late $name \
+                [[lindex $best_leaf 0] getName] [expr {[lindex $best_leaf 1] / double($dbu)}]]
+        }
+    }
+    puts "clock plan: $moved port registers moved off leaves more than $port_late ns after the mean\n[join $port_lines \n]"
+}
 
 puts "clock plan: trunk of $stages stages to the hub at ([format %.1f $hub_x], [format %.1f $hub_y]),\
     delay line of [llength $line] $::env(CTS_DELAY_CELL)"

@@ -98,6 +98,27 @@ proc eco_strongest {kind} {
     return ""
 }
 
+# The larger sizes of a logic cell's family, the largest first, that the
+# kit has and the flow may use
+proc eco_larger {name} {
+    if {![regexp {^(.*__[a-z0-9]+)_(\d+)$} $name -> family size]} { return "" }
+    set banned $::env(DONT_USE)
+    if {[info exists ::env(ECO_DONT_USE)]} {
+        lappend banned {*}$::env(ECO_DONT_USE)
+    }
+    foreach larger {4 2} {
+        if {$larger <= $size} continue
+        set candidate ${family}_$larger
+        if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
+        set free 1
+        foreach pattern $banned {
+            if {[string match $pattern $candidate]} { set free 0 }
+        }
+        if {$free} { return $candidate }
+    }
+    return ""
+}
+
 # Routes round the blocks, in database units. A split whose far pins lie
 # beyond ECO_SPLIT_REACH of the driver takes its buffer halfway along the
 # shortest route that crosses no block: at the top, with the far pins'
@@ -232,6 +253,18 @@ proc extracted_drv_plan {file} {
             if {$strongest ne "" && $strongest ne [$master getName] &&
                 !([string match *_16 [$master getName]] && [string match *clk* $strongest])} {
                 set action [list resize [$dinst getName] $strongest]
+            }
+        }
+
+        # A logic driver takes its family's larger size before any buffer:
+        # in runs 105 and 107 an a221oi_1 of the period table drove 0.70
+        # to 1.12 ns of slew at ss into the buf_8 beside it, pass after
+        # pass.
+        if {![llength $action] && ![$master isBlock] && ![$master isSequential] &&
+            ![regexp {__(buf|clkbuf|inv|clkinv|sdlclkp|dlclkp)_} [$master getName]]} {
+            set larger [eco_larger [$master getName]]
+            if {$larger ne ""} {
+                set action [list resize [$dinst getName] $larger]
             }
         }
 

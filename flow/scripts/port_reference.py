@@ -2,9 +2,9 @@
 # ----------------------------------------------------------------------------
 # port_reference.py  Reference register of the top's port delays
 # ----------------------------------------------------------------------------
-# Seen to fail on release 1.3's changed top with a reference 233 ps after the
-# mean (tests/cases/port_reference_far.sdc) and with a register that is
-# absent (tests/cases/port_reference_missing.sdc).
+# Seen to fail on run 107's top with a reference 460 ps after the mean
+# (tests/cases/port_reference_far.sdc) and with a register that is absent
+# (tests/cases/port_reference_missing.sdc).
 import argparse
 import os
 import re
@@ -103,6 +103,27 @@ def named_pins(file):
     return found
 
 
+# {clock: (early, late)} bounds of the SDC: how far before and after the
+# mean a clock's reference may lie while its port delays cover the budgets
+def reference_bounds(file):
+    with open(file) as handle:
+        text = handle.read()
+    found = {}
+    for index, name in enumerate(("reference_early", "reference_late")):
+        line = re.search(rf"^set {name}\s+\{{([^}}]*)\}}\s*$", text, re.M)
+        if not line:
+            raise ValueError(f"{file}: no value of {name}")
+        words = line.group(1).split()
+        if len(words) % 2 or not all(re.match(r"^[0-9.]+$", value) for value in words[1::2]):
+            raise ValueError(f"{file}: unparsed {name} '{line.group(1)}'")
+        for clock, value in zip(words[0::2], words[1::2]):
+            found.setdefault(clock, [None, None])[index] = float(value)
+    for clock, pair in found.items():
+        if None in pair:
+            raise ValueError(f"{file}: {clock} has no early or no late bound")
+    return {clock: tuple(pair) for clock, pair in found.items()}
+
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
@@ -166,6 +187,7 @@ def main():
         sys.exit(1)
     try:
         named = {file: named_pins(file) for file in checks}
+        bounds = {file: reference_bounds(file) for file in checks}
     except ValueError as problem:
         print(f"FAIL port_reference: {problem}")
         sys.exit(1)
@@ -265,9 +287,15 @@ def main():
                 rows.append([clock, corner, pin, f"{data['view', modes[0], corner][1][clock][pin]:.4f}",
                              f"{offset(data, modes, clock, corner, pin):+.4f}", f"{own:.2f}",
                              f"{share(data, modes, clock, corners, pin):.2f}", f"{apart(data, modes, clock, [corner], pin):.4f}"])
-                if own > args.bound:
-                    faults.append(f"{label}: {pin} lies {own:.2f} of sign-off's tolerance from the mean of {clock} "
-                                  f"at {corner}, over the bound of {args.bound}")
+                if clock not in bounds[file]:
+                    faults.append(f"{label} gives no bounds for {clock}")
+                    continue
+                early, late = bounds[file][clock]
+                for mode in modes:
+                    moved = data["view", mode, corner][1][clock][pin] - data["view", mode, corner][0][clock]
+                    if not -early <= moved <= late:
+                        faults.append(f"{label}: {pin} lies {moved:+.4f} ns from the mean of {clock} at {corner} "
+                                      f"in {mode}, outside the SDC's bounds of -{early:.2f} and +{late:.2f} ns")
                 if apart(data, modes, clock, [corner], pin) > args.apart:
                     faults.append(f"{label}: {pin} arrives {apart(data, modes, clock, [corner], pin) * 1000:.1f} ps "
                                   f"apart in the view and flat sessions at {corner}, over {args.apart * 1000:.1f} ps")
@@ -279,7 +307,7 @@ def main():
     if faults:
         print("\n".join(f"FAIL port_reference: {fault}" for fault in faults))
         sys.exit(1)
-    print(f"PASS port_reference: every reference within {args.bound} of sign-off's tolerance and within "
+    print(f"PASS port_reference: every reference within its SDC's bounds of the mean and within "
           f"{args.apart * 1000:.1f} ps in flat timing, see {args.out}")
 
 
