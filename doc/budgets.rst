@@ -188,8 +188,8 @@ register to the pin.
 The maximum of 5.5 ns is the top's own edge budget of 4.2 ns plus 1.3 ns
 for the top's output buffer and the 40 um east margin (Sika-TG
 specification, section 13.2). The minimum of 0.0 ns is the top's minimum.
-In the shift mode the top keeps the functional maximum on the edge
-outputs and sets no minimum.
+In the shift mode the top keeps the functional delays on the edge
+outputs.
 
 4.7 Scan
 --------

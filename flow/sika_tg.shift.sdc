@@ -129,13 +129,14 @@ set_input_delay  {*}$pclk_outside -min [expr {0.0 - [dict get $reference_late pc
 
 # The functional outputs follow their registers while the chains shift but
 # carry no data. They are bounded to one shift period, but for the
-# partitions' edge outputs, which keep the functional mode's maximum so
+# partitions' edge outputs, which keep the functional mode's delays so
 # that the partition's edge budget holds in both modes (Sika-TG channel
 # partition: port budgets, section 4.6). Bounded by the 50 ns alone, the
 # budget read the partitions' 5.1 ns of clock latency against them (run
 # 107).
 set_max_delay 50.0 -to [get_ports {vec_ready fail_out* apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$clk_outside -max [expr {4.2 + [dict get $reference_late clk]}] [get_ports edge_*]
+set_output_delay {*}$clk_outside -min [expr {0.0 - [dict get $reference_early clk]}] [get_ports edge_*]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

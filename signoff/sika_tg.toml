@@ -49,9 +49,9 @@ stage  = "layout"
 reason = "scan flops are replaced and the top's chains stitched by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
-# Functional inputs while the chains shift
+# Functional ports while the chains shift
 # ----------------------------------------------------------------------------
-# No flop samples them in shift mode, so they take the scan inputs' budget
+# No flop samples the inputs in shift mode, so they take the scan inputs' budget
 [[timing.port]]
 name     = "vec_*"
 modes    = ["shift"]
@@ -66,6 +66,13 @@ input_ns = [0.0, 20.0]
 name     = "apb_*"
 modes    = ["shift"]
 input_ns = [0.0, 20.0]
+
+# The partitions' edge outputs keep their functional budget while the
+# chains shift (Sika-TG channel partition: port budgets, section 4.6)
+[[timing.port]]
+name      = "edge_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.2]
 
 # ----------------------------------------------------------------------------
 # Drive and load of every other port

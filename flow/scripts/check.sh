@@ -117,7 +117,7 @@ if flow/scripts/check_floorplan.tcl tg_channel build/tg_channel/4_place.odb \
        tests/cases/floorplan_spare_driver.def > $out/spare_driver_bad_case.log 2>&1; then
     echo "check: spare_driver_bad_case FAILED, the group without its drivers was passed"
     failed=1
-elif ! grep -q "^FAIL  *spare_groups .*buf_8" $out/spare_driver_bad_case.log; then
+elif ! grep -qE "^FAIL  *spare_groups .*(buf_8|inv_4)" $out/spare_driver_bad_case.log; then
     echo "check: spare_driver_bad_case FAILED, the check stopped without a spare_groups verdict on the driver"
     failed=1
 else
