@@ -231,10 +231,11 @@ bypassed, and ``rst_n`` and ``presetn`` act directly.
 The budgets are those of the Sika-TG specification (section 13.1) as the
 functional and shift-mode constraints set them. Every input, the clocks
 and resets included, is taken as driven by ``sky130_fd_sc_hd__buf_4``, and
-each output is loaded with 10 fF. Minimum delays are 0 ns, and the whole
-block is held to a 0.5 ns maximum transition. Clock uncertainty is 0.36 ns
-for setup and 0.05 ns for hold, with 5% early and late derates on cells
-and nets. The functional budgets are given in the following table.
+each output is loaded with 10 fF. The budgets' minimum delays are 0 ns,
+and the whole block is held to a 0.5 ns maximum transition. Clock
+uncertainty is 0.36 ns for setup and 0.05 ns for hold, with 5% early and
+late derates on cells and nets. The functional budgets are given in the
+following table.
 
 ========================================================  =====  ===========  ============
 Ports                                                     Clock  Input delay  Output delay
@@ -247,6 +248,9 @@ fail_out                                                  clk    -            4.
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata  pclk   9.0 ns       -
 apb_prdata, apb_pready, apb_pslverr                       pclk   -            9.0 ns
 ========================================================  =====  ===========  ============
+
+The constraints add to each delay the bound of section 4.1 for the
+distance of the reference register from the mean clock arrival.
 
 The remaining ports carry no clocked budget in the functional mode. Their
 constraints are given in the following table.
@@ -274,7 +278,8 @@ scan_in[18:0], scan_out[18:0]                             clk    20 ns        20
 scan_in[19], scan_out[19]                                 pclk   20 ns        20 ns
 vec_valid, vec_data, fail_in                              clk    20 ns        -
 apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata  pclk   20 ns        -
-vec_ready, edge_*, fail_out                               -      -            maximum delay 50 ns
+edge_fire, edge_fine, edge_type                           clk    -            4.2 ns
+vec_ready, fail_out                                       -      -            maximum delay 50 ns
 apb_prdata, apb_pready, apb_pslverr                       -      -            maximum delay 50 ns
 ========================================================  =====  ===========  =====================
 
@@ -731,9 +736,8 @@ The vector inputs' delay counted from the register nearest the mean clock
 arrival of the session. The final stage and the plain SDCs read the
 constraints before the parasitics and found ``ram_rdata_a_even[10]_reg``
 at ss, and ``signoff``, which reads the parasitics first, found
-``u_dist_2/cyc_time[2]_reg`` (section 4.1 gives the cause, which release
-1.3's notes put down to a flat reading). Release 1.2's top gave the same
-two figures (+0.672 and +0.916 ns). From release 1.4 every session counts
+``u_dist_2/cyc_time[2]_reg``. Release 1.2's top gave the same two
+figures (+0.672 and +0.916 ns). From release 1.4 every session counts
 from the fixed references of section 4.1.
 
 9 Estimates
@@ -956,9 +960,15 @@ same cells.
 11 Open items
 =============
 
-Release 1.4, the new base with clock gating (section 5.3) and the fixed
-port-delay references (section 4.1), is not yet released, and its hand-off
-set has not been written. Until then the shipped set is release 1.3's.
+Release 1.4, the new base with clock gating (section 5.3), the fixed
+port-delay references (section 4.1) and a cycle's data kept apart from a
+counter load, is not yet released, and its hand-off set has not been
+written. Until then the shipped set is release 1.3's. Its clean builds
+(runs 108 and 109) fail the top's sign-off on the clk reference, which
+lies 0.188 ns before the mean against a bound of 0.06 ns, and on the
+setup goal (+0.155 ns against +0.20 ns), and flat timing finds 16 edge
+output sides up to 0.102 ns over their budget (Sika-TG run record r23,
+section 3).
 
 The sign-off pending list is empty. Release 1.3 (section 10.6, tag
 v1.3) is built by ``make signoff`` from release 1.2's base, which the

@@ -463,29 +463,32 @@ changed are the following.
 
 Release 1.4 is a new base built from rtl/, not a change on a released
 layout. It carries release 1.3's STATUS[6] RANGE_LOW in the RTL, with
-its register on a scan chain, and recovers power by clock gating (Sika-TG
-specification, section 12.1). Its top's port delays count from fixed
-reference registers (Sika-TG integration notes, section 4.1). It is not
-yet tagged, and its two clean builds have not been run.
+its register on a scan chain, recovers power by clock gating (Sika-TG
+specification, section 12.1), and keeps a cycle's data and a counter load
+apart at both levels (Sika-TG specification, sections 4.7 and 6.1). Its
+top's port delays count from fixed reference registers within stated
+bounds of the mean (Sika-TG integration notes, section 4.1). It is not
+yet tagged.
 
-The targets of the release and the figures of run 105 (``make signoff``
-in the main work tree at commit 0b8db9a) are given in the following
-table.
+The targets of the release and the figures of runs 108 and 109 (``make
+signoff`` in two clean clones of commit cf47390) are given in the
+following table.
 
 ==============================  ===============  ==================  ==================
-Figure                          Target           Release 1.3         Run 105
+Figure                          Target           Release 1.3         Runs 108 and 109
 ==============================  ===============  ==================  ==================
-tg_channel power_mw             <= 10.70 mW      11.89 mW            9.239 mW
-tg_channel setup slack, ss      >= +0.10 ns      +0.253 ns           +0.116 ns
+tg_channel power_mw             <= 10.70 mW      11.89 mW            9.420 mW
+tg_channel setup slack, ss      >= +0.10 ns      +0.253 ns           +0.213 ns
 tg_channel hold slack           >= 0             +0.085 ns           +0.080 ns
-tg_channel cell area            <= 269,958 um2   264,665 um2         264,683 um2
-sika_tg power_mw (estimate)     <= 86.56 mW      96.18 mW            75.05 mW
-sika_tg setup slack, ss         >= +0.20 ns      +0.916 ns           +0.357 ns
-sika_tg hold slack              >= 0             +0.059 ns           +0.049 ns
-sika_tg cell area               <= 244,682 um2   239,884 um2         250,450 um2
+tg_channel cell area            <= 269,958 um2   264,665 um2         264,390 um2
+sika_tg power_mw (estimate)     <= 86.56 mW      96.18 mW            77.57 mW
+sika_tg setup slack, ss         >= +0.20 ns      +0.916 ns           +0.155 ns
+sika_tg hold slack              >= 0             +0.059 ns           +0.046 ns
+sika_tg cell area               <= 244,682 um2   239,884 um2         253,270 um2
 ==============================  ===============  ==================  ==================
 
-Run 105's partition gave SIGNOFF PASS (29 checks). Its top gave SIGNOFF
-FAIL on slew, the pclk port-delay references, port skew, clock slew and
-the record, and its cell area misses the release's bound (Sika-TG run
-record r22, section 5).
+The two builds came out byte for byte the same. The partition gives
+SIGNOFF PASS (28 checks). The top gives SIGNOFF FAIL on sdc (the clk
+reference 0.188 ns before the mean at ss, against a bound of 0.06 ns),
+its setup goal and the record, and its cell area misses the release's
+bound (Sika-TG run record r23, section 3).

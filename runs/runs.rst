@@ -1204,6 +1204,69 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 250,450
      - r22_release14_power
+   * - 106
+     - tg_channel
+     - cycle and counter load apart (commit f42bbaa)
+     - signoff
+     - +0.213
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 264,390
+     - r23_tbase_load
+   * - 106
+     - sika_tg
+     - as above, release 1.4 clock plan of run 105
+     - signoff
+     - +0.203
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - 251,910
+     - r23_tbase_load
+   * - 107
+     - sika_tg
+     - macro gates on the leaf by their clk1 pin, far gates repeated,
+       port delay bounds
+     - signoff
+     - +0.469
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 255,863
+     - r23_tbase_load
+   * - 108, 109
+     - tg_channel
+     - make signoff, clean clones of cf47390
+     - signoff
+     - +0.213
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 264,390
+     - r23_tbase_load
+   * - 108, 109
+     - sika_tg
+     - as above: two-cell line, port registers off late leaves
+     - signoff
+     - +0.155
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 253,270
+     - r23_tbase_load
+
+Runs 106 to 109 are recorded in r23. Runs 106 and 107 were built by make
+in the main work tree at THREADS=8, run 107's top on run 106's
+partition. Runs 108 and 109 are ``make signoff`` in clones whose build
+folders began empty, at THREADS=8, cloned at e36331d and moved on to
+cf47390 before any stage that reads the files it changes; their figures
+are the same. Slack is ``signoff``'s.
 
 Runs 101 to 105 are recorded in r22. They were built by make in the main
 work tree at THREADS=8, but run 103, built in a second work tree at

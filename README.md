@@ -24,23 +24,31 @@ Release 1.4 is in progress on main and is not yet tagged or signed off
 as a release. It is a new base built from rtl/ that carries release
 1.3's STATUS[6] RANGE_LOW in the RTL, its register now on a scan chain,
 and recovers power by clock gating (Sika-TG specification, section
-12.1): the partition's slot, multiplier, adder and edge-code registers
-are gated by their stage's valid bit, each SRAM's port 1 clock runs only
-for profile reads, the partition's tree takes clkbuf_8 leaf buffers, and
-the top's port delays count from fixed reference registers (Sika-TG
-integration notes, section 4.1). The breakdown that led to these
-changes, and the runs since, are in run record r22.
+12.1). Its RTL also keeps a cycle's data and a counter load apart at
+both levels: the partition loads its input registers on `cyc_valid`
+alone and holds the load count in a register of its own, and the top
+defers a TBASE write that meets a cycle leaving the accumulator by one
+clock (Sika-TG specification, sections 4.7 and 6.1). The bench run
+tbasewr, with its TBASE writes at landing edges recorded on the RTL,
+fails on the RTL before that change and passes on this one (run record
+r23, section 1).
 
-Run 105, `make signoff` in the main work tree at commit 0b8db9a, gave
-the partition SIGNOFF PASS (28 checks, with `--record`) at 9.239 mW on
-the workload against release 1.3's 11.89 mW (-22.3%), setup +0.116 ns
-and hold +0.080 ns. Its top reached GDS at 75.05 mW (estimate, against
-96.18 mW) with setup +0.357 ns and hold +0.049 ns, but `signoff` failed
-it on six pins over the slew limit, the pclk port-delay references
-(241 ps from the mean at ss), a port skew of 0.591 ns at ss, clock slew
-on spare flip-flops and the record, and its cell area lies 4.4% above
-release 1.2's against 2% (run record r22, section 5). Two clean `make signoff` runs of the
-release commit, `signoff run --release` and the tag remain to be done.
+Runs 108 and 109 are `make signoff` in two clones of commit cf47390
+whose build folders began empty (cloned at e36331d and moved on to
+cf47390 while the partition was routed, before any stage that reads the
+files it changes), side by side at THREADS=8. Their databases, netlists
+and GDS of both levels are byte for byte the same, and their SPEF differ
+in the date line alone. The partition gives SIGNOFF PASS (28 checks) at
+9.420 mW on the workload against release 1.3's 11.89 mW, setup +0.213 ns
+and hold +0.080 ns. The top gives SIGNOFF FAIL with 27 checks passed, at
+77.57 mW (estimate, against 96.18 mW), setup +0.155 ns and hold +0.046
+ns. It fails the sdc check (the clk reference register lies 0.188 ns
+before the mean at ss, against the constraints' bound of 0.06 ns), the
+setup goal of +0.20 ns (an SRAM port 0 read into ram_rdata_a_even[6]_reg)
+and the record (that setup figure, and 504 excepted endpoints against
+712 recorded from run 107, since the shift mode now gives the edge
+outputs clocked delays). Its electrical and clock checks pass, the port
+skew among them (run record r23, section 3).
 
 Release 1.3 (v1.3, commit c4beb4d) is the shipped top. It added
 STATUS[6] RANGE_LOW to release 1.2's released top as ECO 2, in the metal
@@ -65,8 +73,8 @@ of the shipped top below: the partition of release 1.2, rebuilt byte for
 byte in every release build since run 86, and release 1.3's changed top
 (sika_tg-eco2) from runs 99 and 100, `make signoff` in two clean clones
 of the release commit, which gave the same figures. The rows marked
-release 1.4 give that release's targets against run 105, a build of the
-work tree that is not yet a release. Slack and skew come
+release 1.4 give that release's targets against runs 108 and 109, clean
+builds of commit cf47390 that are not yet a release. Slack and skew come
 from extracted parasitics with 5% derates and 0.36 ns setup
 uncertainty, as `signoff` reads them. Figures that rest on the SRAMs'
 typical-only view are estimates, which covers every top-level timing and
@@ -90,9 +98,10 @@ power figure.
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench of the patched copy, +test=workload |
 | Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | runs 99 and 100, signoff |
 | Top-level own size | plan 10,000 cells, limit 20,000 | 11,510 synthesized from the patched RTL (11,426 for release 1.2) | runs 99 and 100, signoff of sika_tg-eco2 |
-| Power, partition (release 1.4) | <= 10.70 mW at tt on the workload | 9.239 mW (release 1.3: 11.89 mW) | run 105, signoff |
-| Power, top with partitions (release 1.4) | <= 86.56 mW at tt on the workload | 75.05 mW, estimate (release 1.3: 96.18 mW, estimate) | run 105, signoff |
-| Setup, partition (release 1.4) | slack >= 0.10 ns at ss | +0.116 ns | run 105, signoff |
+| Power, partition (release 1.4) | <= 10.70 mW at tt on the workload | 9.420 mW (release 1.3: 11.89 mW) | runs 108 and 109, signoff |
+| Power, top with partitions (release 1.4) | <= 86.56 mW at tt on the workload | 77.57 mW, estimate (release 1.3: 96.18 mW, estimate) | runs 108 and 109, signoff |
+| Setup, partition (release 1.4) | slack >= 0.10 ns at ss | +0.213 ns | runs 108 and 109, signoff |
+| Setup, top level (release 1.4) | slack >= 0.20 ns at ss | missed, +0.155 ns (estimate) | runs 108 and 109, signoff |
 
 ## Releases
 
@@ -110,21 +119,34 @@ the release history (doc/releases.rst).
 ## Open items
 
 The sign-off pending list (signoff/pending) is empty. Release 1.4 is not
-yet released. Its top fails `signoff` on slew (four nets, two of them
-the SRAMs' clk1 pins), the pclk port-delay references, port skew (0.591
-ns against 0.5) and clock slew at two spare groups, exceeds its area
-bound (250,450 um2 against 244,682), and fails flat timing on boundary
-skew (0.866 ns at ss against 0.5) and the view clock check; after those,
-its two clean `make signoff` runs, `signoff run
---release`, `make handoff` of the new base and the tag v1.4 remain.
+yet released. On runs 108 and 109 its top fails `signoff` on three
+checks, and the own floorplan check of the top fails too:
+
+- sdc: the clk reference register, ram_rdata_a_odd[12]_reg, lies 0.188
+  ns before the mean clock arrival at ss, against the constraints' bound
+  of 0.06 ns. It lay within 4 ps of the mean in run 107, and the clock
+  plan of the release commit moved it. The bound is small because the
+  partitions' edge outputs take their budget from the same reference.
+- goals: setup +0.155 ns at ss against the +0.20 ns goal, on the SRAM
+  port 0 read of u_ram_a_even into ram_rdata_a_even[6]_reg.
+- record: that setup figure, and 504 excepted endpoints against the 712
+  recorded from run 107 (the shift mode's edge outputs now carry clocked
+  delays in place of the 50 ns maximum delay).
+- floorplan_sika_tg: spare_12_tie stands 41.1 um from its group.
+- The top's cell area, 253,270 um2, lies 5.6% above release 1.2's
+  239,884 um2, against the release's bound of 2%.
+
+After those come two clean `make signoff` runs of a release commit,
+`signoff run --release` and `--record`, `make handoff` of the new base
+and the tag v1.4.
 
 ## Known weaknesses
 
-- Release 1.4's partition reads 146.4 ps of clock slew at tt against 150
-  and +0.116 ns of setup at ss against its 0.10 ns floor (run 105). The
-  sparse free registers left after gating are hung on the tree's deep
-  buffers, and the flow gives the farther half of a slow clock net a
-  leaf buffer of its own on the placement estimate alone.
+- Release 1.4's partition reads 138.1 ps of clock slew at tt against 150
+  (runs 108 and 109). The sparse free registers left after gating are
+  hung on the tree's deep buffers, and the flow gives the farther half of
+  a slow clock net a leaf buffer of its own on the placement estimate
+  alone.
 - `signoff`'s mutant check keeps one survivor on a line that release 1.4
   changed (edge_fire without its reset), which the locked bench cannot
   see. tests/mutants/reset_edges.py with its generated case kills it, but
@@ -138,6 +160,19 @@ its two clean `make signoff` runs, `signoff run
 - The power breakdown (`make power`) assigns unnamed cells to units by
   their fan-out, and read the top 0.103 mW under `signoff` on release
   1.3, in its output port buffers, for a reason not found.
+- The tbasewr bench run takes its TBASE writes at landing edges recorded
+  on the RTL (tests/cases/tbasewr.landings), because the bench cannot see
+  where a write lands. A change of the bench's timing, the simulator or
+  the crossing fails CI until the file is recorded again. The run sets
+  COLL only, so the branch of a pending edge 2^21 clocks or more ahead
+  of the new count, dropped with LATE, is not exercised there.
+- The clock-gate checks cannot see a load gate whose test enable drops
+  scan_mode: none of their runs raises scan_en or scan_mode.
+- The top's delay line keeps two cells as a fixed allowance for the
+  placement estimate, which reads the trunk to the partitions 0.36 ns
+  early and the top's tree 0.14 ns early against the routed layout (run
+  107). Port registers are moved off late leaves on global-route
+  arrivals, which are estimates too.
 
 - The ECO stage converges slowly on the top: runs 86 and 87 went from
   207 slew and load misses to 68, 49, 7 and 0 in four passes, with the
@@ -229,7 +264,7 @@ files.
 |---|---|
 | `signoff` | the project's sign-off command (`signoff run signoff/NAME.toml`); only SIGNOFF PASS is signed off |
 | Yosys (with read_slang) | synthesis |
-| SymbiYosys (`sby`) | the proofs behind the surviving mutants |
+| SymbiYosys (`sby`) | the proof behind the surviving start-offset mutant |
 | OpenROAD | floorplan, power grid, scan, placement, clock tree, routing |
 | Verilator, Icarus Verilog | testbench (through `signoff`), four-state and scan shift simulations |
 | Python 3 | reference model, case generator, check runners |
@@ -246,11 +281,11 @@ The test command is
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`,
 the bench's bad case (a sweep with a wrong commit edge must fail), the
-hand mutants of RANGE_LOW, the clock-gate activity check and the edge
-outputs at each partition reset (tests/mutants), the four-state reset
-simulation with the new gates' enables probed, the proofs behind the two
-surviving mutants,
-the partition flow through placement (which stops on an unconstrained
+hand mutants of RANGE_LOW, the clock-gate activity check, the edge
+outputs at each partition reset and the TBASE landings of the tbasewr
+bench run (tests/mutants), the four-state reset simulation with the new
+gates' enables probed, the proof behind the surviving start-offset
+mutant, the partition flow through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the scan shift simulation of the partition's four
 chains, `signoff run --early` on both levels, the floorplan check with its
@@ -274,10 +309,10 @@ not match the report).
 | `make tg_channel.final` | partition fill, netlist, parasitics and GDS |
 | `make tg_channel.abstract` | the partition's LEF, its ss, tt and ff timing views for the top and its mean clock insertion delay at each corner |
 | `make sika_tg.place` | top level placed with the partition views, with its spare groups |
-| `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split and clock gates levelled on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
+| `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split, far clock gates repeated, each SRAM port 1 gate on the leaf nearest its clk1 pin, clock gates levelled and port registers moved off late leaves on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
 | `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in up to five passes (the nets that miss slew or load on the extracted layout resized, buffered beside their driver, or split with a repeater among their missed loads; the first pass also repairs setup and hold on the global routes' estimate, the later ones size on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded; antennas repaired by two rounds of diodes, a buffer beside each gate pin still over the rules and a last round of diodes), fill, netlist, parasitics and GDS |
 | `make fourstate` | four-state reset simulation of the RTL (`FOURSTATE_DESIGN` for another design description, `FOURSTATE_NETLIST` for a final netlist of the top) |
-| `make mutant-proofs` | proofs that the two surviving mutants cannot change a port |
+| `make mutant-proofs` | proof that the surviving start-offset mutant cannot change a port |
 | `make scan-tg_channel`, `make scan-sika_tg` | scan shift simulation through every chain (`SCAN_SOURCE=7_final` for the final netlists) |
 | `make flat-timing` | flat timing across both levels, func and shift at ss and ff (`FLAT_TOP` for another build folder of the top, `FLAT_ADDED_SDC` for SDC read after each mode's own) |
 | `make view-clock` | the transition at the four partition clock pins of the top's final extracted timing at ss, tt and ff against the partition views' VIEW_CLOCK_TRANSITION |
