@@ -157,7 +157,13 @@ port skew and clock slew now pass. It fails:
   outputs clocked delays in place of the 50 ns maximum delay.
 
 Of the own checks, IR (0.088% and 0.083%), the partition's floorplan,
-the channels and the partition's scan shift pass. The top's floorplan
+the channels, scan shift through every chain of both final netlists
+(16,821 of 16,821 flops at the top), four-state with 76 gate enables,
+the view clock (0.2091 to 0.2106 ns at ss against 0.22 ns) and the power
+breakdown (77.451 mW, -0.15% against ``signoff``) pass. port_reference
+fails on the same clk reference, which lies 62.4 ps before the mean at
+ff as well. The register nearest the mean at every corner of this tree
+is u_dist_0/cfg_addr[0]_reg (11.1 ps after it at ss). The top's floorplan
 check fails on spare_12_tie, 41.1 um from its group. Flat timing reads a
 boundary skew of 0.389 ns at ss (limit 0.5) and setup +0.155 ns, but 16
 edge output sides miss their 5.5 ns budget by up to 0.102 ns at ss in
