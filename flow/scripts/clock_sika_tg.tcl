@@ -84,6 +84,25 @@ set partitions [lsort -command {apply {{a b} {
 }}} $partitions]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The plan's repeaters and buffers are legalized among the placed cells.
+# Three split repeaters landed on spare group 12 at the west edge, and the
+# legalizer moved its tie cell 27 um down, 41.1 um from the group's middle
+# against the floorplan check's 40 um (runs 108 and 109). The spare cells
+# stand FIRM from here on, so that the later cells move round them.
+set spare_firm 0
+if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
+    foreach inst [$block getInsts] {
+        if {[string match $::env(SPARE_PREFIX)* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            incr spare_firm
+        }
+    }
+}
+puts "clock plan: $spare_firm spare cells held FIRM"
+
+# ----------------------------------------------------------------------------
 # Macro clock gates
 # ----------------------------------------------------------------------------
 # The tree stage hangs a detached clock gate on the leaf nearest its own
@@ -772,6 +791,60 @@ foreach net [$block getNets] {
 puts "clock plan: $gate_far_count repeaters for clock gates far from their driver\n[join $gate_far_lines \n]"
 
 # ----------------------------------------------------------------------------
+# Macro clock pins ahead of their leaf
+# ----------------------------------------------------------------------------
+# An SRAM read starts at the falling edge, and its data is taken at the
+# next rising edge. On the leaf nearest their pins, behind a buffer or a
+# port 1 gate of their own, the SRAMs of the read band were clocked 1.2 to
+# 1.3 ns after the mean of the top's registers at ss, and the port 0 read
+# of u_ram_a_even and the port 1 read of u_ram_a_odd set the top's worst
+# setup slack, +0.155 and +0.252 ns against the goal of +0.20 ns (runs 108
+# and 109). Each SRAM clock pin's detach buffer, or the port 1 gate ahead
+# of it, takes its clock from the net that drives its leaf's buffer
+# instead, where that buffer stands, one clkbuf_16 earlier (0.38 ns at ss
+# in run 108). The writes and addresses, taken at the rising edge, kept
+# 5.5 ns of setup slack and more on the later clock.
+proc driver_inst {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    return [$driver getInst]
+}
+
+set partition_insts [lmap iterm $partitions {[$iterm getInst] getName}]
+set ahead_lines {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock] || [$inst getName] in $partition_insts} continue
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "CLOCK"} continue
+        set element [driver_inst [$pin getNet]]
+        if {$element eq "NULL" || ![string match *clkbuf* [[$element getMaster] getName]]} continue
+        set gate [driver_inst [[$element findITerm A] getNet]]
+        if {$gate ne "NULL" && [string match *dlclkp* [[$gate getMaster] getName]]} {
+            set element $gate
+            set element_pin [$gate findITerm CLK]
+        } else {
+            set element_pin [$element findITerm A]
+        }
+        set leaf_net [$element_pin getNet]
+        set leaf [driver_inst $leaf_net]
+        set registers 0
+        foreach sink [$leaf_net getITerms] {
+            if {[register_pin $sink]} { incr registers }
+        }
+        set name "[$inst getName]/[[$pin getMTerm] getName]"
+        if {$leaf eq "NULL" || !$registers || ![string match *clkbuf* [[$leaf getMaster] getName]]} {
+            lappend ahead_lines [format "%-28s %-40s stays: %s is no register leaf" $name [$element getName] [$leaf_net getName]]
+            continue
+        }
+        set ahead [[$leaf findITerm A] getNet]
+        $element_pin disconnect
+        $element_pin connect $ahead
+        lappend ahead_lines [format "%-28s %-40s from %s to %s" $name [$element getName] [$leaf_net getName] [$ahead getName]]
+    }
+}
+puts "clock plan: macro clock pins ahead of their leaf\n[join $ahead_lines \n]"
+
+# ----------------------------------------------------------------------------
 # Registers behind a block from their leaf
 # ----------------------------------------------------------------------------
 # The tree builder clusters registers by distance alone, so a leaf can hold
@@ -1288,6 +1361,8 @@ puts $channel "\nRegisters more than $::env(CTS_LEAF_REACH) um from their leaf's
 puts $channel [join $far_lines \n]
 puts $channel "\nRegisters behind a block from their leaf's buffer"
 puts $channel [join $behind_lines \n]
+puts $channel "\nMacro clock pins ahead of their leaf"
+puts $channel [join $ahead_lines \n]
 puts $channel "\nRegisters that take the clock late (useful skew)"
 puts $channel [join $skew_lines \n]
 puts $channel "\nClock gates of clk brought towards the free tree's median"
