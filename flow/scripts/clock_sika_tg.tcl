@@ -827,13 +827,10 @@ foreach inst [$block getInsts] {
         }
         set leaf_net [$element_pin getNet]
         set leaf [driver_inst $leaf_net]
-        set registers 0
-        foreach sink [$leaf_net getITerms] {
-            if {[register_pin $sink]} { incr registers }
-        }
         set name "[$inst getName]/[[$pin getMTerm] getName]"
-        if {$leaf eq "NULL" || !$registers || ![string match *clkbuf* [[$leaf getMaster] getName]]} {
-            lappend ahead_lines [format "%-28s %-40s stays: %s is no register leaf" $name [$element getName] [$leaf_net getName]]
+        if {$leaf eq "NULL" || ![string match clknet_leaf_* [$leaf_net getName]] ||
+            ![string match *clkbuf* [[$leaf getMaster] getName]]} {
+            lappend ahead_lines [format "%-28s %-40s stays: %s is no leaf of the tree" $name [$element getName] [$leaf_net getName]]
             continue
         }
         set ahead [[$leaf findITerm A] getNet]
