@@ -327,41 +327,43 @@ session, lies outside its clock's bounds, or arrives more than 5 ps apart
 in the view and flat sessions. It must be run again whenever the clock
 tree is rebuilt.
 
-The means of run 107 (the top of commit f42bbaa's RTL with the clock plan
-of this release) are given in the following table. The functional and
-shift modes give the same figures.
+The means of run 110 (the top of release 1.4's commit 482e262) are given
+in the following table. The functional and shift modes give the same
+figures.
 
 =====  ============  ===========  ============  ==========
 Clock  Corner        Mean, view   Mean, flat    Registers
 =====  ============  ===========  ============  ==========
-clk    ss_100C_1v60  4.9821 ns    5.0959 ns     2470
-clk    tt_025C_1v80  2.7783 ns    2.8554 ns     2470
-clk    ff_n40C_1v95  1.8455 ns    1.8934 ns     2470
-pclk   ss_100C_1v60  1.7846 ns    1.7846 ns     119
-pclk   tt_025C_1v80  0.9906 ns    0.9906 ns     119
-pclk   ff_n40C_1v95  0.6652 ns    0.6652 ns     119
+clk    ss_100C_1v60  5.2567 ns    5.1387 ns     2468
+clk    tt_025C_1v80  2.9303 ns    2.8839 ns     2468
+clk    ff_n40C_1v95  1.9519 ns    1.9115 ns     2468
+pclk   ss_100C_1v60  1.8541 ns    1.8541 ns     123
+pclk   tt_025C_1v80  1.0284 ns    1.0284 ns     123
+pclk   ff_n40C_1v95  0.6880 ns    0.6880 ns     123
 =====  ============  ===========  ============  ==========
 
 The register count is that of the view. The flat mean of clk also covers
-the partitions' registers and the SRAMs' clock pins (17,110 pins).
+the partitions' registers (17,108 pins).
 
-The references and their offsets from the view mean on run 107 are given
+The references and their offsets from the view mean on run 110 are given
 in the following table. Each register's arrival is the same in the view
 and flat sessions within 0.1 ps.
 
 =====  ============  ===================================  =========  =========
 Clock  Corner        Reference register clock pin         Arrival    Offset
 =====  ============  ===================================  =========  =========
-clk    ss_100C_1v60  ram_rdata_a_odd[12]_reg/CLK          4.9814 ns  -0.7 ps
-clk    tt_025C_1v80  ram_rdata_a_odd[12]_reg/CLK          2.7770 ns  -1.3 ps
-clk    ff_n40C_1v95  ram_rdata_a_odd[12]_reg/CLK          1.8420 ns  -3.5 ps
-pclk   ss_100C_1v60  apb_prdata[22]_reg/CLK               1.5758 ns  -208.9 ps
-pclk   tt_025C_1v80  u_cdc.landed_seen_reg/CLK            0.8888 ns  -101.8 ps
-pclk   ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK  0.6020 ns  -63.1 ps
+clk    ss_100C_1v60  u_dist_0/cfg_addr[0]_reg/CLK         5.2277 ns  -28.9 ps
+clk    tt_025C_1v80  u_dist_0/cfg_addr[0]_reg/CLK         2.9057 ns  -24.6 ps
+clk    ff_n40C_1v95  u_dist_0/cfg_addr[0]_reg/CLK         1.9346 ns  -17.3 ps
+pclk   ss_100C_1v60  apb_prdata[22]_reg/CLK               1.6245 ns  -229.6 ps
+pclk   tt_025C_1v80  u_cdc.landed_seen_reg/CLK            0.9085 ns  -119.9 ps
+pclk   ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK  0.6134 ns  -74.6 ps
 =====  ============  ===================================  =========  =========
 
-No pclk register lies near the mean: the nearest at ss, apb_prdata[3]_reg,
-lies 198.6 ps before it.
+No pclk register lies near the mean: the nearest at ss, apb_prdata[6]_reg,
+lies 217.0 ps before it. The clk reference was chosen on run 108, where
+it lay 11.1, 6.0 and 2.0 ps after the mean; the clock plan of run 110
+moved it by 40 ps at ss, within the bound of 60 ps.
 
 5 Power
 =======
@@ -962,16 +964,17 @@ same cells.
 
 Release 1.4, the new base with clock gating (section 5.3), the fixed
 port-delay references (section 4.1) and a cycle's data kept apart from a
-counter load, is not yet released, and its hand-off set has not been
-written. Until then the shipped set is release 1.3's. Its clean builds
-(runs 108 and 109) fail the top's sign-off on the clk reference, which
-lies 0.188 ns before the mean against a bound of 0.06 ns, and on the
-setup goal (+0.155 ns against +0.20 ns), and flat timing finds 16 edge
-output sides up to 0.102 ns over their budget (Sika-TG run record r23,
-section 3).
+counter load, is the shipped release (tag v1.4). Its clean builds (runs
+111 and 112) give SIGNOFF PASS for the partition and, with the figures
+recorded from the same layout, for the top, and flat timing across both
+levels passes with a boundary skew of 0.448 ns against 0.5 ns and every
+partition budget side met, the least margin +0.066 ns (Sika-TG run
+record r24). The top's cell area is 5.6% above release 1.2's, against
+the release's target of 2%. Its hand-off set is written by ``make
+handoff`` on its build (section 8).
 
 The sign-off pending list is empty. Release 1.3 (section 10.6, tag
-v1.3) is built by ``make signoff`` from release 1.2's base, which the
+v1.3) was built by ``make signoff`` from release 1.2's base, which the
 same run rebuilds byte for byte, and the change takes only release 1.2's
 spare cells. The runs, verdicts and figures of the release builds (runs
 99 and 100) are in Sika-TG run record r21, section 6, and in the release

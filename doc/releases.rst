@@ -458,8 +458,11 @@ changed are the following.
 - The response register's read term and the new register are off the
   scan chains, so their logic is tested in func mode only.
 
-7 Release 1.4 (in progress)
-===========================
+7 Release 1.4
+=============
+
+7.1 Build and verdict
+---------------------
 
 Release 1.4 is a new base built from rtl/, not a change on a released
 layout. It carries release 1.3's STATUS[6] RANGE_LOW in the RTL, with
@@ -467,28 +470,59 @@ its register on a scan chain, recovers power by clock gating (Sika-TG
 specification, section 12.1), and keeps a cycle's data and a counter load
 apart at both levels (Sika-TG specification, sections 4.7 and 6.1). Its
 top's port delays count from fixed reference registers within stated
-bounds of the mean (Sika-TG integration notes, section 4.1). It is not
-yet tagged.
+bounds of the mean (Sika-TG integration notes, section 4.1).
 
-The targets of the release and the figures of runs 108 and 109 (``make
-signoff`` in two clean clones of commit cf47390) are given in the
-following table.
+Runs 111 and 112, ``make signoff`` in two clones of commit 482e262 from
+empty build folders, side by side at THREADS=8, came out byte for byte
+the same in every final database, netlist and GDS of both levels, and the
+same as run 110 (Sika-TG run record r24). The partition is run 108's.
+Both gave SIGNOFF PASS for tg_channel (28 checks), and SIGNOFF FAIL for
+sika_tg on the record alone (29 checks passed): the shift mode's clocked
+edge outputs excepted 504 endpoints against the 712 recorded from run
+107. The figures of both levels were then recorded from run 110's build
+(``signoff run --record``), which is byte for byte the same.
+
+The targets of the release and the figures of runs 111 and 112 are given
+in the following table. The top's timing and power figures are
+estimates.
 
 ==============================  ===============  ==================  ==================
-Figure                          Target           Release 1.3         Runs 108 and 109
+Figure                          Target           Release 1.3         Runs 111 and 112
 ==============================  ===============  ==================  ==================
 tg_channel power_mw             <= 10.70 mW      11.89 mW            9.420 mW
 tg_channel setup slack, ss      >= +0.10 ns      +0.253 ns           +0.213 ns
 tg_channel hold slack           >= 0             +0.085 ns           +0.080 ns
-tg_channel cell area            <= 269,958 um2   264,665 um2         264,390 um2
-sika_tg power_mw (estimate)     <= 86.56 mW      96.18 mW            77.57 mW
-sika_tg setup slack, ss         >= +0.20 ns      +0.916 ns           +0.155 ns
-sika_tg hold slack              >= 0             +0.059 ns           +0.046 ns
-sika_tg cell area               <= 244,682 um2   239,884 um2         253,270 um2
+tg_channel cell area            <= 269,958 um2   264,665 um2         264,386 um2
+sika_tg power_mw (estimate)     <= 86.56 mW      96.18 mW            77.58 mW
+sika_tg setup slack, ss         >= +0.20 ns      +0.916 ns           +0.260 ns
+sika_tg hold slack              >= 0             +0.059 ns           +0.048 ns
+sika_tg cell area               <= 244,682 um2   239,884 um2         253,293 um2, missed
+Flat boundary skew, ss          <= 0.5 ns        0.442 ns            0.448 ns
 ==============================  ===============  ==================  ==================
 
-The two builds came out byte for byte the same. The partition gives
-SIGNOFF PASS (28 checks). The top gives SIGNOFF FAIL on sdc (the clk
-reference 0.188 ns before the mean at ss, against a bound of 0.06 ns),
-its setup goal and the record, and its cell area misses the release's
-bound (Sika-TG run record r23, section 3).
+The top's cell area lies 5.6% above release 1.2's, against the 2% that
+the release's targets allow (Sika-TG run record r24, section 3).
+
+7.2 Changes
+-----------
+
+Release 1.4 changes the design and its flow as follows.
+
+- Clock gates on the partition's slot, multiplier, adder, edge-code and
+  load registers and on each SRAM port; the partition's tree hangs its
+  free registers on leaves.
+- The partition loads its input registers on ``cyc_valid`` alone and
+  holds a counter load in a register of its own; the top defers a TBASE
+  write that meets a cycle leaving the accumulator by one clock. The
+  bench run tbasewr takes TBASE writes at recorded landing edges.
+- The top's clock plan hangs each SRAM clock pin's buffer, or its port 1
+  gate, beside the leaf nearest the pin and clocks it from the net ahead
+  of that leaf, repeats clock gates far from their driver, moves port
+  registers off late leaves on the global routes, keeps two cells in the
+  delay line and holds the spare cells in place from the plan on.
+- The top's port delays count from fixed reference registers, one per
+  clock and corner, with bounds for their distance from the mean;
+  ``flow/scripts/port_reference.py`` judges them on the built top.
+- The ECO stage sizes a logic driver up within its family before it
+  buffers it.
+

@@ -1227,9 +1227,15 @@ that at the partitions' registers, which lie the mean insertion delay of
 the partition's timing view behind its clock pin, with the transition that
 the trunk gives that pin, and has two cells at least, because the
 placement estimate reads the trunk earlier against the top's tree than the
-routed layout does. Each SRAM's clk0 pin hangs on a leaf of the register
-tree through a buffer of its own, and its port 1 clock gate (section 12.1)
-on the leaf nearest its clk1 pin. A register on a port path whose leaf
+routed layout does. Each SRAM's clk0 pin takes the clock through a
+buffer of its own, and its clk1 pin through its port 1 clock gate
+(section 12.1). Both stand beside the leaf buffer of the register tree
+nearest the pin, and take the clock from the net ahead of that buffer,
+one stage before the registers' leaves: a read starts at the falling edge
+and its data is taken at the next rising edge, while the writes and
+addresses, taken at the rising edge, have most of a cycle. The spare
+cells stand fixed from the clock plan on, so that its buffers are placed
+round them. A register on a port path whose leaf
 lies more than 0.3 ns after the mean of the top's registers on the global
 routes moves to a leaf nearby within 0.15 ns of it. On every path across a
 partition boundary, the clock reaches the partition register within

@@ -1260,6 +1260,49 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 253,270
      - r23_tbase_load
+   * - 110
+     - sika_tg
+     - SRAM clocks ahead of their leaf, spare cells held, clk reference
+       u_dist_0/cfg_addr[0]_reg (commit 482e262)
+     - signoff
+     - +0.260
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 253,293
+     - r24_release14_builds
+   * - 111, 112
+     - tg_channel
+     - make signoff, clean clones of 482e262
+     - signoff
+     - +0.213
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 264,386
+     - r24_release14_builds
+   * - 111, 112
+     - sika_tg
+     - as above
+     - signoff
+     - +0.260
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 253,293
+     - r24_release14_builds
+
+Runs 110 to 112 are recorded in r24. Run 110 built the top from
+placement at THREADS=8 in a clone of commit 482e262 on a copy of run
+108's build, whose partition it kept. Runs 111 and 112 are ``make
+signoff`` in clones whose build folders began empty, at THREADS=8, cloned
+at e57261f and moved on to 482e262 while the partition was routed,
+before any stage that reads the file it changes. The three tops and the
+two partitions of runs 111 and 112 are byte for byte the same, and the
+partition is run 108's. Slack is ``signoff``'s.
 
 Runs 106 to 109 are recorded in r23. Runs 106 and 107 were built by make
 in the main work tree at THREADS=8, run 107's top on run 106's

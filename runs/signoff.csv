@@ -4,19 +4,19 @@ sika_tg,bench_fail_bus_clocks,2
 sika_tg,bench_kvector_from_ns,67134
 sika_tg,bench_kvector_to_ns,114966
 sika_tg,bench_vector_to_edge_clocks,15
-sika_tg,cell_area_um2,255863
+sika_tg,cell_area_um2,253293
 sika_tg,core_area_um2,4.87176e+06
 sika_tg,die_area_um2,4.92007e+06
-sika_tg,excepted_endpoints,712
+sika_tg,excepted_endpoints,504
 sika_tg,exceptions,22
-sika_tg,hold_slack_ns,0.051361
+sika_tg,hold_slack_ns,0.048207
 sika_tg,max_delays_ns,82
 sika_tg,period_ns,12
-sika_tg,power_mw,77.5858
-sika_tg,setup_slack_ns,0.469486
+sika_tg,power_mw,77.5775
+sika_tg,setup_slack_ns,0.260243
 sika_tg,synth_cells,11533
 sika_tg,timed_endpoints,12217
-sika_tg,wire_length_um,1.92935e+06
+sika_tg,wire_length_um,1.90779e+06
 sika_tg-eco1,bench_clocks_per_kvector,3986
 sika_tg-eco1,bench_fail_bus_clocks,2
 sika_tg-eco1,bench_kvector_from_ns,67134
@@ -58,15 +58,15 @@ tg_channel,bench_fail_bus_clocks,2
 tg_channel,bench_kvector_from_ns,67134
 tg_channel,bench_kvector_to_ns,114966
 tg_channel,bench_vector_to_edge_clocks,15
-tg_channel,cell_area_um2,264683
+tg_channel,cell_area_um2,264386
 tg_channel,core_area_um2,519438
 tg_channel,die_area_um2,534753
 tg_channel,excepted_endpoints,0
 tg_channel,exceptions,4
-tg_channel,hold_slack_ns,0.079625
+tg_channel,hold_slack_ns,0.080332
 tg_channel,period_ns,12
-tg_channel,power_mw,9.23912
-tg_channel,setup_slack_ns,0.11555
-tg_channel,synth_cells,25133
-tg_channel,timed_endpoints,15072
-tg_channel,wire_length_um,936330
+tg_channel,power_mw,9.42012
+tg_channel,setup_slack_ns,0.213421
+tg_channel,synth_cells,25179
+tg_channel,timed_endpoints,15162
+tg_channel,wire_length_um,934756

@@ -795,8 +795,8 @@ puts "clock plan: $gate_far_count repeaters for clock gates far from their drive
 # ----------------------------------------------------------------------------
 # An SRAM read starts at the falling edge, and its data is taken at the
 # next rising edge. On the leaf nearest their pins, behind a buffer or a
-# port 1 gate of their own, the SRAMs of the read band were clocked 1.2 to
-# 1.3 ns after the mean of the top's registers at ss, and the port 0 read
+# port 1 gate of their own, the SRAMs of the read band were clocked 1.0 to
+# 1.4 ns after the mean of the top's registers at ss, and the port 0 read
 # of u_ram_a_even and the port 1 read of u_ram_a_odd set the top's worst
 # setup slack, +0.155 and +0.252 ns against the goal of +0.20 ns (runs 108
 # and 109). Each SRAM clock pin's detach buffer, or the port 1 gate ahead

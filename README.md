@@ -9,48 +9,50 @@ period of every tester cycle. A period accumulator places each cycle on a
 pins each) scale each pin's edge fractions by the period, sort the edges
 and fire them with a 10-bit fine code towards the analog verniers.
 
-<img src="runs/images/sika_tg_final.png" width="260" alt="Routed top level of run 86: SRAM column on the west, the four partitions on the east">
+<img src="runs/images/sika_tg_run111.png" width="260" alt="Routed top level of release 1.4: SRAM column on the west, the four partitions on the east">
 
-The picture is the routed top of runs 86 and 87 (commit 07ff635), whose
-cells and base layers release 1.3 keeps; runs/images/sika_tg-eco2_region.png
-shows the region of its change (run 96). The
+The picture is the routed top of release 1.4 (runs 110 to 112, commit
+482e262); the partition of that release is
+runs/images/tg_channel_run108.png, which those runs rebuilt byte for
+byte. runs/images/sika_tg_final.png is release 1.2's top (runs 86 and
+87), whose cells and base layers release 1.3 keeps. The
 specification is doc/specification.rst, the ports and registers are
 in doc/interface.rst, the review table is doc/design_review.rst and the
 history of the releases is doc/releases.rst.
 
 ## Status
 
-Release 1.4 is in progress on main and is not yet tagged or signed off
-as a release. It is a new base built from rtl/ that carries release
-1.3's STATUS[6] RANGE_LOW in the RTL, its register now on a scan chain,
-and recovers power by clock gating (Sika-TG specification, section
-12.1). Its RTL also keeps a cycle's data and a counter load apart at
-both levels: the partition loads its input registers on `cyc_valid`
-alone and holds the load count in a register of its own, and the top
-defers a TBASE write that meets a cycle leaving the accumulator by one
-clock (Sika-TG specification, sections 4.7 and 6.1). The bench run
-tbasewr, with its TBASE writes at landing edges recorded on the RTL,
-fails on the RTL before that change and passes on this one (run record
-r23, section 1).
+Release 1.4 (tag v1.4) is the shipped design. It is a new base built
+from rtl/ that carries release 1.3's STATUS[6] RANGE_LOW in the RTL, its
+register now on a scan chain, and recovers power by clock gating
+(Sika-TG specification, section 12.1). Its RTL also keeps a cycle's data
+and a counter load apart at both levels: the partition loads its input
+registers on `cyc_valid` alone and holds the load count in a register of
+its own, and the top defers a TBASE write that meets a cycle leaving the
+accumulator by one clock (Sika-TG specification, sections 4.7 and 6.1).
+The bench run tbasewr, with its TBASE writes at landing edges recorded
+on the RTL, fails on the RTL before that change and passes on this one
+(run record r23, section 1).
 
-Runs 108 and 109 are `make signoff` in two clones of commit cf47390
-whose build folders began empty (cloned at e36331d and moved on to
-cf47390 while the partition was routed, before any stage that reads the
-files it changes), side by side at THREADS=8. Their databases, netlists
-and GDS of both levels are byte for byte the same, and their SPEF differ
-in the date line alone. The partition gives SIGNOFF PASS (28 checks) at
-9.420 mW on the workload against release 1.3's 11.89 mW, setup +0.213 ns
-and hold +0.080 ns. The top gives SIGNOFF FAIL with 27 checks passed, at
-77.57 mW (estimate, against 96.18 mW), setup +0.155 ns and hold +0.046
-ns. It fails the sdc check (the clk reference register lies 0.188 ns
-before the mean at ss, against the constraints' bound of 0.06 ns), the
-setup goal of +0.20 ns (an SRAM port 0 read into ram_rdata_a_even[6]_reg)
-and the record (that setup figure, and 504 excepted endpoints against
-712 recorded from run 107, since the shift mode now gives the edge
-outputs clocked delays). Its electrical and clock checks pass, the port
-skew among them (run record r23, section 3).
+Runs 111 and 112 are `make signoff` in two clones of commit 482e262
+whose build folders began empty (cloned at e57261f and moved on to
+482e262 while the partition was routed, before any stage that reads the
+file it changes), side by side at THREADS=8. Their final databases,
+netlists and GDS of both levels are byte for byte the same, and the same
+as run 110's. The partition gives SIGNOFF PASS (28 checks) at 9.420 mW on
+the workload against release 1.3's 11.89 mW, setup +0.213 ns and hold
++0.080 ns. The top passed 29 checks and failed the record alone (504
+excepted endpoints against the 712 recorded from run 107, since the shift
+mode gives the edge outputs clocked delays); the figures of both levels
+were then recorded from run 110's build, byte for byte the same, where
+both runs gave SIGNOFF PASS with the record written. The top runs at 77.58
+mW (estimate, against 96.18 mW), setup +0.260 ns and hold +0.048 ns.
+Every own check of `make signoff` passes, flat timing among them
+(boundary skew 0.448 ns against 0.5 ns). The top's cell area, 253,293
+um2, misses the release's target of 2% above release 1.2's (run record
+r24).
 
-Release 1.3 (v1.3, commit c4beb4d) is the shipped top. It added
+Release 1.3 (v1.3, commit c4beb4d) was the shipped top before 1.4. It added
 STATUS[6] RANGE_LOW to release 1.2's released top as ECO 2, in the metal
 layers alone, and its two clean builds (runs 99 and 100) came out byte
 for byte the same with SIGNOFF PASS for tg_channel (29 checks), sika_tg
@@ -68,40 +70,37 @@ misses on the extracted layout. Each release builds from its tag with
 
 ## Targets and results
 
-The targets of the specification are listed against the measured results
-of the shipped top below: the partition of release 1.2, rebuilt byte for
-byte in every release build since run 86, and release 1.3's changed top
-(sika_tg-eco2) from runs 99 and 100, `make signoff` in two clean clones
-of the release commit, which gave the same figures. The rows marked
-release 1.4 give that release's targets against runs 108 and 109, clean
-builds of commit cf47390 that are not yet a release. Slack and skew come
-from extracted parasitics with 5% derates and 0.36 ns setup
-uncertainty, as `signoff` reads them. Figures that rest on the SRAMs'
-typical-only view are estimates, which covers every top-level timing and
-power figure.
+The targets of the specification and of release 1.4 are listed below
+against the measured results of the shipped design: runs 111 and 112,
+`make signoff` in two clean clones of commit 482e262, which gave the same
+figures, and their own checks. Slack and skew come from extracted
+parasitics with 5% derates and 0.36 ns setup uncertainty, as `signoff`
+reads them. Figures that rest on the SRAMs' typical-only view are
+estimates, which covers every top-level timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0 at 12.0 ns, ss | +0.253 ns | runs 99 and 100, signoff |
-| Hold, partition | slack >= 0, every corner | +0.085 ns (ff) | runs 99 and 100, signoff |
-| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.916 ns (estimate) | runs 99 and 100, signoff of sika_tg-eco2 |
-| Hold, top level | slack >= 0, every corner | +0.059 ns (ff, estimate) | runs 99 and 100, signoff of sika_tg-eco2 |
-| Clock slew, top level | <= 150 ps at tt | met, 119.7 ps | runs 99 and 100, signoff of sika_tg-eco2 |
-| Slew and load, top level | <= 0.5 ns, Liberty load limits | met, no pin over | runs 99 and 100, signoff of sika_tg-eco2 |
-| Antenna rules, both levels | no net over | met | runs 99 and 100, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.301 ns (ss), hold +0.059 ns (ff), boundary skew 0.442 ns, all 1392 partition budget sides met in the four placements (least margin +0.170 ns) | runs 99 and 100, flat timing of sika_tg-eco2 |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.015% + 0.090%, VGND 0.014% + 0.091% (estimate) | runs 99 and 100, signoff and ir_sum of sika_tg-eco2 |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | runs 99 and 100, check_floorplan.tcl |
-| Metal-only change | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; base layers, pins, pin order, outline and clock tree unchanged; 49 nets rerouted (bound 66) | runs 99 and 100, signoff's frozen check |
-| Vector-to-edge latency | <= 15 clocks | 15 | bench of the patched copy, +test=latency |
-| Fail-bus latency | exactly 2 clocks | 2 in every run | bench of the patched copy |
-| Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench of the patched copy, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,267 synthesized | runs 99 and 100, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 11,510 synthesized from the patched RTL (11,426 for release 1.2) | runs 99 and 100, signoff of sika_tg-eco2 |
-| Power, partition (release 1.4) | <= 10.70 mW at tt on the workload | 9.420 mW (release 1.3: 11.89 mW) | runs 108 and 109, signoff |
-| Power, top with partitions (release 1.4) | <= 86.56 mW at tt on the workload | 77.57 mW, estimate (release 1.3: 96.18 mW, estimate) | runs 108 and 109, signoff |
-| Setup, partition (release 1.4) | slack >= 0.10 ns at ss | +0.213 ns | runs 108 and 109, signoff |
-| Setup, top level (release 1.4) | slack >= 0.20 ns at ss | missed, +0.155 ns (estimate) | runs 108 and 109, signoff |
+| Setup, partition | slack >= 0.10 ns at 12.0 ns, ss | +0.213 ns | runs 111 and 112, signoff |
+| Hold, partition | slack >= 0, every corner | +0.080 ns (ff) | runs 111 and 112, signoff |
+| Clock slew, partition | <= 150 ps at tt | met, 138.1 ps | runs 111 and 112, signoff |
+| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.260 ns (estimate) | runs 111 and 112, signoff |
+| Hold, top level | slack >= 0, every corner | +0.048 ns (ff, estimate) | runs 111 and 112, signoff |
+| Clock slew, top level | <= 150 ps at tt | met, 121.1 ps | runs 111 and 112, signoff |
+| Port skew, top level | registers on port paths within 0.5 ns of the mean | met, 0.377 ns | runs 111 and 112, signoff |
+| Slew and load, both levels | <= 0.5 ns, Liberty load limits | met, no pin over | runs 111 and 112, signoff |
+| Antenna rules, both levels | no net over | met | runs 111 and 112, signoff |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.260 ns (ss), hold +0.048 ns (ff), boundary skew 0.448 ns, all 1392 partition budget sides met in the four placements (least margin +0.066 ns) | runs 111 and 112, flat timing |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.019% + 0.068%, VGND 0.015% + 0.068% (estimate) | runs 111 and 112, signoff and ir_sum |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | runs 111 and 112, check_floorplan.tcl |
+| Power, partition | <= 10.70 mW at tt on the workload | 9.420 mW (release 1.3: 11.89 mW) | runs 111 and 112, signoff |
+| Power, top with partitions | <= 86.56 mW at tt on the workload | 77.58 mW, estimate (release 1.3: 96.18 mW, estimate) | runs 111 and 112, signoff |
+| Cell area, partition | <= 2% above release 1.2's 264,665 um2 | 264,386 um2 | runs 111 and 112, signoff |
+| Cell area, top level | <= 2% above release 1.2's 239,884 um2 | missed, 253,293 um2 (+5.6%) | runs 111 and 112, signoff |
+| Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
+| Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
+| Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,179 synthesized | runs 111 and 112, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 11,533 synthesized | runs 111 and 112, signoff |
 
 ## Releases
 
@@ -115,35 +114,26 @@ the release history (doc/releases.rst).
 | 1.1 | v1.1, b97dca1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco1) | +0.030 ns | write outcome at a clk-domain reset, by ECO on 1.0.1's spares, run 52 |
 | 1.2 | v1.2, e4d92ec | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 to 89) |
 | 1.3 | v1.3, c4beb4d | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco2) | +0.916 ns | STATUS.RANGE_LOW by a metal-only ECO on 1.2's spares: no cell added, base layers unchanged (runs 99 and 100) |
+| 1.4 | v1.4, the commit that records runs 111 and 112 (built at 482e262) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, the record's figures written from run 110 | +0.260 ns | new base: RANGE_LOW in the RTL, clock gating (9.42 and 77.58 mW), a cycle's data apart from a counter load, fixed port-delay references, SRAM clocks ahead of their leaf (runs 110 to 112) |
 
 ## Open items
 
-The sign-off pending list (signoff/pending) is empty. Release 1.4 is not
-yet released. On runs 108 and 109 its top fails `signoff` on three
-checks, and the own floorplan check of the top fails too:
+The sign-off pending list (signoff/pending) is empty. Release 1.4 misses
+one of its targets:
 
-- sdc: the clk reference register, ram_rdata_a_odd[12]_reg, lies 0.188
-  ns before the mean clock arrival at ss, against the constraints' bound
-  of 0.06 ns. It lay within 4 ps of the mean in run 107, and the clock
-  plan of the release commit moved it. The bound is small because the
-  partitions' edge outputs take their budget from the same reference.
-- goals: setup +0.155 ns at ss against the +0.20 ns goal, on the SRAM
-  port 0 read of u_ram_a_even into ram_rdata_a_even[6]_reg.
-- record: that setup figure, and 504 excepted endpoints against the 712
-  recorded from run 107 (the shift mode's edge outputs now carry clocked
-  delays in place of the 50 ns maximum delay).
-- floorplan_sika_tg: spare_12_tie stands 41.1 um from its group.
-- The top's cell area, 253,270 um2, lies 5.6% above release 1.2's
-  239,884 um2, against the release's bound of 2%.
+- The top's cell area, 253,293 um2, lies 5.6% above release 1.2's
+  239,884 um2, against the 2% that the release's targets allow. Repair
+  buffers on long wires and round the SRAMs take 31% of it and clock
+  buffers 11% (run record r24, section 3). No database of release 1.2
+  was kept, so which classes grew since was not measured.
 
-After those come two clean `make signoff` runs of a release commit,
-`signoff run --release` and `--record`, `make handoff` of the new base
-and the tag v1.4.
+`signoff run --release` and `make handoff` of release 1.4 follow its
+tag; their outcome is recorded in the release history, section 7.
 
 ## Known weaknesses
 
 - Release 1.4's partition reads 138.1 ps of clock slew at tt against 150
-  (runs 108 and 109). The sparse free registers left after gating are
+  (runs 108 to 112). The sparse free registers left after gating are
   hung on the tree's deep buffers, and the flow gives the farther half of
   a slow clock net a leaf buffer of its own on the placement estimate
   alone.
@@ -232,11 +222,18 @@ and the tag v1.4.
   which read the constraints before the parasitics, read +0.671 ns on
   vec_valid into the FIFO's clock gate where `signoff` read +0.916 ns
   (run 99). From release 1.4 they count from fixed reference registers,
-  one per clock and corner for pclk, whose table must be derived again
+  one per clock and corner, whose table must be derived again
   (flow/scripts/port_reference.py) whenever the top's tree is rebuilt;
-  `make signoff` fails when a reference lies over 0.75 of `signoff`'s 1%
-  tolerance from the mean. In the flow's sessions with ss and ff loaded,
-  pclk at ff counts from the ss register, up to 10.6 ps off.
+  `make signoff` fails when a reference lies outside its clock's bounds
+  of the mean (clk 0.06 ns either way, pclk 0.30 ns before and 0.05 ns
+  after). The clk register chosen on run 108 lay 40 ps earlier at ss on
+  the clock plan of release 1.4 (run 110), so a change of the plan can
+  move it out of its bounds. In the flow's sessions with ss and ff
+  loaded, pclk at ff counts from the ss register.
+- The SRAM clock pins take the clock ahead of the leaf nearest them. A
+  leaf that clocked an SRAM's buffer alone is left driving the tree
+  builder's dummy load: clkbuf_leaf_11_clk_regs, with clkload63, in
+  release 1.4.
 - The top's spare groups hold 1,084 cells, 5.0% of its cell area, and
   their flops sit on the clock tree, outside the scan chains.
 - The view clock check (`make view-clock`) judges the rising transition
@@ -309,7 +306,7 @@ not match the report).
 | `make tg_channel.final` | partition fill, netlist, parasitics and GDS |
 | `make tg_channel.abstract` | the partition's LEF, its ss, tt and ff timing views for the top and its mean clock insertion delay at each corner |
 | `make sika_tg.place` | top level placed with the partition views, with its spare groups |
-| `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split, far clock gates repeated, each SRAM port 1 gate on the leaf nearest its clk1 pin, clock gates levelled and port registers moved off late leaves on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
+| `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split, far clock gates repeated, each SRAM clock buffer and port 1 gate beside the leaf nearest its pin and clocked from the net ahead of that leaf, spare cells held in place, clock gates levelled and port registers moved off late leaves on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
 | `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in up to five passes (the nets that miss slew or load on the extracted layout resized, buffered beside their driver, or split with a repeater among their missed loads; the first pass also repairs setup and hold on the global routes' estimate, the later ones size on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded; antennas repaired by two rounds of diodes, a buffer beside each gate pin still over the rules and a last round of diodes), fill, netlist, parasitics and GDS |
 | `make fourstate` | four-state reset simulation of the RTL (`FOURSTATE_DESIGN` for another design description, `FOURSTATE_NETLIST` for a final netlist of the top) |
 | `make mutant-proofs` | proof that the surviving start-offset mutant cannot change a port |
@@ -324,6 +321,18 @@ not match the report).
 | `make eco ECO=NAME` | the change NAME on the released top, read from build/sika_tg/7_final and never rebuilt: the patched copy (eco/NAME.json) synthesized, its changed cones mapped onto the spare cells, buffers and diodes in free sites where the spares miss slew or antenna rules (`ECO_REPEATERS=0 ECO_DIODES=0` for a metal-only change, which then fails on any miss), incremental routing, extraction, netlist, GDS and a picture of the changed region, in build/NAME (Sika-TG integration notes, section 10) |
 | `make handoff` | GDS (the top merged with the partitions' own layout, checked for it), LEF, Liberty at ss, tt and ff, netlist, SPEF at each extraction corner and plain SDC of each mode and corner, of both levels, in build/handoff/, each SDC timed in a plain `sta` session against the final database (5 ps), with the flat timing reports of the build, the partition budgets and the edge pin orders (Sika-TG integration notes, section 8) |
 | `make pin-orders` | the top's pin order on each edge for its neighbours, checked against each edge's rule, in doc/pins/ |
+
+eco/released/v1.1 and eco/released/v1.3 keep the changes of releases
+1.1 and 1.3 (ECO 1 and ECO 2: patch, design description, added
+constraints or make settings, and sign-off configuration) as they ran at
+commits b97dca1 (tag v1.1) and c4beb4d (tag v1.3), where they stand under
+eco/ and signoff/ and `make signoff` applies them. Release 1.4 carries
+both changes in its RTL, and neither the build nor CI reads these copies.
+
+The cell area of a level's final database by class of cell (logic,
+registers, repair buffers, clock tree, hold buffers, diodes, spares) is
+listed by `AREA_ODB=build/LEVEL/7_final.odb openroad -no_init -no_splash
+-exit flow/scripts/area_classes.tcl`.
 
 The clock latency by partition, bank and block of a level's database is
 tabled by `make LEVEL=sika_tg session SCRIPT=flow/scripts/clock_report.tcl`
