@@ -480,7 +480,12 @@ Both gave SIGNOFF PASS for tg_channel (28 checks), and SIGNOFF FAIL for
 sika_tg on the record alone (29 checks passed): the shift mode's clocked
 edge outputs excepted 504 endpoints against the 712 recorded from run
 107. The figures of both levels were then recorded from run 110's build
-(``signoff run --record``), which is byte for byte the same.
+(``signoff run --record``), which is byte for byte the same. Release 1.4
+is tagged v1.4 on commit 5890766, which adds the record, the documents
+and one comment of the clock plan to 482e262. On run 112's build at that
+commit, ``signoff run --release`` gave SIGNOFF PASS for
+signoff/tg_channel.toml (28 checks) and signoff/sika_tg.toml (30 checks,
+the record among them).
 
 The targets of the release and the figures of runs 111 and 112 are given
 in the following table. The top's timing and power figures are
@@ -526,3 +531,32 @@ Release 1.4 changes the design and its flow as follows.
 - The ECO stage sizes a logic driver up within its family before it
   buffers it.
 
+7.3 Hand-off
+------------
+
+On run 111's build, ``make handoff`` at the release commit wrote the 106
+hand-off files of release 1.4 (299 MB): the views of both levels, the
+top's flat timing report and its 57 path files, the partition's port
+budgets (177 ports in two modes at three corners) and the top's edge pin
+orders, which equal those in doc/pins (Sika-TG integration notes, section
+8). The LEF and the Liberty views of both levels agreed with the final
+DEFs, the top's GDS held the partition's layout, and every plain SDC,
+timed in a plain ``sta`` session, came within 0.0 ps of the final
+database at ss, tt and ff in both modes.
+
+7.4 Known weaknesses
+--------------------
+
+The weaknesses known at release 1.4 are listed in the README, section
+Known weaknesses. Those that decide how the release is rebuilt or
+changed are the following.
+
+- The top's cell area is 5.6% above release 1.2's, against the
+  release's target of 2%.
+- The clk reference register lay 40 ps earlier at ss on the release's
+  clock plan than on the plan it was chosen on (bound 60 ps). A change of
+  the top's clock plan must derive the references again
+  (``flow/scripts/port_reference.py``).
+- The partition's clock slew reads 138.1 ps at tt against 150 ps.
+- The delay line ahead of the top's tree keeps two cells as a fixed
+  allowance for the placement estimate.

@@ -171,3 +171,18 @@ runs/signoff.csv, in flow/scripts/area_classes.tcl, which no stage runs,
 and in one comment of the clock plan, which gave the SRAMs' clock as 1.2
 to 1.3 ns after the mean, measured against run 107's mean. No stage's
 result depends on them.
+
+5 Release
+=========
+
+Commit 5890766 carries the record and is tagged v1.4. Run 112's clone,
+moved to it, gave SIGNOFF PASS for signoff/tg_channel.toml (28 checks)
+and for signoff/sika_tg.toml (30 checks, the record among them) under
+``signoff run --release``; ``signoff lock`` in the work tree gave LOCK
+PASS (63 files). ``make handoff`` on run 111's build, moved to the same
+commit, wrote the 106 hand-off files (299 MB): views that agree with the
+final DEFs, the top's GDS holding the partition's layout, every plain SDC
+within 0.0 ps of the final database in both modes at three corners, the
+flat timing reports of the run, the partition's budgets for 177 ports and
+the top's pin orders equal to doc/pins. A clean clone of 5890766 passed
+``.ci/run`` with an empty HOME.

@@ -45,7 +45,10 @@ the workload against release 1.3's 11.89 mW, setup +0.213 ns and hold
 excepted endpoints against the 712 recorded from run 107, since the shift
 mode gives the edge outputs clocked delays); the figures of both levels
 were then recorded from run 110's build, byte for byte the same, where
-both runs gave SIGNOFF PASS with the record written. The top runs at 77.58
+both runs gave SIGNOFF PASS with the record written. At the tag,
+`signoff run --release` on run 112's build gives SIGNOFF PASS for
+tg_channel (28 checks) and sika_tg (30, the record among them), and
+`make handoff` on run 111's build writes the 106 hand-off files. The top runs at 77.58
 mW (estimate, against 96.18 mW), setup +0.260 ns and hold +0.048 ns.
 Every own check of `make signoff` passes, flat timing among them
 (boundary skew 0.448 ns against 0.5 ns). The top's cell area, 253,293
@@ -114,7 +117,7 @@ the release history (doc/releases.rst).
 | 1.1 | v1.1, b97dca1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco1) | +0.030 ns | write outcome at a clk-domain reset, by ECO on 1.0.1's spares, run 52 |
 | 1.2 | v1.2, e4d92ec | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 to 89) |
 | 1.3 | v1.3, c4beb4d | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco2) | +0.916 ns | STATUS.RANGE_LOW by a metal-only ECO on 1.2's spares: no cell added, base layers unchanged (runs 99 and 100) |
-| 1.4 | v1.4, the commit that records runs 111 and 112 (built at 482e262) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, the record's figures written from run 110 | +0.260 ns | new base: RANGE_LOW in the RTL, clock gating (9.42 and 77.58 mW), a cycle's data apart from a counter load, fixed port-delay references, SRAM clocks ahead of their leaf (runs 110 to 112) |
+| 1.4 | v1.4, 5890766 (built at 482e262) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | +0.260 ns | new base: RANGE_LOW in the RTL, clock gating (9.42 and 77.58 mW), a cycle's data apart from a counter load, fixed port-delay references, SRAM clocks ahead of their leaf (runs 110 to 112) |
 
 ## Open items
 
@@ -126,9 +129,6 @@ one of its targets:
   buffers on long wires and round the SRAMs take 31% of it and clock
   buffers 11% (run record r24, section 3). No database of release 1.2
   was kept, so which classes grew since was not measured.
-
-`signoff run --release` and `make handoff` of release 1.4 follow its
-tag; their outcome is recorded in the release history, section 7.
 
 ## Known weaknesses
 
