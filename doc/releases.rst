@@ -485,7 +485,9 @@ is tagged v1.4 on commit 5890766, which adds the record, the documents
 and one comment of the clock plan to 482e262. On run 112's build at that
 commit, ``signoff run --release`` gave SIGNOFF PASS for
 signoff/tg_channel.toml (28 checks) and signoff/sika_tg.toml (30 checks,
-the record among them).
+the record among them). Run 113, ``make signoff`` in a clean clone of
+v1.4, rebuilt both levels byte for byte and passed every verdict, both
+levels' SIGNOFF PASS among them.
 
 The targets of the release and the figures of runs 111 and 112 are given
 in the following table. The top's timing and power figures are

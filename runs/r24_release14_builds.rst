@@ -100,31 +100,36 @@ The own checks of run 110 gave:
 ======================
 
 The top's cell area is 253,293 um2 on run 110, 5.6% above release 1.2's
-239,884 um2 against the 2% that release 1.4's targets allow. Its classes
-by ``flow/scripts/area_classes.tcl`` on run 110's final database are
-given in the following table.
+239,884 um2 against the 2% that release 1.4's targets allow. Run 114
+built release 1.2 again from its tag (``make tg_channel.final
+tg_channel.abstract sika_tg.final`` at THREADS=8 in a clean clone of
+v1.2), and its top came out at 239,884 um2, the released figure. The
+classes of both tops by ``flow/scripts/area_classes.tcl`` on their final
+databases are given in the following table.
 
-================  ======  ==========
-Class             Cells   Area (um2)
-================  ======  ==========
-logic             8,811   57,614
-register          2,429   68,073
-wire_repair       3,453   39,613
-timing_repair     4,309   31,204
-route_and_port      934    8,812
-clock_buffer      1,342   27,110
-clock_gate           55    1,224
-hold_buffer         711    7,107
-diode             1,206    3,018
-spare             1,250    9,519
-Cell area                 253,293
-================  ======  ==========
+================  =================  =================  ==========
+Class             Release 1.2 (114)  Release 1.4 (110)  Change
+================  =================  =================  ==========
+logic             56,704             57,614             +910
+register          68,047             68,073             +26
+wire_repair       40,190             39,613             -577
+timing_repair     30,549             31,204             +655
+route_and_port    8,489              8,812              +323
+clock_buffer      19,409             27,110             +7,701
+clock_gate        1,139              1,224              +85
+hold_buffer       3,453              7,107              +3,654
+diode             2,295              3,018              +723
+spare             9,609              9,519              -90
+Cell area         239,884            253,293            +13,409
+================  =================  =================  ==========
 
-Buffers on long wires (3,043 buf_6 among them, from the repair ahead of
-the tree with no wire longer than 250 um), timing repair and routes round
-the SRAMs take 79,629 um2, 31% of the area, and clock buffers another
-27,110 um2. No database of release 1.2 was kept, so the classes that grew
-since were not measured.
+Clock buffers (1,063 to 1,342 cells) and hold buffers (346 to 711)
+make 85% of the growth. Release 1.4's clock buffers stand in the gated
+groups' own trees, the repeaters of far gates, the buffers of far
+registers and the split repeaters; the count of each kind was not
+compared with release 1.2's. Why the hold buffers doubled
+was not traced. Logic, registers, repair buffers and the routes round
+the SRAMs changed by less than 4% each.
 
 4 Clean builds, runs 111 and 112
 ================================
@@ -186,3 +191,14 @@ within 0.0 ps of the final database in both modes at three corners, the
 flat timing reports of the run, the partition's budgets for 177 ports and
 the top's pin orders equal to doc/pins. A clean clone of 5890766 passed
 ``.ci/run`` with an empty HOME.
+
+6 Build of the tag, run 113
+===========================
+
+Run 113 is ``make signoff`` at THREADS=8 in a clone of tag v1.4 whose
+build folder began empty. Its final databases, DEFs, netlists and GDS of
+both levels are byte for byte those of runs 110 to 112, and its SPEF
+differ in the date line alone. Every verdict passed: SIGNOFF PASS for
+tg_channel (28 checks) and sika_tg (30 checks, the record among them),
+and every own check, with the figures of section 4. ``make signoff``
+ended with ``signoff: PASS``.

@@ -1294,6 +1294,28 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 253,293
      - r24_release14_builds
+   * - 113
+     - sika_tg
+     - make signoff, clean clone of tag v1.4 (5890766)
+     - signoff
+     - +0.260
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 253,293
+     - r24_release14_builds
+   * - 114
+     - sika_tg
+     - release 1.2 rebuilt from tag v1.2 for its area by class
+     - final
+     - +0.672
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 239,884
+     - r24_release14_builds
 
 Runs 110 to 112 are recorded in r24. Run 110 built the top from
 placement at THREADS=8 in a clone of commit 482e262 on a copy of run
@@ -1302,7 +1324,12 @@ signoff`` in clones whose build folders began empty, at THREADS=8, cloned
 at e57261f and moved on to 482e262 while the partition was routed,
 before any stage that reads the file it changes. The three tops and the
 two partitions of runs 111 and 112 are byte for byte the same, and the
-partition is run 108's. Slack is ``signoff``'s.
+partition is run 108's. Slack is ``signoff``'s. Runs 113 and 114 are
+recorded in r24 too. Run 113 is ``make signoff`` at THREADS=8 in a clone
+of tag v1.4 whose build folder began empty, byte for byte the same as
+runs 110 to 112; its row gives the top, and its partition is run 108's.
+Run 114 built release 1.2 from tag v1.2 in a clean clone at THREADS=8 to
+the final stage, and its slack is the flow's own on the extracted layout.
 
 Runs 106 to 109 are recorded in r23. Runs 106 and 107 were built by make
 in the main work tree at THREADS=8, run 107's top on run 106's

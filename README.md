@@ -48,7 +48,9 @@ were then recorded from run 110's build, byte for byte the same, where
 both runs gave SIGNOFF PASS with the record written. At the tag,
 `signoff run --release` on run 112's build gives SIGNOFF PASS for
 tg_channel (28 checks) and sika_tg (30, the record among them), and
-`make handoff` on run 111's build writes the 106 hand-off files. The top runs at 77.58
+`make handoff` on run 111's build writes the 106 hand-off files. Run
+113, `make signoff` in a clean clone of the tag, rebuilt both levels
+byte for byte and ended with every verdict passing. The top runs at 77.58
 mW (estimate, against 96.18 mW), setup +0.260 ns and hold +0.048 ns.
 Every own check of `make signoff` passes, flat timing among them
 (boundary skew 0.448 ns against 0.5 ns). The top's cell area, 253,293
@@ -125,10 +127,11 @@ The sign-off pending list (signoff/pending) is empty. Release 1.4 misses
 one of its targets:
 
 - The top's cell area, 253,293 um2, lies 5.6% above release 1.2's
-  239,884 um2, against the 2% that the release's targets allow. Repair
-  buffers on long wires and round the SRAMs take 31% of it and clock
-  buffers 11% (run record r24, section 3). No database of release 1.2
-  was kept, so which classes grew since was not measured.
+  239,884 um2, against the 2% that the release's targets allow. Against
+  release 1.2 rebuilt from its tag (run 114), clock buffers grew by
+  7,701 um2 and hold buffers by 3,654 um2, 85% of the 13,409 um2 added;
+  logic, registers and repair buffers changed by less than 4% each (run
+  record r24, section 3).
 
 ## Known weaknesses
 
