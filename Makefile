@@ -45,7 +45,8 @@ check:
 # ----------------------------------------------------------------------------
 # Checks beside sign-off
 # ----------------------------------------------------------------------------
-.PHONY: fourstate mutant-proofs scan-tg_channel scan-sika_tg flat-timing view-clock ir-sum signoff
+.PHONY: fourstate mutant-proofs scan-tg_channel scan-sika_tg flat-timing view-clock ir-sum signoff \
+        antenna-gds-tg_channel antenna-gds-sika_tg
 
 # A change's RTL with FOURSTATE_DESIGN=eco/NAME.json, a final netlist of
 # the top with FOURSTATE_NETLIST=build/NAME/7_final.v
@@ -80,6 +81,18 @@ view-clock:
 ir-sum:
 	flow/scripts/ir_sum.py build/signoff/tg_channel/report.json build/signoff/sika_tg/report.json
 
+# Partial antenna ratios of a level's final GDS, flat with the cells' and
+# macros' own gates and wires, layer by layer against the technology LEF.
+# ANTENNA_GDS names another layout, such as a case from tests/cases.
+ANTENNA_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+ANTENNA_OUT      ?= build/own/antenna_gds
+
+antenna-gds-tg_channel antenna-gds-sika_tg: antenna-gds-%:
+	@mkdir -p $(ANTENNA_OUT)
+	klayout -b -r flow/scripts/antenna_gds.drc -rd input=$(or $(ANTENNA_GDS),build/$*/7_final.gds) \
+	    -rd topcell=$* -rd tlef=$(ANTENNA_TECH_LEF) -rd threads=$(THREADS) \
+	    -rd report=$(ANTENNA_OUT)/$*.txt
+
 # Both levels to GDS, a full sign-off run of each and every check above
 signoff:
 	flow/scripts/signoff.sh
@@ -95,7 +108,8 @@ else
 KIT       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TECH_LEF  := $(KIT)/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF  := $(KIT)/lef/sky130_fd_sc_hd.lef
+KIT_LEF   := $(KIT)/lef/sky130_fd_sc_hd.lef
+CELL_LEF  := build/kit/sky130_fd_sc_hd.lef
 LIB_SLOW  := $(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST  := $(KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LIB_TYP   := $(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -219,6 +233,12 @@ build/kit/%.lef: $(SRAM_KIT)/lef/%.lef flow/scripts/lef_antenna.py
 	@mkdir -p $(@D)
 	flow/scripts/lef_antenna.py $(ANTENNA_GATE_AREA) $< $@
 
+# A run-time copy of the cell LEF whose antenna diode has its diffusion area
+# alone: the kit's gives it a gate area too, which its layout lacks
+$(CELL_LEF): $(KIT_LEF) flow/scripts/lef_diodes.py
+	@mkdir -p $(@D)
+	flow/scripts/lef_diodes.py $< $@
+
 # ----------------------------------------------------------------------------
 # 1 Synthesis
 # ----------------------------------------------------------------------------
@@ -235,9 +255,9 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 # 2 Floorplan
 # ----------------------------------------------------------------------------
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(COMMON) flow/scripts/floorplan_$(LEVEL).tcl \
-                   flow/scripts/scan.tcl $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+                   flow/scripts/scan.tcl $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
-$(STAMPS)/floorplan.sha: FORCE $(BUILD)/1_synth.v $(filter build/kit/%,$(MACRO_LIBS_SLOW) $(MACRO_LEFS)) | blocks
+$(STAMPS)/floorplan.sha: FORCE $(BUILD)/1_synth.v $(CELL_LEF) $(filter build/kit/%,$(MACRO_LIBS_SLOW) $(MACRO_LEFS)) | blocks
 	@flow/scripts/stamp.sh $@ $(FLOORPLAN_INPUTS) -- $(call settings,DONT_USE $(FLOORPLAN_SETTINGS))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha

@@ -70,6 +70,29 @@ step mutant_proofs make mutant-proofs
 step drv_list openroad -no_init -no_splash -threads 1 -exit tests/drv/drv_list.tcl
 step antenna_pins openroad -no_init -no_splash -threads 1 -exit tests/antenna/antenna_pins.tcl
 
+# The GDS antenna check on its two cases: a diode that joins the met3 run
+# only on met4 must leave that run failing, one that joins on met1 must pass
+antenna_tlef=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+antenna_case() {
+    local variant=$1
+    klayout -b -r tests/cases/antenna_gds_case.py -rd variant=$variant \
+        -rd output=$out/antenna_gds_$variant.gds || return 1
+    klayout -b -r flow/scripts/antenna_gds.drc -rd input=$out/antenna_gds_$variant.gds \
+        -rd topcell=antenna_case -rd tlef=$antenna_tlef -rd report=$out/antenna_gds_$variant.txt
+}
+step antenna_gds_early antenna_case early
+echo "check: antenna_gds_late"
+if antenna_case late > $out/antenna_gds_late.log 2>&1; then
+    echo "check: antenna_gds_late FAILED, the met3 run joined on met4 alone was passed"
+    failed=1
+elif ! grep -qE "^FAIL met3 +ratio +1784\.0 +limit +400\.0 " $out/antenna_gds_late.txt 2>/dev/null; then
+    echo "check: antenna_gds_late FAILED, the check stopped without the met3 fault"
+    tail -n 5 $out/antenna_gds_late.log
+    failed=1
+else
+    echo "check: antenna_gds_late passed (the check rejects the met3 run)"
+fi
+
 # ----------------------------------------------------------------------------
 # Partition through placement, its scan chains, top synthesis
 # ----------------------------------------------------------------------------

@@ -83,7 +83,8 @@ finish() {
 }
 
 checks="signoff_tg_channel signoff_sika_tg flat_timing ir_sum floorplan_tg_channel floorplan_sika_tg
-        channel_width scan_tg_channel scan_sika_tg fourstate view_clock port_reference power_breakdown"
+        channel_width scan_tg_channel scan_sika_tg fourstate view_clock port_reference power_breakdown
+        antenna_gds_tg_channel antenna_gds_sika_tg"
 
 # ----------------------------------------------------------------------------
 # Build
@@ -140,6 +141,8 @@ step scan_sika_tg ${MAKE:-make} --no-print-directory scan-sika_tg SCAN_SOURCE=7_
 step fourstate ${MAKE:-make} --no-print-directory fourstate
 step view_clock ${MAKE:-make} --no-print-directory view-clock
 step port_reference flow/scripts/port_reference.py --out $out/port_reference
+step antenna_gds_tg_channel ${MAKE:-make} --no-print-directory antenna-gds-tg_channel ANTENNA_OUT=$out/antenna_gds
+step antenna_gds_sika_tg ${MAKE:-make} --no-print-directory antenna-gds-sika_tg ANTENNA_OUT=$out/antenna_gds
 step power_breakdown ${MAKE:-make} --no-print-directory power POWER_OUT=$out/power
 
 status=PASS
