@@ -51,16 +51,16 @@ set_max_transition 0.5 [current_design]
 # Port delays count from the clock pin of a fixed register for each clock
 # and corner, a register near the mean clock arrival at the top's
 # registers (Sika-TG integration notes, section 4.1): for clk the one
-# nearest it on run 108's top, for pclk on run 107's. The name of a
+# nearest it on run 116's top, for pclk on run 107's. The name of a
 # reference acts only once the tree is built, so the clock tree stage
 # builds the same tree whichever register the table names. A session
 # that holds several corners counts from the slow corner's registers.
 # Before the tree the delays count from the clock edge.
 set references {
     clk {
-        ss_100C_1v60  u_dist_0/cfg_addr[0]_reg/CLK
-        tt_025C_1v80  u_dist_0/cfg_addr[0]_reg/CLK
-        ff_n40C_1v95  u_dist_0/cfg_addr[0]_reg/CLK
+        ss_100C_1v60  u_dist_1/cyc_period[8]_reg/CLK
+        tt_025C_1v80  u_dist_1/cyc_period[8]_reg/CLK
+        ff_n40C_1v95  u_dist_1/cyc_period[8]_reg/CLK
     }
     pclk {
         ss_100C_1v60  apb_prdata[22]_reg/CLK
@@ -74,8 +74,8 @@ set references {
 # on the other, so that it covers the specification's budget against the
 # mean while the reference lies within those bounds. pclk's registers
 # leave a gap at the mean, and its references lay 0.06 to 0.25 ns before
-# it (runs 105 to 107). clk's lay within 11 ps of it at every corner (run
-# 108), and its bounds stay small, because the partitions' edge outputs
+# it (runs 105 to 107). clk's lay within 20 ps of it at every corner (run
+# 116), and its bounds stay small, because the partitions' edge outputs
 # take their budget from the same reference (Sika-TG integration notes,
 # section 4.1).
 set reference_early {clk 0.06 pclk 0.30}
