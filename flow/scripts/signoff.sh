@@ -101,8 +101,19 @@ if [ $failed -ne 0 ]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Sign-off runs
+# Sign-off runs, with the own checks that read the layout alone beside them
 # ----------------------------------------------------------------------------
+# Flat timing runs its four sessions, and the GDS antenna check of each
+# level its one thread (26 minutes on the top), beside the sign-off runs
+tests/flat/flat_run.py --out $out/flat > $out/flat_timing.log 2>&1 &
+flat_job=$!
+${MAKE:-make} --no-print-directory antenna-gds-tg_channel ANTENNA_OUT=$out/antenna_gds \
+    > $out/antenna_gds_tg_channel.log 2>&1 &
+antenna_channel_job=$!
+${MAKE:-make} --no-print-directory antenna-gds-sika_tg ANTENNA_OUT=$out/antenna_gds \
+    > $out/antenna_gds_sika_tg.log 2>&1 &
+antenna_top_job=$!
+
 # The partition first, since the top's levels check reads its report from
 # build/signoff
 signoff_step signoff_tg_channel signoff/tg_channel.toml build/signoff/tg_channel
@@ -111,9 +122,6 @@ signoff_step signoff_sika_tg signoff/sika_tg.toml build/signoff/sika_tg
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-# Flat timing runs its four sessions beside the others
-tests/flat/flat_run.py --out $out/flat > $out/flat_timing.log 2>&1 &
-flat_job=$!
 
 step ir_sum flow/scripts/ir_sum.py build/signoff/tg_channel/report.json build/signoff/sika_tg/report.json
 step floorplan_tg_channel flow/scripts/check_floorplan.tcl tg_channel build/tg_channel/7_final.odb
@@ -141,13 +149,17 @@ step scan_sika_tg ${MAKE:-make} --no-print-directory scan-sika_tg SCAN_SOURCE=7_
 step fourstate ${MAKE:-make} --no-print-directory fourstate
 step view_clock ${MAKE:-make} --no-print-directory view-clock
 step port_reference flow/scripts/port_reference.py --out $out/port_reference
-step antenna_gds_tg_channel ${MAKE:-make} --no-print-directory antenna-gds-tg_channel ANTENNA_OUT=$out/antenna_gds
-step antenna_gds_sika_tg ${MAKE:-make} --no-print-directory antenna-gds-sika_tg ANTENNA_OUT=$out/antenna_gds
 step power_breakdown ${MAKE:-make} --no-print-directory power POWER_OUT=$out/power
 
 status=PASS
 wait $flat_job || status=FAIL
 verdict flat_timing $status "$(last_line $out/flat_timing.log)"
+status=PASS
+wait $antenna_channel_job || status=FAIL
+verdict antenna_gds_tg_channel $status "$(last_line $out/antenna_gds_tg_channel.log)"
+status=PASS
+wait $antenna_top_job || status=FAIL
+verdict antenna_gds_sika_tg $status "$(last_line $out/antenna_gds_sika_tg.log)"
 
 finish
 
