@@ -327,43 +327,46 @@ session, lies outside its clock's bounds, or arrives more than 5 ps apart
 in the view and flat sessions. It must be run again whenever the clock
 tree is rebuilt.
 
-The means of run 110 (the top of release 1.4's commit 482e262) are given
-in the following table. The functional and shift modes give the same
-figures.
+The means of run 118 (the top of the main branch at commit f70721a) are
+given in the following table. The functional and shift modes give the
+same figures.
 
 =====  ============  ===========  ============  ==========
 Clock  Corner        Mean, view   Mean, flat    Registers
 =====  ============  ===========  ============  ==========
-clk    ss_100C_1v60  5.2567 ns    5.1387 ns     2468
-clk    tt_025C_1v80  2.9303 ns    2.8839 ns     2468
-clk    ff_n40C_1v95  1.9519 ns    1.9115 ns     2468
-pclk   ss_100C_1v60  1.8541 ns    1.8541 ns     123
-pclk   tt_025C_1v80  1.0284 ns    1.0284 ns     123
-pclk   ff_n40C_1v95  0.6880 ns    0.6880 ns     123
+clk    ss_100C_1v60  5.2267 ns    5.1434 ns     2472
+clk    tt_025C_1v80  2.9082 ns    2.8760 ns     2472
+clk    ff_n40C_1v95  1.9396 ns    1.9067 ns     2472
+pclk   ss_100C_1v60  1.8369 ns    1.8369 ns     125
+pclk   tt_025C_1v80  1.0195 ns    1.0195 ns     125
+pclk   ff_n40C_1v95  0.6830 ns    0.6830 ns     125
 =====  ============  ===========  ============  ==========
 
 The register count is that of the view. The flat mean of clk also covers
-the partitions' registers (17,108 pins).
+the partitions' registers (17,112 pins).
 
-The references and their offsets from the view mean on run 110 are given
+The references and their offsets from the view mean on run 118 are given
 in the following table. Each register's arrival is the same in the view
 and flat sessions within 0.1 ps.
 
 =====  ============  ===================================  =========  =========
 Clock  Corner        Reference register clock pin         Arrival    Offset
 =====  ============  ===================================  =========  =========
-clk    ss_100C_1v60  u_dist_0/cfg_addr[0]_reg/CLK         5.2277 ns  -28.9 ps
-clk    tt_025C_1v80  u_dist_0/cfg_addr[0]_reg/CLK         2.9057 ns  -24.6 ps
-clk    ff_n40C_1v95  u_dist_0/cfg_addr[0]_reg/CLK         1.9346 ns  -17.3 ps
-pclk   ss_100C_1v60  apb_prdata[22]_reg/CLK               1.6245 ns  -229.6 ps
-pclk   tt_025C_1v80  u_cdc.landed_seen_reg/CLK            0.9085 ns  -119.9 ps
-pclk   ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK  0.6134 ns  -74.6 ps
+clk    ss_100C_1v60  u_dist_1/cyc_period[8]_reg/CLK       5.2477 ns  +21.0 ps
+clk    tt_025C_1v80  u_dist_1/cyc_period[8]_reg/CLK       2.9056 ns  -2.6 ps
+clk    ff_n40C_1v95  u_dist_1/cyc_period[8]_reg/CLK       1.9323 ns  -7.3 ps
+pclk   ss_100C_1v60  apb_prdata[22]_reg/CLK               1.6462 ns  -190.7 ps
+pclk   tt_025C_1v80  u_cdc.landed_seen_reg/CLK            0.8935 ns  -126.1 ps
+pclk   ff_n40C_1v95  u_cdc.u_sync_clk_alive.meta_reg/CLK  0.6116 ns  -71.3 ps
 =====  ============  ===================================  =========  =========
 
-No pclk register lies near the mean: the nearest at ss, apb_prdata[6]_reg,
-lies 217.0 ps before it. The clk reference was chosen on run 108, where
-it lay 11.1, 6.0 and 2.0 ps after the mean; the clock plan of run 110
-moved it by 40 ps at ss, within the bound of 60 ps.
+No pclk register lies near the mean: the nearest at ss, apb_prdata[10]_reg,
+lies 189.3 ps before it. The clk reference was chosen on run 116, the
+same top's placement and tree built from commit 67cd43f, where it lay
++19.6, -2.6 and -7.0 ps from the mean. On that tree release 1.4's
+reference, u_dist_0/cfg_addr[0]_reg, lay 0.240 ns before the mean at ss:
+a top rebuilt on a changed partition can move its reference out of its
+bounds.
 
 5 Power
 =======

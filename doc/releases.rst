@@ -562,3 +562,11 @@ changed are the following.
 - The partition's clock slew reads 138.1 ps at tt against 150 ps.
 - The delay line ahead of the top's tree keeps two cells as a fixed
   allowance for the placement estimate.
+- The GDS of release 1.4 breaks the partial antenna rule of the
+  technology LEF on three nets of the partition (met3 side-area ratios of
+  4122, 4394 and 3923 against 3130, 3478 and 3843 on run 115, its
+  rebuild), which ``check_antennas`` passed, and by a report against
+  commit 0e513ab on the top's net u_dist_3/u_cg_cycle.enable (met4, 4754
+  against 2948), which was not measured here, since release 1.4's top was
+  not rebuilt. The mend is built on the main branch (Sika-TG run record
+  r25) and is not yet a release.

@@ -1316,6 +1316,97 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 239,884
      - r24_release14_builds
+   * - 115
+     - tg_channel
+     - release 1.4's partition rebuilt at 0e513ab; three nets over the antenna rule in its GDS
+     - final
+     - +0.212
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 264,386
+     - r25_antenna_diodes
+   * - 116
+     - tg_channel
+     - antenna diode counted as diffusion alone (67cd43f)
+     - signoff
+     - +0.232
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 264,749
+     - r25_antenna_diodes
+   * - 116
+     - sika_tg
+     - top on run 116's partition; clk reference 0.240 ns before the mean
+     - signoff
+     - +1.137
+     - 0.000
+     - +0.053
+     - 0
+     - 0
+     - 252,749
+     - r25_antenna_diodes
+   * - 117
+     - tg_channel
+     - make signoff, clean clone of 67cd43f, stopped after the top's clock tree
+     - final
+     - +0.232
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 264,749
+     - r25_antenna_diodes
+   * - 118
+     - tg_channel
+     - run 116's partition, judged by make signoff at b0b16b9
+     - signoff
+     - +0.232
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 264,749
+     - r25_antenna_diodes
+   * - 118
+     - sika_tg
+     - top rebuilt from placement at f70721a (clk reference u_dist_1/cyc_period[8]_reg); one load miss at tt
+     - signoff
+     - +1.006
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 252,453
+     - r25_antenna_diodes
+   * - 119
+     - tg_channel
+     - make signoff, clean clone of f70721a, stopped in the top's routing
+     - final
+     - +0.232
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 264,749
+     - r25_antenna_diodes
+
+Runs 115 to 119 are recorded in r25. Run 115 is ``make tg_channel.final`` at
+THREADS=8 at commit 0e513ab from an empty build folder, and its slack is
+the flow's own on the extracted layout. Run 116 built both levels by
+``make`` at THREADS=8 in a second work tree with the files of commit
+67cd43f, from an empty build folder; its slack is ``signoff``'s. Run 117
+is ``make signoff`` in a clean clone of 67cd43f, stopped once the top was
+clocked, and its partition is run 116's byte for byte.
+Run 118 built the top again from placement at commit f70721a in run 116's
+work tree, on run 116's partition, and ``make signoff`` at commit b0b16b9
+judged both levels; its slack is ``signoff``'s. Run 119 is ``make
+signoff`` in a clean clone of f70721a, stopped in the top's routing; its
+partition and its top's placed and clocked databases are run 118's byte
+for byte.
 
 Runs 110 to 112 are recorded in r24. Run 110 built the top from
 placement at THREADS=8 in a clone of commit 482e262 on a copy of run

@@ -9,53 +9,69 @@ period of every tester cycle. A period accumulator places each cycle on a
 pins each) scale each pin's edge fractions by the period, sort the edges
 and fire them with a 10-bit fine code towards the analog verniers.
 
-<img src="runs/images/sika_tg_run111.png" width="260" alt="Routed top level of release 1.4: SRAM column on the west, the four partitions on the east">
+<img src="runs/images/sika_tg_run118.png" width="260" alt="Routed top level of the main branch: SRAM column on the west, the four partitions on the east">
 
-The picture is the routed top of release 1.4 (runs 110 to 112, commit
-482e262); the partition of that release is
-runs/images/tg_channel_run108.png, which those runs rebuilt byte for
-byte. runs/images/sika_tg_final.png is release 1.2's top (runs 86 and
-87), whose cells and base layers release 1.3 keeps. The
+The picture is the routed top of the main branch (run 118, commit
+f70721a); its partition is runs/images/tg_channel_run116.png.
+runs/images/sika_tg_run111.png is release 1.4's top (runs 110 to 112,
+commit 482e262), with its partition in runs/images/tg_channel_run108.png,
+and runs/images/sika_tg_final.png release 1.2's (runs 86 and 87), whose
+cells and base layers release 1.3 keeps. The
 specification is doc/specification.rst, the ports and registers are
 in doc/interface.rst, the review table is doc/design_review.rst and the
 history of the releases is doc/releases.rst.
 
 ## Status
 
-Release 1.4 (tag v1.4) is the shipped design. It is a new base built
-from rtl/ that carries release 1.3's STATUS[6] RANGE_LOW in the RTL, its
-register now on a scan chain, and recovers power by clock gating
-(Sika-TG specification, section 12.1). Its RTL also keeps a cycle's data
-and a counter load apart at both levels: the partition loads its input
-registers on `cyc_valid` alone and holds the load count in a register of
-its own, and the top defers a TBASE write that meets a cycle leaving the
-accumulator by one clock (Sika-TG specification, sections 4.7 and 6.1).
-The bench run tbasewr, with its TBASE writes at landing edges recorded
-on the RTL, fails on the RTL before that change and passes on this one
-(run record r23, section 1).
+Release 1.4 (tag v1.4, commit 5890766) is the shipped design, and its
+GDS breaks the partial antenna rule of the technology LEF on nets that
+`check_antennas`, in the flow and in `signoff`, passes: three of the
+partition, measured on run 115 (release 1.4's partition rebuilt), and
+one of the top in a report against commit 0e513ab, not measured here
+since release 1.4's top was not rebuilt (run record r25, section 1). The
+kit's cell LEF gives its antenna diode a gate area beside its diffusion,
+though its layout has no gate, so `check_antennas` counted every diode
+as a second gate of its net and `repair_antennas` stopped short.
 
-Runs 111 and 112 are `make signoff` in two clones of commit 482e262
-whose build folders began empty (cloned at e57261f and moved on to
-482e262 while the partition was routed, before any stage that reads the
-file it changes), side by side at THREADS=8. Their final databases,
-netlists and GDS of both levels are byte for byte the same, and the same
-as run 110's. The partition gives SIGNOFF PASS (28 checks) at 9.420 mW on
-the workload against release 1.3's 11.89 mW, setup +0.213 ns and hold
-+0.080 ns. The top passed 29 checks and failed the record alone (504
-excepted endpoints against the 712 recorded from run 107, since the shift
-mode gives the edge outputs clocked delays); the figures of both levels
-were then recorded from run 110's build, byte for byte the same, where
-both runs gave SIGNOFF PASS with the record written. At the tag,
-`signoff run --release` on run 112's build gives SIGNOFF PASS for
-tg_channel (28 checks) and sika_tg (30, the record among them), and
-`make handoff` on run 111's build writes the 106 hand-off files. Run
-113, `make signoff` in a clean clone of the tag, rebuilt both levels
-byte for byte and ended with every verdict passing. The top runs at 77.58
-mW (estimate, against 96.18 mW), setup +0.260 ns and hold +0.048 ns.
-Every own check of `make signoff` passes, flat timing among them
-(boundary skew 0.448 ns against 0.5 ns). The top's cell area, 253,293
-um2, misses the release's target of 2% above release 1.2's (run record
-r24).
+The main branch carries the mend, which is not yet a release. The flow
+reads a run-time copy of the cell LEF in which the diode has its
+diffusion area alone (flow/scripts/lef_diodes.py), and `make signoff`
+judges each level's final GDS by an own check of the partial ratios
+layer by layer, flat with the cells' and macros' own gates and wires
+(`make antenna-gds-LEVEL`, flow/scripts/antenna_gds.drc), which finds run
+115's three nets. The rebuilt top placed its clock tree differently, so
+its clk port delays count from a new reference register. Run 118 built
+both levels at commit f70721a, judged them by `make signoff` at b0b16b9
+(the partition is run 116's, byte for byte as run 117's clean clone gave
+it) and passed both levels' GDS antenna check, whose highest net stands
+at 69.5% of its limit in the partition and 69.8% in the top. The
+partition gives SIGNOFF PASS (29 checks) at 9.421 mW, setup +0.232 ns and hold +0.076
+ns. The top passes 29 checks and misses one: u_ram_a_even's dout1[1]
+drives 27.65 fF at tt against the SRAM view's 27.56 fF, since its antenna
+diode adds 0.88 fF and the flow's repair on the extracted layout reads
+ss and ff alone, where the net reads 27.33 fF. The miss stands in
+signoff/pending, so the top reads SIGNOFF OPEN, and no release is tagged
+on it. The top runs at 77.60 mW (estimate), setup +1.006 ns and hold
++0.056 ns (run record r25).
+
+Every own check of `make signoff` passes on run 118: flat timing
+(boundary skew 0.305 ns against 0.5 ns, every partition budget side
+met), the clk and pclk references within their bounds, scan shift, the
+four-state reset, the view clock, the floorplan, IR drop, the power
+breakdown and the GDS antenna check of both levels. With the miss in
+signoff/pending, `signoff run signoff/sika_tg.toml --record` on run 118's
+build gave SIGNOFF OPEN and wrote the top's figures to runs/signoff.csv;
+the partition's there are release 1.4's, which run 118's partition
+meets.
+
+Release 1.4 is a new base built from rtl/ that carries release 1.3's
+STATUS[6] RANGE_LOW in the RTL, its register on a scan chain, recovers
+power by clock gating (Sika-TG specification, section 12.1), and keeps a
+cycle's data and a counter load apart at both levels (Sika-TG
+specification, sections 4.7 and 6.1). Its builds (runs 110 to 113) gave
+SIGNOFF PASS at both levels, 9.420 and 77.58 mW (estimate), and passed
+every own check of that release (run record r24). The main branch's RTL
+is release 1.4's.
 
 Release 1.3 (v1.3, commit c4beb4d) was the shipped top before 1.4. It added
 STATUS[6] RANGE_LOW to release 1.2's released top as ECO 2, in the metal
@@ -76,36 +92,38 @@ misses on the extracted layout. Each release builds from its tag with
 ## Targets and results
 
 The targets of the specification and of release 1.4 are listed below
-against the measured results of the shipped design: runs 111 and 112,
-`make signoff` in two clean clones of commit 482e262, which gave the same
-figures, and their own checks. Slack and skew come from extracted
+against the measured results of the main branch's build: run 118, both
+levels built at commit f70721a and judged by `make signoff` at commit
+b0b16b9, which changes only the order of its own checks, with run 116's
+partition, and its own checks. Release 1.4's figures are in the
+release history, section 7.1. Slack and skew come from extracted
 parasitics with 5% derates and 0.36 ns setup uncertainty, as `signoff`
 reads them. Figures that rest on the SRAMs' typical-only view are
 estimates, which covers every top-level timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0.10 ns at 12.0 ns, ss | +0.213 ns | runs 111 and 112, signoff |
-| Hold, partition | slack >= 0, every corner | +0.080 ns (ff) | runs 111 and 112, signoff |
-| Clock slew, partition | <= 150 ps at tt | met, 138.1 ps | runs 111 and 112, signoff |
-| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +0.260 ns (estimate) | runs 111 and 112, signoff |
-| Hold, top level | slack >= 0, every corner | +0.048 ns (ff, estimate) | runs 111 and 112, signoff |
-| Clock slew, top level | <= 150 ps at tt | met, 121.1 ps | runs 111 and 112, signoff |
-| Port skew, top level | registers on port paths within 0.5 ns of the mean | met, 0.377 ns | runs 111 and 112, signoff |
-| Slew and load, both levels | <= 0.5 ns, Liberty load limits | met, no pin over | runs 111 and 112, signoff |
-| Antenna rules, both levels | no net over | met | runs 111 and 112, signoff |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.260 ns (ss), hold +0.048 ns (ff), boundary skew 0.448 ns, all 1392 partition budget sides met in the four placements (least margin +0.066 ns) | runs 111 and 112, flat timing |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.019% + 0.068%, VGND 0.015% + 0.068% (estimate) | runs 111 and 112, signoff and ir_sum |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | runs 111 and 112, check_floorplan.tcl |
-| Power, partition | <= 10.70 mW at tt on the workload | 9.420 mW (release 1.3: 11.89 mW) | runs 111 and 112, signoff |
-| Power, top with partitions | <= 86.56 mW at tt on the workload | 77.58 mW, estimate (release 1.3: 96.18 mW, estimate) | runs 111 and 112, signoff |
-| Cell area, partition | <= 2% above release 1.2's 264,665 um2 | 264,386 um2 | runs 111 and 112, signoff |
-| Cell area, top level | <= 2% above release 1.2's 239,884 um2 | missed, 253,293 um2 (+5.6%) | runs 111 and 112, signoff |
+| Setup, partition | slack >= 0.10 ns at 12.0 ns, ss | +0.232 ns | run 118, signoff |
+| Hold, partition | slack >= 0, every corner | +0.076 ns (ff) | run 118, signoff |
+| Clock slew, partition | <= 150 ps at tt | met, 137.5 ps | run 118, signoff |
+| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +1.006 ns (estimate) | run 118, signoff |
+| Hold, top level | slack >= 0, every corner | +0.056 ns (ff, estimate) | run 118, signoff |
+| Clock slew, top level | <= 150 ps at tt | met, 116.9 ps | run 118, signoff |
+| Port skew, top level | registers on port paths within 0.5 ns of the mean | met, 0.471 ns | run 118, signoff |
+| Slew and load, both levels | <= 0.5 ns, Liberty load limits | partition met; top missed on one pin, u_ram_a_even.u_sram/dout1[1] at 27.65 fF against 27.56 fF at tt (pending) | run 118, signoff |
+| Antenna rules, both levels | no net over | met: `check_antennas` with the diode as diffusion, and the GDS antenna check with the highest net at 69.5% (partition) and 69.8% (top) of its limit | run 118, signoff and antenna_gds |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.415 ns (ss), hold +0.056 ns (ff), boundary skew 0.305 ns, all 1392 partition budget sides met in the four placements (least margin +0.065 ns) | run 118, flat timing |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.019% + 0.068%, VGND 0.015% + 0.068% (estimate) | run 118, signoff and ir_sum |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 118, check_floorplan.tcl |
+| Power, partition | <= 10.70 mW at tt on the workload | 9.421 mW (release 1.3: 11.89 mW) | run 118, signoff |
+| Power, top with partitions | <= 86.56 mW at tt on the workload | 77.60 mW, estimate (release 1.3: 96.18 mW, estimate) | run 118, signoff |
+| Cell area, partition | <= 2% above release 1.2's 264,665 um2 | 264,749 um2 | run 118, signoff |
+| Cell area, top level | <= 2% above release 1.2's 239,884 um2 | missed, 252,453 um2 (+5.2%) | run 118, signoff |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,179 synthesized | runs 111 and 112, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 11,533 synthesized | runs 111 and 112, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,179 synthesized | run 118, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 11,533 synthesized | run 118, signoff |
 
 ## Releases
 
@@ -123,18 +141,37 @@ the release history (doc/releases.rst).
 
 ## Open items
 
-The sign-off pending list (signoff/pending) is empty. Release 1.4 misses
-one of its targets:
+The open items of the main branch's build (run 118) are listed below.
 
-- The top's cell area, 253,293 um2, lies 5.6% above release 1.2's
-  239,884 um2, against the 2% that the release's targets allow. Against
-  release 1.2 rebuilt from its tag (run 114), clock buffers grew by
-  7,701 um2 and hold buffers by 3,654 um2, 85% of the 13,409 um2 added;
-  logic, registers and repair buffers changed by less than 4% each (run
-  record r24, section 3).
+- The top misses one load limit at tt: u_ram_a_even.u_sram/dout1[1]
+  drives 27.65 fF against the SRAM view's 27.56 fF, in both modes. The
+  net holds 24.94 fF of wire at tt, a buf_2 and an antenna diode
+  (0.88 fF). The flow's repair on the extracted layout reads ss and ff
+  alone, and the net reads 27.33 fF at ss. The two items stand in the
+  sign-off pending list (signoff/pending), so the top reads SIGNOFF OPEN
+  and the build is not a release. Release 1.4's layout, the shipped one,
+  breaks the partial antenna rule (section Status).
+- The top's cell area, 252,453 um2, lies 5.2% above release 1.2's
+  239,884 um2, against the 2% that release 1.4's targets allow. Release
+  1.4's top had 253,293 um2; against release 1.2 rebuilt from its tag
+  (run 114), its clock buffers grew by 7,701 um2 and its hold buffers by
+  3,654 um2, 85% of the 13,409 um2 added; logic, registers and repair
+  buffers changed by less than 4% each (run record r24, section 3).
 
 ## Known weaknesses
 
+- The GDS antenna check (flow/scripts/antenna_gds.drc) reads the met3
+  side-area ratios of release 1.4's two partition nets named in the
+  report against commit 0e513ab 1.3% below that report's figures (4122.0
+  and 4394.0 against 4178 and 4452), and finds a third net (3923.1
+  against 3843.1) that the report does not name; the cause of the
+  difference was not traced. The flow repairs antennas to 70% of each
+  limit (ratio margin 30), and the highest net of run 118 stands at 69.8%
+  of its limit in the top's GDS, which holds the partitions' own nets.
+- The partition's hand-off LEF (`make handoff`) carries no antenna gate
+  or diffusion area on its pins, so an antenna check of a level above
+  reads no gate behind them; the top's own flow gives the partition's
+  inputs a gate area of 0.06 um2 in its run-time copy of the abstract.
 - Release 1.4's partition reads 138.1 ps of clock slew at tt against 150
   (runs 108 to 112). The sparse free registers left after gating are
   hung on the tree's deep buffers, and the flow gives the farther half of
@@ -268,7 +305,7 @@ files.
 | OpenROAD | floorplan, power grid, scan, placement, clock tree, routing |
 | Verilator, Icarus Verilog | testbench (through `signoff`), four-state and scan shift simulations |
 | Python 3 | reference model, case generator, check runners |
-| KLayout | GDS stream of the final layout |
+| KLayout | GDS stream of the final layout, the GDS antenna check (flow/scripts/antenna_gds.drc) |
 | OpenSTA (`sta`) | flat timing across both levels, the hand-off timing check |
 | ImageMagick `convert` | reduces the layout pictures in runs/images |
 | sky130A PDK in `$PDK_ROOT` | sky130_fd_sc_hd cells, sky130_sram_macros |
@@ -295,7 +332,9 @@ spares), the test of the slew and load miss lists on a case with two
 pins less than 1 fF over their limits, and the test of the antenna
 report reader that the ECO stage uses (a gate pin over the rules, a
 report with only a diode over them, two nets, and net counts that do
-not match the report).
+not match the report), and the GDS antenna check on its two generated
+cases (a met3 run whose diode joins on met4 alone must fail, one whose
+diode joins on met1 must pass).
 `.ci/run` installs what it needs and calls it.
 
 ## Build
@@ -318,6 +357,7 @@ not match the report).
 | `make view-clock` | the transition at the four partition clock pins of the top's final extracted timing at ss, tt and ff against the partition views' VIEW_CLOCK_TRANSITION |
 | `make LEVEL=sika_tg session SCRIPT=flow/scripts/path_classes.tcl PATH_CLASS_STAGE=STAGE PATH_CLASS_OUT=FILE` | worst setup slack of the top's path classes on the placed (4_place) or final (7_final) database |
 | `make ir-sum` | IR drop summed over both levels from their `signoff` reports |
+| `make antenna-gds-tg_channel`, `make antenna-gds-sika_tg` | partial antenna ratios of the level's final GDS, flat with the cells' and macros' own gates and wires, each layer with the layers below it alone, against the technology LEF (`ANTENNA_GDS` for another layout), in build/own/antenna_gds |
 | `make power` | power of each level's final database on the workload's activity by group, unit and register group, against `signoff`'s power_mw within 2%, in build/own/power |
 | `make signoff` | both levels to GDS, `signoff run` on each, and every check above, one verdict line each |
 | `make eco-source ECO=NAME` | a copy of rtl/, tb/, model/ and tests/cases/ with eco/NAME.patch applied, in build/NAME/src (a hunk that needs fuzz or an offset fails) |
