@@ -1351,7 +1351,7 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - r25_antenna_diodes
    * - 117
      - tg_channel
-     - make signoff, clean clone of 67cd43f, stopped after the top's clock tree
+     - make signoff, clean clone of 67cd43f, stopped in the top's routing
      - final
      - +0.232
      - 0.000
@@ -1399,14 +1399,14 @@ THREADS=8 at commit 0e513ab from an empty build folder, and its slack is
 the flow's own on the extracted layout. Run 116 built both levels by
 ``make`` at THREADS=8 in a second work tree with the files of commit
 67cd43f, from an empty build folder; its slack is ``signoff``'s. Run 117
-is ``make signoff`` in a clean clone of 67cd43f, stopped once the top was
-clocked, and its partition is run 116's byte for byte.
-Run 118 built the top again from placement at commit f70721a in run 116's
+is ``make signoff`` in a clean clone of 67cd43f, stopped in the top's
+routing, and its partition is run 116's byte for byte. Run 118 built the top again from placement at commit f70721a in run 116's
 work tree, on run 116's partition, and ``make signoff`` at commit b0b16b9
 judged both levels; its slack is ``signoff``'s. Run 119 is ``make
 signoff`` in a clean clone of f70721a, stopped in the top's routing; its
 partition and its top's placed and clocked databases are run 118's byte
-for byte.
+for byte. The slack of runs 117 and 119 is that of run 116's partition,
+which theirs equals.
 
 Runs 110 to 112 are recorded in r24. Run 110 built the top from
 placement at THREADS=8 in a clone of commit 482e262 on a copy of run
