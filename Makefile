@@ -324,7 +324,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha
 $(STAMPS)/eco.sha: FORCE $(BUILD)/6_route.odb
 	@flow/scripts/stamp.sh $@ $(BUILD)/6_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/antenna_report.tcl flow/scripts/extract.tcl $(MACRO_TIMING) \
 	    $(SDC_FUNC) $(SDC_SHIFT) \
-	    $(RCX_SLOW) $(RCX_FAST) -- $(call settings,DONT_USE TOP_LAYER ANTENNA_DIODE FILL_CELLS $(ECO_SETTINGS))
+	    $(RCX_SLOW) $(RCX_FAST) $(RCX_TYP) -- $(call settings,DONT_USE TOP_LAYER ANTENNA_DIODE FILL_CELLS $(ECO_SETTINGS))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	$(call run,$(OPENROAD) flow/scripts/eco.tcl,6_eco)

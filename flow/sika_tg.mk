@@ -333,5 +333,12 @@ ECO_EXTRACTED_PASSES := 2 3
 # driver takes its repeater halfway along that route, round the SRAMs.
 ECO_SPLIT_REACH := 700
 
+# The stage reads its misses at the typical corner too. The SRAMs have one
+# typical view at every corner, so their outputs' load limit is the same at
+# each, and the typical extraction can give the longer wire: in run 118,
+# u_ram_a_even.u_sram/dout1[1] drove 27.65 fF at tt against its 27.56 fF,
+# where ss read 27.33 fF, and no pass saw it.
+ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DRV_MARGIN ECO_DRV_BUFFER ECO_ROUNDS ECO_PASSES ECO_DONT_USE \
-                ECO_EXTRACTED_PASSES ECO_SPLIT_REACH
+                ECO_EXTRACTED_PASSES ECO_SPLIT_REACH ECO_CORNERS

@@ -1,6 +1,12 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Repair of the last misses on the routed layout
 # ----------------------------------------------------------------------------
+# The corners at which this stage extracts the layout and reads its misses:
+# ECO_CORNERS where the level sets it, else the flow's slow and fast ones.
+# The extraction sessions take them from the same setting.
+if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
+    set ::env(CORNERS) $::env(ECO_CORNERS)
+}
 source flow/scripts/common.tcl
 source flow/scripts/antenna_report.tcl
 
