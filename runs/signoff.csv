@@ -4,7 +4,7 @@ sika_tg,bench_fail_bus_clocks,2
 sika_tg,bench_kvector_from_ns,67134
 sika_tg,bench_kvector_to_ns,114966
 sika_tg,bench_vector_to_edge_clocks,15
-sika_tg,cell_area_um2,252453
+sika_tg,cell_area_um2,252468
 sika_tg,core_area_um2,4.87176e+06
 sika_tg,die_area_um2,4.92007e+06
 sika_tg,excepted_endpoints,504
@@ -12,11 +12,11 @@ sika_tg,exceptions,22
 sika_tg,hold_slack_ns,0.056262
 sika_tg,max_delays_ns,82
 sika_tg,period_ns,12
-sika_tg,power_mw,77.5999
-sika_tg,setup_slack_ns,1.00625
+sika_tg,power_mw,77.6
+sika_tg,setup_slack_ns,1.00624
 sika_tg,synth_cells,11533
 sika_tg,timed_endpoints,12217
-sika_tg,wire_length_um,1.9054e+06
+sika_tg,wire_length_um,1.90541e+06
 sika_tg-eco1,bench_clocks_per_kvector,3986
 sika_tg-eco1,bench_fail_bus_clocks,2
 sika_tg-eco1,bench_kvector_from_ns,67134

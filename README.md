@@ -349,7 +349,7 @@ diode joins on met1 must pass).
 | `make tg_channel.abstract` | the partition's LEF, its ss, tt and ff timing views for the top and its mean clock insertion delay at each corner |
 | `make sika_tg.place` | top level placed with the partition views, with its spare groups |
 | `make sika_tg.cts` | buffers on the routes round the SRAMs (flow/scripts/macro_routes.tcl), slew repair, and the top clock tree with the trunk to the partitions, far registers moved, long tree levels split, far clock gates repeated, each SRAM clock buffer and port 1 gate beside the leaf nearest its pin and clocked from the net ahead of that leaf, spare cells held in place, clock gates levelled and port registers moved off late leaves on global routes (flow/scripts/clock_sika_tg.tcl, flow/scripts/clock_levels.tcl) |
-| `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in up to five passes (the nets that miss slew or load on the extracted layout resized, buffered beside their driver, or split with a repeater among their missed loads; the first pass also repairs setup and hold on the global routes' estimate, the later ones size on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded; antennas repaired by two rounds of diodes, a buffer beside each gate pin still over the rules and a last round of diodes), fill, netlist, parasitics and GDS |
+| `make sika_tg.final` | top routing, repair of slew and timing on the extracted layout in up to five passes (the nets that miss slew or load on the layout extracted at ss, ff and tt resized, buffered beside their driver, or split with a repeater among their missed loads; the first pass also repairs setup and hold on the global routes' estimate, the later ones size on the extracted parasitics alone; a pass that leaves setup worse and no fewer misses, or breaks hold, is discarded; antennas repaired by two rounds of diodes, a buffer beside each gate pin still over the rules and a last round of diodes), fill, netlist, parasitics and GDS |
 | `make fourstate` | four-state reset simulation of the RTL (`FOURSTATE_DESIGN` for another design description, `FOURSTATE_NETLIST` for a final netlist of the top) |
 | `make mutant-proofs` | proof that the surviving start-offset mutant cannot change a port |
 | `make scan-tg_channel`, `make scan-sika_tg` | scan shift simulation through every chain (`SCAN_SOURCE=7_final` for the final netlists) |
