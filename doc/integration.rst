@@ -327,9 +327,9 @@ session, lies outside its clock's bounds, or arrives more than 5 ps apart
 in the view and flat sessions. It must be run again whenever the clock
 tree is rebuilt.
 
-The means of run 118 (the top of the main branch at commit f70721a) are
-given in the following table. The functional and shift modes give the
-same figures.
+The means of run 120 (release 1.4.1's top, commit 8d56ab2), which equal
+run 118's to 0.1 ps, are given in the following table. The functional and
+shift modes give the same figures.
 
 =====  ============  ===========  ============  ==========
 Clock  Corner        Mean, view   Mean, flat    Registers
@@ -345,7 +345,7 @@ pclk   ff_n40C_1v95  0.6830 ns    0.6830 ns     125
 The register count is that of the view. The flat mean of clk also covers
 the partitions' registers (17,112 pins).
 
-The references and their offsets from the view mean on run 118 are given
+The references and their offsets from the view mean on run 120 are given
 in the following table. Each register's arrival is the same in the view
 and flat sessions within 0.1 ps.
 

@@ -568,5 +568,101 @@ changed are the following.
   rebuild), which ``check_antennas`` passed, and by a report against
   commit 0e513ab on the top's net u_dist_3/u_cg_cycle.enable (met4, 4754
   against 2948), which was not measured here, since release 1.4's top was
-  not rebuilt. The mend is built on the main branch (Sika-TG run record
-  r25) and is not yet a release.
+  not rebuilt. Release 1.4.1 mends them (section 8).
+
+8 Release 1.4.1
+===============
+
+8.1 Build and verdict
+---------------------
+
+Release 1.4.1 is a new base built from rtl/, whose RTL, testbench and
+constraints are release 1.4's. It mends the partial antenna faults of
+release 1.4's GDS, judges both levels' GDS for them, and repairs a load
+at tt that the mend brought out at the top (Sika-TG run records r25 and
+r26).
+
+Run 120, ``make`` at THREADS=8 at commit 8d56ab2 from an empty build
+folder, built both levels. On its build, ``signoff run --release`` gave
+SIGNOFF PASS for signoff/tg_channel.toml (29 checks) at 8d56ab2 and for
+signoff/sika_tg.toml (31 checks) at 7829e28, which adds the top's
+figures recorded from the same build and an empty pending list, and
+``signoff lock`` gave LOCK PASS. Every own check of ``make signoff``
+passed on it (Sika-TG run record r26, section 4). Release 1.4.1 is
+tagged v1.4.1 on the commit that adds its documents to 7829e28.
+
+The targets of the release and the figures of run 120 are given in the
+following table against release 1.4's. The top's timing and power
+figures are estimates.
+
+==============================  ===============  ==================  ==================
+Figure                          Target           Release 1.4         Run 120
+==============================  ===============  ==================  ==================
+tg_channel power_mw             <= 10.70 mW      9.420 mW            9.421 mW
+tg_channel setup slack, ss      >= +0.10 ns      +0.213 ns           +0.232 ns
+tg_channel hold slack           >= 0             +0.080 ns           +0.076 ns
+tg_channel cell area            <= 269,958 um2   264,386 um2         264,749 um2
+sika_tg power_mw (estimate)     <= 86.56 mW      77.58 mW            77.60 mW
+sika_tg setup slack, ss         >= +0.20 ns      +0.260 ns           +1.006 ns
+sika_tg hold slack              >= 0             +0.048 ns           +0.056 ns
+sika_tg cell area               <= 244,682 um2   253,293 um2         252,468 um2, missed
+Flat boundary skew, ss          <= 0.5 ns        0.448 ns            0.305 ns
+GDS antenna, highest net        <= 100% of limit not judged          69.5% (partition),
+                                                                     69.8% (top)
+==============================  ===============  ==================  ==================
+
+The top's cell area lies 5.2% above release 1.2's, against the 2% that
+the release's targets allow.
+
+8.2 Changes
+-----------
+
+Release 1.4.1 changes the flow and its checks as follows. The design is
+unchanged.
+
+- The flow reads a run-time copy of the cell LEF in which the antenna
+  diode has its diffusion area alone (flow/scripts/lef_diodes.py), so
+  that ``check_antennas`` and ``repair_antennas`` no longer count each
+  diode as a gate. The partition holds 702 diodes, against 557 in
+  release 1.4.
+- ``make signoff`` judges the partial antenna ratios of both levels'
+  final GDS, layer by layer and flat with the cells' and macros' own
+  gates and wires (``make antenna-gds-LEVEL``,
+  flow/scripts/antenna_gds.drc), beside the sign-off runs.
+- The clk port delays of the top count from
+  u_dist_1/cyc_period[8]_reg, since the top rebuilt on the changed
+  partition placed its tree differently (Sika-TG integration notes,
+  section 4.1).
+- The top's ECO stage extracts the routed layout and reads slew and load
+  at ss, ff and tt (ECO_CORNERS), where it read ss and ff alone.
+
+8.3 Hand-off
+------------
+
+On run 120's build, ``make handoff`` at commit 7829e28 wrote the 106
+hand-off files of release 1.4.1 (300 MB): the views of both levels, the
+top's flat timing reports, the partition's port budgets (177 ports in
+two modes at three corners) and the top's edge pin orders, which equal
+those in doc/pins (Sika-TG integration notes, section 8). The LEF and the
+Liberty views of both levels agreed with the final DEFs, the top's GDS
+held the partition's layout, and every plain SDC, timed in a plain
+``sta`` session, came within 0.0 ps of the final database at ss, tt and
+ff in both modes.
+
+8.4 Known weaknesses
+--------------------
+
+The weaknesses known at release 1.4.1 are listed in the README, section
+Known weaknesses. Those that decide how the release is rebuilt or
+changed are the following.
+
+- The top's cell area is 5.2% above release 1.2's, against the
+  release's target of 2%.
+- The flow repairs antennas to 70% of each limit, and the GDS antenna
+  check reads its ratios of release 1.4's two reported partition nets
+  1.3% below the figures of the report that found them; the cause was
+  not traced.
+- The partition's hand-off LEF carries no antenna gate or diffusion area
+  on its pins.
+- The top's clk reference must be derived again
+  (``flow/scripts/port_reference.py``) whenever the top's tree changes.

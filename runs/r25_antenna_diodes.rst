@@ -212,12 +212,12 @@ traced.
 6 Not done
 ==========
 
-- The load miss at tt is not repaired. The ECO stage would need the tt
-  corner among the corners at which it reads slew and load, or a margin
-  on the SRAM outputs' load at ss; either reruns the top from the ECO
-  stage, and neither was run.
-- No release is tagged, since the top reads SIGNOFF OPEN; ``signoff run
-  --release`` was not run.
+- The load miss at tt was not repaired in these runs. The ECO stage
+  reads tt at the top from commit 8d56ab2, and run 120 repaired the miss
+  (Sika-TG run record r26).
+- No release was tagged on these runs, since the top read SIGNOFF OPEN;
+  ``signoff run --release`` was not run. Release 1.4.1 is built by run
+  120.
 - The top of release 1.4 was not rebuilt, so the top's net named in the
   report against commit 0e513ab was not measured by the GDS antenna
   check; the check was seen to fail on run 115's partition and on its

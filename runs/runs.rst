@@ -1393,6 +1393,32 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 264,749
      - r25_antenna_diodes
+   * - 120
+     - tg_channel
+     - both levels from an empty build folder at 8d56ab2; release 1.4.1
+     - signoff
+     - +0.232
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 264,749
+     - r26_release141
+   * - 120
+     - sika_tg
+     - ECO stage reads slew and load at ss, ff and tt; release 1.4.1
+     - signoff
+     - +1.006
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 252,468
+     - r26_release141
+
+Run 120 is recorded in r26. It built both levels by ``make`` at THREADS=8
+at commit 8d56ab2 from an empty build folder, and its slack is
+``signoff``'s.
 
 Runs 115 to 119 are recorded in r25. Run 115 is ``make tg_channel.final`` at
 THREADS=8 at commit 0e513ab from an empty build folder, and its slack is

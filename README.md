@@ -9,10 +9,11 @@ period of every tester cycle. A period accumulator places each cycle on a
 pins each) scale each pin's edge fractions by the period, sort the edges
 and fire them with a 10-bit fine code towards the analog verniers.
 
-<img src="runs/images/sika_tg_run118.png" width="260" alt="Routed top level of the main branch: SRAM column on the west, the four partitions on the east">
+<img src="runs/images/sika_tg_run120.png" width="260" alt="Routed top level of release 1.4.1: SRAM column on the west, the four partitions on the east">
 
-The picture is the routed top of the main branch (run 118, commit
-f70721a); its partition is runs/images/tg_channel_run116.png.
+The picture is the routed top of release 1.4.1 (run 120, commit
+8d56ab2); its partition is runs/images/tg_channel_run116.png, whose
+figures run 120's partition equals.
 runs/images/sika_tg_run111.png is release 1.4's top (runs 110 to 112,
 commit 482e262), with its partition in runs/images/tg_channel_run108.png,
 and runs/images/sika_tg_final.png release 1.2's (runs 86 and 87), whose
@@ -23,46 +24,39 @@ history of the releases is doc/releases.rst.
 
 ## Status
 
-Release 1.4 (tag v1.4, commit 5890766) is the shipped design, and its
-GDS breaks the partial antenna rule of the technology LEF on nets that
-`check_antennas`, in the flow and in `signoff`, passes: three of the
-partition, measured on run 115 (release 1.4's partition rebuilt), and
-one of the top in a report against commit 0e513ab, not measured here
-since release 1.4's top was not rebuilt (run record r25, section 1). The
-kit's cell LEF gives its antenna diode a gate area beside its diffusion,
-though its layout has no gate, so `check_antennas` counted every diode
-as a second gate of its net and `repair_antennas` stopped short.
+Release 1.4.1 (tag v1.4.1) is the shipped design. It is a new base
+built from rtl/ with release 1.4's RTL, bench and constraints, and
+mends the partial antenna faults of release 1.4's GDS, which
+`check_antennas`, in the flow and in `signoff`, passed (run record r25).
+The kit's cell LEF gives its antenna diode a gate area beside its
+diffusion, though its layout has no gate, so `check_antennas` counted
+every diode as a second gate of its net and `repair_antennas` stopped
+short. The flow now reads a run-time copy of the cell LEF in which the
+diode has its diffusion area alone (flow/scripts/lef_diodes.py), and
+`make signoff` judges each level's final GDS by an own check of the
+partial ratios layer by layer, flat with the cells' and macros' own
+gates and wires (`make antenna-gds-LEVEL`, flow/scripts/antenna_gds.drc).
+The top's ECO stage reads slew and load at ss, ff and tt, since the
+SRAMs' one typical view sets the same load limit at every corner and the
+typical extraction can give the longer wire (run record r26).
 
-The main branch carries the mend, which is not yet a release. The flow
-reads a run-time copy of the cell LEF in which the diode has its
-diffusion area alone (flow/scripts/lef_diodes.py), and `make signoff`
-judges each level's final GDS by an own check of the partial ratios
-layer by layer, flat with the cells' and macros' own gates and wires
-(`make antenna-gds-LEVEL`, flow/scripts/antenna_gds.drc), which finds run
-115's three nets. The rebuilt top placed its clock tree differently, so
-its clk port delays count from a new reference register. Run 118 built
-both levels at commit f70721a, judged them by `make signoff` at b0b16b9
-(the partition is run 116's, byte for byte as run 117's clean clone gave
-it) and passed both levels' GDS antenna check, whose highest net stands
-at 69.5% of its limit in the partition and 69.8% in the top. The
-partition gives SIGNOFF PASS (29 checks) at 9.421 mW, setup +0.232 ns and hold +0.076
-ns. The top passes 29 checks and misses one: u_ram_a_even's dout1[1]
-drives 27.65 fF at tt against the SRAM view's 27.56 fF, since its antenna
-diode adds 0.88 fF and the flow's repair on the extracted layout reads
-ss and ff alone, where the net reads 27.33 fF. The miss stands in
-signoff/pending, so the top reads SIGNOFF OPEN, and no release is tagged
-on it. The top runs at 77.60 mW (estimate), setup +1.006 ns and hold
-+0.056 ns (run record r25).
+Run 120 built both levels at THREADS=8 at commit 8d56ab2 from an empty
+build folder. On its build, `signoff run --release` gave SIGNOFF PASS
+for tg_channel (29 checks) at 9.421 mW, setup +0.232 ns and hold +0.076
+ns, and for sika_tg (31 checks) at 77.60 mW (estimate), setup +1.006 ns
+and hold +0.056 ns. Every own check of `make signoff` passed on it, run
+one by one: flat timing (boundary skew 0.305 ns against 0.5 ns, every
+partition budget side met), the clk and pclk references within their
+bounds, scan shift, the four-state reset, the view clock, the floorplan,
+IR drop, the power breakdown and the GDS antenna check of both levels,
+whose highest net stands at 69.5% of its limit in the partition and
+69.8% in the top (run record r26, section 4).
 
-Every own check of `make signoff` passes on run 118: flat timing
-(boundary skew 0.305 ns against 0.5 ns, every partition budget side
-met), the clk and pclk references within their bounds, scan shift, the
-four-state reset, the view clock, the floorplan, IR drop, the power
-breakdown and the GDS antenna check of both levels. With the miss in
-signoff/pending, `signoff run signoff/sika_tg.toml --record` on run 118's
-build gave SIGNOFF OPEN and wrote the top's figures to runs/signoff.csv;
-the partition's there are release 1.4's, which run 118's partition
-meets.
+Release 1.4 (tag v1.4, commit 5890766) was the shipped design before
+1.4.1; its GDS breaks the partial antenna rule on three nets of the
+partition, measured on run 115, and on one net of the top in a report
+against commit 0e513ab, which was not measured here (run record r25,
+section 1).
 
 Release 1.4 is a new base built from rtl/ that carries release 1.3's
 STATUS[6] RANGE_LOW in the RTL, its register on a scan chain, recovers
@@ -70,7 +64,7 @@ power by clock gating (Sika-TG specification, section 12.1), and keeps a
 cycle's data and a counter load apart at both levels (Sika-TG
 specification, sections 4.7 and 6.1). Its builds (runs 110 to 113) gave
 SIGNOFF PASS at both levels, 9.420 and 77.58 mW (estimate), and passed
-every own check of that release (run record r24). The main branch's RTL
+every own check of that release (run record r24). Release 1.4.1's RTL
 is release 1.4's.
 
 Release 1.3 (v1.3, commit c4beb4d) was the shipped top before 1.4. It added
@@ -92,10 +86,10 @@ misses on the extracted layout. Each release builds from its tag with
 ## Targets and results
 
 The targets of the specification and of release 1.4 are listed below
-against the measured results of the main branch's build: run 118, both
-levels built at commit f70721a and judged by `make signoff` at commit
-b0b16b9, which changes only the order of its own checks, with run 116's
-partition, and its own checks. Release 1.4's figures are in the
+against the measured results of release 1.4.1's build: run 120, both
+levels built at commit 8d56ab2 and judged by `signoff run --release` at
+8d56ab2 (tg_channel) and 7829e28 (sika_tg), with the own checks of
+`make signoff` run one by one. Release 1.4's figures are in the
 release history, section 7.1. Slack and skew come from extracted
 parasitics with 5% derates and 0.36 ns setup uncertainty, as `signoff`
 reads them. Figures that rest on the SRAMs' typical-only view are
@@ -103,27 +97,27 @@ estimates, which covers every top-level timing and power figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, partition | slack >= 0.10 ns at 12.0 ns, ss | +0.232 ns | run 118, signoff |
-| Hold, partition | slack >= 0, every corner | +0.076 ns (ff) | run 118, signoff |
-| Clock slew, partition | <= 150 ps at tt | met, 137.5 ps | run 118, signoff |
-| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +1.006 ns (estimate) | run 118, signoff |
-| Hold, top level | slack >= 0, every corner | +0.056 ns (ff, estimate) | run 118, signoff |
-| Clock slew, top level | <= 150 ps at tt | met, 116.9 ps | run 118, signoff |
-| Port skew, top level | registers on port paths within 0.5 ns of the mean | met, 0.471 ns | run 118, signoff |
-| Slew and load, both levels | <= 0.5 ns, Liberty load limits | partition met; top missed on one pin, u_ram_a_even.u_sram/dout1[1] at 27.65 fF against 27.56 fF at tt (pending) | run 118, signoff |
-| Antenna rules, both levels | no net over | met: `check_antennas` with the diode as diffusion, and the GDS antenna check with the highest net at 69.5% (partition) and 69.8% (top) of its limit | run 118, signoff and antenna_gds |
-| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.415 ns (ss), hold +0.056 ns (ff), boundary skew 0.305 ns, all 1392 partition budget sides met in the four placements (least margin +0.065 ns) | run 118, flat timing |
-| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.019% + 0.068%, VGND 0.015% + 0.068% (estimate) | run 118, signoff and ir_sum |
-| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 118, check_floorplan.tcl |
-| Power, partition | <= 10.70 mW at tt on the workload | 9.421 mW (release 1.3: 11.89 mW) | run 118, signoff |
-| Power, top with partitions | <= 86.56 mW at tt on the workload | 77.60 mW, estimate (release 1.3: 96.18 mW, estimate) | run 118, signoff |
-| Cell area, partition | <= 2% above release 1.2's 264,665 um2 | 264,749 um2 | run 118, signoff |
-| Cell area, top level | <= 2% above release 1.2's 239,884 um2 | missed, 252,453 um2 (+5.2%) | run 118, signoff |
+| Setup, partition | slack >= 0.10 ns at 12.0 ns, ss | +0.232 ns | run 120, signoff |
+| Hold, partition | slack >= 0, every corner | +0.076 ns (ff) | run 120, signoff |
+| Clock slew, partition | <= 150 ps at tt | met, 137.5 ps | run 120, signoff |
+| Setup, top level | slack >= 0.20 ns at 12.0 ns, ss | +1.006 ns (estimate) | run 120, signoff |
+| Hold, top level | slack >= 0, every corner | +0.056 ns (ff, estimate) | run 120, signoff |
+| Clock slew, top level | <= 150 ps at tt | met, 116.9 ps | run 120, signoff |
+| Port skew, top level | registers on port paths within 0.5 ns of the mean | met, 0.471 ns | run 120, signoff |
+| Slew and load, both levels | <= 0.5 ns, Liberty load limits | met; worst SRAM output load u_ram_a_even.u_sram/dout1[0], 24.62 fF at tt and 25.36 fF at ss against 27.56 fF | run 120, signoff |
+| Antenna rules, both levels | no net over | met: `check_antennas` with the diode as diffusion, and the GDS antenna check with the highest net at 69.5% (partition) and 69.8% (top) of its limit | run 120, signoff and antenna_gds |
+| Flat timing across both levels | closes, flat skew <= 0.5 ns | passes: setup +0.415 ns (ss), hold +0.056 ns (ff), boundary skew 0.305 ns, all 1392 partition budget sides met in the four placements (least margin +0.065 ns) | run 120, flat timing |
+| Static IR drop per rail | <= 3% (1.0% partition, 2.0% top) | VPWR 0.019% + 0.068%, VGND 0.015% + 0.068% (estimate) | run 120, signoff and ir_sum |
+| Plain channels between partitions | <= 25 um | three of 21.76 um, no row or cell | run 120, check_floorplan.tcl |
+| Power, partition | <= 10.70 mW at tt on the workload | 9.421 mW (release 1.3: 11.89 mW) | run 120, signoff |
+| Power, top with partitions | <= 86.56 mW at tt on the workload | 77.60 mW, estimate (release 1.3: 96.18 mW, estimate) | run 120, signoff |
+| Cell area, partition | <= 2% above release 1.2's 264,665 um2 | 264,749 um2 | run 120, signoff |
+| Cell area, top level | <= 2% above release 1.2's 239,884 um2 | missed, 252,468 um2 (+5.2%) | run 120, signoff |
 | Vector-to-edge latency | <= 15 clocks | 15 | bench, +test=latency |
 | Fail-bus latency | exactly 2 clocks | 2 in every run | bench |
 | Vector rate | <= 4000 clocks per 1000 vectors | 3986 | bench, +test=workload |
-| Partition size | plan 18,000 cells, limit 36,000 | 25,179 synthesized | run 118, signoff |
-| Top-level own size | plan 10,000 cells, limit 20,000 | 11,533 synthesized | run 118, signoff |
+| Partition size | plan 18,000 cells, limit 36,000 | 25,179 synthesized | run 120, signoff |
+| Top-level own size | plan 10,000 cells, limit 20,000 | 11,533 synthesized | run 120, signoff |
 
 ## Releases
 
@@ -138,25 +132,21 @@ the release history (doc/releases.rst).
 | 1.2 | v1.2, e4d92ec | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 to 89) |
 | 1.3 | v1.3, c4beb4d | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco2) | +0.916 ns | STATUS.RANGE_LOW by a metal-only ECO on 1.2's spares: no cell added, base layers unchanged (runs 99 and 100) |
 | 1.4 | v1.4, 5890766 (built at 482e262) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | +0.260 ns | new base: RANGE_LOW in the RTL, clock gating (9.42 and 77.58 mW), a cycle's data apart from a counter load, fixed port-delay references, SRAM clocks ahead of their leaf (runs 110 to 112) |
+| 1.4.1 | v1.4.1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +1.006 ns | new base: antenna diodes counted as diffusion, GDS antenna check of both levels, new clk reference, the top's ECO stage reads tt (run 120) |
 
 ## Open items
 
-The open items of the main branch's build (run 118) are listed below.
+The open items of release 1.4.1's build (run 120) are listed below.
 
-- The top misses one load limit at tt: u_ram_a_even.u_sram/dout1[1]
-  drives 27.65 fF against the SRAM view's 27.56 fF, in both modes. The
-  net holds 24.94 fF of wire at tt, a buf_2 and an antenna diode
-  (0.88 fF). The flow's repair on the extracted layout reads ss and ff
-  alone, and the net reads 27.33 fF at ss. The two items stand in the
-  sign-off pending list (signoff/pending), so the top reads SIGNOFF OPEN
-  and the build is not a release. Release 1.4's layout, the shipped one,
-  breaks the partial antenna rule (section Status).
-- The top's cell area, 252,453 um2, lies 5.2% above release 1.2's
+- The top's cell area, 252,468 um2, lies 5.2% above release 1.2's
   239,884 um2, against the 2% that release 1.4's targets allow. Release
   1.4's top had 253,293 um2; against release 1.2 rebuilt from its tag
   (run 114), its clock buffers grew by 7,701 um2 and its hold buffers by
   3,654 um2, 85% of the 13,409 um2 added; logic, registers and repair
   buffers changed by less than 4% each (run record r24, section 3).
+- Run 120 was not repeated in a clean clone before release 1.4.1 was
+  tagged, and its own checks were run one by one, not as one `make
+  signoff` (run record r26, section 6).
 
 ## Known weaknesses
 
@@ -166,7 +156,7 @@ The open items of the main branch's build (run 118) are listed below.
   and 4394.0 against 4178 and 4452), and finds a third net (3923.1
   against 3843.1) that the report does not name; the cause of the
   difference was not traced. The flow repairs antennas to 70% of each
-  limit (ratio margin 30), and the highest net of run 118 stands at 69.8%
+  limit (ratio margin 30), and the highest net of run 120 stands at 69.8%
   of its limit in the top's GDS, which holds the partitions' own nets.
 - The partition's hand-off LEF (`make handoff`) carries no antenna gate
   or diffusion area on its pins, so an antenna check of a level above
@@ -209,6 +199,9 @@ The open items of the main branch's build (run 118) are listed below.
   fifth finding nothing. It leaves clock nets alone. Its routes round the
   blocks and the clock plan's routes round the SRAMs are judged by
   geometry alone, not by the router's congestion.
+- The ECO stage reads slew and load at ss, ff and tt at the top and at
+  ss and ff in the partition, whose sign-off passes at tt; the partition
+  gets no repair from a miss at tt alone.
 - A split buffer that the ECO stage sets halfway along a route round the
   SRAMs can leave one gate at the end of a long leg where the router
   takes met1 along a strip. The router joins antenna diodes by stubs of
