@@ -589,7 +589,11 @@ signoff/sika_tg.toml (31 checks) at 7829e28, which adds the top's
 figures recorded from the same build and an empty pending list, and
 ``signoff lock`` gave LOCK PASS. Every own check of ``make signoff``
 passed on it (Sika-TG run record r26, section 4). Release 1.4.1 is
-tagged v1.4.1 on the commit that adds its documents to 7829e28.
+tagged v1.4.1 on commit b4912ee, which adds its documents to 7829e28. Run
+121, ``make signoff`` in a clean clone of 7829e28 from an empty build
+folder, rebuilt both levels byte for byte as run 120 and, with HOME set,
+passed every verdict, both levels' SIGNOFF PASS among them (Sika-TG run
+record r26, section 6).
 
 The targets of the release and the figures of run 120 are given in the
 following table against release 1.4's. The top's timing and power

@@ -140,11 +140,39 @@ the ECO stage's repair buffers. The top's cell area lies 5.2% above
 release 1.2's 239,884 um2, against the 2% that the release's targets
 allow.
 
-6 Not done
+6 Run 121
+=========
+
+Run 121 is ``make signoff`` at THREADS=8 in a clean clone of commit
+7829e28, whose files other than the documents are those of tag v1.4.1,
+from an empty build folder. Its final databases, DEFs, netlists and GDS
+of both levels, and its ECO databases, came out byte for byte the same
+as run 120's (md5 of each file).
+
+A first start of its sign-off steps ran with HOME unset. ``signoff``'s
+lvs check then failed at both levels: Magic, which extracts the GDS,
+exited on signal 11 right after it read the system's start-up file, and
+the top's levels check failed on the partition's failed report. A
+``signoff run signoff/tg_channel.toml --only lvs`` on run 121's build
+with HOME unset failed the same way, and with HOME set passed (9 of 9
+items). The other checks of that start that had ended passed: 28 of the
+partition's sign-off checks and 29 of the top's, IR drop, both
+floorplans, the channel widths and the partition's scan shift. The start
+was stopped, and ``make signoff`` was run again on the same build with
+HOME set.
+
+The second ``make signoff`` on run 121's build gave signoff: PASS with
+every verdict line passing: SIGNOFF PASS for tg_channel (29 checks) and
+sika_tg (31 checks, the record among them), and each own check with the
+figures of section 4. The build step found every stage current.
+
+7 Not done
 ==========
 
-- The build of run 120 was not repeated in a clean clone before the
-  release was tagged, and ``make signoff`` as one command was not run on
-  it: its checks were run one by one (section 4).
+- The own checks of run 120 were run one by one (section 4); ``make
+  signoff`` as one command ran on run 121's build, which equals it byte
+  for byte.
 - The ECO stage reads tt at the top alone. The partition's sign-off
   passes at tt, and its stage was not given the corner.
+- ``signoff``'s lvs check needs HOME set, for the Magic session that it
+  starts; CI runs no lvs.

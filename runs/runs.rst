@@ -1415,10 +1415,34 @@ own logic (taps, scan, repair buffers included, macros excluded).
      - 0
      - 252,468
      - r26_release141
+   * - 121
+     - tg_channel
+     - make signoff, clean clone of 7829e28; byte for byte run 120
+     - signoff
+     - +0.232
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 264,749
+     - r26_release141
+   * - 121
+     - sika_tg
+     - make signoff, clean clone of 7829e28; byte for byte run 120
+     - signoff
+     - +1.006
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 252,468
+     - r26_release141
 
-Run 120 is recorded in r26. It built both levels by ``make`` at THREADS=8
-at commit 8d56ab2 from an empty build folder, and its slack is
-``signoff``'s.
+Runs 120 and 121 are recorded in r26. Run 120 built both levels by
+``make`` at THREADS=8 at commit 8d56ab2 from an empty build folder, and
+its slack is ``signoff``'s. Run 121 is ``make signoff`` at THREADS=8 in a
+clean clone of 7829e28 from an empty build folder; its final layouts are
+run 120's byte for byte, and its slack is ``signoff``'s.
 
 Runs 115 to 119 are recorded in r25. Run 115 is ``make tg_channel.final`` at
 THREADS=8 at commit 0e513ab from an empty build folder, and its slack is

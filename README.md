@@ -24,7 +24,7 @@ history of the releases is doc/releases.rst.
 
 ## Status
 
-Release 1.4.1 (tag v1.4.1) is the shipped design. It is a new base
+Release 1.4.1 (tag v1.4.1, commit b4912ee) is the shipped design. It is a new base
 built from rtl/ with release 1.4's RTL, bench and constraints, and
 mends the partial antenna faults of release 1.4's GDS, which
 `check_antennas`, in the flow and in `signoff`, passed (run record r25).
@@ -50,7 +50,10 @@ partition budget side met), the clk and pclk references within their
 bounds, scan shift, the four-state reset, the view clock, the floorplan,
 IR drop, the power breakdown and the GDS antenna check of both levels,
 whose highest net stands at 69.5% of its limit in the partition and
-69.8% in the top (run record r26, section 4).
+69.8% in the top (run record r26, section 4). Run 121, `make signoff`
+in a clean clone from an empty build folder, rebuilt both levels byte for
+byte as run 120 and gave signoff: PASS on every verdict line, both
+levels' SIGNOFF PASS among them (run record r26, section 6).
 
 Release 1.4 (tag v1.4, commit 5890766) was the shipped design before
 1.4.1; its GDS breaks the partial antenna rule on three nets of the
@@ -132,7 +135,7 @@ the release history (doc/releases.rst).
 | 1.2 | v1.2, e4d92ec | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +0.916 ns | new base: 1.1 in the RTL, long paths restructured, repeatable flow, spare drivers, clock tree and repairs round the SRAMs (runs 86 to 89) |
 | 1.3 | v1.3, c4beb4d | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 32 checks (sika_tg-eco2) | +0.916 ns | STATUS.RANGE_LOW by a metal-only ECO on 1.2's spares: no cell added, base layers unchanged (runs 99 and 100) |
 | 1.4 | v1.4, 5890766 (built at 482e262) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | +0.260 ns | new base: RANGE_LOW in the RTL, clock gating (9.42 and 77.58 mW), a cycle's data apart from a counter load, fixed port-delay references, SRAM clocks ahead of their leaf (runs 110 to 112) |
-| 1.4.1 | v1.4.1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +1.006 ns | new base: antenna diodes counted as diffusion, GDS antenna check of both levels, new clk reference, the top's ECO stage reads tt (run 120) |
+| 1.4.1 | v1.4.1, b4912ee | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | +1.006 ns | new base: antenna diodes counted as diffusion, GDS antenna check of both levels, new clk reference, the top's ECO stage reads tt (run 120) |
 
 ## Open items
 
@@ -144,9 +147,6 @@ The open items of release 1.4.1's build (run 120) are listed below.
   (run 114), its clock buffers grew by 7,701 um2 and its hold buffers by
   3,654 um2, 85% of the 13,409 um2 added; logic, registers and repair
   buffers changed by less than 4% each (run record r24, section 3).
-- Run 120 was not repeated in a clean clone before release 1.4.1 was
-  tagged, and its own checks were run one by one, not as one `make
-  signoff` (run record r26, section 6).
 
 ## Known weaknesses
 
@@ -199,6 +199,10 @@ The open items of release 1.4.1's build (run 120) are listed below.
   fifth finding nothing. It leaves clock nets alone. Its routes round the
   blocks and the clock plan's routes round the SRAMs are judged by
   geometry alone, not by the router's congestion.
+- `signoff`'s lvs check fails with HOME unset: the Magic session that
+  extracts the GDS exits on signal 11 after it reads the system's
+  start-up file (run 121, run record r26, section 6). `make signoff`
+  needs HOME set; CI runs no lvs.
 - The ECO stage reads slew and load at ss, ff and tt at the top and at
   ss and ff in the partition, whose sign-off passes at tt; the partition
   gets no repair from a miss at tt alone.
